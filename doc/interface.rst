@@ -1,0 +1,189 @@
+.. ------------------------------------------------------------------
+.. interface.rst: remora-hts ports, registers and transfers
+.. ------------------------------------------------------------------
+
+===========================
+remora-hts interface
+===========================
+
+1. Ports
+========
+
+Every port is registered at the block edge. The ports are listed below for
+``NUM_LANES`` = 4. Lane ``l`` owns bit ``l`` of each per-lane control and the
+slice ``[36l+35:36l]`` of ``pix_data`` and ``[16l+15:16l]`` of
+``drop_code``.
+
+================  =====  =====  =========  ==========================================
+Port              Dir    Width  Clock      Function
+================  =====  =====  =========  ==========================================
+``clk``           in     1      -          core clock, 128 MHz
+``rst_n``         in     1      async      core reset, active low
+``pix_valid``     in     4      clk        pixel valid, per lane
+``pix_data``      in     144    clk        pixel color, 36 bits a lane
+``pix_ready``     out    4      clk        pixel ready, per lane
+``drop_valid``    out    4      clk        drop code valid, per lane
+``drop_code``     out    64     clk        drop code, 16 bits a lane
+``drop_ready``    in     4      clk        drop code ready, per lane
+``reg_clk``       in     1      -          register-port clock, 50 MHz
+``reg_rst_n``     in     1      async      register-port reset, active low
+``reg_req``       in     1      reg_clk    transfer request
+``reg_write``     in     1      reg_clk    1 for a write, 0 for a read
+``reg_addr``      in     12     reg_clk    word address
+``reg_wdata``     in     32     reg_clk    write data
+``reg_ack``       out    1      reg_clk    transfer acknowledge
+``reg_rdata``     out    32     reg_clk    read data, valid while ``reg_ack`` is 1
+``scan_en``       in     1      -          scan shift enable
+``test_mode``     in     1      -          test mode, reset bypass
+``scan_in``       in     16     clk        scan chain inputs
+``scan_out``      out    16     clk        scan chain outputs
+================  =====  =====  =========  ==========================================
+
+In functional use ``scan_en`` and ``test_mode`` are held at 0, and
+``scan_out`` is 0 in the RTL, where the chains are not yet stitched.
+
+2. Pixel and drop-code streams
+==============================
+
+2.1 Handshake
+-------------
+
+Both streams are valid/ready. A beat transfers on a rising edge of ``clk``
+where valid and ready are both 1. The sender keeps valid and data stable
+until the beat transfers. ``pix_ready`` and ``drop_valid`` come from flops, and
+``drop_code`` is stable while ``drop_valid`` is 1 and ``drop_ready`` is 0.
+
+2.2 Pixel format and order
+--------------------------
+
+A pixel beat holds channel 0 in bits 11 to 0, channel 1 in bits 23 to 12 and
+channel 2 in bits 35 to 24, each an unsigned 12-bit code. A lane takes the
+two rows of a pair interleaved, row A first, as ``A0 B0 A1 B1 ... A3071
+B3071``, then the next pair in the same order. The drop codes leave in the
+same order as the pixels arrive. The port carries no row marker, so source,
+lane and sink count the same order from the page start.
+
+2.3 Flow of a pair
+------------------
+
+The lane delays row B internally by L = 4 pixels and reorders the codes, so
+neither neighbour sees the lag except as gaps. With the source always valid
+and the sink always ready, ``pix_ready`` falls for about 2L cycles at the end
+of each pair and the codes of a pair arrive in about 6,152 cycles. A row B
+drop code depends on row A pixels up to L positions further on, so a code
+can wait for input that has not yet arrived, except at the end of a pair,
+which is drained without further input.
+
+2.4 Conditions that hold the input
+----------------------------------
+
+``pix_ready`` is 0 while the core is in reset, while ``CTRL.RUN`` is 0, and
+while the lane cannot take a pixel. A lane is busy while it holds an accepted
+pixel whose code has not left, or while it is inside a pair (between the
+first accepted pixel and the last code).
+
+3. Register port
+================
+
+3.1 Transfer
+------------
+
+The register port uses a four-phase request/acknowledge handshake on
+``reg_clk``. Inputs are sampled and outputs change on the rising edge of
+``reg_clk``.
+
+1. With ``reg_ack`` at 0, the controller sets ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` and raises ``reg_req``. It keeps them stable until
+   ``reg_ack`` is 1.
+2. The block raises ``reg_ack``. For a read, ``reg_rdata`` holds the word and
+   stays stable while ``reg_ack`` is 1. For a write ``reg_rdata`` is 0.
+3. The controller lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may be raised from the
+   following cycle.
+
+A transfer takes about ten ``reg_clk`` cycles with both domains running. The
+acknowledge comes within 64 cycles of ``reg_clk`` unless the core is held in
+reset. The port handles one transfer at a time, so requests from the port
+never meet inside the block.
+
+3.2 Resets and transfers
+------------------------
+
+What a reset of one domain alone does to the port is listed below. The abort
+word is ``0xFFFF_FFFF``, which no register can return, since bit 31 of every
+register reads 0.
+
+=========================================  =================================================
+Case                                       Outcome
+=========================================  =================================================
+``rst_n`` low, request not yet passed on   The request waits with ``reg_ack`` at 0, and is
+to the core                                carried out normally once the core is out of reset
+``rst_n`` low while the core holds a       The transfer ends with ``reg_ack`` and the abort
+transfer that it has not acknowledged      word. A write so aborted may or may not have
+                                           taken effect, and the reset clears it either way
+``rst_n`` low after the acknowledge        The transfer completes normally
+``reg_rst_n`` low during a transfer        ``reg_ack`` falls at once and the transfer ends
+                                           without an acknowledge. A write has taken effect
+                                           whole or not at all, never in part
+request in the first cycle after either    Carried out normally, after the port's internal
+reset ends                                 handshake has returned to idle
+=========================================  =================================================
+
+Every request gets exactly one acknowledge unless ``reg_rst_n`` cuts it, and
+a read returns its own register's value or the abort word, never the data of
+another transfer. While ``reg_rst_n`` is low, ``reg_ack`` is 0. A request
+raised near the start of a core reset may end in either of the first two
+ways.
+
+4. Registers
+============
+
+4.1 Map
+-------
+
+Addresses are word addresses. Bits that no field names read 0 and ignore
+writes, and addresses that the table does not list read 0 and ignore writes.
+The register map is listed below.
+
+===================  =========  ======  ==========================================
+Address              Name       Access  Fields
+===================  =========  ======  ==========================================
+``0x000``            CTRL       RW      bit 0 ``RUN``, bit 1 ``PAGE_START`` (write 1, reads 0), bit 2 reserved (reads 0)
+``0x001``            STATUS     RO      bits ``NUM_LANES-1:0`` lane busy
+``0x002``            ID         RO      ``0x4854_5300`` plus ``NUM_LANES``
+``0x100 + 2p``       PLANE_A    RW      bits 7:0 ``a[0]``, 15:8 ``a[1]``, 23:16 ``a[2]``, signed
+``0x101 + 2p``       PLANE_D    RW      bits 21:0 ``d``, signed
+``0x200 + 8R + o``   MAP        RW      bits 4:0 tetrahedron index
+``0x300 + t``        TETRA      RW      bits 3:0 ``V[0]``, 7:4 ``V[1]``, 11:8 ``V[2]``, 15:12 ``V[3]``
+``0x400 + 4t + k``   MATRIX     RW      bits 9:0 ``M[k][0]``, 19:10 ``M[k][1]``, 29:20 ``M[k][2]``, signed
+``0x500 + 2v``       VERTEX_C   RW      bits 11:0 ``VC[0]``, 23:12 ``VC[1]``
+``0x501 + 2v``       VERTEX_D   RW      bits 11:0 ``VC[2]``, 27:12 ``VD``
+===================  =========  ======  ==========================================
+
+The indices are plane ``p = 3R + i`` (region ``R`` 0 to 5, plane ``i`` 0 to
+2), outcome ``o`` 0 to 7, tetrahedron ``t`` 0 to 23, matrix row ``k`` 0 to 2
+(row 3 of each group, ``0x403 + 4t``, is not a register) and vertex ``v`` 0 to
+15. A ``MAP`` write of a value above 23 stores 23. Every register resets to 0
+with the core.
+
+4.2 Control and table writes
+----------------------------
+
+``RUN`` lets every lane accept pixels. ``PAGE_START`` moves every lane to
+pair 0, pixel 0 with its row-above flag clear (section 4.5 of the
+specification). It takes effect only when the same write leaves ``RUN`` at 0
+and no lane is busy. Otherwise it is ignored, while the ``RUN`` bit of the
+write still takes effect.
+
+Table writes (``0x100`` and above) are ignored while ``RUN`` is 1 or any lane
+is busy, and are acknowledged either way. Reads of every register are always
+carried out and return the current value. Firmware therefore writes the
+tables with ``RUN`` at 0 after the lanes have drained (``STATUS`` reads 0),
+then gives ``PAGE_START``, then sets ``RUN``.
+
+4.3 After a core reset
+----------------------
+
+A core reset clears the tables and ``RUN``, so firmware writes the tables
+again and sets ``RUN`` before the source restarts at pixel A0 of pair 0. A
+lane never accepts a pixel before ``RUN`` is set.

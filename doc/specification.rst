@@ -1,0 +1,376 @@
+.. ------------------------------------------------------------------
+.. specification.rst: remora-hts block specification
+.. ------------------------------------------------------------------
+
+=============================
+remora-hts block specification
+=============================
+
+1. Design
+=========
+
+remora-hts is the vector error-diffusion halftone separator of a page-wide
+printer ASIC. Each lane converts one strip of 3,072 pixels, two rows at a
+time, from three 12-bit channels in linearized colorant space into one 16-bit
+drop code a pixel (eight inks, two bits each). A strip is 3,000 printed pixels
+with 36 pixels of overlap on each side. The block holds ``NUM_LANES`` lanes
+(4, accepted range 2 to 5), one register file of tables shared by every lane,
+and a register port on its own clock. It is built in IHP SG13G2 and hardened
+as one flat level, ``hts_top``.
+
+The core clock ``clk`` runs at 128 MHz, which is the row rate of 40 kHz times
+3,200 cycles a strip row. A lane accepts one pixel a cycle, so a row pair of
+6,144 pixels takes 6,152 cycles (section 4.6) and fits in the 6,400 cycles
+that two strip rows allow.
+
+The ports, registers and the outcome of every request are given in
+``interface.rst``. This document gives the algorithm, the pipeline, the
+memories, clocks, resets, floorplan and budgets.
+
+2. Algorithm
+============
+
+2.1 Notation
+------------
+
+All arithmetic is on signed integers of unbounded width unless a saturation
+is named. ``floor(a / b)`` rounds toward minus infinity, so for a power of two
+it is an arithmetic right shift. ``sat14(a)`` clamps ``a`` to the range
+-8,192 to 8,191. Channel index ``j`` is 0, 1 or 2. A pixel's input color is
+``c[j]``, an unsigned 12-bit value.
+
+The tables are listed below. Their register layout is in ``interface.rst``.
+
+=============  =======================  ================================
+Table          Entries                  Field
+=============  =======================  ================================
+``PLANE``      6 regions x 3 planes     ``a[0..2]`` signed 8-bit, ``d`` signed 22-bit
+``MAP``        6 regions x 8 outcomes   tetrahedron index, 0 to 23
+``TETRA``      24 tetrahedra            vertex indices ``V[0..3]``, 4-bit each
+``MATRIX``     24 tetrahedra            ``M[k][j]``, k = 0..2, signed 10-bit
+``VERTEX``     16 vertices              color ``VC[j]`` unsigned 12-bit, drop code ``VD`` 16-bit
+=============  =======================  ================================
+
+2.2 Locator
+-----------
+
+The region is chosen from three pair comparisons of the input color:
+``g01 = c[0] >= c[1]``, ``g12 = c[1] >= c[2]`` and ``g02 = c[0] >= c[2]``.
+
+=========  =============================  ===================
+Region     Condition                      Order of channels
+=========  =============================  ===================
+0          ``g01`` and ``g12``            c0 >= c1 >= c2
+1          ``g01``, not ``g12``, ``g02``  c0 >= c2 > c1
+2          ``g01``, not ``g12``, not ``g02``  c2 > c0 >= c1
+3          not ``g01``, ``g02``           c1 > c0 >= c2
+4          not ``g01``, not ``g02``, ``g12``  c1 >= c2 > c0
+5          not ``g01``, not ``g12``       c2 > c1 > c0
+=========  =============================  ===================
+
+The three planes of region ``R`` are tested in parallel. Plane ``i`` gives
+the bit ``p[i] = (a[0] c[0] + a[1] c[1] + a[2] c[2] >= d)`` with the
+coefficients of ``PLANE[R][i]``, computed exactly. The outcome
+``o = p[0] + 2 p[1] + 4 p[2]`` and the region select the tetrahedron
+``t = MAP[R][o]``. The tetrahedron depends on the input color only, never on
+the diffused error, so its matrix and vertices are fetched ahead of the error
+loop.
+
+2.3 Corrected color and weights
+-------------------------------
+
+Each pixel has a base color ``b[j]``, which is its input color plus the error
+from the row above (section 2.5). The corrected color is
+``e[j] = sat14(b[j] + s7[j])``, where ``s7`` is the 7/16 share of the
+previous pixel of the same row, and 0 for the first pixel of a row.
+
+With ``u0 = V[0]`` of tetrahedron ``t``, the differences
+``dlt[j] = e[j] - VC[u0][j]`` give the weights of vertices 1 to 3 and,
+from them, that of vertex 0::
+
+    w[k+1] = M[k][0] dlt[0] + M[k][1] dlt[1] + M[k][2] dlt[2]    k = 0, 1, 2
+    w[0]   = 262144 - w[1] - w[2] - w[3]
+
+The matrix holds the barycentric coordinates scaled by 2^18, which firmware
+computes by inverting the tetrahedron's vertex matrix, so no divide sits in
+the pixel path. The chosen vertex is ``k* = `` the smallest ``k`` whose
+``w[k]`` is the largest of the four, so ties go to the lower vertex number.
+The pixel's drop code is ``VD[V[k*]]``.
+
+The value ranges that size the datapath follow from the saturation:
+``dlt`` lies in -12,287 to 8,191 (15 bits), each product in 24 bits, the sum
+of three in 26 bits and ``w[0]`` in 28 bits, all signed.
+
+2.4 Residual and shares
+-----------------------
+
+The residual is ``r[j] = e[j] - VC[V[k*]][j]``, in -12,287 to 8,191. It is
+split into four shares that add up to it exactly::
+
+    s7 = floor(7 r / 16)
+    s3 = floor(3 r / 16)
+    s5 = floor(5 r / 16)
+    s1 = r - s7 - s3 - s5
+
+``s7`` goes to the next pixel of the same row, and ``s3``, ``s5`` and ``s1``
+go to the pixels below-left, below and below-right. A share that would land
+outside pixels 0 to 3,071 is dropped, as is ``s7`` of pixel 3,071.
+
+2.5 Row pairs and the row above
+-------------------------------
+
+A lane works on row pairs. Row A is the upper row of a pair and row B the
+lower. Row pairs are numbered from 0 at the page start (section 4.5).
+
+The base color of row B pixel ``x`` takes its three shares from row A
+directly inside the lane::
+
+    b_B(x) = c_B(x) + s5_A(x) + s3_A(x+1) + s1_A(x-1)
+
+Row B's shares go to row A of the next pair through the line buffer. The sum
+for pixel ``x`` of that row is ``acc(x) = s5_B(x) + s3_B(x+1) + s1_B(x-1)``.
+One stored error code stands for four color codes, so the sum is divided by
+four with the remainder carried along the row::
+
+    tot(x)   = acc(x) + carry(x-1)           carry(-1) = 0
+    q(x)     = clamp(floor(tot(x) / 4), -511, 511)
+    carry(x) = tot(x) - 4 floor(tot(x) / 4)   (0 to 3)
+
+The scale of four keeps the error of light tints in range. At a flat tint of
+200 on an edge whose vertices are 0 and 4,095, row B settles near 911 codes of
+error for the row below, which is 227 stored codes. The carry keeps the
+rounding loss of a row under one code. Saturation discards the error beyond
+plus or minus 511 stored codes (2,044 color codes).
+
+Row A pixel ``x`` of pair ``n`` has ``b_A(x) = c_A(x) + 4 q(x)`` with the
+``q`` written by row B of pair ``n-1``. For pair 0 after a page start the
+row-above errors are taken as zero, ``b_A(x) = c_A(x)``, whatever the line
+buffer holds. The choice is made by pair number, not by whether a word was
+written, so drop codes never depend on gaps in the input or on stale or
+uninitialized SRAM contents.
+
+3. Block structure
+==================
+
+The units and their modules are listed below.
+
+====================  ==================  ==================================================
+Unit                  Module              Work
+====================  ==================  ==================================================
+Top                   ``hts_top``         lanes, register file, register port, reset synchronizers
+Lane                  ``hts_lane``        one strip, pixel input to drop-code output
+Pixel input           ``hts_pixel_in``    two-entry skid, row B delay of L pixels, slot order
+Locator               ``hts_locator``     pair comparisons, plane tests, tetrahedron request
+Weight unit           ``hts_weight``      loop stage 1: weights in carry-save form, candidate colors
+Decision unit         ``hts_decision``    loop stage 2: four-way compare, vertex, residual, shares
+Line-buffer control   ``hts_linebuf``     error sums, scaling, saturation, packing, SRAM access
+Drop-code output      ``hts_drop_out``    row A delay of L codes, two-entry skid
+Register file         ``hts_regfile``     tables, control, status, one read port a lane
+Register port         ``hts_regport``     request/acknowledge transfer across the clock domains
+Synchronizer          ``hts_sync``        two-flop synchronizer
+Reset synchronizer    ``hts_reset_sync``  asynchronous assert, synchronous release, test bypass
+Clock gate            ``hts_clock_gate``  wrapper of ``sg13g2_slgcp_1``
+SRAM                  ``hts_sram``        wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+====================  ==================  ==================================================
+
+4. Lane pipeline
+================
+
+4.1 Slots and steps
+-------------------
+
+A lane processes row A pixel ``x`` and row B pixel ``x - L`` in one step of
+two cycles, the row A pixel in the first slot and the row B pixel in the
+second. Every pipeline register of the lane advances on one enable, so a
+stall freezes the whole lane and the slot order is kept. The error loop
+therefore alternates between the rows, and the next pixel of a row follows
+two cycles later.
+
+Each row pair is processed in steps 0 to 3,071 + L. In steps 0 to L-1 the
+row B slot is empty, and in steps 3,072 to 3,071 + L the row A slot is empty.
+Row B's last L pixels are drained in those steps without further input. The
+next pair starts with step 0 after the last step of the previous pair.
+
+4.2 Stages
+----------
+
+The stages of one slot are listed below. The locator and table stages are
+first estimates for the register transfer level. Stage numbers count from the
+slot register.
+
+=======  ==================================================================
+Stage    Work
+=======  ==================================================================
+P0       slot register: row A pixel from the input, row B pixel from the L-pixel delay
+P1       pair comparisons, region
+P2       plane read from the register file
+P3       plane products
+P4       plane comparisons, outcome, map read
+P5       matrix and vertex index read
+P6       vertex color and drop code read
+P7       base color: row A from the line buffer, row B from the row A share sums
+P8, P9   delay, so that the next pixel's base is ready for loop stage 1
+S1       loop stage 1 (``hts_weight``)
+S2       loop stage 2 (``hts_decision``)
+S3       shares from the selected residual
+=======  ==================================================================
+
+4.3 Error loop
+--------------
+
+Loop stage 1 of pixel ``x`` takes its corrected color ``e(x)``, which stage 2
+of pixel ``x-1`` selected, and computes the three products sums of section
+2.3 in carry-save form. In parallel it forms the four candidate residuals
+``e(x) - VC[V[k]]`` and the four candidate corrected colors of the next pixel
+of the row, ``sat14(b(x+1) + floor(7 (e(x) - VC[V[k]]) / 16))``, since the next
+pixel's base is already registered two slots behind. Loop stage 2 adds the
+carry-save pairs, forms ``w[0]``, compares the four weights, and selects the
+vertex, the residual and the next corrected color with 4:1 multiplexers. The
+selected color is stage 1's input two cycles after the current pixel's, which
+is the two-cycle loop of the requirements.
+
+4.4 Second-row lag
+------------------
+
+The lag L is the smallest whole number of pixels by which row B trails row A
+so that the base of row B pixel ``x`` is registered in time for stage 1 of
+row B pixel ``x - 1``, which forms ``x``'s candidates.
+
+Counted in slots with no stall, a slot that is in P7 at time ``n`` is in S1 at
+``n + 3``, in S2 at ``n + 4`` and in S3 at ``n + 5``. Row A pixel ``x + 1`` is
+slot ``2x + 2``, so its shares are registered at the end of time ``2x + 7``
+and can be summed into a base at P7 from time ``2x + 8``. Row B pixel ``x`` is
+slot ``2(x + L) + 1``, so it reaches P7 at time ``2x + 2L + 1``. That is no
+earlier than ``2x + 8`` when L is at least 3.5, so L = 4. Its base is then
+registered at the end of time ``2x + 9`` and used by stage 1 of row B pixel
+``x - 1`` at time ``2x + 10``, as section 4.3 requires.
+
+4.5 Page start and the row-above flag
+-------------------------------------
+
+After a core reset, and after a ``PAGE_START`` command (``interface.rst``),
+every lane is at pair 0, pixel 0, and its row-above flag is clear. While the
+flag is clear, row A's errors are taken as zero. The flag is set when the
+lane moves from pair 0 to pair 1, that is when its step counter wraps at the
+end of pair 0, and it stays set until the next reset or page start. Line
+buffer words are read ahead of use, and the zero select is applied where a
+word is used, by the pair number of the pixel that uses it.
+
+4.6 Throughput
+--------------
+
+A pair takes 3,072 + L = 3,076 steps of two cycles, so a lane delivers 6,144
+drop codes in 6,152 cycles, 0.9987 codes a cycle, with the source always
+valid and the sink always ready. The input accepts no pixel in the last L
+steps of a pair, and the output delivers none in the first L steps of the
+next.
+
+4.7 Flow control
+----------------
+
+``pix_ready`` comes from a flop. The input skid holds two pixels, so a pixel
+is never lost or overwritten when the lane stalls. The output skid holds two
+codes and reports full from a flop. The lane advances in a cycle when its
+output skid is not full, when the slot at P0 has its pixel (or is empty by
+section 4.1), and when a row A slot at P7 has its line-buffer word. No input
+port reaches the advance enable through logic alone.
+
+5. Memories
+===========
+
+5.1 Line buffer
+---------------
+
+Each lane owns three ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros behind the
+wrapper ``hts_sram``. A word holds two pixels, pixel ``2w`` in bits 29 to 0
+and pixel ``2w + 1`` in bits 59 to 30, each as ``q`` of channels 0, 1 and 2
+in 10-bit two's complement from the low end. Bits 63 to 60 are written as
+zero. Bank ``k`` holds words ``512k`` to ``512k + 511``, so 1,536 words hold
+one row.
+
+In each group of four cycles the controller may make one read (for row A of
+the next use) and one write (from row B), in the order read, idle, write,
+idle, so a read's output is never disturbed before it is captured. Reads are
+made ahead of use into a small queue, and writes wait in a small queue, so
+the schedule runs freely while the lane stalls. The queues are deep enough
+that the line buffer never stalls a lane whose source and sink keep up.
+
+A row A pixel of pair ``n`` reads the word that row B of pair ``n - 1``
+wrote about 3,000 pixels earlier, and the read pointer of pair ``n`` reaches
+word 0 only after pair ``n - 1`` has written it, so reads and writes of one
+word never race.
+
+5.2 SRAM timing
+---------------
+
+The wrapper ties the BIST inputs low, the bit masks high and ``A_DLY`` high,
+as the macro's datasheet asks. Address, data and enables are launched from
+falling-edge registers beside the pins. That gives half a period for setup
+and for hold at the macro, whose address hold is up to 1.38 ns at the slow
+corner. The clock-to-output of 6.4 to 6.6 ns at the slow corner is longer than
+a period, so read data are captured in a register beside the pins two cycles
+after the read. An assertion in ``hts_linebuf`` proves that the capture
+register loads only in that cycle and that no access falls between the read
+and the capture. The constraints give this path a multicycle of 2 for setup
+and 1 for hold.
+
+6. Register file
+================
+
+``hts_regfile`` holds 4,445 bits of tables, the control register and status,
+in the core clock domain. Each table word is clocked through a clock gate
+enabled by its write enable. The file has one read port a lane. A port takes
+the lane's region (for the planes) and its region and outcome (for the
+tetrahedron), and returns registered planes, matrix, vertex colors and drop
+codes, about 500 bits, so the broadcast of the tables stays inside the file.
+
+Table writes are ignored while ``RUN`` is set or any lane is busy, so a pixel
+always sees one consistent set of tables. A table write is acknowledged
+either way.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks of each mode are listed below.
+
+======  ===========  ===========  ====================================
+Mode    ``clk``      ``reg_clk``  Case analysis
+======  ===========  ===========  ====================================
+func    7.8125 ns    20 ns        ``scan_en`` = 0, ``test_mode`` = 0
+shift   40 ns        40 ns        ``scan_en`` = 1, ``test_mode`` = 1
+======  ===========  ===========  ====================================
+
+``reg_clk`` is asynchronous to ``clk``. The register port crosses between
+them with two-flop synchronizers for the request, the acknowledge and each
+domain's reset state, and with held data for the address, write data and read
+data.
+
+7.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain.
+Both are active low, asserted asynchronously and released through a reset
+synchronizer of the domain (``hts_reset_sync``). In test mode the
+synchronizer output is replaced by the reset pin, so the tester controls
+every asynchronous reset during shift.
+
+A core reset clears every register, table and lane, sets ``RUN`` to 0 and
+puts every lane at the page start. The SRAM contents are kept but never used
+(section 2.5). A register-port reset clears the port's handshake state only.
+What each reset alone does to a transfer in flight is given in
+``interface.rst``.
+
+7.3 Scan and clock gating
+-------------------------
+
+Every flop is a scan flop, and the flow stitches 16 chains by location after
+global placement, each within one clock domain and of at most about 1,000
+flops, with falling-edge flops first in their chains. No chain ends on a
+synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
+``hts_clock_gate``, with their test enable on ``scan_en``. Register-file words
+are gated by their write enables and lane pipeline stages by their advance
+enable. The functional mode's path from ``scan_in`` has an exception, since
+the scan input is deselected while ``scan_en`` is 0.
