@@ -374,3 +374,130 @@ synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 are gated by their write enables and lane pipeline stages by their advance
 enable. The functional mode's path from ``scan_in`` has an exception, since
 the scan input is deselected while ``scan_en`` is 0.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The block is a rectangle of about 1.3:1, wide over high, at 62% utilization
+of the core by cells and macros. The sizes below are derived from the
+macro's size (784.48 x 191.34 um) and the area estimate of the plan. The
+outline is fixed at RTL freeze from the placed cell area of the first full
+pass and never grows.
+
+====================================  ==============  ==================================
+Item                                  Value           Derivation
+====================================  ==============  ==================================
+SRAM area                             1.80 mm2        12 x 784.48 x 191.34 um
+Placed cells (plan)                   2.10 mm2        synthesized area plus scan, tree, repair
+Core                                  2,860 x 2,200   (1.80 + 2.10) / 0.62 = 6.29 mm2 at 1.3:1
+Die                                   2,900 x 2,240   core plus a 20 um margin, 6.50 mm2
+Largest core within 7 mm2             2,977 x 2,281   at most 2.41 mm2 of placed cells at 62%
+====================================  ==============  ==================================
+
+8.2 Macro rows
+--------------
+
+The SRAMs form four rows of three, in two bands against the south and north
+core edges. In each band two rows face each other across a pin channel 150 um
+high, so the middle of the core is free of macros and the register file
+reaches every lane without crossing one. Facing banks share x, and the banks
+of a row start at x = 100, 1,037.8 and 1,975.6 um in core coordinates.
+
+=====  ====  ====================  ===========  ==============================
+Row    Lane  y (um)                Orientation  Pins face
+=====  ====  ====================  ===========  ==============================
+S0     0     0 to 191.34           FS           north, into the south channel
+S1     1     341.34 to 532.68      N            south, into the south channel
+N1     2     1,667.32 to 1,858.66  FS           north, into the north channel
+N0     3     2,008.66 to 2,200     N            south, into the north channel
+=====  ====  ====================  ===========  ==============================
+
+The gaps between banks form corridor A (x = 884.5 to 1,037.8 um) and
+corridor B (x = 1,822.3 to 1,975.6 um) through both bands, with 100 um at
+each end. A channel holds the two line-buffer controllers of its band with
+their falling-edge launch and capture registers, kept below about 50%
+placement density so that a later change finds free sites there. Placement
+halos keep cells off the macros' other three edges.
+
+8.3 Lanes and pins
+------------------
+
+The middle band (y = 532.68 to 1,667.32 um) holds the lanes as horizontal
+strips, lane 0 at the bottom, with the register file and its read ports in a
+strip across the full width between lanes 1 and 2. Pixels enter on the west
+edge and drop codes leave on the east edge at each lane's own height, so each
+lane's data flow runs west to east. A lane's line-buffer stream runs to its
+channel through the nearest corridor. The register port and both clocks
+enter on the north edge over corridors A and B.
+
+Signals route on Metal1 to Metal5. Metal5 runs horizontally, so it can cross
+the macro rows, but nothing crosses a row vertically outside the corridors
+and the ends.
+
+9. Timing budget
+================
+
+Setup uncertainty is 0.25 ns and hold uncertainty 50 ps, with 5% on-chip
+variation on cells and nets, at the slow corner (1.08 V, 125 C) for setup and
+at both the slow and the fast corner for hold. The budget of one core-clock
+stage is derived below.
+
+==========================================  =========
+Item                                        ns
+==========================================  =========
+Period                                      7.8125
+Setup uncertainty                           0.25
+Clock-to-output and setup of the scan flop  0.80
+Data derate (5% of the stage)               0.35
+Clock derate and skew                       0.15
+Logic                                       6.26
+==========================================  =========
+
+The main paths are budgeted below. Port budgets count from the mean clock
+arrival at the port registers.
+
+=========================================  ==========================================
+Path                                       Budget
+=========================================  ==========================================
+Error loop                                 two stages, each at most 6.2 ns of logic
+SRAM read                                  6.6 ns clock-to-output, captured two cycles later
+SRAM inputs                                falling-edge launch, half a period for setup and hold
+Pixel input pin to register                7.81 - 3.1 - 0.25 ns, less setup and derate, about 4.1 ns
+Register to drop-code pin                  7.81 - 3.5 - 0.25 ns, less clock-to-output, about 3.6 ns
+Register port                              20 - 9 - 0.25 ns each way on ``reg_clk``
+Table read and line-buffer transport       one registered stage a read, or a hop of up to 900 um
+Clock insertion delay                      at most 3.0 ns at the slow corner, 2.5 ns planned
+=========================================  ==========================================
+
+Placed timing at the slow corner, with scan flops, clock gates, on-chip
+variation and uncertainty, must be within 5% of the period (no worse than
+-0.39 ns) before routing is judged.
+
+10. Clock tree, scan and power grid
+===================================
+
+10.1 Clock tree
+---------------
+
+The core clock enters on the north edge over corridor B. A trunk carries it
+to the centre of the core, an H-tree to four quadrant taps, then leaf
+clusters of at most eight sinks, which is the fanout limit of the library.
+``sg13g2_slgcp_1`` has drive 1 and passes the 150 ps clock-slew limit only up
+to about 35 fF, so every clock gate drives one clock buffer and its sinks
+hang on that buffer. The twelve SRAM clock pins hang on the same register
+tree, and the insertion delay at every sink, SRAM pins included, stays within
+3.0 ns at the slow corner. The control register's leaf is buffer-driven and
+keeps room for one more sink.
+
+10.2 Power grid
+---------------
+
+The supply pins are TopMetal1 straps. The grid uses Metal1 rails, Metal5
+horizontal straps and TopMetal1 vertical straps, and Metal5 straps cross each
+SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2
+belongs to the chip. The block is fed where the chip's TopMetal2 straps
+cross its TopMetal1 straps, at the pitch given in ``integration.rst``, and
+the static drop stays within 3% of the supply on each rail.

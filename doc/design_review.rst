@@ -1,0 +1,144 @@
+.. ------------------------------------------------------------------
+.. design_review.rst: review findings and the tests that cover them
+.. ------------------------------------------------------------------
+
+=======================
+remora-hts design review
+=======================
+
+1. Findings
+===========
+
+The architecture was reviewed against the requirements before design work,
+and again by a second reading of the plan. Each finding below was shown with
+a failing case. The table gives the case, its severity, the fix taken or the
+reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - DR-1
+     - With a lag of two pixels, the 3/16 share of row A pixel x+1 reaches
+       row B pixel x after the loop needs it.
+     - high
+     - L derived from the pipeline in specification 4.4, L = 4. The
+       pixel input delays row B by L.
+     - Bench run ``lag`` (case ``tests/cases/lag``), checked against the
+       model.
+   * - DR-2
+     - An outline sized on synthesized area misses 62% once scan, the
+       clock tree and repair are added.
+     - high
+     - The outline is fixed from the placed area of the first full pass.
+       Flops whose inverted output is unused take ``sg13g2_sdfrbpq_1``.
+     - Synthesis run record with area before and after the scan swap.
+   * - DR-3
+     - One input register with a registered ready gives 0.5 pixel a
+       cycle or overwrites a held pixel.
+     - medium
+     - Two-entry skids at the input and the output, ready and full from
+       flops.
+     - Bench runs ``workload`` (``lane_pixels_per_cycle``) and
+       ``backpressure``.
+   * - DR-4
+     - A stage filled to 6.7 ns of logic reads about -0.4 ns once
+       register overhead, derate and skew are counted.
+     - medium
+     - 6.2 ns of logic a stage. Loop stage 1 forms the candidate colors
+       so that stage 2 is the compare and a 4:1 multiplexer.
+     - Slow-corner timing of the loop alone and of the placed block.
+   * - DR-5
+     - The locked cell count of 230,000 lets a design far above the
+       machine's capacity pass the size check.
+     - medium
+     - No change. The figure is a ceiling against gross error. The first
+       synthesis counts cells against 115,000 and 150,000.
+     - First synthesis run record and the ``size`` check.
+   * - DR-6
+     - A short core reset after an acknowledged write lets the core
+       replay the write and close the next read with the wrong data.
+     - high
+     - Each domain's reset state crosses through its own synchronizer,
+       the core acts only on a request that it saw rise from low, and a
+       cut transfer ends with the abort word.
+     - Bench run ``resets``, sweep over every cycle of a write and a read.
+   * - DR-7
+     - After reset the first row pair reads line-buffer words that were
+       never written.
+     - high
+     - Row A's errors are zero in pair 0 after a page start, chosen by
+       pair number.
+     - Bench run ``resets`` (core reset in mid-row and restart), gate
+       simulation from all-ones and random starts.
+   * - DR-8
+     - The incremental route of the change moves clock wiring while the
+       frozen clock-tree check stays green.
+     - high
+     - The change routes only its own nets with every other net held.
+     - Clock-net comparison between the base and the changed database.
+   * - DR-9
+     - The floorplan holds only four lanes.
+     - medium
+     - Four lanes is the planned size. Another count redoes the floorplan.
+     - First synthesis run record.
+   * - DR-10
+     - A falling-edge chain head far from its ``scan_in`` pin leaves the
+       functional mode half a period from the pin.
+     - high
+     - Functional-mode exception on ``scan_in`` with its reason.
+     - Functional-mode slow-corner slack from ``scan_in`` after
+       stitching, and the scan shift simulation.
+   * - DR-11
+     - A drive-1 clock gate with eight sinks breaks the clock slew limit,
+       and the changed revision's flop has no room on its leaf.
+     - medium
+     - Every clock gate drives one clock buffer that carries its sinks.
+       The control register's leaf keeps a spare sink.
+     - Sign-off ``clocks`` on both databases, and the clock script.
+   * - SR-1
+     - Stored errors counted in color codes clip at 511, so tints below
+       about 320 on a 0 to 4,095 edge never print.
+     - high
+     - One stored code stands for four color codes, with the remainder
+       carried along the row (specification 2.5).
+     - Model self-test of the flat tint, bench run ``tables`` (clamp hit).
+   * - SR-2
+     - A request raised while only the core is in reset waits for an
+       acknowledge that never comes.
+     - high
+     - The port holds the request until the core is alive and then
+       carries it out (interface 3.2).
+     - Bench run ``resets``, request raised during a core reset.
+   * - SR-3
+     - Nothing marks the start of a page, so the last pair's errors flow
+       into the next page.
+     - medium
+     - ``PAGE_START`` in CTRL, legal with ``RUN`` at 0 and the lanes idle.
+       A lane accepts no pixel before ``RUN`` is set.
+     - Bench runs ``workload`` and ``resets``.
+   * - SR-4
+     - A rising-edge chain head before falling-edge flops makes the two
+       hold one value, so a test bit is lost.
+     - medium
+     - Falling-edge flops first in every chain, no rising-edge head, and
+       the functional-mode exception on ``scan_in``.
+     - Scan shift simulation with distinct values in neighbouring flops.
+   * - SR-5
+     - The order of the two rows at the ports is open, so a formatter
+       that alternates rows misplaces codes.
+     - medium
+     - ``A0 B0 A1 B1`` at both ports. The lag stays inside the lane and
+       each pair drains without further input.
+     - Bench runs ``workload`` and ``backpressure``, every code in order.
+   * - SR-6
+     - A row-above flag set when the first pair's last word is written
+       zeroes the second pair's first errors, depending on input gaps.
+     - medium
+     - The zero select follows the pair number of the pixel.
+     - Bench run ``backpressure`` against the model over two pairs.
