@@ -5,7 +5,7 @@
 from fractions import Fraction
 from math import floor, gcd
 
-from hts_model import (ERROR_LIMIT, PLANES_PER_REGION, REGIONS, TETRAHEDRA, WEIGHT_ONE, Tables,
+from hts_model import (PLANES_PER_REGION, REGIONS, TETRAHEDRA, WEIGHT_ONE, Tables,
                        outcome_of, to_field)
 
 # The color cube is cut into the six order tetrahedra of the locator's
@@ -218,10 +218,6 @@ def realistic_tables():
     return tables
 
 
-def geometric_corners(tables, tetrahedron):
-    return [tables.vertex_color[v] for v in tables.tetra[tetrahedron]]
-
-
 if __name__ == "__main__":
     realistic = realistic_tables()
     for region in range(REGIONS):
@@ -229,4 +225,3 @@ if __name__ == "__main__":
             print(f"plane {region}.{plane}: a {realistic.plane_a[region][plane]} d {realistic.plane_d[region][plane]}")
     for tetrahedron in range(TETRAHEDRA):
         print(f"tetrahedron {tetrahedron:2}: V {realistic.tetra[tetrahedron]} M {realistic.matrix[tetrahedron]}")
-    print(f"error limit {ERROR_LIMIT}")

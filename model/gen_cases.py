@@ -8,6 +8,7 @@ import colorsys
 import math
 import random
 import sys
+import textwrap
 from pathlib import Path
 
 import hts_model as model
@@ -18,6 +19,9 @@ CASES = ROOT / "tests" / "cases"
 WIDTH = model.STRIP_PIXELS
 
 CONTROL_START = [(model.ADDR_CTRL, model.CTRL_PAGE_START), (model.ADDR_CTRL, model.CTRL_RUN)]
+ECO_START     = [(model.ADDR_CTRL, model.CTRL_PAGE_START | model.CTRL_NARROW_ERROR),
+                 (model.ADDR_CTRL, model.CTRL_RUN | model.CTRL_NARROW_ERROR)]
+READ_SPAN     = 0x600
 
 # ==================================================================
 # Pixel content
@@ -36,6 +40,17 @@ def hue_color(hue, saturation, value):
     return tuple(4095 * c for c in colorsys.hsv_to_rgb(hue % 1.0, saturation, value))
 
 
+def sample_in(tables, tetrahedron, rng, bias=(1, 1, 1, 1)):
+    corners = [tables.vertex_color[v] for v in tables.tetra[tetrahedron]]
+    for _ in range(1000):
+        weights = [rng.random() * b for b in bias]
+        total = sum(weights)
+        color = tuple(clip(sum(weights[k] * corners[k][j] for k in range(4)) / total) for j in range(3))
+        if model.tetrahedron_of(tables, color) == tetrahedron:
+            return color
+    raise ValueError(f"no color found inside tetrahedron {tetrahedron}")
+
+
 def stream_of(rows):
     stream = []
     for pair in range(0, len(rows), 2):
@@ -50,17 +65,20 @@ def stream_of(rows):
 # ==================================================================
 
 
-def write_case(name, writes, streams, limit=model.ERROR_LIMIT):
+def write_case(name, writes, streams, limit=model.ERROR_LIMIT, read_back=False):
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
     registers = model.RegisterFile(revision="eco" if limit == model.ECO_ERROR_LIMIT else "base")
     for address, data in writes:
         registers.write(address, data)
-    if registers.error_limit != limit:
-        raise ValueError(f"{name}: register writes give limit {registers.error_limit}, not {limit}")
+    if registers.error_limit != limit or not registers.running:
+        raise ValueError(f"{name}: register writes leave RUN at 0 or give limit {registers.error_limit}")
     tables = registers.tables()
 
     model.write_hex(folder / "tables.hex", [model.pack_write(a, d) for a, d in writes], model.TABLE_DIGITS)
+    if read_back:
+        values = [model.pack_write(a, registers.read(a)) for a in range(READ_SPAN)]
+        model.write_hex(folder / "read.hex", values, model.TABLE_DIGITS)
     lanes = []
     for lane, stream in enumerate(streams):
         results = model.run_lane_pairs(tables, stream, limit)
@@ -88,6 +106,10 @@ def coverage_table(lanes):
                      f"{statistics.error_high} / {statistics.error_low}",
                      str(statistics.edge_residual)))
     return rst_table(header, rows)
+
+
+def wrap(text):
+    return textwrap.fill(text, width=76)
 
 
 def rst_table(header, rows):
@@ -155,6 +177,263 @@ listed below.
 
 
 # ==================================================================
+# Tables
+# ==================================================================
+
+TIE_TETRAHEDRA = {4: (1, 0), 17: (2, 1)}
+RISING_TETRAHEDRON = 1
+FALLING_TETRAHEDRON = 22
+IGNORED_ADDRESSES = (0x003, 0x0FF, 0x124, 0x230, 0x318, 0x403, 0x45F, 0x520, 0x5FF, 0xFFF)
+
+
+def stress_tables():
+    tables = realistic_tables()
+    for tetrahedron, (copy_to, copy_from) in TIE_TETRAHEDRA.items():
+        rows = list(tables.matrix[tetrahedron])
+        rows[copy_to] = rows[copy_from]
+        tables.matrix[tetrahedron] = tuple(rows)
+
+    # The rising tetrahedron keeps only paper and light grey, so the residual
+    # of dense colors grows until the corrected color and the stored error
+    # saturate. The falling one keeps only full coverage and red, with every
+    # matrix entry at -512, so light colors saturate low and the widest
+    # products of the weight unit occur.
+    tables.tetra[RISING_TETRAHEDRON] = (0, 15, 0, 15)
+    tables.matrix[RISING_TETRAHEDRON] = ((511, 511, 511), (-512, -512, -512), (0, 0, 0))
+    tables.tetra[FALLING_TETRAHEDRON] = (7, 6, 7, 6)
+    tables.matrix[FALLING_TETRAHEDRON] = ((-512, -512, -512),) * 3
+    tables.validate()
+    return tables
+
+
+def stress_writes(tables, control, rng):
+    writes = []
+    for address, data in model.tables_to_writes(tables):
+        mask = model.field_mask(address)
+        if model.ADDR_MAP <= address < model.ADDR_MAP + 48 and data == 23:
+            data = rng.choice((24, 31))
+        writes.append((address, data | (rng.getrandbits(32) & ~mask)))
+    for address in IGNORED_ADDRESSES + (model.ADDR_STATUS, model.ADDR_ID):
+        writes.append((address, rng.getrandbits(32)))
+    writes += control
+    writes += [(model.ADDR_VERTEX + 3, 0xFFFF_FFFF), (model.ADDR_MAP, 23), (model.ADDR_TETRA + 7, 0)]
+    return writes
+
+
+def tables_rows(lane, rng):
+    geometry = realistic_tables()
+    rising = lambda: sample_in(geometry, RISING_TETRAHEDRON, rng, (1, 3, 1, 1))
+    falling = lambda: sample_in(geometry, FALLING_TETRAHEDRON, rng, (6, 2, 1, 1))
+    left, right = (rising, falling) if lane % 2 == 0 else (falling, rising)
+    order = list(range(model.TETRAHEDRA))
+    rows = []
+    for row in range(4):
+        rng.shuffle(order)
+        middle = []
+        for tetrahedron in order:
+            color = sample_in(geometry, tetrahedron, rng)
+            middle += [noisy(color, rng, 6) for _ in range(40)]
+        for tetrahedron in TIE_TETRAHEDRA:
+            middle += [sample_in(geometry, tetrahedron, rng) for _ in range(160)]
+        middle += [rising() for _ in range(120)]
+        middle += [falling() for _ in range(120)]
+        while len(middle) < WIDTH - 16:
+            middle.append(tuple(rng.randrange(4096) for _ in range(3)))
+        shift = rng.randrange(len(middle))
+        middle = middle[shift:] + middle[:shift]
+        rows.append([left() for _ in range(8)] + middle + [right() for _ in range(8)])
+    return rows
+
+
+def tables_streams():
+    return [stream_of(tables_rows(lane, random.Random(200 + lane))) for lane in range(model.NUM_LANES)]
+
+
+def check_stress(name, lanes, limit):
+    for lane, (_, statistics) in enumerate(lanes):
+        problems = []
+        if len(statistics.tetrahedra) != model.TETRAHEDRA:
+            problems.append("a tetrahedron is unused")
+        if len(statistics.vertices) != model.VERTICES:
+            problems.append("a vertex is never chosen")
+        if statistics.ties < 100:
+            problems.append("too few ties")
+        if not (statistics.color_high and statistics.color_low and statistics.error_high and statistics.error_low):
+            problems.append("a saturation is not hit")
+        if statistics.edge_residual < 4 * limit:
+            problems.append("the edge residuals are small")
+        if problems:
+            raise ValueError(f"{name} lane {lane}: " + ", ".join(problems))
+
+
+def choice_table(lanes):
+    total = model.Statistics()
+    for _, statistics in lanes:
+        total.merge(statistics)
+    rows = []
+    for index in range(model.TETRAHEDRA):
+        vertex = str(total.vertices[index]) if index < model.VERTICES else ""
+        rows.append((str(index), str(total.tetrahedra[index]), vertex))
+    return rst_table(("Index", "Pixels in tetrahedron", "Choices of vertex"), rows), total
+
+
+def make_tables():
+    tables = stress_tables()
+    writes = stress_writes(tables, CONTROL_START, random.Random(300))
+    _, lanes = write_case("tables", writes, tables_streams(), read_back=True)
+    check_stress("tables", lanes, model.ERROR_LIMIT)
+    choices, total = choice_table(lanes)
+    text = f"""\
+The tables case runs a table set made from the realistic one with four
+changes, so that every table path and saturation is exercised, for two row
+pairs a lane. Tetrahedra 4 and 17 repeat one matrix row in another, so two
+of their weights are always equal and every pixel whose largest weight is the
+repeated one is an exact tie that goes to the lower vertex. Tetrahedron 1
+keeps only paper and light grey (vertices 0, 15, 0, 15) with matrix entries
+at 511 and -512, so dense colors in it drive the corrected color above 8,191
+and the stored error to 511. Tetrahedron 22 keeps only full coverage and red
+(vertices 7, 6, 7, 6) with every matrix entry at -512, so light colors in it
+drive both below their ranges, with the widest weight products and a
+three-way tie on every pixel.
+
+Each row holds 40 pixels in each of the 24 tetrahedra in a shuffled order,
+160 pixels in each tie tetrahedron, 120 in each saturating one and random
+colors for the rest, rotated by a random amount. The first and last eight
+pixels of every row lie in the saturating tetrahedra, so the row edges carry
+large residuals, rising at the left edge of lanes 0 and 2 and falling at the
+left edge of lanes 1 and 3.
+
+``tables.hex`` sets every data bit that no field names at random, writes 24 or 31 to the ``MAP`` entries that select tetrahedron 23
+(both store 23), and writes random data to ``STATUS``, ``ID``, row 3 of a
+matrix group and addresses that the map does not list, all of which must be
+ignored. After ``RUN`` is set it writes ``VERTEX_D`` of vertex 1, ``MAP``
+entry 0 and ``TETRA`` 7, which must be ignored too. ``read.hex`` holds the
+value that each address from ``0x000`` to ``0x5FF`` reads after these writes
+with every lane idle, in the format of ``tables.hex``.
+
+The coverage per lane is listed below.
+
+{coverage_table(lanes)}
+
+{wrap(f"Over all lanes there are {total.ties} ties, {total.color_high} high and "
+       f"{total.color_low} low color clamps and {total.error_high} high and "
+       f"{total.error_low} low error clamps. The pixels that fall in each "
+       f"tetrahedron and the choices of each vertex, summed over the lanes, are "
+       f"listed below.")}
+
+{choices}
+"""
+    return text
+
+
+# ==================================================================
+# ECO tables
+# ==================================================================
+
+
+def make_eco_tables(base_codes):
+    tables = stress_tables()
+    writes = stress_writes(tables, ECO_START, random.Random(300))
+    _, lanes = write_case("eco_tables", writes, tables_streams(), model.ECO_ERROR_LIMIT, read_back=True)
+    check_stress("eco_tables", lanes, model.ECO_ERROR_LIMIT)
+    rows = []
+    for lane, (_, statistics) in enumerate(lanes):
+        eco_codes = model.read_hex(CASES / "eco_tables" / f"drop_{lane}.hex", model.DROP_DIGITS)
+        differ = sum(a != b for a, b in zip(eco_codes, base_codes[lane]))
+        rows.append((str(lane), f"{statistics.error_high} / {statistics.error_low}", str(differ)))
+    text = f"""\
+The eco_tables case holds the drop codes of the later revision, in which
+``CTRL`` bit 2 makes the line buffer store errors clamped at plus or minus
+255 instead of 511. Its pixels and table writes are those of the tables case,
+except that both ``CTRL`` writes also set bit 2. The base revision ignores
+that bit, so its drop codes differ from these, and the model checks this case
+as the later revision (``--revision auto`` takes it from bit 2). The interface
+does not yet name the bit, and bit 2, now reserved, is assumed. The clamp
+counts and the codes that differ from the tables case are listed below.
+
+{rst_table(("Lane", "Error clamps at 255", "Codes that differ"), rows)}
+
+The coverage per lane is listed below.
+
+{coverage_table(lanes)}
+"""
+    return text
+
+
+# ==================================================================
+# Lag
+# ==================================================================
+
+LAG_POSITIONS = ((1,), (1000,), (3071,), (1536, 2600))
+LAG_TONES = ((2048, 1800, 1200), (1500, 1500, 1500), (1300, 2200, 2600), (2600, 900, 2000),
+             (1800, 2400, 1000), (900, 1400, 2100), (2400, 2400, 2400), (1000, 3000, 1700),
+             (3100, 2500, 1200), (700, 700, 1900))
+LAG_EXTREMES = ((4095, 0, 0), (0, 4095, 0), (0, 0, 4095), (4095, 4095, 0), (0, 4095, 4095),
+                (4095, 0, 4095), (0, 0, 0), (4095, 4095, 4095), (3071, 1024, 0), (0, 1024, 3071),
+                (1024, 0, 3071), (3071, 0, 1024), (1024, 3071, 0), (0, 3071, 1024))
+
+
+def lag_pair(tone, extreme, positions):
+    row_a = [tone] * WIDTH
+    for position in positions:
+        row_a[position] = extreme
+    return row_a, [tone] * WIDTH
+
+
+def lag_search(tables, lane, used):
+    positions = LAG_POSITIONS[lane]
+    tones = LAG_TONES[lane:] + LAG_TONES[:lane]
+    for tone in tones:
+        if tone in used:
+            continue
+        for extreme in LAG_EXTREMES:
+            row_a, row_b = lag_pair(tone, extreme, positions)
+            kept = model.run_pair(tables, row_a, row_b)
+            withheld = model.run_pair(tables, row_a, row_b, withheld_s3=set(positions))
+            if all(kept.row_b.codes[p - 1] != withheld.row_b.codes[p - 1] for p in positions):
+                flat = model.run_pair(tables, [tone] * WIDTH, row_b)
+                return tone, extreme, row_a, row_b, kept, withheld, flat
+    raise ValueError(f"lag lane {lane}: no tone makes row B depend on the 3/16 share")
+
+
+def make_lag():
+    tables = realistic_tables()
+    writes = model.tables_to_writes(tables) + CONTROL_START
+    streams = []
+    rows = []
+    used = set()
+    for lane in range(model.NUM_LANES):
+        tone, extreme, row_a, row_b, kept, withheld, flat = lag_search(tables, lane, used)
+        used.add(tone)
+        streams.append(stream_of([row_a, row_b]))
+        for position in LAG_POSITIONS[lane]:
+            x = position - 1
+            share = tuple(kept.row_a.shares[position][j][1] for j in range(3))
+            rows.append((str(lane), str(position), str(tone), str(extreme),
+                         str(kept.row_a.residuals[position]), str(share),
+                         f"{kept.row_b.codes[x]:04x}", f"{withheld.row_b.codes[x]:04x}",
+                         f"{flat.row_b.codes[x]:04x}"))
+    write_case("lag", writes, streams)
+    header = ("Lane", "x+1", "Tone", "A(x+1)", "Residual of A(x+1)", "3/16 share",
+              "B(x)", "Without share", "Flat")
+    text = f"""\
+The lag case covers the second-row lag. Each lane holds one row pair of the
+realistic table set, a flat tone in both rows with one extreme color in row A
+at pixel x+1, so that the 3/16 share of A(x+1) is the only share that reaches
+row B pixel x from it. The tone and the extreme color are the first of a
+fixed list, not taken by another lane, for which B(x)'s drop code changes
+when that share is withheld.
+A lane that sums row B's base before A(x+1) is decided therefore gives a
+wrong code at B(x). The positions, colors and codes are listed below, with
+B(x)'s code as expected, as it is without the share, and as it is when row A
+is flat.
+
+{rst_table(header, rows)}
+"""
+    return text
+
+
+# ==================================================================
 # README
 # ==================================================================
 
@@ -171,7 +450,7 @@ remora-hts cases
 ========
 
 Every file in these folders is generated by ``model/gen_cases.py`` from the
-reference model in ``model/hts_model.py`` and the table set of
+reference model in ``model/hts_model.py`` and the realistic table set of
 ``model/firmware.py``, with fixed seeds, so a regeneration gives the same
 bytes. They are regenerated with::
 
@@ -191,7 +470,10 @@ File            Digits  Entry
 ``tables.hex``  11      register write, ``{addr[11:0], data[31:0]}``, in order
 ``pix_L.hex``   9       pixel of lane L in port order, ``{c2, c1, c0}``
 ``drop_L.hex``  4       expected drop code of lane L in port order
+``read.hex``    11      expected read of each address, ``{addr, data}``
 ==============  ======  =====================================================
+
+Only the tables and eco_tables cases hold ``read.hex``.
 
 Port order is ``A0 B0 A1 B1 ... A3071 B3071`` for each row pair, and the
 first pair of every lane follows a page start. ``tables.hex`` ends with a
@@ -208,7 +490,11 @@ largest residual magnitude of a channel at pixel 0 or 3,071.
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the cases under tests/cases")
     parser.parse_args(argv)
-    sections = [("workload", make_workload())]
+    sections = [("workload", make_workload()), ("tables", make_tables())]
+    base_codes = [model.read_hex(CASES / "tables" / f"drop_{lane}.hex", model.DROP_DIGITS)
+                  for lane in range(model.NUM_LANES)]
+    sections.append(("eco_tables", make_eco_tables(base_codes)))
+    sections.append(("lag", make_lag()))
     text = README_HEAD
     for number, (name, body) in enumerate(sections, start=2):
         title = f"{number}. Case ``{name}``"

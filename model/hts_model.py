@@ -30,7 +30,6 @@ LINE_WORDS        = STRIP_PIXELS // 2
 BANK_WORDS        = 512
 NUM_LANES         = 4
 ID_BASE           = 0x4854_5300
-ABORT_WORD        = 0xFFFF_FFFF
 
 ADDR_CTRL         = 0x000
 ADDR_STATUS       = 0x001
@@ -104,17 +103,6 @@ class Tables:
                 raise ValueError(f"VC[{vertex}] out of range")
             if not 0 <= self.vertex_drop[vertex] < 1 << 16:
                 raise ValueError(f"VD[{vertex}] out of range")
-
-    def copy(self):
-        return Tables(
-            plane_a=[list(row) for row in self.plane_a],
-            plane_d=[list(row) for row in self.plane_d],
-            map=[list(row) for row in self.map],
-            tetra=list(self.tetra),
-            matrix=list(self.matrix),
-            vertex_color=list(self.vertex_color),
-            vertex_drop=list(self.vertex_drop),
-        )
 
 
 # ==================================================================
