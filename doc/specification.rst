@@ -97,7 +97,9 @@ the pixel path. The chosen vertex is ``k* = `` the smallest ``k`` whose
 ``w[k]`` is the largest of the four, so ties go to the lower vertex number.
 The pixel's drop code is ``VD[V[k*]]``.
 
-The value ranges that size the datapath follow from the saturation:
+The base of row B lies in -6,911 to 8,703, and the sum of a base and its
+``s7`` in -12,287 to 12,286 before ``sat14``, so that sum needs 15 bits.
+The value ranges that size the weights follow from the saturation:
 ``dlt`` lies in -12,287 to 8,191 (15 bits), each product in 24 bits, the sum
 of three in 26 bits and ``w[0]`` in 28 bits, all signed.
 
@@ -137,9 +139,10 @@ four with the remainder carried along the row::
     carry(x) = tot(x) - 4 floor(tot(x) / 4)   (0 to 3)
 
 The scale of four keeps the error of light tints in range. At a flat tint of
-200 on an edge whose vertices are 0 and 4,095, row B settles near 911 codes of
-error for the row below, which is 227 stored codes. The carry keeps the
-rounding loss of a row under one code. Saturation discards the error beyond
+200 on an edge whose vertices are 0 and 4,095, the stored errors swing between
+about -140 and 280 codes over the pairs, so they are never clipped, where a
+scale of one would clip them at 511 and print no dot at all. The carry keeps
+the rounding loss of a row under one code. Saturation discards the error beyond
 plus or minus 511 stored codes (2,044 color codes).
 
 Row A pixel ``x`` of pair ``n`` has ``b_A(x) = c_A(x) + 4 q(x)`` with the
