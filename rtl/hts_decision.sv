@@ -1,0 +1,154 @@
+// ------------------------------------------------------------------
+// hts_decision.sv: vertex decision, residual and error shares
+// ------------------------------------------------------------------
+
+module hts_decision #(
+    parameter int TAG_W = 16
+) (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                scan_en,
+    input  logic                advance,
+
+    input  logic                s1_valid,
+    input  logic [TAG_W-1:0]    s1_tag,
+    input  logic [25:0]         s1_weight_sum [3],
+    input  logic [25:0]         s1_weight_carry [3],
+    input  logic signed [14:0]  s1_residual [4][3],
+    input  logic signed [13:0]  s1_next_color [4][3],
+    input  logic [15:0]         s1_vertex_code [4],
+
+    output logic signed [13:0]  feedback_color [3],
+
+    output logic                result_valid,
+    output logic [TAG_W-1:0]    result_tag,
+    output logic [15:0]         result_code,
+    output logic [1:0]          result_vertex,
+
+    output logic                share_valid,
+    output logic [TAG_W-1:0]    share_tag,
+    output logic signed [14:0]  share_s3 [3],
+    output logic signed [14:0]  share_s5 [3],
+    output logic signed [14:0]  share_s1 [3]
+);
+
+    // ------------------------------------------------------------------
+    // Weight comparisons
+    // ------------------------------------------------------------------
+
+    // Each carry-save pair sums to its weight plus ROW_BIAS, the bias of the
+    // Booth rows in hts_weight. The bias cancels in a difference of two of
+    // the weights 1 to 3, and w0 - w[b] takes it four times. Every difference
+    // is formed in 28 bits, where it cannot overflow, and only its sign is
+    // used.
+    localparam logic [27:0] ROW_BIAS    = 28'(3 * ((1 << 15) + (1 << 17) + (1 << 19) + (1 << 21) + (1 << 23)));
+    localparam logic [27:0] W0_CONSTANT = 28'(1 << 18) + 4 * ROW_BIAS;
+
+    logic [27:0] sum1;
+    logic [27:0] carry1;
+    logic [27:0] sum2;
+    logic [27:0] carry2;
+    logic [27:0] sum3;
+    logic [27:0] carry3;
+
+    assign sum1   = 28'(s1_weight_sum[0]);
+    assign carry1 = 28'(s1_weight_carry[0]);
+    assign sum2   = 28'(s1_weight_sum[1]);
+    assign carry2 = 28'(s1_weight_carry[1]);
+    assign sum3   = 28'(s1_weight_sum[2]);
+    assign carry3 = 28'(s1_weight_carry[2]);
+
+    logic       ge01;
+    logic       ge02;
+    logic       ge03;
+    logic       ge12;
+    logic       ge13;
+    logic       ge23;
+
+    assign ge01 = $signed(W0_CONSTANT - (sum1 << 1) - (carry1 << 1) - sum2 - carry2 - sum3 - carry3) >= 0;
+    assign ge02 = $signed(W0_CONSTANT - sum1 - carry1 - (sum2 << 1) - (carry2 << 1) - sum3 - carry3) >= 0;
+    assign ge03 = $signed(W0_CONSTANT - sum1 - carry1 - sum2 - carry2 - (sum3 << 1) - (carry3 << 1)) >= 0;
+    assign ge12 = $signed(sum1 + carry1 - sum2 - carry2) >= 0;
+    assign ge13 = $signed(sum1 + carry1 - sum3 - carry3) >= 0;
+    assign ge23 = $signed(sum2 + carry2 - sum3 - carry3) >= 0;
+
+    // ------------------------------------------------------------------
+    // Largest weight, ties to the lower vertex
+    // ------------------------------------------------------------------
+
+    logic [1:0] vertex;
+
+    always_comb begin
+        if (ge01 && ge02 && ge03) begin
+            vertex = 2'd0;
+        end else if (ge12 && ge13) begin
+            vertex = 2'd1;
+        end else if (ge23) begin
+            vertex = 2'd2;
+        end else begin
+            vertex = 2'd3;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 2 register
+    // ------------------------------------------------------------------
+
+    logic signed [14:0] residual [3];
+    logic               data_clk;
+
+    hts_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_valid <= 1'b0;
+            share_valid  <= 1'b0;
+        end else if (advance) begin
+            result_valid <= s1_valid;
+            share_valid  <= result_valid;
+        end
+    end
+
+    always_ff @(posedge data_clk) begin
+        result_tag     <= s1_tag;
+        result_code    <= s1_vertex_code[vertex];
+        result_vertex  <= vertex;
+        residual       <= s1_residual[vertex];
+        feedback_color <= s1_next_color[vertex];
+    end
+
+    // ------------------------------------------------------------------
+    // Shares
+    // ------------------------------------------------------------------
+
+    logic signed [14:0] share7 [3];
+    logic signed [14:0] share3 [3];
+    logic signed [14:0] share5 [3];
+    logic signed [14:0] share1 [3];
+
+    always_comb begin
+        for (int j = 0; j < 3; j++) begin
+            share7[j] = 15'((7 * 18'(residual[j])) >>> 4);
+            share3[j] = 15'((3 * 18'(residual[j])) >>> 4);
+            share5[j] = 15'((5 * 18'(residual[j])) >>> 4);
+            share1[j] = residual[j] - share7[j] - share3[j] - share5[j];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 3 register
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge data_clk) begin
+        share_tag <= result_tag;
+        share_s3  <= share3;
+        share_s5  <= share5;
+        share_s1  <= share1;
+    end
+
+endmodule
