@@ -203,12 +203,16 @@ module tb_loop;
     endfunction
 
     function automatic int pick_corner(input int values [8]);
-        return values[$urandom_range(7)];
+        bit [2:0] index;
+        index = 3'($urandom_range(7));
+        return values[index];
     endfunction
 
     function automatic int pick_base();
         int corners [8] = '{-65536, 65535, -8193, 8192, -8192, 8191, 0, 4095};
-        case ($urandom_range(9))
+        int kind;
+        kind = $urandom_range(9);
+        case (kind)
             0:       return pick_corner(corners);
             1:       return pick(-65536, 65535);
             2:       return pick(-12000, 12000);
@@ -218,7 +222,9 @@ module tb_loop;
 
     function automatic int pick_entry();
         int corners [8] = '{-512, 511, 0, -1, 1, 256, -256, 510};
-        case ($urandom_range(7))
+        int kind;
+        kind = $urandom_range(7);
+        case (kind)
             0:       return pick_corner(corners);
             1:       return pick(-3, 3);
             default: return pick(-512, 511);
@@ -246,7 +252,8 @@ module tb_loop;
         int entry;
 
         channel = $urandom_range(2);
-        step    = steps[$urandom_range(5)];
+        step    = $urandom_range(5);
+        step    = steps[step];
         slot.first = 1'b1;
         for (int j = 0; j < 3; j++) begin
             slot.base[j] = slot.color[0][j] + ((j == channel) ? step : 0);
