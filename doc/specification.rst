@@ -101,7 +101,8 @@ The base of row B lies in -6,911 to 8,703, and the sum of a base and its
 ``s7`` in -12,287 to 12,286 before ``sat14``, so that sum needs 15 bits.
 The value ranges that size the weights follow from the saturation:
 ``dlt`` lies in -12,287 to 8,191 (15 bits), each product in 24 bits, the sum
-of three in 26 bits and ``w[0]`` in 28 bits, all signed.
+of three in 26 bits and ``w[0]`` in 27 bits, all signed. A difference of two
+weights, as the compare forms it, needs 28 bits.
 
 2.4 Residual and shares
 -----------------------
@@ -222,7 +223,7 @@ S3       shares from the selected residual
 --------------
 
 Loop stage 1 of pixel ``x`` takes its corrected color ``e(x)``, which stage 2
-of pixel ``x-1`` selected, and computes the three products sums of section
+of pixel ``x-1`` selected, and computes the three product sums of section
 2.3 in carry-save form. In parallel it forms the four candidate residuals
 ``e(x) - VC[V[k]]`` and the four candidate corrected colors of the next pixel
 of the row, ``sat14(b(x+1) + floor(7 (e(x) - VC[V[k]]) / 16))``, since the next
