@@ -1,0 +1,12 @@
+# ------------------------------------------------------------------
+# tools.mk: commands of the tools that run each stage
+# ------------------------------------------------------------------
+
+# synthesis: gatesyn, by its own Tcl script
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# floorplan, grid, scan, placement and later stages: laypnr on OpenROAD Tcl
+PLACE_ROUTE = laypnr -no_init -exit
+
+# pictures: OpenROAD's viewer without a display
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
