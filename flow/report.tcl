@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------
+# report.tcl: timing and area of a checkpoint in one mode
+# ------------------------------------------------------------------
+
+source flow/config.tcl
+set_thread_count $flow::threads
+
+foreach lib $kit::slow_libs {
+    read_liberty $lib
+}
+read_db $::env(FLOW_INPUT)
+read_sdc constraints/${flow::top}_$::env(FLOW_MODE).sdc
+source $kit::wire_rc
+estimate_parasitics -placement
+
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -digits 3 -fields {slew cap fanout}
