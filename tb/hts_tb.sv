@@ -414,6 +414,14 @@ module hts_tb;
   // Register-port controller
   // ------------------------------------------------------------------
 
+  // Literals of two lengths in one conditional would pad the shorter one
+  function automatic string operation_name(input logic write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
   task automatic release_bus();
     bus_random = next_random(bus_random);
     reg_addr   = bus_random[11:0];
@@ -481,8 +489,8 @@ module hts_tb;
         waited = 0;
       end
       if (waited > ACK_LIMIT) begin
-        report_error($sformatf("no acknowledge within %0d reg_clk cycles for %s of 0x%03h",
-                               ACK_LIMIT, write ? "a write" : "a read", address));
+        report_error($sformatf("no acknowledge within %0d reg_clk cycles for a %s of 0x%03h",
+                               ACK_LIMIT, operation_name(write), address));
         reg_req = 1'b0;
         return;
       end
@@ -1064,7 +1072,7 @@ module hts_tb;
     string       where;
 
     where     = $sformatf("%s reset in cycle %0d of a %s, held %0d cycles",
-                          kind == CORE_RESET ? "core" : "port", cut, write ? "write" : "read", hold);
+                          kind == CORE_RESET ? "core" : "port", cut, operation_name(write), hold);
     address_a = 12'h100 + 12'(2 * (cut % 18));
     address_b = address_a + 12'h001;
     value_x   = (stored_value(address_a, pattern(address_a, 2 + cut)) | 32'h1) & ~32'h2;
