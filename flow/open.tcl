@@ -24,8 +24,13 @@ if {[file extension $input] eq ".odb"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# constraints with the test ports free, and wires
+# Constraints with the test ports free, and wires. A stage behind the clock
+# tree sets ::clock_tree_built before it sources this file, so that the port
+# budgets count from the tree's mean arrival.
 set ::free_test_ports 1
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
 read_sdc constraints/${flow::top}_$flow::main_mode.sdc
 source $kit::wire_rc
 set_dont_use $layout::dont_use
