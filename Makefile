@@ -11,9 +11,9 @@ stamps  := $(work)/stamps
 logs    := $(work)/logs
 
 # The kit's SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, which
-# no driver meets, so the run-time copies state the 64 fF that is meant.
+# no driver meets, so the run-time copy states the 64 fF that is meant.
 sram    := RM_IHPSG13_1P_512x64_c2_bm_bist
-views   := build/flow/kit/$(sram)_slow_1p08V_125C.lib build/flow/kit/$(sram)_fast_1p32V_m55C.lib
+views   := build/flow/kit/$(sram)_slow_1p08V_125C.lib
 
 # Every stage also reads the libraries and the constraints. Settings count
 # by the namespaces of flow/config.tcl that each stage names.

@@ -7,28 +7,25 @@
 # ------------------------------------------------------------------
 
 namespace eval flow {
-    variable top           hts_top
-    variable threads       8
-    variable seed          1
-    variable modes         {func shift}
-    variable main_mode     func
+    variable top              hts_top
+    variable threads          8
+    variable seed             1
+    variable main_mode        func
 }
 
 namespace eval kit {
-    variable platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
-    variable tech_lef      $platform/lef/sg13g2_tech.lef
-    variable cell_lef      $platform/lef/sg13g2_stdcell.lef
-    variable sram          RM_IHPSG13_1P_512x64_c2_bm_bist
-    variable sram_lef      $platform/lef/$sram.lef
-    variable views         build/flow/kit
-    variable slow_libs     [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                                 $views/${sram}_slow_1p08V_125C.lib]
-    variable fast_libs     [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                                 $views/${sram}_fast_1p32V_m55C.lib]
-    variable wire_rc       $platform/setRC.tcl
-    variable site          CoreSite
-    variable tie_low       {sg13g2_tielo L_LO}
-    variable tie_high      {sg13g2_tiehi L_HI}
+    variable platform         $::env(FLOW_HOME)/platforms/ihp-sg13g2
+    variable tech_lef         $platform/lef/sg13g2_tech.lef
+    variable cell_lef         $platform/lef/sg13g2_stdcell.lef
+    variable sram             RM_IHPSG13_1P_512x64_c2_bm_bist
+    variable sram_lef         $platform/lef/$sram.lef
+    variable views            build/flow/kit
+    variable slow_libs        [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                                   $views/${sram}_slow_1p08V_125C.lib]
+    variable wire_rc          $platform/setRC.tcl
+    variable site             CoreSite
+    variable tie_low          {sg13g2_tielo L_LO}
+    variable tie_high         {sg13g2_tiehi L_HI}
 }
 
 # ------------------------------------------------------------------
@@ -39,39 +36,39 @@ namespace eval kit {
 # Clock gates come from the RTL alone, and latches and three-state cells
 # have no place in this design.
 namespace eval synth {
-    variable files         rtl/files.f
-    variable sdc           constraints/hts_top_func.sdc
-    variable dont_use      {sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_lgcp_1
-                            sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*
-                            sg13g2_ebufn_* sg13g2_einvn_*}
+    variable files            rtl/files.f
+    variable sdc              constraints/hts_top_func.sdc
+    variable dont_use         {sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_lgcp_1
+                               sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*
+                               sg13g2_ebufn_* sg13g2_einvn_*}
 }
 
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
-# Core and die from the architecture's outline, snapped to whole rows and
-# sites, margins too.
+# Core and die of the outline in section 8.1 of the specification, snapped
+# to whole rows and sites, margins too.
 namespace eval floorplan {
-    variable core_width    2860.0
-    variable core_height   2200.0
-    variable die_margin    20.0
+    variable core_width       2860.0
+    variable core_height      2200.0
+    variable die_margin       20.0
 
     # SRAM rows by lane: band, place from the core edge, orientation
-    variable rows          {0 {south 0 MX} 1 {south 1 R0} 2 {north 1 MX} 3 {north 0 R0}}
-    variable banks         3
-    variable row_end       100.0
-    variable channel       150.0
-    variable halo          20.0
-    variable channel_density 50
+    variable rows             {0 {south 0 MX} 1 {south 1 R0} 2 {north 1 MX} 3 {north 0 R0}}
+    variable banks            3
+    variable row_end          100.0
+    variable channel          150.0
+    variable halo             20.0
+    variable channel_density  50
 
     # middle band strips from south to north
-    variable strips        {lane0 lane1 regfile lane2 lane3}
+    variable strips           {lane0 lane1 regfile lane2 lane3}
 
     # pin layers and spacing
-    variable pin_h_layer   Metal3
-    variable pin_v_layer   Metal2
-    variable pin_margin    10.0
+    variable pin_h_layer      Metal3
+    variable pin_v_layer      Metal2
+    variable pin_margin       10.0
 }
 
 # ------------------------------------------------------------------
@@ -80,10 +77,10 @@ namespace eval floorplan {
 
 # Repairs keep every flop at the single-drive scan cell and add no clock gate.
 namespace eval layout {
-    variable signal_layers Metal2-Metal5
-    variable dont_use      {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
-                            sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
-                            sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
+    variable signal_layers    Metal2-Metal5
+    variable dont_use         {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
+                               sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+                               sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 }
 
 # ------------------------------------------------------------------
@@ -92,14 +89,14 @@ namespace eval layout {
 
 # Tracks on the cells' own grid of 0.48 um in x and 0.42 um in y.
 namespace eval route {
-    variable tracks        {Metal1    {0.48 0.42 0.0  0.0}
-                            Metal2    {0.48 0.42 0.0  0.0}
-                            Metal3    {0.48 0.42 0.0  0.0}
-                            Metal4    {0.48 0.42 0.0  0.0}
-                            Metal5    {0.48 0.42 0.0  0.0}
-                            TopMetal1 {2.28 2.28 1.46 1.46}
-                            TopMetal2 {4.0  4.0  2.0  2.0}}
-    variable adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+    variable tracks           {Metal1    {0.48 0.42 0.0  0.0}
+                               Metal2    {0.48 0.42 0.0  0.0}
+                               Metal3    {0.48 0.42 0.0  0.0}
+                               Metal4    {0.48 0.42 0.0  0.0}
+                               Metal5    {0.48 0.42 0.0  0.0}
+                               TopMetal1 {2.28 2.28 1.46 1.46}
+                               TopMetal2 {4.0  4.0  2.0  2.0}}
+    variable adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 }
 
 # ------------------------------------------------------------------
@@ -107,14 +104,14 @@ namespace eval route {
 # ------------------------------------------------------------------
 
 namespace eval scan {
-    variable swap          {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
-    variable unused_qn     sg13g2_sdfrbpq_1
-    variable enable        scan_en
-    variable chains        16
-    variable max_length    1000
-    variable fixed_ports   {reg_clk 15}
-    variable stripe        40.0
-    variable first_stage   {*.stage_q\[0\]*}
+    variable swap             {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
+    variable unused_qn        sg13g2_sdfrbpq_1
+    variable enable           scan_en
+    variable chains           16
+    variable max_length       1000
+    variable fixed_ports      {reg_clk 15}
+    variable stripe           40.0
+    variable first_stage      {*.stage_q\[0\]*}
 }
 
 # ------------------------------------------------------------------
@@ -122,13 +119,13 @@ namespace eval scan {
 # ------------------------------------------------------------------
 
 namespace eval grid {
-    variable rail_width    0.44
-    variable top_width     4.0
-    variable top_pitch     75.6
-    variable top_offset    37.8
-    variable sram_width    2.0
-    variable sram_pitch    24.0
-    variable sram_offset   6.0
+    variable rail_width       0.44
+    variable top_width        4.0
+    variable top_pitch        75.6
+    variable top_offset       37.8
+    variable sram_width       2.0
+    variable sram_pitch       24.0
+    variable sram_offset      6.0
 }
 
 # ------------------------------------------------------------------
@@ -136,6 +133,6 @@ namespace eval grid {
 # ------------------------------------------------------------------
 
 namespace eval place {
-    variable density       0.60
-    variable overflow      0.10
+    variable density          0.60
+    variable overflow         0.10
 }
