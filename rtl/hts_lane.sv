@@ -1,0 +1,431 @@
+// ------------------------------------------------------------------
+// hts_lane.sv: one halftone lane, pixel input to drop codes
+// ------------------------------------------------------------------
+
+module hts_lane (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic         pix_valid,
+    input  logic [35:0]  pix_data,
+    output logic         pix_ready,
+    output logic         drop_valid,
+    output logic [15:0]  drop_code,
+    input  logic         drop_ready,
+    input  logic         run,
+    input  logic         page_start,
+    output logic         busy,
+    output logic         advance,
+    output logic [2:0]   plane_region,
+    input  logic [137:0] plane_coef,
+    output logic [5:0]   tetra_select,
+    input  logic [89:0]  tetra_matrix,
+    input  logic [143:0] tetra_color,
+    input  logic [63:0]  tetra_code
+);
+
+    // Stages are counted in advances from the slot register (stage 0):
+    // the locator holds stages 1 to 4, the base is formed from stage 4
+    // into stage 5, stage 7 is the loop's input register, and the loop
+    // registers its results at stage 9 and its shares at stage 10. Every
+    // advance loads a slot of the other row into stage 0, so a stage holds
+    // the slot row of stage 0 when its number is even.
+
+    // ==================================================================
+    // Pixel input and slot order
+    // ==================================================================
+
+    logic        slot_ready;
+    logic        accept;
+    logic        slot_valid;
+    logic        slot_row_b;
+    logic [35:0] slot_color;
+    logic        slot_first;
+    logic        slot_last;
+    logic        slot_odd;
+    logic        slot_above_clear;
+
+    hts_pixel_in u_pixel_in (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .pix_valid        (pix_valid),
+        .pix_data         (pix_data),
+        .pix_ready        (pix_ready),
+        .run              (run),
+        .page_start       (page_start),
+        .advance          (advance),
+        .slot_ready       (slot_ready),
+        .accept           (accept),
+        .slot_valid       (slot_valid),
+        .slot_row_b       (slot_row_b),
+        .slot_color       (slot_color),
+        .slot_first       (slot_first),
+        .slot_last        (slot_last),
+        .slot_odd         (slot_odd),
+        .slot_above_clear (slot_above_clear)
+    );
+
+    // ==================================================================
+    // Locator
+    // ==================================================================
+
+    logic        base_valid;
+    logic [35:0] base_color;
+    logic        base_first;
+    logic        base_last;
+    logic        base_odd;
+    logic        base_above_clear;
+    logic        base_row_b;
+
+    hts_locator #(
+        .SIDE_W (4)
+    ) u_locator (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .advance      (advance),
+        .in_valid     (slot_valid),
+        .in_color     (slot_color),
+        .in_side      ({slot_first, slot_last, slot_odd, slot_above_clear}),
+        .plane_region (plane_region),
+        .plane_coef   (plane_coef),
+        .tetra_select (tetra_select),
+        .out_valid    (base_valid),
+        .out_color    (base_color),
+        .out_side     ({base_first, base_last, base_odd, base_above_clear})
+    );
+
+    assign base_row_b = slot_row_b;
+
+    // ==================================================================
+    // Row A shares for row B
+    // ==================================================================
+
+    // Row B pixel x takes s5 of row A pixel x, s3 of x+1 and s1 of x-1.
+    // The sum is finished when the shares of x+1 arrive, one slot before
+    // row B pixel x forms its base, which is what a lag of four allows.
+    logic               share_valid;
+    logic               share_tag;
+    logic signed [14:0] share_s3 [3];
+    logic signed [14:0] share_s5 [3];
+    logic signed [14:0] share_s1 [3];
+    logic               share_row_b;
+    logic               below_clk;
+    logic signed [13:0] below_sum_q [3];
+    logic signed [13:0] below_pending_q [3];
+    logic signed [10:0] below_s1_q [3];
+    logic signed [12:0] take_s3 [3];
+    logic signed [12:0] take_s5 [3];
+    logic signed [10:0] take_s1 [3];
+
+    assign share_row_b = slot_row_b;
+
+    hts_clock_gate u_below_gate (
+        .clk         (clk),
+        .enable      (advance & !share_row_b),
+        .test_enable (scan_en),
+        .gated_clk   (below_clk)
+    );
+
+    // Shares of an empty position count as zero, which drops those that
+    // fall outside the row.
+    always_comb begin
+        for (int j = 0; j < 3; j++) begin
+            take_s3[j] = share_valid ? share_s3[j][12:0] : 13'sd0;
+            take_s5[j] = share_valid ? share_s5[j][12:0] : 13'sd0;
+            take_s1[j] = share_valid ? share_s1[j][10:0] : 11'sd0;
+        end
+    end
+
+    always_ff @(posedge below_clk) begin
+        for (int j = 0; j < 3; j++) begin
+            below_sum_q[j]     <= 14'(take_s3[j]) + below_pending_q[j];
+            below_pending_q[j] <= 14'(take_s5[j]) + 14'(below_s1_q[j]);
+            below_s1_q[j]      <= take_s1[j];
+        end
+    end
+
+    // ==================================================================
+    // Base color
+    // ==================================================================
+
+    logic               read_ready;
+    logic [29:0]        read_errors;
+    logic signed [14:0] base [3];
+
+    always_comb begin
+        logic signed [12:0] color;
+        logic signed [9:0]  above;
+        for (int j = 0; j < 3; j++) begin
+            color = {1'b0, base_color[12*j +: 12]};
+            above = base_above_clear ? 10'sd0 : read_errors[10*j +: 10];
+            if (base_row_b) begin
+                base[j] = 15'(color) + 15'(below_sum_q[j]);
+            end else begin
+                base[j] = 15'(color) + 15'(above) * 15'sd4;
+            end
+        end
+    end
+
+    // ==================================================================
+    // Stages 5 and 6
+    // ==================================================================
+
+    logic               stage_clk;
+    logic               valid_q5;
+    logic               valid_q6;
+    logic               first_q5;
+    logic               first_q6;
+    logic               last_q5;
+    logic               last_q6;
+    logic signed [14:0] base_q5 [3];
+    logic signed [14:0] base_q6 [3];
+
+    hts_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_q5 <= 1'b0;
+            valid_q6 <= 1'b0;
+        end else if (advance) begin
+            valid_q5 <= base_valid;
+            valid_q6 <= valid_q5;
+        end
+    end
+
+    always_ff @(posedge stage_clk) begin
+        base_q5  <= base;
+        first_q5 <= base_first;
+        last_q5  <= base_last;
+        base_q6  <= base_q5;
+        first_q6 <= first_q5;
+        last_q6  <= last_q5;
+    end
+
+    // ==================================================================
+    // Stage 7, loop input register
+    // ==================================================================
+
+    logic               loop_clk;
+    logic               valid_q7;
+    logic               first_q7;
+    logic               last_q7;
+    logic signed [14:0] base_q7 [3];
+    logic [89:0]        matrix_q7;
+    logic [143:0]       color_q7;
+    logic [63:0]        code_q7;
+
+    hts_clock_gate u_loop_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (loop_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_q7 <= 1'b0;
+        end else if (advance) begin
+            valid_q7 <= valid_q6;
+        end
+    end
+
+    // The register file shows this slot's tables in stage 6.
+    always_ff @(posedge loop_clk) begin
+        base_q7   <= base_q6;
+        first_q7  <= first_q6;
+        last_q7   <= last_q6;
+        matrix_q7 <= tetra_matrix;
+        color_q7  <= tetra_color;
+        code_q7   <= tetra_code;
+    end
+
+    // ==================================================================
+    // Error loop
+    // ==================================================================
+
+    logic signed [16:0] weight_base      [3];
+    logic signed [16:0] weight_base_next [3];
+    logic [11:0]        weight_color     [4][3];
+    logic [15:0]        weight_code      [4];
+    logic signed [9:0]  weight_matrix    [3][3];
+    logic signed [13:0] feedback_color   [3];
+
+    always_comb begin
+        for (int j = 0; j < 3; j++) begin
+            weight_base[j]      = 17'(base_q7[j]);
+            weight_base_next[j] = 17'(base_q5[j]);
+        end
+        for (int k = 0; k < 4; k++) begin
+            weight_code[k] = code_q7[16*k +: 16];
+            for (int j = 0; j < 3; j++) begin
+                weight_color[k][j] = color_q7[36*k + 12*j +: 12];
+            end
+        end
+        for (int k = 0; k < 3; k++) begin
+            for (int j = 0; j < 3; j++) begin
+                weight_matrix[k][j] = matrix_q7[30*k + 10*j +: 10];
+            end
+        end
+    end
+
+    logic               s1_valid;
+    logic               s1_tag;
+    logic [25:0]        s1_weight_sum   [3];
+    logic [25:0]        s1_weight_carry [3];
+    logic signed [14:0] s1_residual     [4][3];
+    logic signed [13:0] s1_next_color   [4][3];
+    logic [15:0]        s1_vertex_code  [4];
+
+    // The tag carries the row of the slot, which the assertions below hold
+    // against the row that the stage number gives.
+    hts_weight #(
+        .TAG_W (1)
+    ) u_weight (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .advance         (advance),
+        .in_valid        (valid_q7),
+        .in_first        (first_q7),
+        .in_tag          (!slot_row_b),
+        .in_base         (weight_base),
+        .in_base_next    (weight_base_next),
+        .in_vertex_color (weight_color),
+        .in_vertex_code  (weight_code),
+        .in_matrix       (weight_matrix),
+        .feedback_color  (feedback_color),
+        .s1_valid        (s1_valid),
+        .s1_tag          (s1_tag),
+        .s1_weight_sum   (s1_weight_sum),
+        .s1_weight_carry (s1_weight_carry),
+        .s1_residual     (s1_residual),
+        .s1_next_color   (s1_next_color),
+        .s1_vertex_code  (s1_vertex_code)
+    );
+
+    logic        result_valid;
+    logic        result_tag;
+    logic [15:0] result_code;
+    logic        result_row_b;
+
+    hts_decision #(
+        .TAG_W (1)
+    ) u_decision (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .advance         (advance),
+        .s1_valid        (s1_valid),
+        .s1_tag          (s1_tag),
+        .s1_weight_sum   (s1_weight_sum),
+        .s1_weight_carry (s1_weight_carry),
+        .s1_residual     (s1_residual),
+        .s1_next_color   (s1_next_color),
+        .s1_vertex_code  (s1_vertex_code),
+        .feedback_color  (feedback_color),
+        .result_valid    (result_valid),
+        .result_tag      (result_tag),
+        .result_code     (result_code),
+        .result_vertex   (),
+        .share_valid     (share_valid),
+        .share_tag       (share_tag),
+        .share_s3        (share_s3),
+        .share_s5        (share_s5),
+        .share_s1        (share_s1)
+    );
+
+    assign result_row_b = !slot_row_b;
+
+    // ==================================================================
+    // Line buffer
+    // ==================================================================
+
+    hts_linebuf u_linebuf (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .advance     (advance),
+        .read_slot   (base_valid & !base_row_b),
+        .read_odd    (base_odd),
+        .read_ready  (read_ready),
+        .read_errors (read_errors),
+        .share_slot  (share_row_b),
+        .share_valid (share_valid),
+        .share_s3    (share_s3),
+        .share_s5    (share_s5),
+        .share_s1    (share_s1)
+    );
+
+    // ==================================================================
+    // Drop-code output
+    // ==================================================================
+
+    logic drop_full;
+    logic pair_open;
+
+    hts_drop_out u_drop_out (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .advance    (advance),
+        .code_row_b (result_row_b),
+        .code_valid (result_valid),
+        .code       (result_code),
+        .full       (drop_full),
+        .pair_open  (pair_open),
+        .drop_valid (drop_valid),
+        .drop_code  (drop_code),
+        .drop_ready (drop_ready)
+    );
+
+    // ==================================================================
+    // Advance and busy
+    // ==================================================================
+
+    logic [5:0] pending_q;
+    logic       leave;
+
+    assign advance = !drop_full & slot_ready & (!(base_valid & !base_row_b) | read_ready);
+    assign leave   = drop_valid & drop_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_q <= 6'd0;
+        end else begin
+            pending_q <= pending_q + 6'(accept) - 6'(leave);
+        end
+    end
+
+    assign busy = (pending_q != 6'd0) | pair_open;
+
+    // ==================================================================
+    // Assertions
+    // ==================================================================
+
+`ifndef SYNTHESIS
+
+    // Loop stage rows
+    assert property (@(posedge clk) disable iff (!rst_n)
+        result_valid |-> result_tag == result_row_b);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        share_valid |-> share_tag == share_row_b);
+
+    // Next base ready for the candidates
+    assert property (@(posedge clk) disable iff (!rst_n)
+        valid_q7 && !last_q7 |-> valid_q5);
+
+    // Held pixel count in range
+    assert property (@(posedge clk) disable iff (!rst_n)
+        pending_q < 6'd32);
+
+`endif
+
+endmodule

@@ -1,0 +1,400 @@
+// ------------------------------------------------------------------
+// tb_lane.sv: lane test against the reference model's cases
+// ------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module tb_lane;
+
+    localparam int  LANES       = 4;
+    localparam int  MAX_PIXELS  = 4 * 6144;
+    localparam int  PAIR_PIXELS = 6144;
+    localparam real PERIOD_NS   = 7.8125;
+
+    // ==================================================================
+    // Clock, reset and options
+    // ==================================================================
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic run = 1'b0;
+    logic page_start = 1'b0;
+
+    always #(PERIOD_NS / 2.0) clk = !clk;
+
+    string case_dir;
+    int    seed;
+    int    gap_pct;
+    int    checks;
+    int    failures;
+    string pass_name;
+
+    // ==================================================================
+    // Tables from the case's register writes
+    // ==================================================================
+
+    logic [23:0] plane_a  [18];
+    logic [21:0] plane_d  [18];
+    logic [4:0]  map      [48];
+    logic [15:0] tetra    [24];
+    logic [29:0] matrix   [24][3];
+    logic [23:0] vertex_c [16];
+    logic [27:0] vertex_d [16];
+
+    logic [43:0] writes [1 + 4096];
+
+    task automatic load_tables();
+        int count;
+        logic running;
+        logic [11:0] address;
+        logic [31:0] data;
+        $readmemh({case_dir, "/tables.hex"}, writes);
+        count = int'(writes[0]);
+        running = 1'b0;
+        for (int i = 0; i < 18; i++) begin
+            plane_a[i] = '0;
+            plane_d[i] = '0;
+        end
+        for (int i = 0; i < 48; i++) begin
+            map[i] = '0;
+        end
+        for (int t = 0; t < 24; t++) begin
+            tetra[t] = '0;
+            for (int k = 0; k < 3; k++) begin
+                matrix[t][k] = '0;
+            end
+        end
+        for (int v = 0; v < 16; v++) begin
+            vertex_c[v] = '0;
+            vertex_d[v] = '0;
+        end
+        for (int i = 1; i <= count; i++) begin
+            address = writes[i][43:32];
+            data    = writes[i][31:0];
+            if (address == 12'h000) begin
+                running = data[0];
+            end else if (!running && address >= 12'h100 && address < 12'h124) begin
+                if (address[0]) begin
+                    plane_d[(address - 12'h100) / 2] = data[21:0];
+                end else begin
+                    plane_a[(address - 12'h100) / 2] = data[23:0];
+                end
+            end else if (!running && address >= 12'h200 && address < 12'h230) begin
+                map[address - 12'h200] = (data[4:0] > 5'd23) ? 5'd23 : data[4:0];
+            end else if (!running && address >= 12'h300 && address < 12'h318) begin
+                tetra[address - 12'h300] = data[15:0];
+            end else if (!running && address >= 12'h400 && address < 12'h460 && address[1:0] != 2'd3) begin
+                matrix[(address - 12'h400) / 4][address[1:0]] = data[29:0];
+            end else if (!running && address >= 12'h500 && address < 12'h520) begin
+                if (address[0]) begin
+                    vertex_d[(address - 12'h500) / 2] = data[27:0];
+                end else begin
+                    vertex_c[(address - 12'h500) / 2] = data[23:0];
+                end
+            end
+        end
+    endtask
+
+    // ==================================================================
+    // Lanes with their register-file read ports
+    // ==================================================================
+
+    logic         pix_valid  [LANES];
+    logic [35:0]  pix_data   [LANES];
+    logic         pix_ready  [LANES];
+    logic         drop_valid [LANES];
+    logic [15:0]  drop_code  [LANES];
+    logic         drop_ready [LANES];
+    logic         busy       [LANES];
+    logic         advance    [LANES];
+
+    logic [35:0]  pixel_file [1 + MAX_PIXELS];
+    logic [15:0]  code_file  [1 + MAX_PIXELS];
+    logic [35:0]  pixels   [LANES][1 + MAX_PIXELS];
+    logic [15:0]  expected [LANES][1 + MAX_PIXELS];
+    int           total    [LANES];
+    int           sent     [LANES];
+    int           received [LANES];
+    int           first_code_cycle [LANES];
+    int           last_code_cycle  [LANES];
+    int           cycle;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+        logic [2:0]   plane_region;
+        logic [137:0] plane_coef;
+        logic [5:0]   tetra_select;
+        logic [4:0]   index_q;
+        logic [89:0]  tetra_matrix;
+        logic [143:0] tetra_color;
+        logic [63:0]  tetra_code;
+
+        hts_lane u_lane (
+            .clk          (clk),
+            .rst_n        (rst_n),
+            .scan_en      (1'b0),
+            .pix_valid    (pix_valid[lane]),
+            .pix_data     (pix_data[lane]),
+            .pix_ready    (pix_ready[lane]),
+            .drop_valid   (drop_valid[lane]),
+            .drop_code    (drop_code[lane]),
+            .drop_ready   (drop_ready[lane]),
+            .run          (run),
+            .page_start   (page_start),
+            .busy         (busy[lane]),
+            .advance      (advance[lane]),
+            .plane_region (plane_region),
+            .plane_coef   (plane_coef),
+            .tetra_select (tetra_select),
+            .tetra_matrix (tetra_matrix),
+            .tetra_color  (tetra_color),
+            .tetra_code   (tetra_code)
+        );
+
+        // The read port returns planes one advance after the region and
+        // tetrahedron data two advances after the select.
+        always_ff @(posedge clk) begin
+            if (advance[lane]) begin
+                for (int i = 0; i < 3; i++) begin
+                    plane_coef[46*i +: 46] <= {plane_d[3*plane_region + i], plane_a[3*plane_region + i]};
+                end
+                index_q      <= map[tetra_select];
+                tetra_matrix <= {matrix[index_q][2], matrix[index_q][1], matrix[index_q][0]};
+                for (int k = 0; k < 4; k++) begin
+                    tetra_color[36*k +: 36] <= {vertex_d[tetra[index_q][4*k +: 4]][11:0], vertex_c[tetra[index_q][4*k +: 4]]};
+                    tetra_code[16*k +: 16]  <= vertex_d[tetra[index_q][4*k +: 4]][27:12];
+                end
+            end
+        end
+    end
+
+    // ==================================================================
+    // Source, sink and checks
+    // ==================================================================
+
+    logic streaming = 1'b0;
+    logic source_hold = 1'b0;
+    logic sink_hold = 1'b0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    logic run_before;
+
+    always @(posedge clk) begin
+        run_before <= run;
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_port
+        logic transfer;
+
+        assign transfer = pix_valid[lane] && pix_ready[lane];
+
+        always @(posedge clk) begin
+            if (transfer) begin
+                sent[lane] <= sent[lane] + 1;
+            end
+            if (drop_valid[lane] && drop_ready[lane] && streaming) begin
+                checks = checks + 1;
+                if (received[lane] >= total[lane]) begin
+                    failures = failures + 1;
+                    $display("lane %0d: code %04h beyond the %0d expected", lane, drop_code[lane], total[lane]);
+                end else if (drop_code[lane] !== expected[lane][1 + received[lane]]) begin
+                    failures = failures + 1;
+                    if (failures < 20) begin
+                        $display("%s: lane %0d, code %0d is %04h, expected %04h", pass_name, lane, received[lane],
+                                 drop_code[lane], expected[lane][1 + received[lane]]);
+                    end
+                end
+                if (received[lane] == 0) begin
+                    first_code_cycle[lane] <= cycle;
+                end
+                last_code_cycle[lane] <= cycle;
+                received[lane] <= received[lane] + 1;
+            end
+        end
+
+        // Gaps are drawn anew every cycle, and a pixel once offered is held
+        // until it is taken.
+        always @(posedge clk) begin
+            int next;
+            next = sent[lane] + int'(transfer);
+            if (!streaming) begin
+                pix_valid[lane] <= 1'b0;
+            end else if (!(pix_valid[lane] && !pix_ready[lane])) begin
+                pix_valid[lane] <= next < total[lane] && !source_hold && $urandom_range(99) >= gap_pct;
+                pix_data[lane]  <= pixels[lane][1 + next];
+            end
+            drop_ready[lane] <= !sink_hold && $urandom_range(99) >= gap_pct;
+        end
+
+        // Known control outputs
+        always @(posedge clk) begin
+            if (cycle > 2 && $isunknown({pix_ready[lane], drop_valid[lane], busy[lane], advance[lane]})) begin
+                failures = failures + 1;
+                $display("lane %0d: unknown control output", lane);
+            end
+        end
+
+        // Ready comes from a flop, so it follows RUN one cycle late.
+        always @(posedge clk) begin
+            if (rst_n && !run && !run_before && pix_ready[lane]) begin
+                failures = failures + 1;
+                $display("lane %0d: ready while stopped", lane);
+            end
+        end
+    end
+
+    // ==================================================================
+    // Passes
+    // ==================================================================
+
+    task automatic restart_stream();
+        for (int lane = 0; lane < LANES; lane++) begin
+            sent[lane]     = 0;
+            received[lane] = 0;
+        end
+    endtask
+
+    task automatic give_page_start();
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (busy[lane]) begin
+                failures = failures + 1;
+                $display("lane %0d: busy at page start", lane);
+            end
+        end
+        page_start = 1'b1;
+        @(negedge clk);
+        page_start = 1'b0;
+        run = 1'b1;
+    endtask
+
+    task automatic wait_drained(input string name, input int expected_count);
+        int timeout;
+        timeout = 0;
+        while (timeout < 400000) begin
+            logic done;
+            done = 1'b1;
+            for (int lane = 0; lane < LANES; lane++) begin
+                done &= received[lane] >= expected_count && !busy[lane];
+            end
+            if (done) begin
+                break;
+            end
+            @(negedge clk);
+            timeout++;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            checks++;
+            if (received[lane] != expected_count || busy[lane]) begin
+                failures++;
+                $display("%s: lane %0d gave %0d of %0d codes, busy %0b", name, lane, received[lane], expected_count, busy[lane]);
+            end
+        end
+    endtask
+
+    task automatic report_rate(input string name);
+        for (int lane = 0; lane < LANES; lane++) begin
+            $display("%s: lane %0d, %0d codes in %0d cycles", name, lane, received[lane],
+                     last_code_cycle[lane] - first_code_cycle[lane] + 1);
+        end
+    endtask
+
+    initial begin
+        int rest_cycles;
+        if (!$value$plusargs("case=%s", case_dir)) begin
+            case_dir = "tests/cases/workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        if (!$value$plusargs("gaps=%d", gap_pct)) begin
+            gap_pct = 0;
+        end
+        void'($urandom(seed));
+        checks   = 0;
+        failures = 0;
+        cycle    = 0;
+
+        load_tables();
+        for (int lane = 0; lane < LANES; lane++) begin
+            $readmemh($sformatf("%s/pix_%0d.hex", case_dir, lane), pixel_file);
+            $readmemh($sformatf("%s/drop_%0d.hex", case_dir, lane), code_file);
+            pixels[lane]   = pixel_file;
+            expected[lane] = code_file;
+            total[lane] = int'(pixels[lane][0]);
+            if (total[lane] == 0 || total[lane] != int'(expected[lane][0]) || total[lane] % PAIR_PIXELS != 0) begin
+                $display("lane: case %s lane %0d has no whole pairs", case_dir, lane);
+                $finish;
+            end
+        end
+        restart_stream();
+
+        // Pass 1, from reset
+        pass_name = "reset start";
+        repeat (5) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (40) @(negedge clk);
+        give_page_start();
+        streaming = 1'b1;
+        wait_drained("reset start", total[0]);
+        report_rate("reset start");
+
+        // Pass 2, after a page start over a written line buffer
+        pass_name = "page start";
+        run = 1'b0;
+        repeat (20) @(negedge clk);
+        restart_stream();
+        give_page_start();
+
+        // Long source and sink pauses
+        repeat (4000 + $urandom_range(2000)) @(negedge clk);
+        source_hold = 1'b1;
+        repeat (5000) @(negedge clk);
+        source_hold = 1'b0;
+        repeat (3000 + $urandom_range(2000)) @(negedge clk);
+        sink_hold = 1'b1;
+        repeat (5000) @(negedge clk);
+        sink_hold = 1'b0;
+        wait_drained("page start", total[0]);
+
+        // Pass 3, a core reset in mid-row and a restart
+        pass_name = "core reset";
+        run = 1'b0;
+        repeat (20) @(negedge clk);
+        restart_stream();
+        give_page_start();
+        rest_cycles = 3000 + $urandom_range(3000);
+        repeat (rest_cycles) @(negedge clk);
+        streaming = 1'b0;
+        rst_n = 1'b0;
+        run = 1'b0;
+        repeat (3) @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (pix_ready[lane] || drop_valid[lane]) begin
+                failures++;
+                $display("lane %0d: port active in reset", lane);
+            end
+        end
+        rst_n = 1'b1;
+        repeat (10) @(negedge clk);
+        restart_stream();
+        run = 1'b1;
+        streaming = 1'b1;
+        wait_drained("core reset", total[0]);
+
+        $display("lane: case %s, gaps %0d%%, seed %0d", case_dir, gap_pct, seed);
+        $display("lane: %0d passed, %0d failed", checks - failures, failures);
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #(PERIOD_NS * 2000000);
+        $display("lane: watchdog");
+        $display("lane: 0 passed, 1 failed");
+        $finish;
+    end
+
+endmodule
