@@ -77,8 +77,8 @@ which is drained without further input.
 2.4 Conditions that hold the input
 ----------------------------------
 
-``pix_ready`` is 0 while the core is in reset, while ``CTRL.RUN`` is 0, and
-while the lane cannot take a pixel. A lane is busy while it holds an accepted
+``pix_ready`` is 0 while the core is in reset, from the cycle after
+``CTRL.RUN`` is written 0, and while the lane cannot take a pixel. A lane is busy while it holds an accepted
 pixel whose code has not left, or while it is inside a pair (between the
 first accepted pixel and the last code).
 

@@ -193,31 +193,32 @@ two cycles later.
 Each row pair is processed in steps 0 to 3,071 + L. In steps 0 to L-1 the
 row B slot is empty, and in steps 3,072 to 3,071 + L the row A slot is empty.
 Row B's last L pixels are drained in those steps without further input. The
-next pair starts with step 0 after the last step of the previous pair.
+next pair starts with step 0 after the last step of the previous pair. While
+the next pair has no pixel yet, the lane advances with empty steps at step 0,
+so the codes of the previous pair leave the pipeline without further input.
 
 4.2 Stages
 ----------
 
-The stages of one slot are listed below. The locator and table stages are
-first estimates for the register transfer level. Stage numbers count from the
-slot register.
+The pipeline registers of one slot are listed below. Register ``k`` holds the
+slot ``k`` advances after it entered the slot register, and the work in the
+table forms that register's contents.
 
-=======  ==================================================================
-Stage    Work
-=======  ==================================================================
-P0       slot register: row A pixel from the input, row B pixel from the L-pixel delay
-P1       pair comparisons, region
-P2       plane read from the register file
-P3       plane products
-P4       plane comparisons, outcome, map read
-P5       matrix and vertex index read
-P6       vertex color and drop code read
-P7       base color: row A from the line buffer, row B from the row A share sums
-P8, P9   delay, so that the next pixel's base is ready for loop stage 1
-S1       loop stage 1 (``hts_weight``)
-S2       loop stage 2 (``hts_decision``)
-S3       shares from the selected residual
-=======  ==================================================================
+========  ==================================================================
+Register  Contents
+========  ==================================================================
+0         slot: row A pixel from the input, row B pixel from the L-pixel delay
+1         region, which addresses the plane read
+2         the region's three planes from the register file
+3         plane products, as ``a0 c0 + a1 c1`` and ``d - a2 c2``
+4         outcome, which with the region addresses the tetrahedron read
+5         base color: row A from the line buffer, row B from the row A share store
+6         delay, while the register file's tetrahedron data arrive
+7         loop stage 1 input (``hts_weight``), with the tetrahedron data
+8         loop stage 1 result: weights in carry-save form, candidates
+9         loop stage 2 result (``hts_decision``): vertex, drop code, residual
+10        shares of the residual
+========  ==================================================================
 
 4.3 Error loop
 --------------
@@ -226,28 +227,28 @@ Loop stage 1 of pixel ``x`` takes its corrected color ``e(x)``, which stage 2
 of pixel ``x-1`` selected, and computes the three product sums of section
 2.3 in carry-save form. In parallel it forms the four candidate residuals
 ``e(x) - VC[V[k]]`` and the four candidate corrected colors of the next pixel
-of the row, ``sat14(b(x+1) + floor(7 (e(x) - VC[V[k]]) / 16))``, since the next
-pixel's base is already registered two slots behind. Loop stage 2 adds the
-carry-save pairs, forms ``w[0]``, compares the four weights, and selects the
-vertex, the residual and the next corrected color with 4:1 multiplexers. The
-selected color is stage 1's input two cycles after the current pixel's, which
-is the two-cycle loop of the requirements.
+of the row, ``sat14(b(x+1) + floor(7 (e(x) - VC[V[k]]) / 16))``. The next
+pixel's base is in register 5 while pixel ``x`` is in register 7, since the
+slots alternate rows. Loop stage 2 adds the carry-save pairs, forms ``w[0]``,
+compares the four weights, and selects the vertex, the residual and the next
+corrected color with 4:1 multiplexers. The selected color is stage 1's input
+two cycles after the current pixel's, which is the two-cycle loop of the
+requirements.
 
 4.4 Second-row lag
 ------------------
 
 The lag L is the smallest whole number of pixels by which row B trails row A
-so that the base of row B pixel ``x`` is registered in time for stage 1 of
-row B pixel ``x - 1``, which forms ``x``'s candidates.
+so that the base of row B pixel ``x`` holds all three shares from row A.
 
-Counted in slots with no stall, a slot that is in P7 at time ``n`` is in S1 at
-``n + 3``, in S2 at ``n + 4`` and in S3 at ``n + 5``. Row A pixel ``x + 1`` is
-slot ``2x + 2``, so its shares are registered at the end of time ``2x + 7``
-and can be summed into a base at P7 from time ``2x + 8``. Row B pixel ``x`` is
-slot ``2(x + L) + 1``, so it reaches P7 at time ``2x + 2L + 1``. That is no
-earlier than ``2x + 8`` when L is at least 3.5, so L = 4. Its base is then
-registered at the end of time ``2x + 9`` and used by stage 1 of row B pixel
-``x - 1`` at time ``2x + 10``, as section 4.3 requires.
+Time is counted in slots with no stall, and a slot that enters register 0 at
+time ``n`` is in register ``k`` at ``n + k``. Row A pixel ``x + 1`` is slot
+``2x + 2``, so its shares are in register 10 at ``2x + 12`` and in the share
+store from ``2x + 13``. Row B pixel ``x`` is slot ``2(x + L) + 1``, and its
+base is formed from register 4 at ``2x + 2L + 5``. The store must be ready by
+then, so ``2L + 5 >= 13`` and L = 4, with no slack. The base then sits in
+register 5 at ``2x + 14``, when row B pixel ``x - 1`` is in register 7 and
+forms pixel ``x``'s candidates, as section 4.3 requires.
 
 4.5 Page start and the row-above flag
 -------------------------------------
@@ -275,8 +276,9 @@ next.
 ``pix_ready`` comes from a flop. The input skid holds two pixels, so a pixel
 is never lost or overwritten when the lane stalls. The output skid holds two
 codes and reports full from a flop. The lane advances in a cycle when its
-output skid is not full, when the slot at P0 has its pixel (or is empty by
-section 4.1), and when a row A slot at P7 has its line-buffer word. No input
+output skid is not full, when the slot entering register 0 has its pixel (or
+is empty by section 4.1), and when a row A slot that forms its base has its
+line-buffer word. No input
 port reaches the advance enable through logic alone.
 
 5. Memories
