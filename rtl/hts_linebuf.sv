@@ -24,7 +24,6 @@ module hts_linebuf (
     localparam int LINE_WORDS  = 1536;
     localparam int BANKS       = 3;
     localparam int READ_DEPTH  = 3;
-    localparam int WRITE_DEPTH = 2;
     localparam int RACE_WINDOW = 64;
 
     // ==================================================================
@@ -100,8 +99,8 @@ module hts_linebuf (
     // ==================================================================
 
     logic [29:0] stored;
-    logic [11:0] pixel_q;
-    logic [11:0] pixel_index;
+    logic        odd_q;
+    logic        pixel_odd;
     logic [29:0] even_q;
     logic        even_clk;
     logic        word_push;
@@ -119,21 +118,21 @@ module hts_linebuf (
         end
     end
 
-    // Pixel position in the row
-    assign pixel_index = quotient_first_q ? 12'd0 : pixel_q;
-    assign word_push   = quotient_new_q & pixel_index[0];
+    // Pixel parity in the row
+    assign pixel_odd = !quotient_first_q & odd_q;
+    assign word_push = quotient_new_q & pixel_odd;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pixel_q <= 12'd0;
+            odd_q <= 1'b0;
         end else if (quotient_new_q) begin
-            pixel_q <= pixel_index + 12'd1;
+            odd_q <= !pixel_odd;
         end
     end
 
     hts_clock_gate u_even_gate (
         .clk         (clk),
-        .enable      (quotient_new_q & !pixel_index[0]),
+        .enable      (quotient_new_q & !pixel_odd),
         .test_enable (scan_en),
         .gated_clk   (even_clk)
     );
@@ -143,88 +142,48 @@ module hts_linebuf (
     end
 
     // ==================================================================
-    // Write queue
-    // ==================================================================
-
-    logic [59:0] write_entry_data [WRITE_DEPTH];
-    logic [10:0] write_entry_word [WRITE_DEPTH];
-    logic        write_head_q;
-    logic        write_tail_q;
-    logic [1:0]  write_count_q;
-    logic        write_go;
-    logic [59:0] write_data;
-    logic [10:0] write_word;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_head_q  <= 1'b0;
-            write_tail_q  <= 1'b0;
-            write_count_q <= 2'd0;
-        end else begin
-            if (word_push) begin
-                write_tail_q <= !write_tail_q;
-            end
-            if (write_go) begin
-                write_head_q <= !write_head_q;
-            end
-            write_count_q <= write_count_q + 2'(word_push) - 2'(write_go);
-        end
-    end
-
-    for (genvar entry = 0; entry < WRITE_DEPTH; entry++) begin : gen_write_entry
-        logic        entry_clk;
-        logic [59:0] data_q;
-        logic [10:0] word_q;
-
-        hts_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (word_push && write_tail_q == 1'(entry)),
-            .test_enable (scan_en),
-            .gated_clk   (entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-            data_q <= {stored, even_q};
-            word_q <= pixel_index[11:1];
-        end
-
-        assign write_entry_data[entry] = data_q;
-        assign write_entry_word[entry] = word_q;
-    end
-
-    assign write_data = write_entry_data[write_head_q];
-    assign write_word = write_entry_word[write_head_q];
-
-    // ==================================================================
     // Access schedule
     // ==================================================================
 
     // Each group of four cycles holds a read turn, an idle cycle, a write
-    // turn and an idle cycle, whether or not the lane advances.
+    // turn and an idle cycle, whether or not the lane advances. A word is
+    // written in the first write turn from its push on, and pushes come at
+    // least four cycles apart, so one pending word is enough.
     logic [1:0]  phase_q;
     logic        read_turn;
     logic        write_turn;
     logic        read_go;
+    logic        write_go;
+    logic        write_pending_q;
     logic [10:0] read_word_q;
+    logic [10:0] write_word_q;
     logic [1:0]  credit_q;
     logic        read_pop;
 
     assign read_turn  = phase_q == 2'd0;
     assign write_turn = phase_q == 2'd2;
     assign read_go    = read_turn & (credit_q != 2'(READ_DEPTH));
-    assign write_go   = write_turn & (write_count_q != 2'd0);
+    assign write_go   = write_turn & (write_pending_q | word_push);
     assign read_pop   = advance & read_slot & read_odd;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase_q     <= 2'd0;
-            read_word_q <= 11'd0;
-            credit_q    <= 2'd0;
+            phase_q         <= 2'd0;
+            read_word_q     <= 11'd0;
+            credit_q        <= 2'd0;
+            write_pending_q <= 1'b0;
+            write_word_q    <= 11'd0;
         end else begin
-            phase_q  <= phase_q + 2'd1;
-            credit_q <= credit_q + 2'(read_go) - 2'(read_pop);
+            phase_q         <= phase_q + 2'd1;
+            credit_q        <= credit_q + 2'(read_go) - 2'(read_pop);
+            write_pending_q <= (write_pending_q | word_push) & !write_go;
             if (read_go) begin
                 read_word_q <= (read_word_q == 11'(LINE_WORDS - 1)) ? 11'd0 : read_word_q + 11'd1;
+            end
+            if (quotient_new_q && quotient_first_q) begin
+                write_word_q <= 11'd0;
+            end else if (write_go) begin
+                write_word_q <= (write_word_q == 11'(LINE_WORDS - 1)) ? 11'd0 : write_word_q + 11'd1;
             end
         end
     end
@@ -233,15 +192,35 @@ module hts_linebuf (
     // Banks
     // ==================================================================
 
+    // Address, data, write and read pins are shared by the three banks and
+    // driven from falling-edge registers, which gives each macro half a
+    // period of setup and of hold. Only the enable is per bank.
     logic [1:0]       read_issue_q;
     logic [1:0]       read_bank_q [2];
-    logic [59:0]      capture_words [BANKS];
+    logic [63:0]      read_words [BANKS];
     logic [BANKS-1:0] bank_enable;
-    logic [BANKS-1:0] bank_read;
     logic [BANKS-1:0] bank_capture;
-    logic [8:0]       access_address;
+    logic             write_q;
+    logic             read_q;
+    logic [8:0]       address_q;
+    logic [59:0]      data_q;
 
-    assign access_address = read_turn ? read_word_q[8:0] : write_word[8:0];
+    always_ff @(negedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_q <= 1'b0;
+            read_q  <= 1'b0;
+        end else begin
+            write_q <= write_go;
+            read_q  <= read_go;
+        end
+    end
+
+    always_ff @(negedge clk) begin
+        address_q <= read_turn ? read_word_q[8:0] : write_word_q[8:0];
+        if (word_push) begin
+            data_q <= {stored, even_q};
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -257,33 +236,14 @@ module hts_linebuf (
     end
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
-        logic        enable_q;
-        logic        write_q;
-        logic        read_q;
-        logic [8:0]  address_q;
-        logic [59:0] data_q;
-        logic [63:0] read_data;
-        logic        capture_load;
-        logic        capture_clk;
-        logic [59:0] word_q;
+        logic enable_q;
 
-        // Pins are driven from falling-edge registers, which gives the
-        // macro half a period of setup and of hold.
         always_ff @(negedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 enable_q <= 1'b0;
-                write_q  <= 1'b0;
-                read_q   <= 1'b0;
             end else begin
-                enable_q <= (read_go && read_word_q[10:9] == 2'(bank)) || (write_go && write_word[10:9] == 2'(bank));
-                write_q  <= write_go && write_word[10:9] == 2'(bank);
-                read_q   <= read_go && read_word_q[10:9] == 2'(bank);
+                enable_q <= (read_go && read_word_q[10:9] == 2'(bank)) || (write_go && write_word_q[10:9] == 2'(bank));
             end
-        end
-
-        always_ff @(negedge clk) begin
-            address_q <= access_address;
-            data_q    <= write_data;
         end
 
         hts_sram u_sram (
@@ -293,54 +253,36 @@ module hts_linebuf (
             .read       (read_q),
             .address    (address_q),
             .write_data ({4'd0, data_q}),
-            .read_data  (read_data)
+            .read_data  (read_words[bank])
         );
-
-        // The macro's output settles after more than one period, so it is
-        // taken on the second rising edge after the read.
-        assign capture_load = read_issue_q[1] && read_bank_q[1] == 2'(bank);
-
-        hts_clock_gate u_capture_gate (
-            .clk         (clk),
-            .enable      (capture_load),
-            .test_enable (scan_en),
-            .gated_clk   (capture_clk)
-        );
-
-        always_ff @(posedge capture_clk) begin
-            word_q <= read_data[59:0];
-        end
-
-        assign capture_words[bank] = word_q;
 
         assign bank_enable[bank]  = enable_q;
-        assign bank_read[bank]    = read_q;
-        assign bank_capture[bank] = capture_load;
+        assign bank_capture[bank] = read_issue_q[1] && read_bank_q[1] == 2'(bank);
     end
 
     // ==================================================================
     // Read queue
     // ==================================================================
 
-    logic        fill_q;
-    logic [1:0]  fill_bank_q;
+    // The macro's output settles after more than one period, so it is
+    // captured on the second rising edge after the read, straight into the
+    // tail entry of the queue.
+    logic        capture_load;
+    logic [59:0] capture_word;
     logic [59:0] read_entry_data [READ_DEPTH];
     logic [1:0]  read_head_q;
     logic [1:0]  read_tail_q;
     logic [1:0]  read_count_q;
-    logic [59:0] fill_word;
     logic [59:0] head_word;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fill_q <= 1'b0;
-        end else begin
-            fill_q <= read_issue_q[1];
-        end
-    end
+    assign capture_load = read_issue_q[1];
 
-    always_ff @(posedge clk) begin
-        fill_bank_q <= read_bank_q[1];
+    always_comb begin
+        case (read_bank_q[1])
+            2'd0:    capture_word = read_words[0][59:0];
+            2'd1:    capture_word = read_words[1][59:0];
+            default: capture_word = read_words[2][59:0];
+        endcase
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -349,40 +291,32 @@ module hts_linebuf (
             read_tail_q  <= 2'd0;
             read_count_q <= 2'd0;
         end else begin
-            if (fill_q) begin
+            if (capture_load) begin
                 read_tail_q <= (read_tail_q == 2'(READ_DEPTH - 1)) ? 2'd0 : read_tail_q + 2'd1;
             end
             if (read_pop) begin
                 read_head_q <= (read_head_q == 2'(READ_DEPTH - 1)) ? 2'd0 : read_head_q + 2'd1;
             end
-            read_count_q <= read_count_q + 2'(fill_q) - 2'(read_pop);
+            read_count_q <= read_count_q + 2'(capture_load) - 2'(read_pop);
         end
     end
 
-    always_comb begin
-        case (fill_bank_q)
-            2'd0:    fill_word = capture_words[0];
-            2'd1:    fill_word = capture_words[1];
-            default: fill_word = capture_words[2];
-        endcase
-    end
+    for (genvar entry = 0; entry < READ_DEPTH; entry++) begin : gen_capture
+        logic        capture_clk;
+        logic [59:0] word_q;
 
-    for (genvar entry = 0; entry < READ_DEPTH; entry++) begin : gen_read_entry
-        logic        entry_clk;
-        logic [59:0] data_q;
-
-        hts_clock_gate u_gate (
+        hts_clock_gate u_capture_gate (
             .clk         (clk),
-            .enable      (fill_q && read_tail_q == 2'(entry)),
+            .enable      (capture_load && read_tail_q == 2'(entry)),
             .test_enable (scan_en),
-            .gated_clk   (entry_clk)
+            .gated_clk   (capture_clk)
         );
 
-        always_ff @(posedge entry_clk) begin
-            data_q <= fill_word;
+        always_ff @(posedge capture_clk) begin
+            word_q <= capture_word;
         end
 
-        assign read_entry_data[entry] = data_q;
+        assign read_entry_data[entry] = word_q;
     end
 
     always_comb begin
@@ -405,26 +339,26 @@ module hts_linebuf (
     // A bank's capture register loads exactly two cycles after its read,
     // and the bank is idle in the cycle between.
     assert property (@(posedge clk) disable iff (!rst_n)
-        bank_capture == $past(bank_enable & bank_read, 2));
+        bank_capture == $past(bank_enable & {BANKS{read_q}}, 2));
 
     assert property (@(posedge clk) disable iff (!rst_n)
         (bank_capture & $past(bank_enable, 1)) == '0);
 
     logic [10:0] read_lead;
 
-    assign read_lead = (read_word_q >= write_word) ? read_word_q - write_word : read_word_q + 11'(LINE_WORDS) - write_word;
+    assign read_lead = (read_word_q >= write_word_q) ? read_word_q - write_word_q : read_word_q + 11'(LINE_WORDS) - write_word_q;
 
     // A word is written only after its read for the current pair, and
     // long before its read for the next one.
     assert property (@(posedge clk) disable iff (!rst_n)
         write_go |-> read_lead != 11'd0 && read_lead <= 11'(RACE_WINDOW));
 
-    // No queue overflow
+    // No push over a pending word, no queue overflow
     assert property (@(posedge clk) disable iff (!rst_n)
-        !(word_push && write_count_q == 2'(WRITE_DEPTH) && !write_go));
+        !(word_push && write_pending_q));
 
     assert property (@(posedge clk) disable iff (!rst_n)
-        !(fill_q && read_count_q == 2'(READ_DEPTH) && !read_pop));
+        !(capture_load && read_count_q == 2'(READ_DEPTH) && !read_pop));
 
     // Pops only a held word
     assert property (@(posedge clk) disable iff (!rst_n)
