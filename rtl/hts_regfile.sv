@@ -1,0 +1,507 @@
+// ------------------------------------------------------------------
+// hts_regfile.sv: table registers, control and lane read ports
+// ------------------------------------------------------------------
+
+module hts_regfile #(
+    parameter int NUM_LANES = 4
+) (
+    input  logic                        clk,
+    input  logic                        rst_n,
+    input  logic                        scan_en,
+
+    // Access from the register port
+    input  logic                        access_request,
+    input  logic                        access_write,
+    input  logic [11:0]                 access_address,
+    input  logic [31:0]                 access_write_data,
+    output logic [31:0]                 access_read_data,
+
+    // Control and status
+    output logic                        run,
+    output logic                        page_start,
+    input  logic [NUM_LANES-1:0]        lane_busy,
+
+    // Lane read ports
+    input  logic [NUM_LANES-1:0]        lane_advance,
+    input  logic [NUM_LANES-1:0][2:0]   lane_plane_region,
+    output logic [NUM_LANES-1:0][137:0] lane_plane_coef,
+    input  logic [NUM_LANES-1:0][5:0]   lane_tetra_select,
+    output logic [NUM_LANES-1:0][89:0]  lane_tetra_matrix,
+    output logic [NUM_LANES-1:0][143:0] lane_tetra_color,
+    output logic [NUM_LANES-1:0][63:0]  lane_tetra_code
+);
+
+    localparam int REGIONS        = 6;
+    localparam int REGION_PLANES  = 3;
+    localparam int OUTCOMES       = 8;
+    localparam int PLANES         = REGIONS * REGION_PLANES;
+    localparam int MAPS           = REGIONS * OUTCOMES;
+    localparam int TETRAS         = 24;
+    localparam int ROWS           = 3;
+    localparam int TETRA_VERTICES = 4;
+    localparam int VERTICES       = 16;
+
+    localparam logic [31:0] ID_VALUE  = 32'h4854_5300 + 32'(NUM_LANES);
+    localparam logic [4:0]  TETRA_MAX = 5'd23;
+
+    // Address groups of address bits 11:8
+    localparam logic [3:0] GROUP_CONTROL = 4'h0;
+    localparam logic [3:0] GROUP_PLANE   = 4'h1;
+    localparam logic [3:0] GROUP_MAP     = 4'h2;
+    localparam logic [3:0] GROUP_TETRA   = 4'h3;
+    localparam logic [3:0] GROUP_MATRIX  = 4'h4;
+    localparam logic [3:0] GROUP_VERTEX  = 4'h5;
+
+    localparam logic [7:0] OFFSET_CTRL   = 8'h00;
+    localparam logic [7:0] OFFSET_STATUS = 8'h01;
+    localparam logic [7:0] OFFSET_ID     = 8'h02;
+
+    // ------------------------------------------------------------------
+    // Access decode
+    // ------------------------------------------------------------------
+
+    logic [3:0] group;
+    logic [7:0] offset;
+    logic       write_request;
+    logic       read_request;
+    logic       any_busy;
+    logic       tables_open;
+    logic       table_write;
+    logic       control_write;
+    logic       run_q;
+    logic       page_start_q;
+
+    assign group  = access_address[11:8];
+    assign offset = access_address[7:0];
+
+    assign write_request = access_request & access_write;
+    assign read_request  = access_request & !access_write;
+
+    assign any_busy    = |lane_busy;
+    assign tables_open = !run_q & !any_busy;
+    assign table_write = write_request & tables_open;
+
+    assign control_write = write_request & (group == GROUP_CONTROL) & (offset == OFFSET_CTRL);
+
+    // ------------------------------------------------------------------
+    // Control register
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_q <= 1'b0;
+        end else if (control_write) begin
+            run_q <= access_write_data[0];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            page_start_q <= 1'b0;
+        end else begin
+            page_start_q <= control_write & access_write_data[1] & !access_write_data[0] & !any_busy;
+        end
+    end
+
+    // A pixel taken on the edge of the write makes its lane busy in the
+    // pulse's cycle, so the pulse is held back then and the page start is
+    // ignored as for a busy lane.
+    assign run        = run_q;
+    assign page_start = page_start_q & !any_busy;
+
+    // ------------------------------------------------------------------
+    // Table words
+    // ------------------------------------------------------------------
+
+    logic [PLANES-1:0][23:0]           plane_a;
+    logic [PLANES-1:0][21:0]           plane_d;
+    logic [MAPS-1:0][4:0]              map;
+    logic [TETRAS-1:0][15:0]           tetra;
+    logic [TETRAS-1:0][ROWS-1:0][29:0] matrix;
+    logic [VERTICES-1:0][23:0]         vertex_c;
+    logic [VERTICES-1:0][27:0]         vertex_d;
+
+    logic [4:0] map_write_value;
+
+    // Map entries above the last tetrahedron
+    assign map_write_value = (access_write_data[4:3] == 2'b11) ? TETRA_MAX : access_write_data[4:0];
+
+    // Planes
+    for (genvar p = 0; p < PLANES; p++) begin : gen_plane
+        logic        enable_a;
+        logic        enable_d;
+        logic        clock_a;
+        logic        clock_d;
+        logic [23:0] a_q;
+        logic [21:0] d_q;
+
+        assign enable_a = table_write & (group == GROUP_PLANE) & (offset == 8'(2 * p));
+        assign enable_d = table_write & (group == GROUP_PLANE) & (offset == 8'(2 * p + 1));
+
+        hts_clock_gate u_gate_a (
+            .clk         (clk),
+            .enable      (enable_a),
+            .test_enable (scan_en),
+            .gated_clk   (clock_a)
+        );
+
+        hts_clock_gate u_gate_d (
+            .clk         (clk),
+            .enable      (enable_d),
+            .test_enable (scan_en),
+            .gated_clk   (clock_d)
+        );
+
+        always_ff @(posedge clock_a or negedge rst_n) begin
+            if (!rst_n) begin
+                a_q <= '0;
+            end else begin
+                a_q <= access_write_data[23:0];
+            end
+        end
+
+        always_ff @(posedge clock_d or negedge rst_n) begin
+            if (!rst_n) begin
+                d_q <= '0;
+            end else begin
+                d_q <= access_write_data[21:0];
+            end
+        end
+
+        assign plane_a[p] = a_q;
+        assign plane_d[p] = d_q;
+    end
+
+    // Region to tetrahedron map
+    for (genvar m = 0; m < MAPS; m++) begin : gen_map
+        logic       enable;
+        logic       clock;
+        logic [4:0] entry_q;
+
+        assign enable = table_write & (group == GROUP_MAP) & (offset == 8'(m));
+
+        hts_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (enable),
+            .test_enable (scan_en),
+            .gated_clk   (clock)
+        );
+
+        always_ff @(posedge clock or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_q <= '0;
+            end else begin
+                entry_q <= map_write_value;
+            end
+        end
+
+        assign map[m] = entry_q;
+    end
+
+    // Tetrahedron vertices and matrices
+    for (genvar t = 0; t < TETRAS; t++) begin : gen_tetra
+        logic        enable;
+        logic        clock;
+        logic [15:0] vertices_q;
+
+        assign enable = table_write & (group == GROUP_TETRA) & (offset == 8'(t));
+
+        hts_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (enable),
+            .test_enable (scan_en),
+            .gated_clk   (clock)
+        );
+
+        always_ff @(posedge clock or negedge rst_n) begin
+            if (!rst_n) begin
+                vertices_q <= '0;
+            end else begin
+                vertices_q <= access_write_data[15:0];
+            end
+        end
+
+        assign tetra[t] = vertices_q;
+
+        for (genvar k = 0; k < ROWS; k++) begin : gen_row
+            logic        row_enable;
+            logic        row_clock;
+            logic [29:0] row_q;
+
+            assign row_enable = table_write & (group == GROUP_MATRIX) & (offset == 8'(4 * t + k));
+
+            hts_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (row_enable),
+                .test_enable (scan_en),
+                .gated_clk   (row_clock)
+            );
+
+            always_ff @(posedge row_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    row_q <= '0;
+                end else begin
+                    row_q <= access_write_data[29:0];
+                end
+            end
+
+            assign matrix[t][k] = row_q;
+        end
+    end
+
+    // Vertex colors and drop codes
+    for (genvar v = 0; v < VERTICES; v++) begin : gen_vertex
+        logic        enable_c;
+        logic        enable_d;
+        logic        clock_c;
+        logic        clock_d;
+        logic [23:0] c_q;
+        logic [27:0] d_q;
+
+        assign enable_c = table_write & (group == GROUP_VERTEX) & (offset == 8'(2 * v));
+        assign enable_d = table_write & (group == GROUP_VERTEX) & (offset == 8'(2 * v + 1));
+
+        hts_clock_gate u_gate_c (
+            .clk         (clk),
+            .enable      (enable_c),
+            .test_enable (scan_en),
+            .gated_clk   (clock_c)
+        );
+
+        hts_clock_gate u_gate_d (
+            .clk         (clk),
+            .enable      (enable_d),
+            .test_enable (scan_en),
+            .gated_clk   (clock_d)
+        );
+
+        always_ff @(posedge clock_c or negedge rst_n) begin
+            if (!rst_n) begin
+                c_q <= '0;
+            end else begin
+                c_q <= access_write_data[23:0];
+            end
+        end
+
+        always_ff @(posedge clock_d or negedge rst_n) begin
+            if (!rst_n) begin
+                d_q <= '0;
+            end else begin
+                d_q <= access_write_data[27:0];
+            end
+        end
+
+        assign vertex_c[v] = c_q;
+        assign vertex_d[v] = d_q;
+    end
+
+    // ------------------------------------------------------------------
+    // Table views
+    // ------------------------------------------------------------------
+
+    // Views are padded with zeros to a power of two, so an address, region,
+    // select or index that names no entry reads 0 and the padding costs no
+    // logic.
+    logic [31:0][23:0]  plane_a_words;
+    logic [31:0][21:0]  plane_d_words;
+    logic [7:0][137:0]  region_planes;
+    logic [63:0][4:0]   map_entries;
+    logic [31:0][15:0]  tetra_vertices;
+    logic [127:0][29:0] matrix_rows;
+    logic [31:0][89:0]  tetra_matrices;
+    logic [15:0][35:0]  vertex_colors;
+    logic [15:0][15:0]  vertex_codes;
+
+    always_comb begin
+        plane_a_words = '0;
+        plane_d_words = '0;
+        for (int p = 0; p < PLANES; p++) begin
+            plane_a_words[p] = plane_a[p];
+            plane_d_words[p] = plane_d[p];
+        end
+    end
+
+    always_comb begin
+        region_planes = '0;
+        for (int r = 0; r < REGIONS; r++) begin
+            for (int i = 0; i < REGION_PLANES; i++) begin
+                region_planes[r][46*i +: 46] = {plane_d[REGION_PLANES*r+i], plane_a[REGION_PLANES*r+i]};
+            end
+        end
+    end
+
+    always_comb begin
+        map_entries = '0;
+        for (int m = 0; m < MAPS; m++) begin
+            map_entries[m] = map[m];
+        end
+    end
+
+    always_comb begin
+        tetra_vertices = '0;
+        tetra_matrices = '0;
+        matrix_rows    = '0;
+        for (int t = 0; t < TETRAS; t++) begin
+            tetra_vertices[t] = tetra[t];
+            tetra_matrices[t] = matrix[t];
+            for (int k = 0; k < ROWS; k++) begin
+                matrix_rows[4*t+k] = matrix[t][k];
+            end
+        end
+    end
+
+    always_comb begin
+        for (int v = 0; v < VERTICES; v++) begin
+            vertex_colors[v] = {vertex_d[v][11:0], vertex_c[v]};
+            vertex_codes[v]  = vertex_d[v][27:12];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Register read
+    // ------------------------------------------------------------------
+
+    logic [31:0] read_value;
+    logic [31:0] read_data_q;
+
+    always_comb begin
+        read_value = '0;
+        case (group)
+            GROUP_CONTROL: begin
+                if (offset == OFFSET_CTRL) begin
+                    read_value = {31'b0, run_q};
+                end else if (offset == OFFSET_STATUS) begin
+                    read_value = 32'(lane_busy);
+                end else if (offset == OFFSET_ID) begin
+                    read_value = ID_VALUE;
+                end
+            end
+
+            GROUP_PLANE: begin
+                if (offset[7:6] == 2'd0) begin
+                    if (offset[0]) begin
+                        read_value = 32'(plane_d_words[offset[5:1]]);
+                    end else begin
+                        read_value = 32'(plane_a_words[offset[5:1]]);
+                    end
+                end
+            end
+
+            GROUP_MAP: begin
+                if (offset[7:6] == 2'd0) begin
+                    read_value = 32'(map_entries[offset[5:0]]);
+                end
+            end
+
+            GROUP_TETRA: begin
+                if (offset[7:5] == 3'd0) begin
+                    read_value = 32'(tetra_vertices[offset[4:0]]);
+                end
+            end
+
+            GROUP_MATRIX: begin
+                if (!offset[7]) begin
+                    read_value = 32'(matrix_rows[offset[6:0]]);
+                end
+            end
+
+            GROUP_VERTEX: begin
+                if (offset[7:5] == 3'd0) begin
+                    if (offset[0]) begin
+                        read_value = 32'(vertex_d[offset[4:1]]);
+                    end else begin
+                        read_value = 32'(vertex_c[offset[4:1]]);
+                    end
+                end
+            end
+
+            default: begin
+                read_value = '0;
+            end
+        endcase
+    end
+
+    // The read data carry no reset and stay as they are until the next read,
+    // so the register port takes them as held data.
+    always_ff @(posedge clk) begin
+        if (read_request) begin
+            read_data_q <= read_value;
+        end
+    end
+
+    assign access_read_data = read_data_q;
+
+    // ------------------------------------------------------------------
+    // Lane read ports
+    // ------------------------------------------------------------------
+
+    // The vertex indices of the tetrahedron are read in stage 1 with its
+    // index, so stage 2 holds only the wide vertex and matrix reads.
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_port
+        logic         port_clock;
+        logic [137:0] plane_coef_q;
+        logic [4:0]   map_entry;
+        logic [4:0]   index_q;
+        logic [15:0]  vertices_q;
+        logic [89:0]  tetra_matrix_q;
+        logic [143:0] tetra_color_q;
+        logic [63:0]  tetra_code_q;
+
+        hts_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (lane_advance[lane]),
+            .test_enable (scan_en),
+            .gated_clk   (port_clock)
+        );
+
+        // Planes of the region
+        always_ff @(posedge port_clock) begin
+            plane_coef_q <= region_planes[lane_plane_region[lane]];
+        end
+
+        // Stage 1, tetrahedron index and vertices
+        assign map_entry = map_entries[lane_tetra_select[lane]];
+
+        always_ff @(posedge port_clock) begin
+            index_q    <= map_entry;
+            vertices_q <= tetra_vertices[map_entry];
+        end
+
+        // Stage 2, matrix and vertex data
+        always_ff @(posedge port_clock) begin
+            tetra_matrix_q <= tetra_matrices[index_q];
+            for (int k = 0; k < TETRA_VERTICES; k++) begin
+                tetra_color_q[36*k +: 36] <= vertex_colors[vertices_q[4*k +: 4]];
+                tetra_code_q[16*k +: 16]  <= vertex_codes[vertices_q[4*k +: 4]];
+            end
+        end
+
+        assign lane_plane_coef[lane]   = plane_coef_q;
+        assign lane_tetra_matrix[lane] = tetra_matrix_q;
+        assign lane_tetra_color[lane]  = tetra_color_q;
+        assign lane_tetra_code[lane]   = tetra_code_q;
+    end
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+
+    // Page start only to idle, stopped lanes
+    assert property (@(posedge clk) disable iff (!rst_n)
+        page_start |-> !run_q && !any_busy);
+
+    // Page start lasts one cycle
+    assert property (@(posedge clk) disable iff (!rst_n)
+        page_start |=> !page_start);
+
+    // Map entries name a tetrahedron
+    for (genvar m = 0; m < MAPS; m++) begin : gen_map_check
+        assert property (@(posedge clk) disable iff (!rst_n)
+            map[m] <= TETRA_MAX);
+    end
+
+`endif
+
+endmodule
