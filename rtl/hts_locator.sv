@@ -110,50 +110,143 @@ module hts_locator #(
     // Stage 3: plane products
     // ------------------------------------------------------------------
 
-    // Plane i holds when a0 c0 + a1 c1 >= d - a2 c2, so each side is
-    // registered here and only their comparison is left for stage 4.
-    logic signed [20:0] left_side  [3];
-    logic signed [22:0] right_side [3];
-    logic signed [20:0] left_q3    [3];
-    logic signed [22:0] right_q3   [3];
-    logic [2:0]         region_q3;
-    logic [35:0]        color_q3;
-    logic [SIDE_W-1:0]  side_q3;
+    // Plane i holds when a0 c0 + a1 c1 + a2 c2 - d >= 0. Each coefficient
+    // is recoded into four radix-4 digits, and the rows of the three
+    // products, the negated d and a constant reduce to a carry-save pair.
+    // Only the sign of the pair's sum is needed, so the low bits are added
+    // here and only their carry is registered with the high bits.
+    localparam int DIGITS = 4;
+    localparam int ROWS   = 3 * DIGITS + 3;
+    localparam int WIDTH  = 25;
+    localparam int LOW    = 6;
+    localparam int HIGH   = WIDTH - LOW;
 
+    // Each Booth row is biased by 2^13 at its own weight, so that it needs
+    // no sign extension. The constant row takes the bias of every row off
+    // and adds the one of the negated d.
+    localparam logic [WIDTH-1:0] ROW_BIAS = WIDTH'(3 * ((1 << 13) + (1 << 15) + (1 << 17) + (1 << 19)));
+    localparam logic [WIDTH-1:0] CONSTANT = WIDTH'(1) - ROW_BIAS;
+
+    function automatic int rows_at(input int level);
+        int count;
+        count = ROWS;
+        for (int step = 0; step < level; step++) begin
+            count = 2 * (count / 3) + count % 3;
+        end
+        return count;
+    endfunction
+
+    function automatic int levels_to_pair();
+        int level;
+        level = 0;
+        while (rows_at(level) > 2) begin
+            level++;
+        end
+        return level;
+    endfunction
+
+    localparam int LEVELS = levels_to_pair();
+
+    logic [WIDTH-1:0] rows [3][ROWS];
+    logic [WIDTH-1:0] tree [3][LEVELS+1][ROWS];
+    logic [LOW:0]     low_sum [3];
+    logic [HIGH-1:0]  sum_q3 [3];
+    logic [HIGH-1:0]  carry_q3 [3];
+    logic [2:0]       low_carry_q3;
+    logic [2:0]       region_q3;
+    logic [35:0]      color_q3;
+    logic [SIDE_W-1:0] side_q3;
+
+    // Booth rows
     always_comb begin
-        logic signed [7:0]  coef_a [3];
-        logic signed [21:0] coef_d;
-        logic signed [12:0] channel [3];
+        logic [7:0]  coef_a;
+        logic [21:0] coef_d;
+        logic [12:0] channel;
+        logic [2:0]  triplet;
+        logic        one;
+        logic        two;
+        logic        negate;
+        logic [13:0] selected;
+        logic [13:0] value;
+        logic [2:0]  last_negate;
+
         for (int i = 0; i < 3; i++) begin
+            rows[i] = '{default: '0};
             for (int j = 0; j < 3; j++) begin
-                coef_a[j]  = plane_coef[46*i + 8*j +: 8];
-                channel[j] = {1'b0, color_q2[12*j +: 12]};
+                coef_a  = plane_coef[46*i + 8*j +: 8];
+                channel = {1'b0, color_q2[12*j +: 12]};
+                for (int k = 0; k < DIGITS; k++) begin
+                    triplet  = {coef_a[2*k+1], coef_a[2*k], (k == 0) ? 1'b0 : coef_a[2*k-1]};
+                    one      = triplet[0] ^ triplet[1];
+                    two      = (triplet == 3'b011) || (triplet == 3'b100);
+                    negate   = triplet[2];
+                    selected = one ? 14'(channel) : (two ? {channel, 1'b0} : 14'd0);
+                    value    = negate ? ~selected : selected;
+
+                    rows[i][DIGITS*j+k] |= WIDTH'({~value[13], value[12:0]}) << (2 * k);
+                    if (k < DIGITS - 1) begin
+                        rows[i][DIGITS*j+k+1][2*k] = negate;
+                    end else begin
+                        last_negate[j] = negate;
+                    end
+                end
             end
-            coef_d        = plane_coef[46*i + 24 +: 22];
-            left_side[i]  = 21'(coef_a[0] * channel[0]) + 21'(coef_a[1] * channel[1]);
-            right_side[i] = 23'(coef_d) - 23'(coef_a[2] * channel[2]);
+            coef_d = plane_coef[46*i + 24 +: 22];
+            rows[i][ROWS-3]    = ~WIDTH'($signed(coef_d));
+            rows[i][ROWS-2]    = CONSTANT;
+            rows[i][ROWS-1][6] = ^last_negate;
+            rows[i][ROWS-1][7] = (last_negate[0] & last_negate[1]) | (last_negate[0] & last_negate[2]) | (last_negate[1] & last_negate[2]);
+        end
+    end
+
+    // Carry-save reduction
+    always_comb begin
+        logic [WIDTH-1:0] first;
+        logic [WIDTH-1:0] second;
+        logic [WIDTH-1:0] third;
+        for (int i = 0; i < 3; i++) begin
+            tree[i][0] = rows[i];
+            for (int level = 0; level < LEVELS; level++) begin
+                tree[i][level+1] = '{default: '0};
+                for (int group = 0; group < rows_at(level) / 3; group++) begin
+                    first  = tree[i][level][3*group];
+                    second = tree[i][level][3*group+1];
+                    third  = tree[i][level][3*group+2];
+                    tree[i][level+1][2*group]   = first ^ second ^ third;
+                    tree[i][level+1][2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+                end
+                for (int rest = 0; rest < rows_at(level) % 3; rest++) begin
+                    tree[i][level+1][2*(rows_at(level)/3)+rest] = tree[i][level][3*(rows_at(level)/3)+rest];
+                end
+            end
+            low_sum[i] = (LOW+1)'(tree[i][LEVELS][0][LOW-1:0]) + (LOW+1)'(tree[i][LEVELS][1][LOW-1:0]);
         end
     end
 
     always_ff @(posedge data_clk) begin
-        left_q3   <= left_side;
-        right_q3  <= right_side;
+        for (int i = 0; i < 3; i++) begin
+            sum_q3[i]       <= tree[i][LEVELS][0][WIDTH-1:LOW];
+            carry_q3[i]     <= tree[i][LEVELS][1][WIDTH-1:LOW];
+            low_carry_q3[i] <= low_sum[i][LOW];
+        end
         region_q3 <= region_q2;
         color_q3  <= color_q2;
         side_q3   <= side_q2;
     end
 
     // ------------------------------------------------------------------
-    // Stage 4: plane comparisons and outcome
+    // Stage 4: plane signs and outcome
     // ------------------------------------------------------------------
 
-    logic [2:0] outcome;
-    logic [2:0] outcome_q4;
-    logic [2:0] region_q4;
+    logic [HIGH-1:0] high_sum [3];
+    logic [2:0]      outcome;
+    logic [2:0]      outcome_q4;
+    logic [2:0]      region_q4;
 
     always_comb begin
         for (int i = 0; i < 3; i++) begin
-            outcome[i] = 23'(left_q3[i]) >= right_q3[i];
+            high_sum[i] = sum_q3[i] + carry_q3[i] + HIGH'(low_carry_q3[i]);
+            outcome[i]  = !high_sum[i][HIGH-1];
         end
     end
 
