@@ -210,7 +210,7 @@ Register  Contents
 0         slot: row A pixel from the input, row B pixel from the L-pixel delay
 1         region, which addresses the plane read
 2         the region's three planes from the register file
-3         plane products, as ``a0 c0 + a1 c1`` and ``d - a2 c2``
+3         plane sums in carry-save form, with the carry of their low bits
 4         outcome, which with the region addresses the tetrahedron read
 5         base color: row A from the line buffer, row B from the row A share store
 6         delay, while the register file's tetrahedron data arrive
@@ -297,9 +297,11 @@ one row.
 In each group of four cycles the controller may make one read (for row A of
 the next use) and one write (from row B), in the order read, idle, write,
 idle, so a read's output is never disturbed before it is captured. Reads are
-made ahead of use into a small queue, and writes wait in a small queue, so
-the schedule runs freely while the lane stalls. The queues are deep enough
-that the line buffer never stalls a lane whose source and sink keep up.
+made ahead of use into a queue of three words, and a finished row B word
+waits in one pending register for its write turn, so the schedule runs
+freely while the lane stalls. Words are finished at most once in four
+cycles, so the pending register is always free in time, and the read queue
+never stalls a lane whose source and sink keep up.
 
 A row A pixel of pair ``n`` reads the word that row B of pair ``n - 1``
 wrote about 3,000 pixels earlier, and the read pointer of pair ``n`` reaches
@@ -310,13 +312,14 @@ word never race.
 ---------------
 
 The wrapper ties the BIST inputs low, the bit masks high and ``A_DLY`` high,
-as the macro's datasheet asks. Address, data and enables are launched from
-falling-edge registers beside the pins. That gives half a period for setup
+as the macro's datasheet asks. Address, write data, write and read
+are launched from falling-edge registers that the three banks share, and each
+bank's enable from a falling-edge register of its own. That gives half a period for setup
 and for hold at the macro, whose address hold is up to 1.38 ns at the slow
 corner. The clock-to-output of 6.4 to 6.6 ns at the slow corner is longer than
-a period, so read data are captured in a register beside the pins two cycles
-after the read. An assertion in ``hts_linebuf`` proves that the capture
-register loads only in that cycle and that no access falls between the read
+a period, so read data are captured two cycles after the read, through a bank
+select, straight into the read queue entry. An assertion in ``hts_linebuf`` proves that a queue
+entry loads only in that cycle and that no access falls between the read
 and the capture. The constraints give this path a multicycle of 2 for setup
 and 1 for hold.
 
