@@ -12,6 +12,7 @@ module hts_decision #(
 
     input  logic                s1_valid,
     input  logic [TAG_W-1:0]    s1_tag,
+    input  logic                s1_first_next,
     input  logic [25:0]         s1_weight_sum [3],
     input  logic [25:0]         s1_weight_carry [3],
     input  logic signed [14:0]  s1_residual [4][3],
@@ -94,8 +95,14 @@ module hts_decision #(
     // Stage 2 register
     // ------------------------------------------------------------------
 
+    // Candidate 0 holds the clamped base when the next pixel of the row is
+    // its first. The select is forced as well, so that the color stays known
+    // in a four-state simulation where the weights of an empty slot are not.
+    logic [1:0]         feedback_vertex;
     logic signed [14:0] residual [3];
     logic               data_clk;
+
+    assign feedback_vertex = s1_first_next ? 2'd0 : vertex;
 
     hts_clock_gate u_clock_gate (
         .clk         (clk),
@@ -119,7 +126,7 @@ module hts_decision #(
         result_code    <= s1_vertex_code[vertex];
         result_vertex  <= vertex;
         residual       <= s1_residual[vertex];
-        feedback_color <= s1_next_color[vertex];
+        feedback_color <= s1_next_color[feedback_vertex];
     end
 
     // ------------------------------------------------------------------

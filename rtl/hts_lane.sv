@@ -176,11 +176,9 @@ module hts_lane (
     logic               valid_q5;
     logic               valid_q6;
     logic               first_q5;
-    logic               first_q6;
     logic               last_q5;
     logic               last_q6;
     logic signed [14:0] base_q5 [3];
-    logic signed [14:0] base_q6 [3];
 
     hts_clock_gate u_stage_gate (
         .clk         (clk),
@@ -203,8 +201,6 @@ module hts_lane (
         base_q5  <= base;
         first_q5 <= base_first;
         last_q5  <= base_last;
-        base_q6  <= base_q5;
-        first_q6 <= first_q5;
         last_q6  <= last_q5;
     end
 
@@ -214,9 +210,7 @@ module hts_lane (
 
     logic               loop_clk;
     logic               valid_q7;
-    logic               first_q7;
     logic               last_q7;
-    logic signed [14:0] base_q7 [3];
     logic [89:0]        matrix_q7;
     logic [143:0]       color_q7;
     logic [63:0]        code_q7;
@@ -238,8 +232,6 @@ module hts_lane (
 
     // The register file shows this slot's tables in stage 6.
     always_ff @(posedge loop_clk) begin
-        base_q7   <= base_q6;
-        first_q7  <= first_q6;
         last_q7   <= last_q6;
         matrix_q7 <= tetra_matrix;
         color_q7  <= tetra_color;
@@ -250,18 +242,12 @@ module hts_lane (
     // Error loop
     // ==================================================================
 
-    logic signed [16:0] weight_base      [3];
-    logic signed [16:0] weight_base_next [3];
     logic [11:0]        weight_color     [4][3];
     logic [15:0]        weight_code      [4];
     logic signed [9:0]  weight_matrix    [3][3];
     logic signed [13:0] feedback_color   [3];
 
     always_comb begin
-        for (int j = 0; j < 3; j++) begin
-            weight_base[j]      = 17'(base_q7[j]);
-            weight_base_next[j] = 17'(base_q5[j]);
-        end
         for (int k = 0; k < 4; k++) begin
             weight_code[k] = code_q7[16*k +: 16];
             for (int j = 0; j < 3; j++) begin
@@ -277,6 +263,7 @@ module hts_lane (
 
     logic               s1_valid;
     logic               s1_tag;
+    logic               s1_first_next;
     logic [25:0]        s1_weight_sum   [3];
     logic [25:0]        s1_weight_carry [3];
     logic signed [14:0] s1_residual     [4][3];
@@ -284,7 +271,9 @@ module hts_lane (
     logic [15:0]        s1_vertex_code  [4];
 
     // The tag carries the row of the slot, which the assertions below hold
-    // against the row that the stage number gives.
+    // against the row that the stage number gives. Stage 5 holds the next
+    // pixel of the row, whose candidates stage 1 forms, and a first pixel
+    // takes its clamped base through the feedback two advances later.
     hts_weight #(
         .TAG_W (1)
     ) u_weight (
@@ -293,16 +282,16 @@ module hts_lane (
         .scan_en         (scan_en),
         .advance         (advance),
         .in_valid        (valid_q7),
-        .in_first        (first_q7),
         .in_tag          (!slot_row_b),
-        .in_base         (weight_base),
-        .in_base_next    (weight_base_next),
+        .in_first_next   (first_q5),
+        .in_base_next    (base_q5),
         .in_vertex_color (weight_color),
         .in_vertex_code  (weight_code),
         .in_matrix       (weight_matrix),
         .feedback_color  (feedback_color),
         .s1_valid        (s1_valid),
         .s1_tag          (s1_tag),
+        .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
         .s1_residual     (s1_residual),
@@ -324,6 +313,7 @@ module hts_lane (
         .advance         (advance),
         .s1_valid        (s1_valid),
         .s1_tag          (s1_tag),
+        .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
         .s1_residual     (s1_residual),

@@ -11,10 +11,9 @@ module hts_weight #(
     input  logic                advance,
 
     input  logic                in_valid,
-    input  logic                in_first,
     input  logic [TAG_W-1:0]    in_tag,
-    input  logic signed [16:0]  in_base [3],
-    input  logic signed [16:0]  in_base_next [3],
+    input  logic                in_first_next,
+    input  logic signed [14:0]  in_base_next [3],
     input  logic [11:0]         in_vertex_color [4][3],
     input  logic [15:0]         in_vertex_code [4],
     input  logic signed [9:0]   in_matrix [3][3],
@@ -22,6 +21,7 @@ module hts_weight #(
 
     output logic                s1_valid,
     output logic [TAG_W-1:0]    s1_tag,
+    output logic                s1_first_next,
     output logic [25:0]         s1_weight_sum [3],
     output logic [25:0]         s1_weight_carry [3],
     output logic signed [14:0]  s1_residual [4][3],
@@ -72,28 +72,28 @@ module hts_weight #(
     endfunction
 
     // ------------------------------------------------------------------
-    // Corrected color and differences
+    // Differences and candidate next colors
     // ------------------------------------------------------------------
 
-    logic signed [13:0] color     [3];
-    logic signed [14:0] residual  [4][3];
+    logic signed [14:0] residual   [4][3];
     logic signed [13:0] next_color [4][3];
 
-    always_comb begin
-        for (int j = 0; j < 3; j++) begin
-            color[j] = in_first ? sat14(18'(in_base[j])) : feedback_color[j];
-        end
-    end
-
+    // When the next pixel of the row is its first, candidate 0 carries that
+    // pixel's clamped base, and hts_decision selects candidate 0.
     always_comb begin
         logic signed [17:0] difference;
         logic signed [17:0] share7;
         for (int k = 0; k < 4; k++) begin
             for (int j = 0; j < 3; j++) begin
-                difference       = 18'(color[j]) - 18'($signed({1'b0, in_vertex_color[k][j]}));
+                difference       = 18'(feedback_color[j]) - 18'($signed({1'b0, in_vertex_color[k][j]}));
                 share7           = (7 * difference) >>> 4;
                 residual[k][j]   = difference[14:0];
                 next_color[k][j] = sat14(18'(in_base_next[j]) + share7);
+            end
+            if (k == 0 && in_first_next) begin
+                for (int j = 0; j < 3; j++) begin
+                    next_color[k][j] = sat14(18'(in_base_next[j]));
+                end
             end
         end
     end
@@ -194,6 +194,7 @@ module hts_weight #(
 
     always_ff @(posedge data_clk) begin
         s1_tag         <= in_tag;
+        s1_first_next  <= in_first_next;
         s1_residual    <= residual;
         s1_next_color  <= next_color;
         s1_vertex_code <= in_vertex_code;

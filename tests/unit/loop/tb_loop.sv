@@ -29,10 +29,9 @@ module tb_loop;
     logic                advance;
 
     logic                in_valid;
-    logic                in_first;
     logic [TAG_W-1:0]    in_tag;
-    logic signed [16:0]  in_base [3];
-    logic signed [16:0]  in_base_next [3];
+    logic                in_first_next;
+    logic signed [14:0]  in_base_next [3];
     logic [11:0]         in_vertex_color [4][3];
     logic [15:0]         in_vertex_code [4];
     logic signed [9:0]   in_matrix [3][3];
@@ -40,6 +39,7 @@ module tb_loop;
 
     logic                s1_valid;
     logic [TAG_W-1:0]    s1_tag;
+    logic                s1_first_next;
     logic [25:0]         s1_weight_sum [3];
     logic [25:0]         s1_weight_carry [3];
     logic signed [14:0]  s1_residual [4][3];
@@ -62,9 +62,8 @@ module tb_loop;
         .scan_en         (scan_en),
         .advance         (advance),
         .in_valid        (in_valid),
-        .in_first        (in_first),
         .in_tag          (in_tag),
-        .in_base         (in_base),
+        .in_first_next   (in_first_next),
         .in_base_next    (in_base_next),
         .in_vertex_color (in_vertex_color),
         .in_vertex_code  (in_vertex_code),
@@ -72,6 +71,7 @@ module tb_loop;
         .feedback_color  (feedback_color),
         .s1_valid        (s1_valid),
         .s1_tag          (s1_tag),
+        .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
         .s1_residual     (s1_residual),
@@ -86,6 +86,7 @@ module tb_loop;
         .advance         (advance),
         .s1_valid        (s1_valid),
         .s1_tag          (s1_tag),
+        .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
         .s1_residual     (s1_residual),
@@ -112,9 +113,14 @@ module tb_loop;
     // Slots and the reference
     // ------------------------------------------------------------------
 
+    // A slot's color is known once the slot two ahead of it, the previous
+    // one of its row, has passed its first flag and base to stage 1. The
+    // first slot of each row after a reset is therefore empty.
     typedef struct {
         bit valid;
+        bit known;
         bit first;
+        bit first_next;
         int tag;
         int base       [3];
         int base_next  [3];
@@ -130,7 +136,7 @@ module tb_loop;
         int s1         [3];
     } slot_t;
 
-    slot_t slots [MAX_SLOTS];
+    slot_t slots [MAX_SLOTS + 2];
 
     function automatic int sat14(input int value);
         if (value > 8191) begin
@@ -179,7 +185,7 @@ module tb_loop;
             slot.s3[j]         = floor_div16(3 * slot.residual[j]);
             slot.s5[j]         = floor_div16(5 * slot.residual[j]);
             slot.s1[j]         = slot.residual[j] - s7 - slot.s3[j] - slot.s5[j];
-            slot.next_color[j] = sat14(slot.base_next[j] + s7);
+            slot.next_color[j] = slot.first_next ? sat14(slot.base_next[j]) : sat14(slot.base_next[j] + s7);
         end
     endfunction
 
@@ -209,12 +215,12 @@ module tb_loop;
     endfunction
 
     function automatic int pick_base();
-        int corners [8] = '{-65536, 65535, -8193, 8192, -8192, 8191, 0, 4095};
+        int corners [8] = '{-16384, 16383, -8193, 8192, -8192, 8191, 0, 4095};
         int kind;
         kind = $urandom_range(9);
         case (kind)
             0:       return pick_corner(corners);
-            1:       return pick(-65536, 65535);
+            1:       return pick(-16384, 16383);
             2:       return pick(-12000, 12000);
             default: return pick(-1500, 5600);
         endcase
@@ -289,7 +295,7 @@ module tb_loop;
         low = $urandom_range(1) != 0;
         slot.first = 1'b1;
         for (int j = 0; j < 3; j++) begin
-            slot.base[j]     = low ? -65536 : 65535;
+            slot.base[j]     = low ? -16384 : 16383;
             slot.color[0][j] = low ? 4095 : 0;
             for (int k = 0; k < 3; k++) begin
                 slot.matrix[k][j] = ($urandom_range(3) == 0) ? 511 : -512;
@@ -301,11 +307,11 @@ module tb_loop;
         int mode;
 
         slot.valid = ($urandom_range(15) != 0);
+        slot.known = 1'b1;
         slot.first = !chain_ok || ($urandom_range(9) == 0);
         slot.tag   = index % (1 << TAG_W);
         for (int j = 0; j < 3; j++) begin
-            slot.base[j]      = pick_base();
-            slot.base_next[j] = pick_base();
+            slot.base[j] = pick_base();
             for (int k = 0; k < 4; k++) begin
                 slot.color[k][j] = pick_color();
             end
@@ -374,7 +380,7 @@ module tb_loop;
             if (slot.first && (slot.base[j] > 8191 || slot.base[j] < -8192)) begin
                 count_color_clamp++;
             end
-            if (slot.base_next[j] + floor_div16(7 * slot.residual[j]) != slot.next_color[j]) begin
+            if (!slot.first_next && slot.base_next[j] + floor_div16(7 * slot.residual[j]) != slot.next_color[j]) begin
                 count_next_clamp++;
             end
         end
@@ -397,7 +403,6 @@ module tb_loop;
     int  stage_slot [3];
     int  next_index;
     int  input_slot;
-    bit  chain_ok   [2];
     int  chain_color [2][3];
 
     task automatic fail(input string what, input int index);
@@ -407,16 +412,23 @@ module tb_loop;
         end
     endtask
 
+    // The slot two ahead of the input is made here, since its first flag
+    // and base enter stage 1 with the input slot.
     task automatic load_input();
         int     color [3];
         bit     row;
         slot_t  slot;
+        slot_t  next_slot;
 
         input_slot = next_index;
         next_index++;
-        row = input_slot[0];
-        make_slot(slot, input_slot, chain_ok[row]);
+        row  = input_slot[0];
+        slot = slots[input_slot];
+        make_slot(next_slot, input_slot + 2, slot.known);
+        slots[input_slot + 2] = next_slot;
 
+        slot.first_next = next_slot.first;
+        slot.base_next  = next_slot.base;
         for (int j = 0; j < 3; j++) begin
             color[j] = slot.first ? sat14(slot.base[j]) : chain_color[row][j];
         end
@@ -425,16 +437,14 @@ module tb_loop;
             tally(slot);
         end
 
-        chain_ok[row] = slot.valid;
         chain_color[row] = slot.next_color;
         slots[input_slot] = slot;
 
-        in_valid = slot.valid;
-        in_first = slot.first;
-        in_tag   = TAG_W'(slot.tag);
+        in_valid      = slot.valid;
+        in_tag        = TAG_W'(slot.tag);
+        in_first_next = slot.first_next;
         for (int j = 0; j < 3; j++) begin
-            in_base[j]      = 17'(slot.base[j]);
-            in_base_next[j] = 17'(slot.base_next[j]);
+            in_base_next[j] = 15'(slot.base_next[j]);
             for (int k = 0; k < 4; k++) begin
                 in_vertex_color[k][j] = 12'(slot.color[k][j]);
             end
@@ -493,7 +503,11 @@ module tb_loop;
 
     task automatic clear_pipeline();
         stage_slot = '{-1, -1, -1};
-        chain_ok   = '{1'b0, 1'b0};
+        for (int index = next_index; index < next_index + 2; index++) begin
+            make_slot(slots[index], index, 1'b0);
+            slots[index].valid = 1'b0;
+            slots[index].known = 1'b0;
+        end
     endtask
 
     // ------------------------------------------------------------------
