@@ -133,17 +133,31 @@ module hts_decision #(
     // Shares
     // ------------------------------------------------------------------
 
-    logic signed [14:0] share7 [3];
-    logic signed [14:0] share3 [3];
-    logic signed [14:0] share5 [3];
-    logic signed [14:0] share1 [3];
+    // With r = 16 q + m and m in 0 to 15, floor(a r / 16) is a q plus
+    // floor(a m / 16), so s1 = q + m - floor(3 m / 16) - floor(5 m / 16)
+    // - floor(7 m / 16), whose last terms lie in 0 to 3. The residual lies in
+    // -12,287 to 8,191, so q needs 11 bits, s3 and s5 13 and s1 11.
+    logic signed [10:0] quotient [3];
+    logic signed [12:0] share3   [3];
+    logic signed [12:0] share5   [3];
+    logic signed [10:0] share1   [3];
 
     always_comb begin
+        logic [3:0] rest;
+        logic [1:0] part3;
+        logic [2:0] part5;
+        logic [2:0] part7;
+        logic [1:0] part1;
         for (int j = 0; j < 3; j++) begin
-            share7[j] = 15'((7 * 18'(residual[j])) >>> 4);
-            share3[j] = 15'((3 * 18'(residual[j])) >>> 4);
-            share5[j] = 15'((5 * 18'(residual[j])) >>> 4);
-            share1[j] = residual[j] - share7[j] - share3[j] - share5[j];
+            quotient[j] = residual[j][14:4];
+            rest        = residual[j][3:0];
+            part3       = 2'((6'(rest) * 6'd3) >> 4);
+            part5       = 3'((7'(rest) * 7'd5) >> 4);
+            part7       = 3'((7'(rest) * 7'd7) >> 4);
+            part1       = 2'(rest - 4'(part3) - 4'(part5) - 4'(part7));
+            share3[j]   = 13'(quotient[j]) * 13'sd3 + 13'(part3);
+            share5[j]   = 13'(quotient[j]) * 13'sd5 + 13'(part5);
+            share1[j]   = quotient[j] + 11'(part1);
         end
     end
 
@@ -151,11 +165,23 @@ module hts_decision #(
     // Stage 3 register
     // ------------------------------------------------------------------
 
+    logic signed [12:0] share3_q [3];
+    logic signed [12:0] share5_q [3];
+    logic signed [10:0] share1_q [3];
+
     always_ff @(posedge data_clk) begin
         share_tag <= result_tag;
-        share_s3  <= share3;
-        share_s5  <= share5;
-        share_s1  <= share1;
+        share3_q  <= share3;
+        share5_q  <= share5;
+        share1_q  <= share1;
+    end
+
+    always_comb begin
+        for (int j = 0; j < 3; j++) begin
+            share_s3[j] = 15'(share3_q[j]);
+            share_s5[j] = 15'(share5_q[j]);
+            share_s1[j] = 15'(share1_q[j]);
+        end
     end
 
 endmodule
