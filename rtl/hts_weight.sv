@@ -175,7 +175,12 @@ module hts_weight #(
     // Stage register
     // ------------------------------------------------------------------
 
-    logic data_clk;
+    // The adder that forms the last carry row sees at most one bit in columns
+    // 0 and 1, so bits 0 to 2 of that row are zero and are not stored.
+    localparam int CARRY_LOW = 3;
+
+    logic [WIDTH-1:CARRY_LOW] weight_carry_q [3];
+    logic                     data_clk;
 
     hts_clock_gate u_clock_gate (
         .clk         (clk),
@@ -199,9 +204,26 @@ module hts_weight #(
         s1_next_color  <= next_color;
         s1_vertex_code <= in_vertex_code;
         for (int k = 0; k < 3; k++) begin
-            s1_weight_sum[k]   <= tree[k][LEVELS][0];
-            s1_weight_carry[k] <= tree[k][LEVELS][1];
+            s1_weight_sum[k]  <= tree[k][LEVELS][0];
+            weight_carry_q[k] <= tree[k][LEVELS][1][WIDTH-1:CARRY_LOW];
         end
     end
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            s1_weight_carry[k] = {weight_carry_q[k], CARRY_LOW'(0)};
+        end
+    end
+
+`ifndef SYNTHESIS
+
+    // Low carry bits zero
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            assert (tree[k][LEVELS][1][CARRY_LOW-1:0] == '0);
+        end
+    end
+
+`endif
 
 endmodule
