@@ -1,0 +1,60 @@
+.. ------------------------------------------------------------------
+.. runs.rst: table of flow runs of hts_top
+.. ------------------------------------------------------------------
+
+===========
+Flow runs
+===========
+
+Every run below is of the full-size ``hts_top`` with four lanes, at the slow
+corner (1.08 V, 125 C) with scan flops, 5% derates and 0.25 ns setup
+uncertainty, in functional mode unless noted. Clocks are ideal before the
+clock tree. Area is the standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+     - Record
+   * - 1
+     - before 93a70de
+     - placement
+     - -0.754
+     - -30.8
+     - 0.290
+     - not run
+     - not run
+     - 131,896
+     - 2.46 placed
+     - ``001_first_synthesis.rst``
+   * - 2
+     - 45591c8
+     - placement
+     - -0.751
+     - -2.08
+     - 0.290
+     - not run
+     - not run
+     - 128,429
+     - 2.31 placed
+     - ``002_area_cuts.rst``
+   * - 3
+     - 5db881b
+     - placement
+     - -0.168
+     - -0.24
+     - 0.288
+     - not run
+     - not run
+     - 126,955
+     - 2.26 placed
+     - ``002_area_cuts.rst``
