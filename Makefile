@@ -113,3 +113,11 @@ clean-flow:
 	rm -rf $(results) $(stamps) $(logs)
 
 FORCE:
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
