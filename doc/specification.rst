@@ -235,6 +235,11 @@ corrected color with 4:1 multiplexers. The selected color is stage 1's input
 two cycles after the current pixel's, which is the two-cycle loop of the
 requirements.
 
+The first pixel of a row enters the loop the same way. When the next pixel
+of the row is its first, stage 1 sets candidate 0 to that pixel's clamped
+base ``sat14(b)`` and stage 2 selects candidate 0 for the feedback, whatever
+the weights of the current slot, which may be empty.
+
 4.4 Second-row lag
 ------------------
 
