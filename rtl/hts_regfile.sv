@@ -45,16 +45,22 @@ module hts_regfile #(
     localparam logic [4:0]  TETRA_MAX = 5'd23;
 
     // Address groups of address bits 11:8
-    localparam logic [3:0] GROUP_CONTROL = 4'h0;
-    localparam logic [3:0] GROUP_PLANE   = 4'h1;
-    localparam logic [3:0] GROUP_MAP     = 4'h2;
-    localparam logic [3:0] GROUP_TETRA   = 4'h3;
-    localparam logic [3:0] GROUP_MATRIX  = 4'h4;
-    localparam logic [3:0] GROUP_VERTEX  = 4'h5;
+    localparam int GROUP_CONTROL = 0;
+    localparam int GROUP_PLANE   = 1;
+    localparam int GROUP_MAP     = 2;
+    localparam int GROUP_TETRA   = 3;
+    localparam int GROUP_MATRIX  = 4;
+    localparam int GROUP_VERTEX  = 5;
+    localparam int GROUPS        = 6;
 
-    localparam logic [7:0] OFFSET_CTRL   = 8'h00;
-    localparam logic [7:0] OFFSET_STATUS = 8'h01;
-    localparam logic [7:0] OFFSET_ID     = 8'h02;
+    localparam int OFFSET_CTRL   = 0;
+    localparam int OFFSET_STATUS = 1;
+    localparam int OFFSET_ID     = 2;
+
+    // Word offsets 0 to 95 are decoded as offset[6:3] and offset[2:0]
+    localparam int WORDS      = 4 * TETRAS;
+    localparam int WORD_LOWS  = 8;
+    localparam int WORD_HIGHS = WORDS / WORD_LOWS;
 
     // ------------------------------------------------------------------
     // Access decode
@@ -81,7 +87,60 @@ module hts_regfile #(
     assign tables_open = !run_q & !any_busy;
     assign table_write = write_request & tables_open;
 
-    assign control_write = write_request & (group == GROUP_CONTROL) & (offset == OFFSET_CTRL);
+    assign control_write = write_request & (group == 4'(GROUP_CONTROL)) & (offset == 8'(OFFSET_CTRL));
+
+    // ------------------------------------------------------------------
+    // Access stage
+    // ------------------------------------------------------------------
+
+    // The group and the two halves of the offset are registered one-hot, so
+    // that the read selects start from registers inside the file.
+    logic                  access_clock;
+    logic [GROUPS-1:0]     access_group;
+    logic [WORD_HIGHS-1:0] word_high;
+    logic [WORD_LOWS-1:0]  word_low;
+    logic [GROUPS-1:0]     access_group_q;
+    logic [WORD_HIGHS-1:0] word_high_q;
+    logic [WORD_LOWS-1:0]  word_low_q;
+    logic                  read_select_q;
+    logic                  read_merge_q;
+
+    // Offsets from 128 name no word in any group
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            access_group[g] = (group == 4'(g)) & !offset[7];
+        end
+        for (int h = 0; h < WORD_HIGHS; h++) begin
+            word_high[h] = (offset[6:3] == 4'(h));
+        end
+        for (int l = 0; l < WORD_LOWS; l++) begin
+            word_low[l] = (offset[2:0] == 3'(l));
+        end
+    end
+
+    hts_clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (access_request),
+        .test_enable (scan_en),
+        .gated_clk   (access_clock)
+    );
+
+    always_ff @(posedge access_clock) begin
+        access_group_q <= access_group;
+        word_high_q    <= word_high;
+        word_low_q     <= word_low;
+    end
+
+    // Stage pulses of a read
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_select_q <= 1'b0;
+            read_merge_q  <= 1'b0;
+        end else begin
+            read_select_q <= read_request;
+            read_merge_q  <= read_select_q;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Control register
@@ -121,7 +180,15 @@ module hts_regfile #(
     logic [VERTICES-1:0][23:0]         vertex_c;
     logic [VERTICES-1:0][27:0]         vertex_d;
 
-    logic [4:0] map_write_value;
+    logic [WORDS-1:0] word_select;
+    logic [4:0]       map_write_value;
+
+    // Word of the registered offset
+    always_comb begin
+        for (int w = 0; w < WORDS; w++) begin
+            word_select[w] = word_high_q[w / WORD_LOWS] & word_low_q[w % WORD_LOWS];
+        end
+    end
 
     // Map entries above the last tetrahedron
     assign map_write_value = (access_write_data[4:3] == 2'b11) ? TETRA_MAX : access_write_data[4:0];
@@ -135,8 +202,8 @@ module hts_regfile #(
         logic [23:0] a_q;
         logic [21:0] d_q;
 
-        assign enable_a = table_write & (group == GROUP_PLANE) & (offset == 8'(2 * p));
-        assign enable_d = table_write & (group == GROUP_PLANE) & (offset == 8'(2 * p + 1));
+        assign enable_a = table_write & (group == 4'(GROUP_PLANE)) & (offset == 8'(2 * p));
+        assign enable_d = table_write & (group == 4'(GROUP_PLANE)) & (offset == 8'(2 * p + 1));
 
         hts_clock_gate u_gate_a (
             .clk         (clk),
@@ -178,7 +245,7 @@ module hts_regfile #(
         logic       clock;
         logic [4:0] entry_q;
 
-        assign enable = table_write & (group == GROUP_MAP) & (offset == 8'(m));
+        assign enable = table_write & (group == 4'(GROUP_MAP)) & (offset == 8'(m));
 
         hts_clock_gate u_gate (
             .clk         (clk),
@@ -204,7 +271,7 @@ module hts_regfile #(
         logic        clock;
         logic [15:0] vertices_q;
 
-        assign enable = table_write & (group == GROUP_TETRA) & (offset == 8'(t));
+        assign enable = table_write & (group == 4'(GROUP_TETRA)) & (offset == 8'(t));
 
         hts_clock_gate u_gate (
             .clk         (clk),
@@ -228,7 +295,7 @@ module hts_regfile #(
             logic        row_clock;
             logic [29:0] row_q;
 
-            assign row_enable = table_write & (group == GROUP_MATRIX) & (offset == 8'(4 * t + k));
+            assign row_enable = table_write & (group == 4'(GROUP_MATRIX)) & (offset == 8'(4 * t + k));
 
             hts_clock_gate u_gate (
                 .clk         (clk),
@@ -258,8 +325,8 @@ module hts_regfile #(
         logic [23:0] c_q;
         logic [27:0] d_q;
 
-        assign enable_c = table_write & (group == GROUP_VERTEX) & (offset == 8'(2 * v));
-        assign enable_d = table_write & (group == GROUP_VERTEX) & (offset == 8'(2 * v + 1));
+        assign enable_c = table_write & (group == 4'(GROUP_VERTEX)) & (offset == 8'(2 * v));
+        assign enable_d = table_write & (group == 4'(GROUP_VERTEX)) & (offset == 8'(2 * v + 1));
 
         hts_clock_gate u_gate_c (
             .clk         (clk),
@@ -299,27 +366,14 @@ module hts_regfile #(
     // Table views
     // ------------------------------------------------------------------
 
-    // Views are padded with zeros to a power of two, so an address, region,
-    // select or index that names no entry reads 0 and the padding costs no
-    // logic.
-    logic [31:0][23:0]  plane_a_words;
-    logic [31:0][21:0]  plane_d_words;
+    // Views are padded with zeros to a power of two, so a region, select or
+    // index that names no entry reads 0 and the padding costs no logic.
     logic [7:0][137:0]  region_planes;
     logic [63:0][4:0]   map_entries;
     logic [31:0][15:0]  tetra_vertices;
-    logic [127:0][29:0] matrix_rows;
     logic [31:0][89:0]  tetra_matrices;
     logic [15:0][35:0]  vertex_colors;
     logic [15:0][15:0]  vertex_codes;
-
-    always_comb begin
-        plane_a_words = '0;
-        plane_d_words = '0;
-        for (int p = 0; p < PLANES; p++) begin
-            plane_a_words[p] = plane_a[p];
-            plane_d_words[p] = plane_d[p];
-        end
-    end
 
     always_comb begin
         region_planes = '0;
@@ -340,13 +394,9 @@ module hts_regfile #(
     always_comb begin
         tetra_vertices = '0;
         tetra_matrices = '0;
-        matrix_rows    = '0;
         for (int t = 0; t < TETRAS; t++) begin
             tetra_vertices[t] = tetra[t];
             tetra_matrices[t] = matrix[t];
-            for (int k = 0; k < ROWS; k++) begin
-                matrix_rows[4*t+k] = matrix[t][k];
-            end
         end
     end
 
@@ -361,72 +411,102 @@ module hts_regfile #(
     // Register read
     // ------------------------------------------------------------------
 
+    // A read selects the word within each table group in the cycle after
+    // the access and the group in the next, each into registers, since the
+    // table words spread over the whole file. The read data load on the
+    // third clock edge after the access starts, which the register port's
+    // acknowledge waits for.
+    logic        select_clock;
+    logic        merge_clock;
+    logic [23:0] plane_value;
+    logic [4:0]  map_value;
+    logic [15:0] tetra_value;
+    logic [29:0] matrix_value;
+    logic [27:0] vertex_value;
+    logic [23:0] plane_value_q;
+    logic [4:0]  map_value_q;
+    logic [15:0] tetra_value_q;
+    logic [29:0] matrix_value_q;
+    logic [27:0] vertex_value_q;
+    logic [31:0] control_value;
     logic [31:0] read_value;
     logic [31:0] read_data_q;
 
+    // Word within each group
     always_comb begin
+        plane_value  = '0;
+        map_value    = '0;
+        tetra_value  = '0;
+        matrix_value = '0;
+        vertex_value = '0;
+        for (int p = 0; p < PLANES; p++) begin
+            plane_value = plane_value | ({24{word_select[2*p]}} & plane_a[p])
+                                      | ({24{word_select[2*p+1]}} & 24'(plane_d[p]));
+        end
+        for (int m = 0; m < MAPS; m++) begin
+            map_value = map_value | ({5{word_select[m]}} & map[m]);
+        end
+        for (int t = 0; t < TETRAS; t++) begin
+            tetra_value = tetra_value | ({16{word_select[t]}} & tetra[t]);
+            for (int k = 0; k < ROWS; k++) begin
+                matrix_value = matrix_value | ({30{word_select[4*t+k]}} & matrix[t][k]);
+            end
+        end
+        for (int v = 0; v < VERTICES; v++) begin
+            vertex_value = vertex_value | ({28{word_select[2*v]}} & 28'(vertex_c[v]))
+                                        | ({28{word_select[2*v+1]}} & vertex_d[v]);
+        end
+    end
+
+    hts_clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (read_select_q),
+        .test_enable (scan_en),
+        .gated_clk   (select_clock)
+    );
+
+    always_ff @(posedge select_clock) begin
+        plane_value_q  <= plane_value;
+        map_value_q    <= map_value;
+        tetra_value_q  <= tetra_value;
+        matrix_value_q <= matrix_value;
+        vertex_value_q <= vertex_value;
+    end
+
+    // Group
+    always_comb begin
+        control_value = '0;
+        if (word_select[OFFSET_CTRL]) begin
+            control_value = {31'b0, run_q};
+        end else if (word_select[OFFSET_STATUS]) begin
+            control_value = 32'(lane_busy);
+        end else if (word_select[OFFSET_ID]) begin
+            control_value = ID_VALUE;
+        end
+
         read_value = '0;
-        case (group)
-            GROUP_CONTROL: begin
-                if (offset == OFFSET_CTRL) begin
-                    read_value = {31'b0, run_q};
-                end else if (offset == OFFSET_STATUS) begin
-                    read_value = 32'(lane_busy);
-                end else if (offset == OFFSET_ID) begin
-                    read_value = ID_VALUE;
-                end
-            end
-
-            GROUP_PLANE: begin
-                if (offset[7:6] == 2'd0) begin
-                    if (offset[0]) begin
-                        read_value = 32'(plane_d_words[offset[5:1]]);
-                    end else begin
-                        read_value = 32'(plane_a_words[offset[5:1]]);
-                    end
-                end
-            end
-
-            GROUP_MAP: begin
-                if (offset[7:6] == 2'd0) begin
-                    read_value = 32'(map_entries[offset[5:0]]);
-                end
-            end
-
-            GROUP_TETRA: begin
-                if (offset[7:5] == 3'd0) begin
-                    read_value = 32'(tetra_vertices[offset[4:0]]);
-                end
-            end
-
-            GROUP_MATRIX: begin
-                if (!offset[7]) begin
-                    read_value = 32'(matrix_rows[offset[6:0]]);
-                end
-            end
-
-            GROUP_VERTEX: begin
-                if (offset[7:5] == 3'd0) begin
-                    if (offset[0]) begin
-                        read_value = 32'(vertex_d[offset[4:1]]);
-                    end else begin
-                        read_value = 32'(vertex_c[offset[4:1]]);
-                    end
-                end
-            end
-
-            default: begin
-                read_value = '0;
-            end
+        case (1'b1)
+            access_group_q[GROUP_CONTROL]: read_value = control_value;
+            access_group_q[GROUP_PLANE]:   read_value = 32'(plane_value_q);
+            access_group_q[GROUP_MAP]:     read_value = 32'(map_value_q);
+            access_group_q[GROUP_TETRA]:   read_value = 32'(tetra_value_q);
+            access_group_q[GROUP_MATRIX]:  read_value = 32'(matrix_value_q);
+            access_group_q[GROUP_VERTEX]:  read_value = 32'(vertex_value_q);
+            default:                       read_value = '0;
         endcase
     end
 
+    hts_clock_gate u_merge_gate (
+        .clk         (clk),
+        .enable      (read_merge_q),
+        .test_enable (scan_en),
+        .gated_clk   (merge_clock)
+    );
+
     // The read data carry no reset and stay as they are until the next read,
     // so the register port takes them as held data.
-    always_ff @(posedge clk) begin
-        if (read_request) begin
-            read_data_q <= read_value;
-        end
+    always_ff @(posedge merge_clock) begin
+        read_data_q <= read_value;
     end
 
     assign access_read_data = read_data_q;
@@ -491,6 +571,10 @@ module hts_regfile #(
     // Page start only to idle, stopped lanes
     assert property (@(posedge clk) disable iff (!rst_n)
         page_start |-> !run_q && !any_busy);
+
+    // No access while a read is in its stages
+    assert property (@(posedge clk) disable iff (!rst_n)
+        access_request |-> !read_select_q && !read_merge_q);
 
     // Page start lasts one cycle
     assert property (@(posedge clk) disable iff (!rst_n)

@@ -27,7 +27,7 @@ module hts_regport (
 
     // After its own reset the port waits this many reg_clk cycles before it
     // raises a request. A request level cut short by the reset may still reach
-    // the core, whose acknowledge then comes and goes within about 40 ns, so
+    // the core, whose acknowledge then comes and goes within about 50 ns, so
     // the acknowledge of a new request is never taken from the old one.
     localparam int unsigned SETTLE_CYCLES = 8;
 
@@ -36,6 +36,12 @@ module hts_regport (
     // reset was, and the core ignores a request that rises before it, which
     // the port then aborts, so an aborted write is never carried out late.
     localparam int unsigned ALIVE_CYCLES = 32;
+
+    // The register file loads its read data on this clk edge after the one
+    // that starts the access, and the acknowledge rises on the same edge. The
+    // port takes the data only once the acknowledge has crossed its
+    // synchronizer, so they are stable by then.
+    localparam int unsigned READ_STAGES = 3;
 
     localparam int unsigned SETTLE_WIDTH = $clog2(SETTLE_CYCLES);
     localparam int unsigned ALIVE_WIDTH  = $clog2(ALIVE_CYCLES);
@@ -210,7 +216,7 @@ module hts_regport (
     logic [11:0] core_address_q;
     logic [31:0] core_write_data_q;
     logic        core_access_q;
-    logic        core_pending_q;
+    logic [READ_STAGES-2:0] core_pending_q;
 
     // Alive indication
     always_ff @(posedge clk or negedge rst_n) begin
@@ -251,12 +257,12 @@ module hts_regport (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_access_q  <= 1'b0;
-            core_pending_q <= 1'b0;
+            core_pending_q <= '0;
             core_ack_q     <= 1'b0;
         end else begin
             core_access_q  <= core_request_rise;
-            core_pending_q <= core_access_q;
-            if (core_pending_q) begin
+            core_pending_q <= {core_pending_q[READ_STAGES-3:0], core_access_q};
+            if (core_pending_q[READ_STAGES-2]) begin
                 core_ack_q <= 1'b1;
             end else if (!core_request_seen) begin
                 core_ack_q <= 1'b0;
@@ -301,11 +307,11 @@ module hts_regport (
 
     // Core acknowledge only after its access
     assert property (@(posedge clk) disable iff (!rst_n)
-        $rose(core_ack_q) |-> $past(core_pending_q));
+        $rose(core_ack_q) |-> $past(core_pending_q[READ_STAGES-2]));
 
     // Sampled request stable until acknowledged
     assert property (@(posedge clk) disable iff (!rst_n)
-        core_access_q || core_pending_q |=> $stable({core_write_q, core_address_q, core_write_data_q}));
+        core_access_q || (core_pending_q != '0) |=> $stable({core_write_q, core_address_q, core_write_data_q}));
 
 `endif
 

@@ -212,6 +212,13 @@ module tb_regport;
         resets_last <= port_resets;
     end
 
+    // Time of the latest acknowledge
+    realtime ack_time;
+
+    always @(posedge reg_ack) begin
+        ack_time = $realtime;
+    end
+
     // The port reset takes reg_ack down at once
     always @(negedge reg_rst_n) begin
         #(0.01ns);
@@ -731,7 +738,6 @@ module tb_regport;
         outcome_t    outcome;
         int          wait_cycles;
         realtime     release_time;
-        realtime     done_time;
 
         for (int offset = 0; offset < HELD_OFFSETS; offset++) begin
             prepare_sweep(1'b0);
@@ -752,7 +758,6 @@ module tb_regport;
                     release_time = $realtime;
                 end
             join
-            done_time = $realtime;
 
             checks++;
             if (outcome != DONE_ACK) begin
@@ -769,7 +774,7 @@ module tb_regport;
             end else begin
                 expect_equal($sformatf("held reset at %0d: ID", offset), read_data, ID_VALUE);
                 checks++;
-                if (done_time - release_time > ACK_LIMIT * 2 * REG_HALF) begin
+                if (ack_time - release_time > ACK_LIMIT * 2 * REG_HALF) begin
                     fail($sformatf("held reset at %0d: acknowledge late", offset));
                 end
             end
