@@ -17,9 +17,12 @@ runs=(
     "+test=backpressure +seed=2"
     "+test=tables"
     "+test=lag"
+    "+test=pauses"
     "+test=regport"
     "+test=resets +part=sweep"
+    "+test=resets +part=short"
     "+test=resets +part=traffic"
+    "+test=resets +part=flight"
 )
 
 period_ns=7.8125
@@ -34,8 +37,9 @@ while [ $# -gt 0 ]; do
         --sim)    simulator=$2; shift 2 ;;
         --design) design=$2;    shift 2 ;;
         --only)   only=$2;      shift 2 ;;
+        --build)  build=$2;     shift 2 ;;
         --list)   printf '%s\n' "${runs[@]}"; exit 0 ;;
-        *)        echo "usage: run_bench.sh [--sim verilator|project] [--design FILES.f] [--only PATTERN] [--list]" >&2
+        *)        echo "usage: run_bench.sh [--sim verilator|project] [--design FILES.f] [--only PATTERN] [--build DIR] [--list]" >&2
                   exit 2 ;;
     esac
 done

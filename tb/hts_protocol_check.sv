@@ -34,11 +34,23 @@ module hts_protocol_check #(
   // Valid/ready streams
   // ------------------------------------------------------------------
 
+  // A core reset shorter than a clk period falls between two edges, where
+  // no sampled rst_n shows it, and it ends the beat on offer.
+  logic core_cut;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_cut <= 1'b1;
+    end else begin
+      core_cut <= 1'b0;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
 
     pixel_held: assert property (@(posedge clk) disable iff (!rst_n || !judge_core)
       pix_valid[lane] && !pix_ready[lane]
-      |=> pix_valid[lane] && $stable(pix_data[36*lane +: 36]))
+      |=> core_cut || (pix_valid[lane] && $stable(pix_data[36*lane +: 36])))
     else begin
       error_count++;
       $display("ERROR %0t ns: lane %0d pixel dropped or changed before it was taken", $realtime, lane);
@@ -46,7 +58,7 @@ module hts_protocol_check #(
 
     code_held: assert property (@(posedge clk) disable iff (!rst_n || !judge_core)
       drop_valid[lane] && !drop_ready[lane]
-      |=> drop_valid[lane] && $stable(drop_code[16*lane +: 16]))
+      |=> core_cut || (drop_valid[lane] && $stable(drop_code[16*lane +: 16])))
     else begin
       error_count++;
       $display("ERROR %0t ns: lane %0d drop code withdrawn or changed before it was taken", $realtime, lane);

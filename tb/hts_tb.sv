@@ -12,6 +12,8 @@ module hts_tb;
 
   localparam int          LANES         = 4;
   localparam int          PAIR_PIXELS   = 6144;
+  localparam int          ROW_PIXELS    = 3072;
+  localparam int          LAG           = 4;
   localparam int          LANE_STRIDE   = 16384;
   localparam int          TABLE_DEPTH   = 4096;
   localparam int          ACK_LIMIT     = 64;
@@ -121,6 +123,8 @@ module hts_tb;
   int          source_gap [LANES];
   int          sink_gap   [LANES];
   logic        stream_gaps;
+  logic        stream_pauses;
+  logic [LANES-1:0] sink_hold;
   logic        source_flush;
   int          gap_mode;
   logic [31:0] stream_random;
@@ -136,6 +140,7 @@ module hts_tb;
   int          port_reset_edges;
   int          transfer_cycles;
   real         transfer_ack_ns;
+  real         request_ns;
   real         release_ns;
 
   // ------------------------------------------------------------------
@@ -463,6 +468,7 @@ module hts_tb;
     reg_addr  = address;
     reg_wdata = data;
     reg_req   = 1'b1;
+    request_ns = $realtime;
     if (write && address == ADDR_CTRL && data[0]) begin
       pix_open = 1'b1;
     end
@@ -715,6 +721,83 @@ module hts_tb;
     progress_cycle = cycle;
   endtask
 
+  // Row B pixel x is processed in the step that takes row A pixel x + L,
+  // row A codes leave in the order of the pixels, and no code leaves in the
+  // first L steps of a pair. So a code may be offered only once the pixel
+  // of its step has been taken, or, in the last L steps, the pair's last
+  // row A pixel.
+  function automatic int pixels_for_code(input int index);
+    int pair;
+    int position;
+    int row_b_pixel;
+    int step;
+    pair     = (index - 1) / PAIR_PIXELS;
+    position = (index - 1) % PAIR_PIXELS + 1;
+    if (position % 2 == 0) begin
+      row_b_pixel = position / 2 - 1;
+    end else if (position > 1) begin
+      row_b_pixel = (position - 1) / 2 - 1;
+    end else begin
+      row_b_pixel = 0;
+    end
+    step = row_b_pixel + LAG;
+    if (step > ROW_PIXELS - 1) begin
+      step = ROW_PIXELS - 1;
+    end
+    return pair * PAIR_PIXELS + ((2 * step + 1 > position) ? 2 * step + 1 : position);
+  endfunction
+
+  int offer_reported [LANES];
+
+  task automatic check_offer(input int lane);
+    int index;
+    int needed;
+    index = sink_next[lane];
+    if (offer_reported[lane] == index) begin
+      return;
+    end
+    needed = pixels_for_code(index);
+    if (index > sink_last[lane]) begin
+      offer_reported[lane] = index;
+      report_error($sformatf("lane %0d offers a code with no code due, its last expected code is %0d",
+                             lane, sink_last[lane]));
+    end else if (source_next[lane] - 1 < needed) begin
+      offer_reported[lane] = index;
+      report_error($sformatf("lane %0d offers code %0d with %0d pixels taken, before pixel %0d of its step",
+                             lane, index, source_next[lane] - 1, needed));
+    end
+  endtask
+
+  // Long pauses of the source after the pixel taken and of the sink after
+  // the code taken, in and between pairs, different on every lane. Pixel
+  // indices of row B pixels are even, and a line-buffer word holds a row B
+  // pixel pair, so some pauses fall between the two halves of a word.
+  function automatic int source_pause(input int lane, input int taken);
+    case (taken)
+      1:                              return 600 + 97 * lane;
+      2 * lane + 6:                   return 45;
+      1201 + 2 * lane:                return 1500 - 200 * lane;
+      3072 + lane:                    return 800 + 150 * lane;
+      PAIR_PIXELS - 4 + lane:         return 700;
+      PAIR_PIXELS:                    return 2500 - 300 * lane;
+      PAIR_PIXELS + 3 + lane:         return 900;
+      PAIR_PIXELS + 4001 + 3 * lane:  return 1200;
+      2 * PAIR_PIXELS - 1:            return 400;
+      default:                        return 0;
+    endcase
+  endfunction
+
+  function automatic int sink_pause(input int lane, input int delivered);
+    case (delivered)
+      2 + lane:                       return 300;
+      4001 + 2 * lane:                return 1000 + 100 * lane;
+      PAIR_PIXELS:                    return 600;
+      PAIR_PIXELS + 6 + lane:         return 1300;
+      10001 + lane:                   return 500;
+      default:                        return 0;
+    endcase
+  endfunction
+
   // Outputs are sampled before the edge updates them, and inputs are
   // driven with nonblocking assignments, as from flops on clk.
   always @(posedge clk) begin
@@ -725,6 +808,11 @@ module hts_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
 
+      // code on offer, in every cycle out of reset
+      if (judge_core && rst_n === 1'b1 && drop_valid[lane] === 1'b1) begin
+        check_offer(lane);
+      end
+
       // transfers at this edge
       if (judge_core && pix_valid[lane] === 1'b1 && pix_ready[lane] === 1'b1) begin
         pixels_taken[lane]++;
@@ -734,9 +822,15 @@ module hts_tb;
           stream_random    = next_random(stream_random);
           source_gap[lane] = draw_source_gap(stream_random, gap_mode);
         end
+        if (stream_pauses) begin
+          source_gap[lane] = source_pause(lane, source_next[lane] - 1);
+        end
       end
       if (judge_core && drop_valid[lane] === 1'b1 && drop_ready[lane] === 1'b1) begin
         check_code(lane);
+        if (stream_pauses) begin
+          sink_gap[lane] = sink_pause(lane, sink_next[lane] - 1);
+        end
       end
       if (drop_valid[lane] === 1'b1 && drop_ready[lane] === 1'b0) begin
         held_code_cycles++;
@@ -781,7 +875,9 @@ module hts_tb;
       end
 
       // sink readiness
-      if (sink_gap[lane] > 0) begin
+      if (sink_hold[lane]) begin
+        drop_ready[lane] <= 1'b0;
+      end else if (sink_gap[lane] > 0) begin
         drop_ready[lane] <= 1'b0;
         sink_gap[lane]--;
       end else begin
@@ -811,17 +907,26 @@ module hts_tb;
     sink_last[lane] = last;
   endtask
 
+  // Every lane starts again at A0 of pair 0
   task automatic restart_lanes();
     @(negedge clk);
+    restart_windows();
+  endtask
+
+  // The source withdraws its pixel at once, as a reset shorter than a
+  // clk period may end before the next edge.
+  task automatic restart_windows();
     source_flush = 1'b1;
+    pix_valid    = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       source_next[lane]  = 1;
       source_last[lane]  = pixel_count[lane];
       sink_next[lane]    = 1;
       sink_last[lane]    = drop_count[lane];
-      pixels_taken[lane] = 0;
-      codes_seen[lane]   = 0;
-      source_gap[lane]   = 0;
+      pixels_taken[lane]   = 0;
+      codes_seen[lane]     = 0;
+      source_gap[lane]     = 0;
+      offer_reported[lane] = 0;
     end
   endtask
 
@@ -914,6 +1019,20 @@ module hts_tb;
         report_error($sformatf("lane %0d delivers %0.4f codes a cycle, below %0.2f", slowest, lowest, GOAL_RATE));
       end
     end
+  endtask
+
+  // Strong stored errors make a line-buffer word that is written at the
+  // wrong time, or to the wrong place, change the codes of the next pair.
+  task automatic run_pauses();
+    load_case("tables");
+    bring_up();
+    stream_pauses = 1'b1;
+    restart_lanes();
+    program_tables(1'b1);
+    wait_drained("tables with long pauses");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the last code");
+    $display("pauses: %0d cycles with a code held, %0d cycles with no pixel offered",
+             held_code_cycles, idle_source_cycles);
   endtask
 
   // ------------------------------------------------------------------
@@ -1269,6 +1388,199 @@ module hts_tb;
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after the restarted case");
   endtask
 
+  // The port learns of a core reset through a two-flop synchronizer on
+  // reg_clk, so a request raised within three reg_clk cycles of the reset's
+  // start is raised near it and may be aborted. It is then repeated once.
+  int follow_aborts;
+
+  task automatic follow_expect(input logic [11:0] address, input logic [31:0] expected,
+                               input real reset_ns, input string what);
+    logic [31:0] value;
+    reg_read_word(address, value);
+    if (value === ABORT_WORD && request_ns - reset_ns < 3.0 * REG_PERIOD_NS) begin
+      follow_aborts++;
+      reg_read_word(address, value);
+    end
+    if (value !== expected) begin
+      report_error($sformatf("%s: read of 0x%03h returned 0x%08h, expected 0x%08h", what, address, value, expected));
+    end
+  endtask
+
+  // One transfer with a core reset of width_ns that starts offset_ns after
+  // the request rises, or before it when negative. A write goes to a table
+  // word, a read to ID, so neither the reset value nor another transfer's
+  // data can pass for the outcome.
+  task automatic short_point(input logic write, input real offset_ns, input real width_ns, input int index);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    int          status;
+    real         ack_ns;
+    real         reset_ns;
+    string       where;
+
+    address = 12'h100 + 12'(2 * (index % 18));
+    value   = stored_value(address, pattern(address, 40 + index)) | 32'h1;
+    where   = $sformatf("core reset of %0.1f ns from %0.1f ns after the request of a %s",
+                        width_ns, offset_ns, operation_name(write));
+    ack_ns  = 0.0;
+
+    @(negedge reg_clk);
+    fork
+      begin
+        repeat (2) @(negedge reg_clk);
+        reg_transfer(write, write ? address : ADDR_ID, value, first, status);
+        ack_ns = transfer_ack_ns;
+      end
+      begin
+        #(2.0 * REG_PERIOD_NS + offset_ns);
+        rst_n    = 1'b0;
+        reset_ns = $realtime;
+        #(width_ns);
+        rst_n      = 1'b1;
+        release_ns = $realtime;
+      end
+    join
+
+    // a late acknowledge of the cut transfer would close the next request
+    // with that transfer's data
+    if (write) begin
+      follow_expect(ADDR_ID, ID_VALUE, reset_ns, {where, ", ID read after"});
+      reg_read_word(address, second);
+    end else begin
+      follow_expect(ADDR_CTRL, 32'h0, reset_ns, {where, ", CTRL read after"});
+    end
+
+    // outcome counts
+    if (status != TRANSFER_ACKED) begin
+      outcome_cut++;
+    end else if (first === ABORT_WORD) begin
+      outcome_abort++;
+    end else if (ack_ns > release_ns) begin
+      outcome_after++;
+    end else begin
+      outcome_before++;
+    end
+
+    if (status != TRANSFER_ACKED) begin
+      report_error({where, ": the transfer got no acknowledge"});
+    end else if (write) begin
+      if (first !== 32'h0 && first !== ABORT_WORD) begin
+        report_error($sformatf("%s: write acknowledged with 0x%08h", where, first));
+      end
+      if (second !== 32'h0 && second !== value) begin
+        report_error($sformatf("%s: register reads 0x%08h, expected 0 or 0x%08h", where, second, value));
+      end
+      if (second === value && first === ABORT_WORD) begin
+        report_error({where, ": the aborted write took effect after the reset"});
+      end
+      if (second === value && first === 32'h0 && ack_ns < release_ns) begin
+        report_error({where, ": the write survived the reset"});
+      end
+    end else if (first !== ID_VALUE && first !== ABORT_WORD) begin
+      report_error($sformatf("%s: ID read returned 0x%08h, expected 0x%08h or the abort word",
+                             where, first, ID_VALUE));
+    end
+  endtask
+
+  // Core resets from under one clk period to three, at offsets that step
+  // through every phase of a write and of a read, from before the request
+  // to after the acknowledge has fallen.
+  task automatic run_reset_short();
+    real widths [5];
+    int  write_cycles;
+    int  read_cycles;
+    int  index;
+    real last_ns;
+    logic [31:0] value;
+    widths = '{1.3, 4.1, 7.8, 11.7, 23.4};
+    bring_up();
+
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_write_word(12'h100, 32'h1);
+    write_cycles = transfer_cycles;
+    reg_read_word(ADDR_ID, value);
+    read_cycles = transfer_cycles;
+    outcome_before = 0;
+    outcome_after  = 0;
+    outcome_abort  = 0;
+    outcome_cut    = 0;
+    follow_aborts  = 0;
+
+    index = 0;
+    for (int write = 1; write >= 0; write--) begin
+      last_ns = REG_PERIOD_NS * (((write != 0) ? write_cycles : read_cycles) + 1);
+      for (int width = 0; width < 5; width++) begin
+        for (real offset = -35.0 + 0.9 * width; offset < last_ns; offset += 4.3) begin
+          short_point(write[0], offset, widths[width], index);
+          index++;
+        end
+      end
+    end
+    $display("short resets: %0d points, %0d acknowledged before the reset ended, %0d after it, %0d aborted, %0d next requests aborted",
+             index, outcome_before, outcome_after, outcome_abort, follow_aborts);
+  endtask
+
+  // One core reset of width clk periods with codes in flight, at phase
+  // within a clk period, once the lane has delivered code_index (or taken
+  // pixel_index), with the sinks in hold stalled beforehand so that their
+  // lanes stand still with a full output skid. The lanes then restart at
+  // A0 of pair 0, and every code after the restart is compared. With limit
+  // above 0 the source stops after that pixel until the next reset.
+  task automatic flight_point(input int lane, input int code_index, input int pixel_index,
+                              input logic [LANES-1:0] hold, input real phase, input real width,
+                              input logic page_start, input int limit);
+    if (code_index > 0) begin
+      wait_code(lane, code_index);
+    end else begin
+      wait_pixel(lane, pixel_index);
+    end
+    if (hold != '0) begin
+      sink_hold = hold;
+      repeat (12) @(posedge clk);
+    end
+    @(posedge clk);
+    #(phase * clk_period_ns);
+    $display("reset of %0.2f clk periods: lane %0d has delivered %0d codes and taken %0d pixels, sinks held 0x%0h",
+             width, lane, sink_next[lane] - 1, source_next[lane] - 1, hold);
+    rst_n = 1'b0;
+    restart_windows();
+    sink_hold = '0;
+    if (limit > 0) begin
+      for (int other = 0; other < LANES; other++) begin
+        source_last[other] = limit;
+      end
+    end
+    #(width * clk_period_ns);
+    rst_n      = 1'b1;
+    release_ns = $realtime;
+    repeat (32) @(posedge clk);
+    program_tables(page_start);
+  endtask
+
+  task automatic run_reset_flight();
+    load_case("workload");
+    bring_up();
+    restart_lanes();
+    program_tables(1'b1);
+
+    // mid-row, first L steps with no code out yet, end of pair 0, start
+    // of pair 1
+    flight_point(0, 2501,              0,           4'b0000, 0.30, 0.40, 1'b0, 7);
+    flight_point(2, 0,                 7,           4'b0000, 0.55, 1.00, 1'b1, 0);
+    flight_point(1, 0,                 PAIR_PIXELS, 4'b0000, 0.80, 1.60, 1'b0, 0);
+    flight_point(3, PAIR_PIXELS + 1,   0,           4'b0000, 0.15, 2.50, 1'b1, 0);
+
+    // stalled lanes with full output skids, then a long reset
+    flight_point(2, PAIR_PIXELS + 450, 0,           4'b0110, 0.45, 3.30, 1'b0, 0);
+    flight_point(0, 9,                 0,           4'b1001, 0.65, 0.25, 1'b1, 0);
+    flight_point(1, 3000,              0,           4'b0000, 0.35, 24.0, 1'b0, 0);
+
+    wait_drained("restart after the last in-flight reset");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the restarted case");
+  endtask
+
   // ------------------------------------------------------------------
   // Run selection
   // ------------------------------------------------------------------
@@ -1288,6 +1600,8 @@ module hts_tb;
     first_error    = "";
     progress_cycle = 0;
     stream_gaps    = 1'b0;
+    stream_pauses  = 1'b0;
+    sink_hold      = '0;
     codes_checked      = 0;
     transfers_made     = 0;
     held_code_cycles   = 0;
@@ -1300,6 +1614,7 @@ module hts_tb;
     port_reset_edges = 0;
     transfer_cycles  = 0;
     transfer_ack_ns  = 0.0;
+    request_ns       = 0.0;
     release_ns       = 0.0;
     pix_valid  = '0;
     pix_data   = '0;
@@ -1324,6 +1639,7 @@ module hts_tb;
       last_code_cycle[lane]  = 0;
       source_gap[lane]       = 0;
       sink_gap[lane]         = 0;
+      offer_reported[lane]   = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1355,6 +1671,9 @@ module hts_tb;
         run_case(test_name == "backpressure" ? "workload" : test_name,
                  test_name == "backpressure", test_name == "workload");
       end
+      "pauses": begin
+        run_pauses();
+      end
       "regport": begin
         run_regport();
       end
@@ -1362,10 +1681,17 @@ module hts_tb;
         if (part_name == "sweep" || part_name == "") begin
           run_reset_sweep();
         end
+        if (part_name == "short" || part_name == "") begin
+          run_reset_short();
+        end
         if (part_name == "traffic" || part_name == "") begin
           run_reset_traffic();
         end
-        if (part_name != "sweep" && part_name != "traffic" && part_name != "") begin
+        if (part_name == "flight" || part_name == "") begin
+          run_reset_flight();
+        end
+        if (part_name != "sweep" && part_name != "short" && part_name != "traffic"
+            && part_name != "flight" && part_name != "") begin
           abandon($sformatf("unknown part '%s' of the resets run", part_name));
         end
       end
