@@ -62,6 +62,8 @@ module hts_regfile #(
     localparam int WORD_LOWS  = 8;
     localparam int WORD_HIGHS = WORDS / WORD_LOWS;
 
+    localparam int WRITE_BITS = 30;
+
     // ------------------------------------------------------------------
     // Access decode
     // ------------------------------------------------------------------
@@ -93,8 +95,10 @@ module hts_regfile #(
     // Access stage
     // ------------------------------------------------------------------
 
-    // The group and the two halves of the offset are registered one-hot, so
-    // that the read selects start from registers inside the file.
+    // The group and the two halves of the offset are registered one-hot
+    // with the write data, so that the table words' clock gates, their data
+    // and the read selects start from registers inside the file. Table
+    // words therefore load one cycle after the access.
     logic                  access_clock;
     logic [GROUPS-1:0]     access_group;
     logic [WORD_HIGHS-1:0] word_high;
@@ -102,6 +106,8 @@ module hts_regfile #(
     logic [GROUPS-1:0]     access_group_q;
     logic [WORD_HIGHS-1:0] word_high_q;
     logic [WORD_LOWS-1:0]  word_low_q;
+    logic [WRITE_BITS-1:0] write_data_q;
+    logic                  table_write_q;
     logic                  read_select_q;
     logic                  read_merge_q;
 
@@ -129,14 +135,17 @@ module hts_regfile #(
         access_group_q <= access_group;
         word_high_q    <= word_high;
         word_low_q     <= word_low;
+        write_data_q   <= access_write_data[WRITE_BITS-1:0];
     end
 
-    // Stage pulses of a read
+    // Stage pulses of a table write and of a read
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            table_write_q <= 1'b0;
             read_select_q <= 1'b0;
             read_merge_q  <= 1'b0;
         end else begin
+            table_write_q <= table_write;
             read_select_q <= read_request;
             read_merge_q  <= read_select_q;
         end
@@ -191,7 +200,7 @@ module hts_regfile #(
     end
 
     // Map entries above the last tetrahedron
-    assign map_write_value = (access_write_data[4:3] == 2'b11) ? TETRA_MAX : access_write_data[4:0];
+    assign map_write_value = (write_data_q[4:3] == 2'b11) ? TETRA_MAX : write_data_q[4:0];
 
     // Planes
     for (genvar p = 0; p < PLANES; p++) begin : gen_plane
@@ -202,8 +211,8 @@ module hts_regfile #(
         logic [23:0] a_q;
         logic [21:0] d_q;
 
-        assign enable_a = table_write & (group == 4'(GROUP_PLANE)) & (offset == 8'(2 * p));
-        assign enable_d = table_write & (group == 4'(GROUP_PLANE)) & (offset == 8'(2 * p + 1));
+        assign enable_a = table_write_q & access_group_q[GROUP_PLANE] & word_select[2 * p];
+        assign enable_d = table_write_q & access_group_q[GROUP_PLANE] & word_select[2 * p + 1];
 
         hts_clock_gate u_gate_a (
             .clk         (clk),
@@ -223,7 +232,7 @@ module hts_regfile #(
             if (!rst_n) begin
                 a_q <= '0;
             end else begin
-                a_q <= access_write_data[23:0];
+                a_q <= write_data_q[23:0];
             end
         end
 
@@ -231,7 +240,7 @@ module hts_regfile #(
             if (!rst_n) begin
                 d_q <= '0;
             end else begin
-                d_q <= access_write_data[21:0];
+                d_q <= write_data_q[21:0];
             end
         end
 
@@ -245,7 +254,7 @@ module hts_regfile #(
         logic       clock;
         logic [4:0] entry_q;
 
-        assign enable = table_write & (group == 4'(GROUP_MAP)) & (offset == 8'(m));
+        assign enable = table_write_q & access_group_q[GROUP_MAP] & word_select[m];
 
         hts_clock_gate u_gate (
             .clk         (clk),
@@ -271,7 +280,7 @@ module hts_regfile #(
         logic        clock;
         logic [15:0] vertices_q;
 
-        assign enable = table_write & (group == 4'(GROUP_TETRA)) & (offset == 8'(t));
+        assign enable = table_write_q & access_group_q[GROUP_TETRA] & word_select[t];
 
         hts_clock_gate u_gate (
             .clk         (clk),
@@ -284,7 +293,7 @@ module hts_regfile #(
             if (!rst_n) begin
                 vertices_q <= '0;
             end else begin
-                vertices_q <= access_write_data[15:0];
+                vertices_q <= write_data_q[15:0];
             end
         end
 
@@ -295,7 +304,7 @@ module hts_regfile #(
             logic        row_clock;
             logic [29:0] row_q;
 
-            assign row_enable = table_write & (group == 4'(GROUP_MATRIX)) & (offset == 8'(4 * t + k));
+            assign row_enable = table_write_q & access_group_q[GROUP_MATRIX] & word_select[4 * t + k];
 
             hts_clock_gate u_gate (
                 .clk         (clk),
@@ -308,7 +317,7 @@ module hts_regfile #(
                 if (!rst_n) begin
                     row_q <= '0;
                 end else begin
-                    row_q <= access_write_data[29:0];
+                    row_q <= write_data_q[29:0];
                 end
             end
 
@@ -325,8 +334,8 @@ module hts_regfile #(
         logic [23:0] c_q;
         logic [27:0] d_q;
 
-        assign enable_c = table_write & (group == 4'(GROUP_VERTEX)) & (offset == 8'(2 * v));
-        assign enable_d = table_write & (group == 4'(GROUP_VERTEX)) & (offset == 8'(2 * v + 1));
+        assign enable_c = table_write_q & access_group_q[GROUP_VERTEX] & word_select[2 * v];
+        assign enable_d = table_write_q & access_group_q[GROUP_VERTEX] & word_select[2 * v + 1];
 
         hts_clock_gate u_gate_c (
             .clk         (clk),
@@ -346,7 +355,7 @@ module hts_regfile #(
             if (!rst_n) begin
                 c_q <= '0;
             end else begin
-                c_q <= access_write_data[23:0];
+                c_q <= write_data_q[23:0];
             end
         end
 
@@ -354,7 +363,7 @@ module hts_regfile #(
             if (!rst_n) begin
                 d_q <= '0;
             end else begin
-                d_q <= access_write_data[27:0];
+                d_q <= write_data_q[27:0];
             end
         end
 
