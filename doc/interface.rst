@@ -101,7 +101,7 @@ The register port uses a four-phase request/acknowledge handshake on
 4. The block lowers ``reg_ack``. The next request may be raised from the
    following cycle.
 
-A transfer takes about ten ``reg_clk`` cycles with both domains running. The
+A transfer takes about fourteen ``reg_clk`` cycles with both domains running. The
 acknowledge comes within 64 cycles of ``reg_clk`` unless the core is held in
 reset. The port handles one transfer at a time, so requests from the port
 never meet inside the block.
