@@ -74,7 +74,7 @@ set_output_delay {*}$register_edge -min 0.0             $register_outputs
 # core reset and test ports
 set test_inputs [get_ports {rst_n scan_en test_mode}]
 set test_outputs {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 17} {incr chain} {
     lappend test_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend test_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
@@ -83,11 +83,11 @@ set_input_delay  {*}$core_edge -min 0.0                 $test_inputs
 set_output_delay {*}$core_edge -max $other_output_delay $test_outputs
 set_output_delay {*}$core_edge -min 0.0                 $test_outputs
 
-# scan chain 15, which holds the register port's flops
-set_input_delay  {*}$register_edge -max $other_input_delay  [get_ports {scan_in[15]}]
-set_input_delay  {*}$register_edge -min 0.0                 [get_ports {scan_in[15]}]
-set_output_delay {*}$register_edge -max $other_output_delay [get_ports {scan_out[15]}]
-set_output_delay {*}$register_edge -min 0.0                 [get_ports {scan_out[15]}]
+# scan chain 17, which holds the register port's flops
+set_input_delay  {*}$register_edge -max $other_input_delay  [get_ports {scan_in[17]}]
+set_input_delay  {*}$register_edge -min 0.0                 [get_ports {scan_in[17]}]
+set_output_delay {*}$register_edge -max $other_output_delay [get_ports {scan_out[17]}]
+set_output_delay {*}$register_edge -min 0.0                 [get_ports {scan_out[17]}]
 
 # ------------------------------------------------------------------
 # Asynchronous resets

@@ -35,8 +35,8 @@ Port              Dir    Width  Clock      Function
 ``reg_rdata``     out    32     reg_clk    read data, valid while ``reg_ack`` is 1
 ``scan_en``       in     1      -          scan shift enable
 ``test_mode``     in     1      -          test mode, reset bypass
-``scan_in``       in     16     clk        scan chain inputs
-``scan_out``      out    16     clk        scan chain outputs
+``scan_in``       in     18     clk        scan chain inputs
+``scan_out``      out    18     clk        scan chain outputs
 ================  =====  =====  =========  ==========================================
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0, and

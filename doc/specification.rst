@@ -380,9 +380,11 @@ What each reset alone does to a transfer in flight is given in
 7.3 Scan and clock gating
 -------------------------
 
-Every flop is a scan flop, and the flow stitches 16 chains by location after
+Every flop is a scan flop, and the flow stitches 18 chains by location after
 global placement, each within one clock domain and of at most about 1,000
-flops, with falling-edge flops first in their chains. No chain ends on a
+flops, with falling-edge flops first in their chains. Synthesis gives about
+16,200 flops, so the register port's 132 take one chain of their own and
+the core clock's flops 17 chains of about 950. No chain ends on a
 synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 ``hts_clock_gate``, with their test enable on ``scan_en``. Register-file words
 are gated by their write enables and lane pipeline stages by their advance

@@ -107,9 +107,9 @@ namespace eval scan {
     variable swap             {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
     variable unused_qn        sg13g2_sdfrbpq_1
     variable enable           scan_en
-    variable chains           16
+    variable chains           18
     variable max_length       1000
-    variable fixed_ports      {reg_clk 15}
+    variable fixed_ports      {reg_clk 17}
     variable stripe           40.0
     variable first_stage      {*.stage_q\[0\]*}
 }

@@ -31,8 +31,8 @@ module hts_top #(
     // Test
     input  logic                      scan_en,
     input  logic                      test_mode,
-    input  logic [15:0]               scan_in,
-    output logic [15:0]               scan_out
+    input  logic [17:0]               scan_in,
+    output logic [17:0]               scan_out
 );
 
     // ------------------------------------------------------------------

@@ -56,8 +56,8 @@ module hts_tb;
   logic [31:0]         reg_rdata;
   logic                scan_en;
   logic                test_mode;
-  logic [15:0]         scan_in;
-  logic [15:0]         scan_out;
+  logic [17:0]         scan_in;
+  logic [17:0]         scan_out;
 
   hts_top dut (
     .clk        (clk),
