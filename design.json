@@ -58,9 +58,12 @@
       "+test=backpressure +seed=2",
       "+test=tables",
       "+test=lag",
+      "+test=pauses",
       "+test=regport",
       "+test=resets +part=sweep",
-      "+test=resets +part=traffic"
+      "+test=resets +part=short",
+      "+test=resets +part=traffic",
+      "+test=resets +part=flight"
     ]
   },
   "spec": "doc/specification.rst",

@@ -132,8 +132,9 @@ reset ends                                 handshake has returned to idle
 Every request gets exactly one acknowledge unless ``reg_rst_n`` cuts it, and
 a read returns its own register's value or the abort word, never the data of
 another transfer. While ``reg_rst_n`` is low, ``reg_ack`` is 0. A request
-raised near the start of a core reset may end in either of the first two
-ways.
+raised within three ``reg_clk`` cycles of the start of a core reset may end
+in either of the first two ways, since the port sees the reset through its
+synchronizer.
 
 4. Registers
 ============
