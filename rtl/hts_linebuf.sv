@@ -44,7 +44,9 @@ module hts_linebuf (
     logic signed [13:0] total [3];
     logic               done_valid_q;
     logic               done_before_q;
-    logic signed [11:0] quotient_q [3];
+    logic signed [11:0] quotient [3];
+    logic [29:0]        stored;
+    logic [29:0]        stored_q;
     logic               quotient_first_q;
     logic               quotient_new_q;
 
@@ -59,6 +61,20 @@ module hts_linebuf (
             take_s1[j]      = share_valid ? share_s1[j][10:0] : 11'sd0;
             pending_next[j] = 14'(take_s5[j]) + 14'(last_s1_q[j]);
             total[j]        = pending_q[j] + 14'(take_s3[j]) + 14'($signed({1'b0, carry_q[j]}));
+            quotient[j]     = 12'(total[j] >>> 2);
+        end
+    end
+
+    // Error saturation
+    always_comb begin
+        for (int j = 0; j < 3; j++) begin
+            if (quotient[j] > 12'(ERROR_LIMIT)) begin
+                stored[10*j +: 10] = 10'(ERROR_LIMIT);
+            end else if (quotient[j] < 12'(-ERROR_LIMIT)) begin
+                stored[10*j +: 10] = 10'(-ERROR_LIMIT);
+            end else begin
+                stored[10*j +: 10] = quotient[j][9:0];
+            end
         end
     end
 
@@ -75,8 +91,8 @@ module hts_linebuf (
             pending_q[j]  <= pending_next[j];
             last_s1_q[j]  <= take_s1[j];
             carry_q[j]    <= done_valid_q ? total[j][1:0] : 2'd0;
-            quotient_q[j] <= 12'(total[j] >>> 2);
         end
+        stored_q <= stored;
         quotient_first_q <= done_valid_q & !done_before_q;
     end
 
@@ -95,28 +111,14 @@ module hts_linebuf (
     end
 
     // ==================================================================
-    // Saturation and packing
+    // Packing
     // ==================================================================
 
-    logic [29:0] stored;
     logic        odd_q;
     logic        pixel_odd;
     logic [29:0] even_q;
     logic        even_clk;
     logic        word_push;
-
-    // Error saturation
-    always_comb begin
-        for (int j = 0; j < 3; j++) begin
-            if (quotient_q[j] > 12'(ERROR_LIMIT)) begin
-                stored[10*j +: 10] = 10'(ERROR_LIMIT);
-            end else if (quotient_q[j] < 12'(-ERROR_LIMIT)) begin
-                stored[10*j +: 10] = 10'(-ERROR_LIMIT);
-            end else begin
-                stored[10*j +: 10] = quotient_q[j][9:0];
-            end
-        end
-    end
 
     // Pixel parity in the row
     assign pixel_odd = !quotient_first_q & odd_q;
@@ -138,7 +140,7 @@ module hts_linebuf (
     );
 
     always_ff @(posedge even_clk) begin
-        even_q <= stored;
+        even_q <= stored_q;
     end
 
     // ==================================================================
@@ -218,7 +220,7 @@ module hts_linebuf (
     always_ff @(negedge clk) begin
         address_q <= read_turn ? read_word_q[8:0] : write_word_q[8:0];
         if (word_push) begin
-            data_q <= {stored, even_q};
+            data_q <= {stored_q, even_q};
         end
     end
 
