@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------
+# checks.mk: scan-shift simulation and four-state reset check
+# ------------------------------------------------------------------
+
+dft          := build/dft
+
+SCAN_LAYOUT  ?= $(results)/3_3_place.odb
+SCAN_REPORT  ?= $(logs)/scan_stitch.log
+SCAN_NETLIST ?= $(dft)/hts_top.v
+XCHECK_FILES ?= rtl/files.f
+XCHECK_NETLIST ?=
+
+.PHONY: scan-sim scan-netlist xcheck
+
+# ------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------
+
+# The netlist is written afresh from the layout at every run, so that the
+# check never starts a stage of the flow. make place builds the layout.
+scan-netlist:
+	@mkdir -p $(dft)
+	@test -f $(SCAN_LAYOUT) || { echo "missing layout $(SCAN_LAYOUT)"; echo "SCAN FAIL"; exit 1; }
+	FLOW_INPUT=$(SCAN_LAYOUT) FLOW_OUTPUT=$(dft)/hts_top.v $(PLACE_ROUTE) tests/scan/write_netlist.tcl \
+	    > $(dft)/netlist.log 2>&1 || { tail -20 $(dft)/netlist.log; echo "SCAN FAIL"; exit 1; }
+
+scan-sim: $(if $(filter $(dft)/hts_top.v,$(SCAN_NETLIST)),scan-netlist)
+	bash tests/scan/run.sh --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --build $(dft)/scan
+
+# ------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------
+
+# XCHECK_NETLIST=FILE.v runs the same check on a netlist in place of the RTL.
+xcheck:
+	bash tests/xcheck/run.sh $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST),--design $(XCHECK_FILES)) \
+	    --build $(dft)/xcheck
