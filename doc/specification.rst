@@ -391,6 +391,11 @@ are gated by their write enables and lane pipeline stages by their advance
 enable. The functional mode's path from ``scan_in`` has an exception, since
 the scan input is deselected while ``scan_en`` is 0.
 
+A chain whose head is a falling-edge flop takes its first bit in the same
+shift cycle as it is presented, so its pattern leaves after one cycle fewer
+than its flop count. A chain of rising-edge flops takes exactly its flop
+count.
+
 8. Floorplan
 ============
 
@@ -398,18 +403,20 @@ the scan input is deselected while ``scan_en`` is 0.
 -----------
 
 The block is a rectangle of about 1.3:1, wide over high, at 62% utilization
-of the core by cells and macros. The sizes below are derived from the
-macro's size (784.48 x 191.34 um) and the area estimate of the plan. The
-outline is fixed at RTL freeze from the placed cell area of the first full
-pass and never grows.
+of the core by cells and macros. The RTL was frozen at commit 1ad45d2, and
+the outline was fixed then from the placed cell area. It never grows, and a
+later RTL change needs a reason from a report, a review or a failing test. The sizes below are derived from the
+macro's size (784.48 x 191.34 um) and the placed area of the frozen RTL,
+2.25 mm2 at placement, with 0.07 mm2 allowed for the clock tree and hold
+repair.
 
 ====================================  ==============  ==================================
 Item                                  Value           Derivation
 ====================================  ==============  ==================================
 SRAM area                             1.80 mm2        12 x 784.48 x 191.34 um
-Placed cells (plan)                   2.10 mm2        synthesized area plus scan, tree, repair
-Core                                  2,860 x 2,200   (1.80 + 2.10) / 0.62 = 6.29 mm2 at 1.3:1
-Die                                   2,900 x 2,240   core plus a 20 um margin, 6.50 mm2
+Placed cells                          2.32 mm2        2.25 mm2 placed plus tree and repair
+Core                                  2,940 x 2,262   (1.80 + 2.32) / 0.62 = 6.65 mm2 at 1.3:1
+Die                                   2,980 x 2,302   core plus a 20 um margin, 6.86 mm2
 Largest core within 7 mm2             2,977 x 2,281   at most 2.41 mm2 of placed cells at 62%
 ====================================  ==============  ==================================
 
@@ -419,21 +426,23 @@ Largest core within 7 mm2             2,977 x 2,281   at most 2.41 mm2 of placed
 The SRAMs form four rows of three, in two bands against the south and north
 core edges. In each band two rows face each other across a pin channel 150 um
 high, so the middle of the core is free of macros and the register file
-reaches every lane without crossing one. Facing banks share x, and the banks
-of a row start at x = 100, 1,037.8 and 1,975.6 um in core coordinates.
+reaches every lane without crossing one. Facing banks share x. The banks of
+a row start 100 um from the core's west and east edges with two equal
+corridors between them, so they start at x = 100, 1,077.8 and 2,055.5 um
+in core coordinates.
 
 =====  ====  ====================  ===========  ==============================
 Row    Lane  y (um)                Orientation  Pins face
 =====  ====  ====================  ===========  ==============================
 S0     0     0 to 191.34           FS           north, into the south channel
 S1     1     341.34 to 532.68      N            south, into the south channel
-N1     2     1,667.32 to 1,858.66  FS           north, into the north channel
-N0     3     2,008.66 to 2,200     N            south, into the north channel
+N1     2     1,729.32 to 1,920.66  FS           north, into the north channel
+N0     3     2,070.66 to 2,262     N            south, into the north channel
 =====  ====  ====================  ===========  ==============================
 
-The gaps between banks form corridor A (x = 884.5 to 1,037.8 um) and
-corridor B (x = 1,822.3 to 1,975.6 um) through both bands, with 100 um at
-each end. A channel holds the two line-buffer controllers of its band with
+The gaps between banks form corridor A (x = 884.5 to 1,077.8 um) and
+corridor B (x = 1,862.3 to 2,055.5 um) through both bands, 193.3 um wide,
+with 100 um at each end. A channel holds the two line-buffer controllers of its band with
 their falling-edge launch and capture registers, kept below about 50%
 placement density so that a later change finds free sites there. Placement
 halos keep cells off the macros' other three edges.
@@ -441,7 +450,7 @@ halos keep cells off the macros' other three edges.
 8.3 Lanes and pins
 ------------------
 
-The middle band (y = 532.68 to 1,667.32 um) holds the lanes as horizontal
+The middle band (y = 532.68 to 1,729.32 um) holds the lanes as horizontal
 strips, lane 0 at the bottom, with the register file and its read ports in a
 strip across the full width between lanes 1 and 2. Pixels enter on the west
 edge and drop codes leave on the east edge at each lane's own height, so each

@@ -50,8 +50,8 @@ namespace eval synth {
 # Core and die of the outline in section 8.1 of the specification, snapped
 # to whole rows and sites, margins too.
 namespace eval floorplan {
-    variable core_width       2860.0
-    variable core_height      2200.0
+    variable core_width       2940.0
+    variable core_height      2262.0
     variable die_margin       20.0
 
     # SRAM rows by lane: band, place from the core edge, orientation
