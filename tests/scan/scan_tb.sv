@@ -10,7 +10,7 @@ module scan_tb;
   // Constants
   // ------------------------------------------------------------------
 
-  localparam int  CHAINS       = 16;
+  localparam int  CHAINS       = 18;
   localparam int  MAX_CYCLES   = 8192;
   localparam int  MARGIN       = 16;
   localparam int  MIN_COMPARED = 64;
@@ -43,8 +43,8 @@ module scan_tb;
   logic [31:0]   reg_rdata;
   logic          scan_en;
   logic          test_mode;
-  logic [15:0]   scan_in;
-  logic [15:0]   scan_out;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
 
   hts_top dut (
     .clk        (clk),
