@@ -58,3 +58,36 @@ clock tree. Area is the standard-cell area without the SRAMs.
      - 126,955
      - 2.26 placed
      - ``002_area_cuts.rst``
+   * - 4
+     - e6b9194
+     - placement
+     - -0.168
+     - -0.17
+     - 0.289
+     - not run
+     - not run
+     - 126,148
+     - 2.24 placed
+     - ``003_freeze.rst``
+   * - 5
+     - 1ad45d2
+     - placement
+     - -0.038
+     - -0.08
+     - 0.322
+     - not run
+     - not run
+     - 125,838
+     - 2.25 placed
+     - ``003_freeze.rst``
+   * - 6
+     - df00b2d
+     - placement
+     - 0.071
+     - 0
+     - 0.318
+     - not run
+     - not run
+     - 125,838
+     - 2.24 placed
+     - ``003_freeze.rst``
