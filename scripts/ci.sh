@@ -51,5 +51,12 @@ step early signoff run signoff/hts_top.toml --early build/hts_top/3_3_place.def 
     -j "$threads" --out build/signoff/early
 step floorplan python3 scripts/check_floorplan.py build/hts_top/3_3_place.def
 
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+step scan_sim make scan-sim
+step xcheck make xcheck
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
