@@ -39,7 +39,7 @@ done
 # RTL, bench and mutants
 # ------------------------------------------------------------------
 
-step signoff_function signoff run signoff/hts_top.toml --only lock,design,bench,mutants \
+step signoff_function signoff run signoff/hts_top.toml --only lock,design,bench,coverage,mutants \
     -j "$threads" --out build/signoff/ci
 
 # ------------------------------------------------------------------
