@@ -127,3 +127,13 @@ ci:
 # ------------------------------------------------------------------
 
 include tests/checks.mk
+
+# ------------------------------------------------------------------
+# Supply feed points for sign-off
+# ------------------------------------------------------------------
+
+# The committed points must match the grid as built.
+.PHONY: power-sources
+power-sources: $(results)/2_3_grid.odb
+	python3 scripts/power_sources.py $(results)/2_3_grid.def $(results)/hts_top.power.toml
+	diff -q signoff/hts_top.power.toml $(results)/hts_top.power.toml

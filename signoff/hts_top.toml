@@ -2,7 +2,7 @@
 # hts_top.toml: sign-off configuration of the base revision
 # ------------------------------------------------------------------
 
-include = "signoff/hts_top.limits.toml"
+include = ["signoff/hts_top.limits.toml", "signoff/hts_top.power.toml"]
 design  = "design.json"
 patience = 4
 
