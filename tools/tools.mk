@@ -10,3 +10,6 @@ PLACE_ROUTE = laypnr -no_init -exit
 
 # pictures: OpenROAD's viewer without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# equivalence of a layout netlist with the RTL: eqcheck, with gatesyn's reference
+EQUIVALENCE = bash tools/equiv.sh
