@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# checks.mk: scan-shift simulation and four-state reset check
+# checks.mk: scan shift, four-state reset and equivalence checks
 # ------------------------------------------------------------------
 
 dft          := build/dft
@@ -35,3 +35,28 @@ scan-sim: $(if $(filter $(dft)/hts_top.v,$(SCAN_NETLIST)),scan-netlist)
 xcheck:
 	bash tests/xcheck/run.sh $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST),--design $(XCHECK_FILES)) \
 	    --build $(dft)/xcheck
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+equiv         := build/equiv
+
+EQUIV_LAYOUT  ?= $(results)/3_3_place.odb
+EQUIV_STAGES  ?= $(results)/1_synth_stages
+EQUIV_NETLIST ?= $(equiv)/netlist.v
+
+.PHONY: equiv equiv-netlist
+
+# The last layout of the flow against the RTL, at the constants of the
+# functional mode. Its netlist is written afresh at every run, and make place
+# builds the layout and the synthesis stages. EQUIV_NETLIST=FILE.v proves
+# that netlist in place of the layout's.
+equiv-netlist:
+	@mkdir -p $(equiv)
+	@test -f $(EQUIV_LAYOUT) || { echo "missing layout $(EQUIV_LAYOUT)"; echo "EQUIV FAIL"; exit 1; }
+	FLOW_INPUT=$(EQUIV_LAYOUT) FLOW_OUTPUT=$(equiv)/netlist.v $(PLACE_ROUTE) tests/scan/write_netlist.tcl \
+	    > $(equiv)/netlist.log 2>&1 || { tail -20 $(equiv)/netlist.log; echo "EQUIV FAIL"; exit 1; }
+
+equiv: $(if $(filter $(equiv)/netlist.v,$(EQUIV_NETLIST)),equiv-netlist)
+	$(EQUIVALENCE) --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) --files rtl/files.f --build $(equiv)/proof
