@@ -58,6 +58,7 @@ step floorplan python3 scripts/check_floorplan.py build/hts_top/3_3_place.def
 step scan_sim make scan-sim
 step xcheck make xcheck
 step power_sources make power-sources
+step equiv make equiv
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
