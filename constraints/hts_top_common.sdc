@@ -37,7 +37,11 @@ if {![info exists ::free_test_ports] || !$::free_test_ports} {
 # Ports: drivers, loads and derates
 # ------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views leave the driver out, since a timing model
+# would count its delay into every arc that the chip then times again.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay
