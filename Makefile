@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# Makefile: build of hts_top from RTL to placed layout
+# Makefile: build of hts_top from RTL to GDS
 # ------------------------------------------------------------------
 
 include tools/tools.mk
@@ -13,7 +13,7 @@ logs    := $(work)/logs
 # The kit's SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, which
 # no driver meets, so the run-time copy states the 64 fF that is meant.
 sram    := RM_IHPSG13_1P_512x64_c2_bm_bist
-views   := build/flow/kit/$(sram)_slow_1p08V_125C.lib
+views   := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,build/flow/kit/$(sram)_$(corner).lib)
 
 # Every stage also reads the libraries and the constraints. Settings count
 # by the namespaces of flow/config.tcl that each stage names.
@@ -22,9 +22,9 @@ spaces  := flow kit layout
 
 stamp    = tclsh flow/stamp.tcl
 
-.PHONY: all synth floorplan place check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds signoff congestion check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
-all: place
+all: gds
 
 # ------------------------------------------------------------------
 # Stages
@@ -34,6 +34,12 @@ synth:     $(results)/1_synth.v
 floorplan: $(results)/2_3_grid.odb $(results)/floorplan.png
 place:     $(results)/3_3_place.odb $(results)/floorplan.png $(results)/place.png \
            $(results)/reports/3_3_place_func.rpt $(results)/reports/3_3_place_shift.rpt
+cts:       $(results)/4_cts.odb $(results)/reports/4_cts_clock.rpt \
+           $(results)/reports/4_cts_func.rpt $(results)/reports/4_cts_shift.rpt
+route:     $(results)/5_2_route.odb $(results)/congestion.png $(results)/reports/5_2_sram_pins.rpt
+final:     $(results)/final.odb $(results)/reports/final_clock.rpt \
+           $(results)/reports/final_func.rpt $(results)/reports/final_shift.rpt
+gds:       $(results)/final.gds doc/images/layout.png
 
 # stage: name, settings, input, output, script
 # A stage is redone when the stamp of its settings and inputs changes. Its
@@ -54,6 +60,10 @@ $(eval $(call stage,grid,grid,$(results)/2_2_scan.odb,$(results)/2_3_grid.odb,fl
 $(eval $(call stage,global_place,place route,$(results)/2_3_grid.odb,$(results)/3_1_global.odb,flow/global_place.tcl))
 $(eval $(call stage,scan_stitch,scan,$(results)/3_1_global.odb,$(results)/3_2_stitch.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,detail_place,place,$(results)/3_2_stitch.odb,$(results)/3_3_place.odb,flow/detail_place.tcl))
+$(eval $(call stage,cts,cts,$(results)/3_3_place.odb,$(results)/4_cts.odb,flow/cts.tcl))
+$(eval $(call stage,global_route,route,$(results)/4_cts.odb,$(results)/5_1_global_route.odb,flow/global_route.tcl))
+$(eval $(call stage,detail_route,route,$(results)/5_1_global_route.odb,$(results)/5_2_route.odb,flow/detail_route.tcl))
+$(eval $(call stage,final,route,$(results)/5_2_route.odb,$(results)/final.odb,flow/final.tcl))
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -92,7 +102,18 @@ endef
 $(eval $(call picture,floorplan,$(results)/2_3_grid.def))
 $(eval $(call picture,place,$(results)/3_3_place.def))
 
-# report: checkpoint, mode
+# Overflow of the last global route over the layout. The global-route
+# stage leaves its DEF and congestion report also when it stops on
+# overflow, so `make congestion` draws them then too.
+congestion: $(results)/5_1_global_route.def $(results)/reports/5_1_congestion.rpt
+	python3 scripts/congestion_map.py --def $(results)/5_1_global_route.def \
+	    --report $(results)/reports/5_1_congestion.rpt --output $(results)/congestion.png
+
+$(results)/congestion.png: $(results)/5_1_global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(results)/5_1_global_route.def \
+	    --report $(results)/reports/5_1_congestion.rpt --output $@
+
+# report: checkpoint, mode, clock tree built, parasitics
 define report
 $(stamps)/$(1)_$(2).rpt.sum: FORCE | $(results)/$(1).odb $(views)
 	@$(stamp) $$@ "flow kit" flow/report.tcl $(results)/$(1).odb $(views) \
@@ -100,11 +121,68 @@ $(stamps)/$(1)_$(2).rpt.sum: FORCE | $(results)/$(1).odb $(views)
 
 $(results)/reports/$(1)_$(2).rpt: $(stamps)/$(1)_$(2).rpt.sum
 	@mkdir -p $(results)/reports
-	FLOW_INPUT=$(results)/$(1).odb FLOW_MODE=$(2) $(PLACE_ROUTE) flow/report.tcl > $$@ 2>&1 \
-	    || { tail -20 $$@; exit 1; }
+	FLOW_INPUT=$(results)/$(1).odb FLOW_MODE=$(2) FLOW_TREE=$(3) FLOW_PARASITICS=$(4) \
+	    $(PLACE_ROUTE) flow/report.tcl > $$@ 2>&1 || { tail -20 $$@; exit 1; }
 endef
 
-$(foreach mode,func shift,$(eval $(call report,3_3_place,$(mode))))
+$(foreach mode,func shift,$(eval $(call report,3_3_place,$(mode),0,placement)))
+$(foreach mode,func shift,$(eval $(call report,4_cts,$(mode),1,placement)))
+$(foreach mode,func shift,$(eval $(call report,final,$(mode),1,extracted)))
+
+# Insertion delay at every sink against the limit of the specification,
+# skew, and the leaves of every clock gate. CLOCK_LIMIT=2.0 shows it fail.
+CLOCK_LIMIT ?= 3.0
+
+# clock report: checkpoint, parasitics
+define clock_report
+$(results)/reports/$(1)_clock.rpt: $(results)/$(1).odb scripts/clock_report.tcl
+	@mkdir -p $(results)/reports
+	FLOW_INPUT=$(results)/$(1).odb CLOCK_LIMIT=$(CLOCK_LIMIT) CLOCK_PARASITICS=$(2) \
+	    CLOCK_SINKS=$(results)/reports/$(1)_clock_sinks.rpt \
+	    $(PLACE_ROUTE) scripts/clock_report.tcl > $$@.log 2>&1 \
+	    || { grep -v '^ ' $$@.log | tail -20; exit 1; }
+	mv $$@.log $$@
+endef
+
+$(eval $(call clock_report,4_cts,placement))
+$(eval $(call clock_report,final,extracted))
+
+# router markers at the SRAM pins, none allowed
+$(results)/reports/5_2_sram_pins.rpt: $(results)/5_2_route.odb scripts/sram_pin_violations.py
+	python3 scripts/sram_pin_violations.py --def $(results)/5_2_route.def \
+	    --lef $(kit_lef)/$(sram).lef --markers $(results)/reports/5_2_route_drc.rpt > $@.log \
+	    || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+kit_lef := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+kit_gds := $(FLOW_HOME)/platforms/ihp-sg13g2/gds
+
+$(results)/final.gds: $(results)/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(results)/final.def \
+	    --lef $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/$(sram).lef \
+	    --gds $(kit_gds)/sg13g2_stdcell.gds $(kit_gds)/$(sram).gds \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --output $@ > $(logs)/gds.log 2>&1 \
+	    || { tail -20 $(logs)/gds.log; exit 1; }
+
+# The layout picture of the README is generated from the GDS.
+doc/images/layout.png: $(results)/final.gds scripts/layout_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --lyp $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    --output $@ > $(logs)/layout.png.log 2>&1 || { tail -20 $(logs)/layout.png.log; exit 1; }
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# every stage from a clean build, then the sign-off command on the result
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds
+	signoff run signoff/$(top).toml
 
 check-floorplan: $(results)/3_3_place.odb
 	python3 scripts/check_floorplan.py $(results)/3_3_place.def

@@ -22,7 +22,12 @@ namespace eval kit {
     variable views            build/flow/kit
     variable slow_libs        [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                                    $views/${sram}_slow_1p08V_125C.lib]
+    variable fast_libs        [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                   $views/${sram}_fast_1p32V_m55C.lib]
+    variable typical_libs     [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                                   $views/${sram}_typ_1p20V_25C.lib]
     variable wire_rc          $platform/setRC.tcl
+    variable extraction_rules $platform/IHP_rcx_patterns.rules
     variable site             CoreSite
     variable tie_low          {sg13g2_tielo L_LO}
     variable tie_high         {sg13g2_tiehi L_HI}
@@ -78,6 +83,7 @@ namespace eval floorplan {
 # Repairs keep every flop at the single-drive scan cell and add no clock gate.
 namespace eval layout {
     variable signal_layers    Metal2-Metal5
+    variable clock_layers     Metal2-Metal5
     variable dont_use         {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
                                sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
                                sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
@@ -97,6 +103,11 @@ namespace eval route {
                                TopMetal1 {2.28 2.28 1.46 1.46}
                                TopMetal2 {4.0  4.0  2.0  2.0}}
     variable adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+    variable overflow_rounds  100
+    variable diode            sg13g2_antennanp
+    variable antenna_margin   20
+    variable fill             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    variable route_rounds     2
 }
 
 # ------------------------------------------------------------------
@@ -135,4 +146,26 @@ namespace eval grid {
 namespace eval place {
     variable density          0.60
     variable overflow         0.10
+}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Leaves hold at most the library's fanout limit of 8. Each clock gate
+# drives one buffer, and the control register's leaf keeps one free place
+# for the flop that the ECO adds.
+namespace eval cts {
+    variable gate             sg13g2_slgcp_1
+    variable gate_buffer      sg13g2_buf_4
+    variable cluster_size     8
+    variable cluster_diameter 80.0
+    variable max_skew         0.30
+    variable small_tree       10
+    variable small_buffer     sg13g2_buf_4
+    variable sram_clock       A_CLK
+    variable sram_buffer      sg13g2_buf_8
+    variable sram_gap         4.0
+    variable spare_leaf       {u_regfile.run_q*}
+    variable hold_margin      0.10
 }

@@ -151,6 +151,19 @@ set north_channel [list [expr {$north_inner + $macro_height}] $north_outer]
 set band_y0 [expr {$south_inner + $macro_height}]
 set band_y1 $north_inner
 
+# Corridors and row ends beside the two rows that face the middle band carry
+# every route between the band and the pin channels, on Metal2 and Metal4
+# alone, so they hold no cells.
+set row_x [lsort -integer -unique [lmap macro $macro_boxes {lindex $macro 0}]]
+foreach y [list $south_inner $north_inner] {
+    set gap_x0 $core_x0
+    foreach x $row_x {
+        clipped_blockage $gap_x0 $y $x [expr {$y + $macro_height}]
+        set gap_x0 [expr {$x + $macro_width}]
+    }
+    clipped_blockage $gap_x0 $y $core_x1 [expr {$y + $macro_height}]
+}
+
 # Pin channels stay below half density so that the ECO finds free sites there.
 set rows_x0 [tcl::mathfunc::min {*}[lmap macro $macro_boxes {lindex $macro 0}]]
 set rows_x1 [tcl::mathfunc::max {*}[lmap macro $macro_boxes {lindex $macro 2}]]
@@ -212,7 +225,6 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # register port over corridor A, core clock, reset and test controls over corridor B
-set row_x [lsort -integer -unique [lmap macro $macro_boxes {lindex $macro 0}]]
 set corridor_a [list [expr {[lindex $row_x 0] + $macro_width}] [lindex $row_x 1]]
 set corridor_b [list [expr {[lindex $row_x 1] + $macro_width}] [lindex $row_x 2]]
 set register [concat reg_clk reg_rst_n reg_req reg_write [ports reg_addr*] [ports reg_wdata*] reg_ack [ports reg_rdata*]]

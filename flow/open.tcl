@@ -5,9 +5,22 @@
 source flow/config.tcl
 set_thread_count $flow::threads
 
-# libraries
-foreach lib $kit::slow_libs {
-    read_liberty $lib
+# Libraries. Stages from the clock tree on set ::corners to both corners
+# before they source this file, so that hold is repaired at the fast one.
+if {![info exists ::corners]} {
+    set ::corners slow
+}
+if {[llength $::corners] > 1} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach lib [set kit::${corner}_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [set kit::${::corners}_libs] {
+        read_liberty $lib
+    }
 }
 
 # design
@@ -31,7 +44,15 @@ set ::free_test_ports 1
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
-read_sdc constraints/${flow::top}_$flow::main_mode.sdc
+proc read_constraints {} {
+    read_sdc constraints/${flow::top}_$flow::main_mode.sdc
+
+    # Every sign-off mode holds scan_en and test_mode by case analysis, so
+    # no path from them is timed there. Left free here for the hold repair
+    # of the shift paths, their setup at the functional period is cut.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+read_constraints
 source $kit::wire_rc
 set_dont_use $layout::dont_use
 if {[file extension $input] eq ".odb"} {

@@ -9,9 +9,17 @@ foreach lib $kit::slow_libs {
     read_liberty $lib
 }
 read_db $::env(FLOW_INPUT)
+
+# Behind the clock tree the port budgets count from its mean arrival, and
+# routed layouts are extracted.
+set ::clock_tree_built $::env(FLOW_TREE)
 read_sdc constraints/${flow::top}_$::env(FLOW_MODE).sdc
 source $kit::wire_rc
-estimate_parasitics -placement
+if {$::env(FLOW_PARASITICS) eq "extracted"} {
+    extract_parasitics -ext_model_file $kit::extraction_rules
+} else {
+    estimate_parasitics -$::env(FLOW_PARASITICS)
+}
 
 report_design_area
 report_worst_slack -max -digits 3

@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/hts_top/synth.v"
+synth = "build/hts_top/1_synth.v"
 def   = "build/hts_top/final.def"
 gds   = "build/hts_top/final.gds"
 
@@ -29,6 +29,12 @@ sdc  = ["constraints/hts_top_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The kit's views give A_DOUT a capacitance limit of 6.4e-14 pF, which no
+# cell input meets. The constraints hold these pins to the 64 fF meant.
+[[timing.macro_pin]]
+name   = ["gen_lane*.u_lane.u_linebuf.gen_bank*.u_sram.u_macro/A_DOUT*"]
+reason = "the SRAM view states A_DOUT max_capacitance 6.4e-14 pF, below any load; held to 64 fF by set_max_capacitance"
 
 # ------------------------------------------------------------------
 # Crossings

@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------
+# final.tcl: checks, final views and extracted timing of hts_top
+# ------------------------------------------------------------------
+
+set ::corners {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+
+set output [file rootname $::env(FLOW_OUTPUT)]
+
+check_placement
+check_antennas
+report_design_area
+
+# Extraction drops the router's patches, so every view is written first.
+write_db $::env(FLOW_OUTPUT)
+write_def $output.def
+write_verilog $output.v
+
+extract_parasitics -ext_model_file $kit::extraction_rules
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_clock_skew -digits 3
