@@ -2,9 +2,9 @@
 .. design_review.rst: review findings and the tests that cover them
 .. ------------------------------------------------------------------
 
-=======================
+========================
 remora-hts design review
-=======================
+========================
 
 1. Findings
 ===========

@@ -21,15 +21,15 @@ instances, each of four lanes, so sixteen lanes cover the 48,000 pixels of a
 The pins sit on the block edges by interface, as listed below, so that each
 lane's data flow runs west to east at the lane's own height.
 
-==========================================  ======  ============================================
-Pins                                        Edge    Place
-==========================================  ======  ============================================
-``pix_valid``, ``pix_data``, ``pix_ready``  west    lane ``l``'s pins within lane ``l``'s strip
-``drop_valid``, ``drop_code``, ``drop_ready``  east  lane ``l``'s pins within lane ``l``'s strip
-``reg_*``, ``reg_clk``, ``reg_rst_n``       north   over corridor A
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``  north  over corridor B
-``scan_in``, ``scan_out``                   west, east, north  spread by chain, chain 17 north
-==========================================  ======  ============================================
+==============================================  =====================  ============================================
+Pins                                            Edge                   Place
+==============================================  =====================  ============================================
+``pix_valid``, ``pix_data``, ``pix_ready``      west                   lane ``l``'s pins within lane ``l``'s strip
+``drop_valid``, ``drop_code``, ``drop_ready``   east                   lane ``l``'s pins within lane ``l``'s strip
+``reg_*``, ``reg_clk``, ``reg_rst_n``           north                  over corridor A
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``  north                  over corridor B
+``scan_in``, ``scan_out``                       west, east and north   spread by chain, chain 17 north
+==============================================  =====================  ============================================
 
 Signal pins are on Metal2 (north) and Metal3 (west and east). Signals of the
 block route on Metal1 to Metal5 only, so the chip may route over the block on

@@ -2,9 +2,9 @@
 .. specification.rst: remora-hts block specification
 .. ------------------------------------------------------------------
 
-=============================
+==============================
 remora-hts block specification
-=============================
+==============================
 
 1. Design
 =========
@@ -57,16 +57,16 @@ Table          Entries                  Field
 The region is chosen from three pair comparisons of the input color:
 ``g01 = c[0] >= c[1]``, ``g12 = c[1] >= c[2]`` and ``g02 = c[0] >= c[2]``.
 
-=========  =============================  ===================
-Region     Condition                      Order of channels
-=========  =============================  ===================
-0          ``g01`` and ``g12``            c0 >= c1 >= c2
-1          ``g01``, not ``g12``, ``g02``  c0 >= c2 > c1
-2          ``g01``, not ``g12``, not ``g02``  c2 > c0 >= c1
-3          not ``g01``, ``g02``           c1 > c0 >= c2
-4          not ``g01``, not ``g02``, ``g12``  c1 >= c2 > c0
-5          not ``g01``, not ``g12``       c2 > c1 > c0
-=========  =============================  ===================
+=========  =====================================  ===================
+Region     Condition                              Order of channels
+=========  =====================================  ===================
+0          ``g01`` and ``g12``                    c0 >= c1 >= c2
+1          ``g01``, not ``g12``, ``g02``          c0 >= c2 > c1
+2          ``g01``, not ``g12``, not ``g02``      c2 > c0 >= c1
+3          not ``g01``, ``g02``                   c1 > c0 >= c2
+4          not ``g01``, not ``g02``, ``g12``      c1 >= c2 > c0
+5          not ``g01``, not ``g12``               c2 > c1 > c0
+=========  =====================================  ===================
 
 The three planes of region ``R`` are tested in parallel. Plane ``i`` gives
 the bit ``p[i] = (a[0] c[0] + a[1] c[1] + a[2] c[2] >= d)`` with the
