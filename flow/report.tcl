@@ -16,7 +16,10 @@ set ::clock_tree_built $::env(FLOW_TREE)
 read_sdc constraints/${flow::top}_$::env(FLOW_MODE).sdc
 source $kit::wire_rc
 if {$::env(FLOW_PARASITICS) eq "extracted"} {
+    set spef [file rootname $::env(FLOW_INPUT)].spef
     extract_parasitics -ext_model_file $kit::extraction_rules
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -$::env(FLOW_PARASITICS)
 }
