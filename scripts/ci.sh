@@ -46,19 +46,23 @@ step signoff_function signoff run signoff/hts_top.toml --only lock,design,bench,
 # Flow at full size
 # ------------------------------------------------------------------
 
-step flow make place
+step flow make place cts
 step early signoff run signoff/hts_top.toml --early build/hts_top/3_3_place.def \
     -j "$threads" --out build/signoff/early
 step floorplan python3 scripts/check_floorplan.py build/hts_top/3_3_place.def
+step slack python3 scripts/check_slack.py \
+    place:func=build/hts_top/reports/3_3_place_func.rpt place:shift=build/hts_top/reports/3_3_place_shift.rpt \
+    cts:func=build/hts_top/reports/4_cts_func.rpt cts:shift=build/hts_top/reports/4_cts_shift.rpt
+step size signoff run signoff/hts_top.toml --only size -j "$threads" --out build/signoff/size
 
 # ------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------
 
-step scan_sim make scan-sim
+step scan_sim make scan-sim SCAN_LAYOUT=build/hts_top/4_cts.odb
 step xcheck make xcheck
 step power_sources make power-sources
-step equiv make equiv
+step equiv make equiv EQUIV_LAYOUT=build/hts_top/4_cts.odb
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
