@@ -91,3 +91,25 @@ clock tree. Area is the standard-cell area without the SRAMs.
      - 125,838
      - 2.24 placed
      - ``003_freeze.rst``
+   * - 7
+     - c4eb36a
+     - global route (stopped)
+     - -0.410
+     - -43.9
+     - 0.319
+     - 352,139
+     - not run
+     - not read
+     - 2.35 after the tree
+     - ``004_global_route.rst``
+   * - 8
+     - c4eb36a
+     - global route, settings only
+     - not run
+     - not run
+     - not run
+     - 195,348
+     - not run
+     - not read
+     - 2.35 after the tree
+     - ``004_global_route.rst``
