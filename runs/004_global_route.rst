@@ -31,8 +31,9 @@ also loaded, which a larger buffer mended.
 After the tree and its repair, setup at the slow corner in functional mode
 read -0.410 ns (TNS -43.9 ns), from lane 3's loop stage 1 register into stage
 2 (``u_weight.weight_carry_q[1][4]`` to ``u_decision.result_code[15]``). The
-same path met the clock at placement with ideal clocks, so the tree's skew
-across the lane costs it. Hold read +0.319 ns, shift mode +3.985 ns.
+design met the clock at placement with ideal clocks in run 6, before the
+fences and keep-outs of this run, so either the tree's skew or the changed
+placement costs the path. The two were not told apart. Hold read +0.319 ns, shift mode +3.985 ns.
 
 2. Global route
 ===============
