@@ -6,7 +6,11 @@ printer ASIC, in IHP SG13G2 at 128 MHz. Each of its four lanes turns one
 inks, two rows at a time, at one pixel a cycle. The lanes share one table
 register file on a request/acknowledge register port, and each holds its
 next-row errors in three 512x64 SRAMs. The block is hardened flat as
-`hts_top`. It is not signed off yet.
+`hts_top`.
+
+**Status: not signed off.** The layout reaches the clock tree, and global
+route still overflows, so there is no routed database, GDS or sign-off run
+yet. The open items, each with its figure and cause, are in `signoff/pending`.
 
 ![Placement of hts_top](doc/images/placement.png)
 
@@ -23,22 +27,23 @@ a reason from a report, a review or a failing test.
 
 The targets of the specification against the latest measured results are
 listed below. Each figure names the run and the commit that made it (see
-`runs/runs.rst`). Nothing is signed off yet: no run has reached the clock
-tree or routing.
+`runs/runs.rst`). No figure comes from the sign-off command's timing, layout
+or deck checks, which need a routed layout.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, lowest lane | at least 0.99 pixel a cycle | 0.9993 | bench workload run, 1ad45d2 |
 | Cells at four lanes | about 115,000, at most 230,000 | 125,838 | run 6, df00b2d |
 | Die area | at most 7 mm2, about 1.3:1 | 6.86 mm2, 1.29:1 | run 6, df00b2d |
-| Utilization | 62% | 61% at placement | run 6, df00b2d |
+| Utilization | 62% | 61% placed, 63% after the clock tree | runs 6 and 7 |
 | Placed WNS, func, slow corner | no worse than -0.39 ns | +0.071 ns | run 6, df00b2d |
-| Setup slack, signed off | at least 0 | not run | |
-| Hold slack, slow and fast | at least 0 | +0.318 ns at placement, slow only | run 6, df00b2d |
-| Clock insertion delay | at most 3.0 ns | not run (no clock tree yet) | |
+| Setup slack after the clock tree | at least 0 | -0.410 ns (open) | run 7, c4eb36a |
+| Hold slack after the clock tree | at least 0 | +0.319 ns, slow corner | run 7, c4eb36a |
+| Clock insertion delay | at most 3.0 ns | 2.497 to 2.826 ns | run 7, c4eb36a |
+| Routing | no overflow, no violation at SRAM pins | 195,348 tracks of overflow (open) | run 8, c4eb36a |
 | Static IR drop | at most 3% a rail | not run | |
-| Routing violations at SRAM pins | none | not run | |
 | Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | run 6, df00b2d |
+| Equivalence, layout netlist to RTL | proved | proved on the placed netlist | `make equiv`, b5659a2 |
 | Coverage, lines and branches | at least 90% | passed | sign-off coverage, 45591c8 |
 | Mutants | 26 of 30 and 14 of 20 | passed | sign-off mutants, 45591c8 |
 
@@ -51,11 +56,13 @@ tree or routing.
 | `model/` | bit-exact Python reference model and case generator |
 | `tests/cases/` | generated cases (tables, pixels and expected drop codes) |
 | `tests/unit/` | unit tests of the loop, the lane and the register port |
+| `tests/scan/`, `tests/xcheck/` | scan shift simulation, four-state reset check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | one Tcl script per layout stage, settings in `flow/config.tcl` |
-| `tools/` | tool-specific scripts and the tools' versions |
+| `scripts/` | floorplan, clock, slack, SRAM-pin and supply checks, CI |
+| `tools/` | tool-specific scripts and the tools' versions (`tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the flow runs |
 
 ## Use
@@ -64,12 +71,17 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the model's self-test and cases, the sign-off command's lock,
-design, bench and mutant checks, the flow at full size through placement, the
-early sign-off on the placed layout, the floorplan check, the scan shift
-simulation on the placed netlist and the four-state reset check, and ends
-with a line `ci: N passed, N failed`. `make place` runs the flow alone, and
-`scripts/run_bench.sh` runs the bench in the simulators.
+It runs the model's self-test and cases, the sign-off command's lock, design,
+bench, coverage and mutant checks, the flow at full size through the clock
+tree, the early sign-off on the placed layout, the floorplan check, the size
+check, a check of the flow's slack against the open items, the scan shift
+simulation and the equivalence proof on the clock-tree netlist, the
+four-state reset check and the supply feed points, and ends with a line
+`ci: N passed, N failed`.
+
+Other targets: `make place`, `make cts` and `make route` run the flow to that
+stage, `make equiv`, `make scan-sim` and `make xcheck` run the project's own
+checks, and `scripts/run_bench.sh` runs the bench in the simulators.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD, Yosys, Verilator, KLayout, Python 3 and Tcl, the IHP SG13G2 kit in
