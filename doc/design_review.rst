@@ -142,3 +142,13 @@ reason for none, and the test or run that covers it.
      - medium
      - The zero select follows the pair number of the pixel.
      - Bench run ``backpressure`` against the model over two pairs.
+
+2. Coverage of the findings
+===========================
+
+Every test and run named above exists and passes, with three exceptions.
+The gate simulation of DR-7 needs the final netlist, and the clock-net
+comparison of DR-8 needs the changed revision, so neither has run. The
+functional-mode slack from ``scan_in`` of DR-10 is set aside by its exception,
+which the early sign-off run finds matching real paths, and the scan shift
+simulation passes on the clock-tree netlist.
