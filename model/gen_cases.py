@@ -5,10 +5,12 @@
 
 import argparse
 import colorsys
+import copy
 import math
 import random
 import sys
 import textwrap
+from collections import Counter
 from pathlib import Path
 
 import hts_model as model
@@ -434,6 +436,175 @@ is flat.
 
 
 # ==================================================================
+# Planes
+# ==================================================================
+
+PLANE_OFFSETS     = (-1, 0, 1)
+PLANE_SMALLEST    = 64
+PLANE_ATTEMPTS    = 200000
+
+
+def plane_coefficients(rng):
+    while True:
+        a = [rng.choice((-1, 1)) * rng.randint(PLANE_SMALLEST, 128) for _ in range(3)]
+        a = [min(value, 127) for value in a]
+        if min(a) >= 0 or max(a) <= 0:
+            continue
+        solved = max(range(3), key=lambda j: abs(a[j]))
+        stepped = [j for j in range(3) if j != solved and math.gcd(a[j], a[solved]) == 1]
+        if stepped:
+            return tuple(a), solved, stepped[0]
+
+
+def region_color(region, rng):
+    while True:
+        color = tuple(rng.randrange(4096) for _ in range(3))
+        if model.region_of(color) == region:
+            return color
+
+
+def plane_tables(rng):
+    tables = model.Tables()
+    layout = []
+    for region in range(model.REGIONS):
+        coefficients = []
+        thresholds = []
+        for plane in range(model.PLANES_PER_REGION):
+            a, solved, stepped = plane_coefficients(rng)
+            anchor = region_color(region, rng)
+            coefficients.append(a)
+            thresholds.append(sum(a[j] * anchor[j] for j in range(3)))
+            layout.append((region, plane, solved, stepped))
+        tables.plane_a[region] = coefficients
+        tables.plane_d[region] = thresholds
+
+    # Every tetrahedron repeats one vertex, so its drop code follows from
+    # the locator alone and the weights only move the error. The eight
+    # outcomes of a region reach eight different vertices.
+    tables.vertex_drop = rng.sample(range(1, 1 << 16), model.VERTICES)
+    tables.vertex_color = [tuple(rng.randrange(4096) for _ in range(3)) for _ in range(model.VERTICES)]
+    for tetrahedron in range(model.TETRAHEDRA):
+        tables.tetra[tetrahedron] = (tetrahedron % model.VERTICES,) * 4
+        tables.matrix[tetrahedron] = tuple(tuple(rng.randint(-512, 511) for _ in range(3)) for _ in range(3))
+    for region in range(model.REGIONS):
+        tables.map[region] = [(8 * region + outcome) % model.TETRAHEDRA for outcome in range(model.OUTCOMES)]
+    tables.validate()
+    return tables, layout
+
+
+def plane_point(tables, place, offset, rng):
+    region, plane, solved, stepped = place
+    a = tables.plane_a[region][plane]
+    target = tables.plane_d[region][plane] + offset
+    free = 3 - solved - stepped
+    modulus = abs(a[solved])
+    inverse = pow(a[stepped], -1, modulus)
+    for _ in range(PLANE_ATTEMPTS):
+        color = [0, 0, 0]
+        color[free] = rng.randrange(4096)
+        residue = ((target - a[free] * color[free]) * inverse) % modulus
+        color[stepped] = residue + modulus * rng.randrange((4095 - residue) // modulus + 1)
+        rest = target - a[free] * color[free] - a[stepped] * color[stepped]
+        color[solved] = rest // a[solved]
+        if 0 <= color[solved] <= 4095 and model.region_of(color) == region:
+            return tuple(color)
+    raise ValueError(f"plane {region}.{plane}: no color at offset {offset}")
+
+
+def plane_rows(tables, layout, rng):
+    targets = [(place, offset) for place in layout for offset in PLANE_OFFSETS]
+    chosen = [targets[n % len(targets)] for n in range(2 * WIDTH)]
+    rng.shuffle(chosen)
+    pixels = [plane_point(tables, place, offset, rng) for place, offset in chosen]
+    return [pixels[:WIDTH], pixels[WIDTH:]]
+
+
+def plane_offsets(tables, stream):
+    counts = Counter()
+    for color in stream:
+        region = model.region_of(color)
+        for plane in range(model.PLANES_PER_REGION):
+            a = tables.plane_a[region][plane]
+            offset = sum(a[j] * color[j] for j in range(3)) - tables.plane_d[region][plane]
+            if offset in PLANE_OFFSETS:
+                counts[(region, plane, offset)] += 1
+    return counts
+
+
+def shifted_codes(tables, streams, region, plane, shift):
+    moved = copy.deepcopy(tables)
+    moved.plane_d[region][plane] += shift
+    return [model.run_lane(moved, stream) for stream in streams]
+
+
+def make_planes():
+    rng = random.Random(400)
+    tables, layout = plane_tables(rng)
+    writes = model.tables_to_writes(tables) + CONTROL_START
+    streams = [stream_of(plane_rows(tables, layout, random.Random(410 + lane))) for lane in range(model.NUM_LANES)]
+    write_case("planes", writes, streams)
+    codes = [model.run_lane(tables, stream) for stream in streams]
+
+    # A sum one unit high acts as d one lower, which sets p at offset -1,
+    # and a sum one unit low as d one higher, which clears p at offset 0.
+    counts = [plane_offsets(tables, stream) for stream in streams]
+    rows = []
+    for region, plane, _, _ in layout:
+        total = {offset: sum(c[(region, plane, offset)] for c in counts) for offset in PLANE_OFFSETS}
+        fewest = min(c[(region, plane, offset)] for c in counts for offset in PLANE_OFFSETS)
+        changed = []
+        for shift, offset in ((-1, -1), (1, 0)):
+            moved = shifted_codes(tables, streams, region, plane, shift)
+            differ = sum(x != y for lane in range(model.NUM_LANES) for x, y in zip(codes[lane], moved[lane]))
+            if differ != total[offset]:
+                raise ValueError(f"planes {region}.{plane}: {differ} codes change for {total[offset]} pixels at offset {offset}")
+            changed.append(differ)
+        a = tables.plane_a[region][plane]
+        rows.append((f"{region}.{plane}", f"{a[0]}, {a[1]}, {a[2]}", str(tables.plane_d[region][plane]),
+                     str(total[-1]), str(total[0]), str(total[1]), str(fewest),
+                     str(changed[0]), str(changed[1])))
+
+    channels = [[color[j] for stream in streams for color in stream] for j in range(3)]
+    lowest = max(min(values) for values in channels)
+    highest = min(max(values) for values in channels)
+    sums = [sum(a[j] * color[j] for j in range(3))
+            for stream in streams for color in stream
+            for a in tables.plane_a[model.region_of(color)]]
+    bits = max(abs(value) for value in sums).bit_length()
+    drawn = wrap(f"The coefficients are drawn at random with magnitudes of 64 to 128 (127 "
+                 f"when positive) and both signs in every plane, and each ``d`` is the sum "
+                 f"of a random color of the region. Every channel reaches from {lowest:,} to "
+                 f"{highest:,} over the lanes, and the plane sums run from {min(sums):,} to {max(sums):,}, so "
+                 f"they take {bits} bits and a sign. Every tetrahedron repeats one "
+                 f"vertex and the eight outcomes of a region reach eight vertices with "
+                 f"different drop codes, so a pixel whose plane bit flips always changes "
+                 f"its code, whatever the diffused error. The matrices are random 10-bit "
+                 f"values and the vertex colors random 12-bit values, so the error path "
+                 f"still runs with large values.")
+    header = ("Plane", "a[0], a[1], a[2]", "d", "At -1", "At 0", "At +1", "Fewest", "Sum high", "Sum low")
+    text = f"""\
+The planes case puts pixels on the thresholds of the 18 planes, so that an
+arithmetic fault that moves a plane sum by a few units changes drop codes.
+Each lane holds one row pair of 6,144 pixels, every one of which lies one
+unit below, exactly on or one unit above the threshold ``d`` of one plane of
+its own region (sum minus ``d`` of -1, 0 or +1). The 54 pairs of plane and
+offset take equal shares of each lane in a shuffled order, with a seed of
+its own for each lane.
+
+{drawn}
+
+The pixels at each offset, summed over the lanes, are listed below with the
+fewest at any offset in one lane. The last two columns give the codes that
+change when the model takes the plane sum one unit high (``d`` one lower)
+and one unit low (``d`` one higher). They equal the pixels at -1 and at 0,
+which the generator requires.
+
+{rst_table(header, rows)}
+"""
+    return text
+
+
+# ==================================================================
 # README
 # ==================================================================
 
@@ -495,6 +666,7 @@ def main(argv=None):
                   for lane in range(model.NUM_LANES)]
     sections.append(("eco_tables", make_eco_tables(base_codes)))
     sections.append(("lag", make_lag()))
+    sections.append(("planes", make_planes()))
     text = README_HEAD
     for number, (name, body) in enumerate(sections, start=2):
         title = f"{number}. Case ``{name}``"
