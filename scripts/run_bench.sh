@@ -17,6 +17,7 @@ runs=(
     "+test=backpressure +seed=2"
     "+test=tables"
     "+test=lag"
+    "+test=planes"
     "+test=pauses"
     "+test=regport"
     "+test=resets +part=sweep"

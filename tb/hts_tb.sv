@@ -1667,7 +1667,7 @@ module hts_tb;
     join_none
 
     case (test_name)
-      "workload", "backpressure", "tables", "lag": begin
+      "workload", "backpressure", "tables", "lag", "planes": begin
         run_case(test_name == "backpressure" ? "workload" : test_name,
                  test_name == "backpressure", test_name == "workload");
       end
