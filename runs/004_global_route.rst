@@ -71,3 +71,9 @@ scaling and packing in the lane and sends only packed words across the rows,
 fences that hold through repair and legalization, and read ports whose
 multiplexers sit beside their lanes. Detailed routing, fill, the GDS and a
 whole sign-off were not run.
+
+Run 9 is the CI run of commit 7b2a4c2 from a fresh clone. Its placement read
+-0.003 ns (TNS -0.005 ns) and its clock tree gave the same figures as run 7,
+to the picosecond, so the flow repeats exactly. The scan shift simulation
+passed all 18 chains and the equivalence proof passed on the clock-tree
+netlist of that run.

@@ -113,3 +113,14 @@ clock tree. Area is the standard-cell area without the SRAMs.
      - not read
      - 2.35 after the tree
      - ``004_global_route.rst``
+   * - 9
+     - 7b2a4c2
+     - clock tree (CI)
+     - -0.410
+     - -43.9
+     - 0.319
+     - not run
+     - not run
+     - 125,830
+     - 2.35 after the tree
+     - ``004_global_route.rst``

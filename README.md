@@ -42,10 +42,10 @@ or deck checks, which need a routed layout.
 | Clock insertion delay | at most 3.0 ns | 2.497 to 2.826 ns | run 7, c4eb36a |
 | Routing | no overflow, no violation at SRAM pins | 195,348 tracks of overflow (open) | run 8, c4eb36a |
 | Static IR drop | at most 3% a rail | not run | |
-| Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | run 6, df00b2d |
-| Equivalence, layout netlist to RTL | proved | proved on the placed netlist | `make equiv`, b5659a2 |
-| Coverage, lines and branches | at least 90% | passed | sign-off coverage, 45591c8 |
-| Mutants | 26 of 30 and 14 of 20 | passed | sign-off mutants, 45591c8 |
+| Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | runs 6 and 9 |
+| Equivalence, layout netlist to RTL | proved | proved on the clock-tree netlist | run 9 (CI), 7b2a4c2 |
+| Coverage, lines and branches | at least 90% | passed | sign-off coverage, CI of 7b2a4c2 |
+| Mutants | 26 of 30 and 14 of 20 | passed, one survivor in the plane-sum tree | sign-off mutants, CI of 7b2a4c2 |
 
 ## Layout of the repository
 
