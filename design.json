@@ -58,6 +58,7 @@
       "+test=backpressure +seed=2",
       "+test=tables",
       "+test=lag",
+      "+test=planes",
       "+test=pauses",
       "+test=regport",
       "+test=resets +part=sweep",
