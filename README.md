@@ -45,7 +45,7 @@ or deck checks, which need a routed layout.
 | Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | runs 6 and 9 |
 | Equivalence, layout netlist to RTL | proved | proved on the clock-tree netlist | run 9 (CI), 7b2a4c2 |
 | Coverage, lines and branches | at least 90% | passed | sign-off coverage, CI of 7b2a4c2 |
-| Mutants | 26 of 30 and 14 of 20 | passed, one survivor in the plane-sum tree | sign-off mutants, CI of 7b2a4c2 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off mutants, b504b4b with its twelve runs |
 
 ## Layout of the repository
 
