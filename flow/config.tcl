@@ -66,6 +66,7 @@ namespace eval floorplan {
     variable channel          150.0
     variable halo             20.0
     variable channel_density  50
+    variable regfile_density  40
 
     # middle band strips from south to north
     variable strips           {lane0 lane1 regfile lane2 lane3}
@@ -102,7 +103,7 @@ namespace eval route {
                                Metal5    {0.48 0.42 0.0  0.0}
                                TopMetal1 {2.28 2.28 1.46 1.46}
                                TopMetal2 {4.0  4.0  2.0  2.0}}
-    variable adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+    variable adjustments      {Metal2 0.3  Metal3 0.35 Metal4 0.1  Metal5 0.15}
     variable overflow_rounds  100
     variable diode            sg13g2_antennanp
     variable antenna_margin   20
@@ -146,6 +147,7 @@ namespace eval grid {
 namespace eval place {
     variable density          0.60
     variable overflow         0.10
+    variable adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 }
 
 # ------------------------------------------------------------------

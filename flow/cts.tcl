@@ -62,6 +62,20 @@ proc distance {from to} {
 }
 
 # ------------------------------------------------------------------
+# Fences
+# ------------------------------------------------------------------
+
+# The tree builder also puts buffers over the SRAM rows, and the legalizer
+# would push those that clock the pin channels out of a fence into the
+# middle band, so the fences end ahead of the tree.
+foreach region [$block getRegions] {
+    foreach inst [$region getRegionInsts] {
+        $region removeInst $inst
+    }
+    odb::dbRegion_destroy $region
+}
+
+# ------------------------------------------------------------------
 # Clock gates
 # ------------------------------------------------------------------
 

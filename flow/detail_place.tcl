@@ -20,14 +20,18 @@ foreach blockage [$block getBlockages] {
         $blockage setSoft
     }
 }
+hold_fences
 detailed_placement
+report_fences
 
 # setup repair under ideal clocks, then legal again
 estimate_parasitics -placement
 repair_timing -setup
+hold_fences
 detailed_placement
 improve_placement -random_seed $flow::seed
 check_placement
+report_fences
 
 report_design_area
 write_db $::env(FLOW_OUTPUT)

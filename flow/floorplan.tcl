@@ -172,6 +172,14 @@ foreach channel [list $south_channel $north_channel] {
     create_blockage -region [box $rows_x0 $y0 $rows_x1 $y1] -max_density $floorplan::channel_density
 }
 
+# The register file's read multiplexers need room to route, so its strip is
+# held below the density of the lanes and the file spreads into them.
+set strip_height [expr {($band_y1 - $band_y0) / [llength $floorplan::strips]}]
+set strip [lsearch -exact $floorplan::strips regfile]
+set strip_y0 [expr {$band_y0 + $strip * $strip_height}]
+create_blockage -region [box $core_x0 $strip_y0 $core_x1 [expr {$strip_y0 + $strip_height}]] \
+    -max_density $floorplan::regfile_density
+
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
@@ -192,7 +200,6 @@ proc bit {name} {
 }
 
 # lanes as strips of the middle band, south to north
-set strip_height [expr {($band_y1 - $band_y0) / [llength $floorplan::strips]}]
 set pin_margin [expr {round($floorplan::pin_margin * $dbu)}]
 
 set lanes [llength [ports pix_valid*]]

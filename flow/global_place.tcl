@@ -4,7 +4,9 @@
 
 source flow/open.tcl
 
-foreach {layer adjustment} $route::adjustments {
+# The placer reads layer adjustments as room for routes and spreads the
+# cells by them, which also keeps the clock tree within its limits.
+foreach {layer adjustment} $place::adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -12,10 +14,10 @@ foreach {layer adjustment} $route::adjustments {
 # Line-buffer fences
 # ------------------------------------------------------------------
 
-# During global placement alone the line-buffer controllers of each band
-# are fenced into its pin channel, and other logic is kept out of it, so
-# that the SRAM buses stay in the channel and only the line-buffer streams
-# cross the rows. Repair and legalization later see no fence.
+# The line-buffer controllers of each band are fenced into its pin channel,
+# and other logic is kept out of it, so that the SRAM buses stay in the
+# channel and only the line-buffer ports cross the rows. The fences hold
+# through repair and legalization, up to the clock tree.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $kit::sram} {
@@ -69,6 +71,7 @@ proc fan_in {pins} {
 
 # line-buffer registers, and the inputs of every other register and SRAM
 set member {}
+set named {}
 set fenced_inputs {}
 set other_inputs {}
 foreach inst [$block getInsts] {
@@ -80,6 +83,7 @@ foreach inst [$block getInsts] {
     if {[regexp {^gen_lane\\?\[(\d+)\\?\]\.u_lane\.u_linebuf\.} [$inst getName] -> lane]} {
         if {$master ne $kit::sram} {
             dict set member $inst [lindex [dict get $floorplan::rows $lane] 0]
+            dict lappend named $lane $inst
         }
         lappend fenced_inputs {*}[lmap iterm $inputs {list $iterm $lane}]
     } elseif {[is_register $inst] || $master eq $kit::sram} {
@@ -112,6 +116,133 @@ foreach lane [lsort -unique [lmap entry $fenced_inputs {lindex $entry 1}]] {
         }
     }
 }
+
+# The read queue's output multiplexer and the ready flag keep no names in
+# the netlist. They are the cells whose inputs come from the line buffer's
+# registers, from each other, or from logic of at most two registers of the
+# lane (the half-word select and the row flag, which synthesis merges into
+# the selects). Fenced too, they leave the read errors and the ready flag
+# to cross the rows in place of the 180 queue bits.
+set outside_limit 2
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# registers behind a cell of the lane, or more than the limit allows
+proc outside_registers {inst} {
+    global support outside_limit
+    if {[dict exists $support $inst]} {
+        return [dict get $support $inst]
+    }
+    set found {}
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set driver [driver_of [$input getNet]]
+        if {$driver eq "NULL"} {
+            set found [lrepeat [expr {$outside_limit + 1}] NULL]
+        } elseif {[is_register $driver]} {
+            lappend found $driver
+        } elseif {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            lappend found {*}[outside_registers $driver]
+        }
+        set found [lsort -unique $found]
+        if {[llength $found] > $outside_limit} {
+            break
+        }
+    }
+    dict set support $inst $found
+    return $found
+}
+set support {}
+
+foreach lane [lsort -unique [lmap entry $fenced_inputs {lindex $entry 1}]] {
+    set band [lindex [dict get $floorplan::rows $lane] 0]
+    set sources {}
+    foreach inst [dict get $named $lane] {
+        if {[is_register $inst]} {
+            dict set sources $inst {}
+        }
+    }
+    set candidates {}
+    dict for {inst flag} $sources {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    lappend candidates [$load getInst]
+                }
+            }
+        }
+    }
+    # cells of the read side, found from the registers forward
+    set read_side {}
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set next {}
+        foreach inst [lsort -unique $candidates] {
+            if {[dict exists $sources $inst] || [dict exists $member $inst] || [$inst isFixed] || [is_register $inst]} continue
+            set outside {}
+            set known 1
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                set driver [driver_of [$input getNet]]
+                if {$driver eq "NULL"} {
+                    set known 0
+                } elseif {[dict exists $sources $driver]} {
+                    lappend outside {*}[dict get $sources $driver]
+                } elseif {[is_register $driver]} {
+                    lappend outside $driver
+                } elseif {[dict exists $member $driver]} {
+                    set known 0
+                } else {
+                    lappend outside {*}[outside_registers $driver]
+                }
+            }
+            set outside [lsort -unique $outside]
+            if {!$known || [llength $outside] > $outside_limit} {
+                lappend next $inst
+                continue
+            }
+            dict set sources $inst $outside
+            dict set read_side $inst $band
+            set changed 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    foreach load [[$iterm getNet] getITerms] {
+                        lappend next [$load getInst]
+                    }
+                }
+            }
+        }
+        set candidates $next
+    }
+    if {[dict size $read_side] == 0} {
+        error "global_place: no read multiplexer found behind the line buffer of lane $lane"
+    }
+    set member [dict merge $member $read_side]
+
+    # nets from the lane's fenced cells to cells outside the fences
+    set leaving 0
+    foreach inst [dict keys $sources] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![dict exists $member [$load getInst]] && ![[$load getInst] isFixed] && ![$load isOutputSignal]} {
+                    incr leaving
+                    break
+                }
+            }
+        }
+    }
+    puts "lane $lane: [dict size $read_side] read multiplexer cells fenced, $leaving nets leave the fence"
+}
+
 dict for {inst band} $member {
     [dict get $fences $band] addInst $inst
 }
@@ -125,12 +256,6 @@ global_placement -timing_driven -routability_driven \
     -density     $place::density \
     -overflow    $place::overflow \
     -random_seed $flow::seed
-
-dict for {band region} $fences {
-    foreach inst [$region getRegionInsts] {
-        $region removeInst $inst
-    }
-    odb::dbRegion_destroy $region
-}
+report_fences
 
 write_db $::env(FLOW_OUTPUT)

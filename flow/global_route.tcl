@@ -14,7 +14,8 @@ file mkdir $reports
 # ------------------------------------------------------------------
 
 # Metal2 and Metal3 carry the pin access of the cells and of the SRAM pin
-# edges, so they keep most of their tracks in reserve for the router.
+# edges, so they keep a share of their tracks in reserve for the router.
+# These adjustments apply here alone, since the placer reads its own.
 foreach {layer adjustment} $route::adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

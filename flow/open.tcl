@@ -58,3 +58,52 @@ set_dont_use $layout::dont_use
 if {[file extension $input] eq ".odb"} {
     set_routing_layers -signal $layout::signal_layers
 }
+
+# ------------------------------------------------------------------
+# Fences
+# ------------------------------------------------------------------
+
+# Buffers that repair or the tree builder put inside a fence join it ahead
+# of each legalization, since the legalizer keeps cells of no fence out.
+proc hold_fences {} {
+    foreach region [$::block getRegions] {
+        set boxes [$region getBoundaries]
+        set joined 0
+        foreach inst [$::block getInsts] {
+            if {[$inst getRegion] ne "NULL" || [$inst isFixed]} continue
+            set bounds [$inst getBBox]
+            set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+            set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+            foreach box $boxes {
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                    $region addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+        puts "fence [$region getName]: $joined cells joined, [llength [$region getRegionInsts]] in all"
+    }
+}
+
+# fenced cells that stand outside their fence
+proc report_fences {} {
+    foreach region [$::block getRegions] {
+        set boxes [$region getBoundaries]
+        set outside 0
+        foreach inst [$region getRegionInsts] {
+            set bounds [$inst getBBox]
+            set inside 0
+            foreach box $boxes {
+                if {[$bounds xMin] >= [$box xMin] && [$bounds xMax] <= [$box xMax] &&
+                    [$bounds yMin] >= [$box yMin] && [$bounds yMax] <= [$box yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                incr outside
+            }
+        }
+        puts "fence [$region getName]: $outside of [llength [$region getRegionInsts]] cells outside"
+    }
+}

@@ -63,7 +63,8 @@ for {set spare [expr {$scan::chains - [dict size $shares]}]} {$spare > 0} {incr 
 # once per cycle, and no chain ends on a synchronizer's first stage.
 set chains {}
 dict for {name members} $domains {
-    set members [lsort -integer -index 1 [lsort -integer -index 0 $members]]
+    # by stripe, then along it
+    set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
     set share [dict get $shares $name]
     set count [llength $members]
     for {set part 0} {$part < $share} {incr part} {
@@ -153,9 +154,13 @@ dict for {chain index} $ports {
         set net [odb::dbNet_create $block scan_in\[$index\]]
         $head connect $net
     }
+    set length 0
+    set previous [pin_centre scan_in\[$index\]]
     foreach inst $order {
         [$inst findITerm SCD] connect $net
         set net [output_net $inst]
+        set length [expr {$length + [distance $previous $inst]}]
+        set previous [$inst getLocation]
     }
 
     # The tail takes the port from its tie cell.
@@ -174,8 +179,9 @@ dict for {chain index} $ports {
         }
     }
 
-    puts [format "chain %2d  %-8s %5d flops  %4d falling  head %s  tail %s" \
-        $index $name [llength $order] $falling [[lindex $order 0] getName] [[lindex $order end] getName]]
+    puts [format "chain %2d  %-8s %5d flops  %4d falling  %7.0f um  head %s  tail %s" \
+        $index $name [llength $order] $falling [expr {$length / double($dbu)}] \
+        [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
 write_db $::env(FLOW_OUTPUT)
