@@ -26,6 +26,34 @@ step() {
     fi
 }
 
+# A check that fails while signoff/pending lists its key counts as open; a
+# listed check that passes fails, since its row must then be removed.
+open_step() {
+    local key=$1
+    shift
+    local listed=0
+    if grep -q "^$key " signoff/pending; then
+        listed=1
+    fi
+    if "$@" > "$logs/$key.log" 2>&1; then
+        if [ "$listed" -eq 1 ]; then
+            failed=$((failed + 1))
+            echo "FAIL  $key passes but is still listed in signoff/pending"
+        else
+            passed=$((passed + 1))
+            echo "PASS  $key"
+        fi
+    elif [ "$listed" -eq 1 ]; then
+        passed=$((passed + 1))
+        echo "OPEN  $key, listed in signoff/pending; last lines of $logs/$key.log:"
+        tail -4 "$logs/$key.log"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $key, last lines of $logs/$key.log:"
+        tail -15 "$logs/$key.log"
+    fi
+}
+
 # ------------------------------------------------------------------
 # Model and cases
 # ------------------------------------------------------------------
@@ -46,23 +74,28 @@ step signoff_function signoff run signoff/hts_top.toml --only lock,design,bench,
 # Flow at full size
 # ------------------------------------------------------------------
 
-step flow make place cts
+stages="build/hts_top/4_cts.odb build/hts_top/reports/4_cts_func.rpt build/hts_top/reports/4_cts_shift.rpt
+        build/hts_top/5_2_route.odb build/hts_top/reports/5_2_sram_pins.rpt
+        build/hts_top/final.odb build/hts_top/reports/final_func.rpt build/hts_top/reports/final_shift.rpt"
+step flow make place $stages
+open_step flow_clock make -k build/hts_top/reports/4_cts_clock.rpt build/hts_top/reports/final_clock.rpt
 step early signoff run signoff/hts_top.toml --early build/hts_top/3_3_place.def \
     -j "$threads" --out build/signoff/early
 step floorplan python3 scripts/check_floorplan.py build/hts_top/3_3_place.def
 step slack python3 scripts/check_slack.py \
     place:func=build/hts_top/reports/3_3_place_func.rpt place:shift=build/hts_top/reports/3_3_place_shift.rpt \
-    cts:func=build/hts_top/reports/4_cts_func.rpt cts:shift=build/hts_top/reports/4_cts_shift.rpt
+    cts:func=build/hts_top/reports/4_cts_func.rpt cts:shift=build/hts_top/reports/4_cts_shift.rpt \
+    final:func=build/hts_top/reports/final_func.rpt final:shift=build/hts_top/reports/final_shift.rpt
 step size signoff run signoff/hts_top.toml --only size -j "$threads" --out build/signoff/size
 
 # ------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------
 
-step scan_sim make scan-sim SCAN_LAYOUT=build/hts_top/4_cts.odb
+step scan_sim make scan-sim SCAN_LAYOUT=build/hts_top/final.odb
 step xcheck make xcheck
 step power_sources make power-sources
-step equiv make equiv EQUIV_LAYOUT=build/hts_top/4_cts.odb
+step equiv make equiv EQUIV_LAYOUT=build/hts_top/final.odb
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -8,15 +8,18 @@ register file on a request/acknowledge register port, and each holds its
 next-row errors in three 512x64 SRAMs. The block is hardened flat as
 `hts_top`.
 
-**Status: not signed off.** The layout reaches the clock tree, and global
-route still overflows, so there is no routed database, GDS or sign-off run
-yet. The open items, each with its figure and cause, are in `signoff/pending`.
+**Status: not signed off.** The full-size layout is routed with no router
+violation (run 10, commit eaadf0c), but setup on the routed layout misses by
+0.354 ns in the error loop and a few clock sinks exceed the 3.0 ns insertion
+delay. The open items, each with its figure and cause, are in
+`signoff/pending`.
 
-![Placement of hts_top](doc/images/placement.png)
+![Routed layout of hts_top](doc/images/layout.png)
 
-The picture is the placed layout of run 3 (commit 5db881b), made by the
-flow's picture stage and reduced for this page: twelve SRAMs in four rows
-against the south and north edges, lanes and the register file between them.
+The picture is the routed layout of run 10 (commit eaadf0c), drawn from its
+GDS by `scripts/layout_picture.py`: twelve SRAMs in four rows against the
+south and north edges, with their pin channels between each pair of rows, and
+the lanes and the register file in the middle band.
 
 The RTL is frozen at commit 1ad45d2. Its placed area fixed the outline at a
 core of 2,940 x 2,262 um in a die of 2,980 x 2,302 um (6.86 mm2), for 62%
@@ -27,20 +30,20 @@ a reason from a report, a review or a failing test.
 
 The targets of the specification against the latest measured results are
 listed below. Each figure names the run and the commit that made it (see
-`runs/runs.rst`). No figure comes from the sign-off command's timing, layout
-or deck checks, which need a routed layout.
+`runs/runs.rst`). The timing and routing figures come from the flow's own
+reports, not from a whole sign-off run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, lowest lane | at least 0.99 pixel a cycle | 0.9993 | bench workload run, 1ad45d2 |
-| Cells at four lanes | about 115,000, at most 230,000 | 125,838 | run 6, df00b2d |
-| Die area | at most 7 mm2, about 1.3:1 | 6.86 mm2, 1.29:1 | run 6, df00b2d |
-| Utilization | 62% | 61% placed, 63% after the clock tree | runs 6 and 7 |
-| Placed WNS, func, slow corner | no worse than -0.39 ns | +0.071 ns | run 6, df00b2d |
-| Setup slack after the clock tree | at least 0 | -0.410 ns (open) | run 7, c4eb36a |
-| Hold slack after the clock tree | at least 0 | +0.319 ns, slow corner | run 7, c4eb36a |
-| Clock insertion delay | at most 3.0 ns | 2.497 to 2.826 ns | run 7, c4eb36a |
-| Routing | no overflow, no violation at SRAM pins | 195,348 tracks of overflow (open) | run 8, c4eb36a |
+| Cells at four lanes | about 115,000, at most 230,000 | 125,830 synthesized | run 9 (CI), 7b2a4c2 |
+| Die area | at most 7 mm2, about 1.3:1 | 6.86 mm2, 1.29:1 | run 10, eaadf0c |
+| Utilization | 62% | 62% routed (2.34 mm2 of cells) | run 10, eaadf0c |
+| Placed WNS, func, slow corner | no worse than -0.39 ns | -0.118 ns | run 10, eaadf0c |
+| Setup slack, routed, extracted | at least 0 | -0.354 ns (open) | run 10, eaadf0c |
+| Hold slack, routed, extracted | at least 0 | +0.148 ns, slow corner | run 10, eaadf0c |
+| Clock insertion delay | at most 3.0 ns | 2.143 to 3.025 ns routed (open) | run 10, eaadf0c |
+| Routing | no violation, none at SRAM pins | 0 router markers, 0 at SRAM pins, 0 antenna | run 10, eaadf0c |
 | Static IR drop | at most 3% a rail | not run | |
 | Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | runs 6 and 9 |
 | Equivalence, layout netlist to RTL | proved | proved on the clock-tree netlist | run 9 (CI), 7b2a4c2 |
@@ -72,15 +75,16 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the model's self-test and cases, the sign-off command's lock, design,
-bench, coverage and mutant checks, the flow at full size through the clock
-tree, the early sign-off on the placed layout, the floorplan check, the size
-check, a check of the flow's slack against the open items, the scan shift
-simulation and the equivalence proof on the clock-tree netlist, the
-four-state reset check and the supply feed points, and ends with a line
-`ci: N passed, N failed`.
+bench, coverage and mutant checks, the flow at full size through detailed
+routing, the clock reports, the early sign-off on the placed layout, the
+floorplan check, the size check, a check of the flow's slack against the open
+items, the scan shift simulation and the equivalence proof on the routed
+netlist, the four-state reset check and the supply feed points, and ends with
+a line `ci: N passed, N failed`. A check that fails while `signoff/pending`
+lists it counts as open.
 
-Other targets: `make place`, `make cts` and `make route` run the flow to that
-stage, `make equiv`, `make scan-sim` and `make xcheck` run the project's own
+Other targets: `make place`, `make cts`, `make route`, `make final` and
+`make gds` run the flow to that stage, `make signoff` runs the sign-off, `make equiv`, `make scan-sim` and `make xcheck` run the project's own
 checks, and `scripts/run_bench.sh` runs the bench in the simulators.
 
 The project needs the installed `signoff` command, which is its sign-off,
