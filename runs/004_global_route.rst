@@ -65,7 +65,10 @@ Metal2 0.4, Metal3 0.35, gaps 0.05             195,348     30.2%
 =============================================  ==========  ===================
 
 Lower reserves halve the overflow but leave the same share of the die over
-capacity, so settings alone do not close it. The fix lies in the wiring the
+capacity, so settings alone do not close it. The causes named above were not
+the main one. Run 10 (``005_routed.rst``) found that the scan stitching chained
+the flops by x alone, so the chains ran up and down the die across every SRAM
+row. The fix lies in the wiring the
 design asks for: a narrow line-buffer interface that keeps the error sums,
 scaling and packing in the lane and sends only packed words across the rows,
 fences that hold through repair and legalization, and read ports whose

@@ -124,3 +124,14 @@ clock tree. Area is the standard-cell area without the SRAMs.
      - 125,830
      - 2.35 after the tree
      - ``004_global_route.rst``
+   * - 10
+     - eaadf0c
+     - detailed route, final
+     - -0.354
+     - -36.0
+     - 0.148
+     - 225
+     - 0
+     - 125,830
+     - 2.34 routed
+     - ``005_routed.rst``
