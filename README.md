@@ -84,7 +84,9 @@ a line `ci: N passed, N failed`. A check that fails while `signoff/pending`
 lists it counts as open.
 
 Other targets: `make place`, `make cts`, `make route`, `make final` and
-`make gds` run the flow to that stage, `make signoff` runs the sign-off, `make equiv`, `make scan-sim` and `make xcheck` run the project's own
+`make gds` run the flow to that stage, `make handoff` writes the hand-off
+views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC),
+`make signoff` runs the sign-off, `make equiv`, `make scan-sim` and `make xcheck` run the project's own
 checks, and `scripts/run_bench.sh` runs the bench in the simulators.
 
 The project needs the installed `signoff` command, which is its sign-off,
