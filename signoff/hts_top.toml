@@ -68,6 +68,15 @@ modes  = ["shift"]
 reason = "test mode hands both resets to the tester, which holds them during shift"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field in write-data bits 30 and 31, which the interface defines as ignored on writes"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
