@@ -10,7 +10,7 @@ import sys
 # One line per chain, as flow/scan_stitch.tcl prints it
 CHAIN_LINE = re.compile(
     r"chain\s+(?P<index>\d+)\s+(?P<domain>\S+)\s+(?P<flops>\d+) flops\s+"
-    r"(?P<falling>\d+) falling\s+head (?P<head>\S+)\s+tail (?P<tail>\S+)"
+    r"(?P<falling>\d+) falling\s+(?:(?P<wire>\d+) um\s+)?head (?P<head>\S+)\s+tail (?P<tail>\S+)"
 )
 
 SCAN_OUT = re.compile(r"^\s*output\s+\[(\d+):0\]\s+scan_out\s*;")
