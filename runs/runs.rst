@@ -135,3 +135,14 @@ clock tree. Area is the standard-cell area without the SRAMs.
      - 125,830
      - 2.34 routed
      - ``005_routed.rst``
+   * - 11
+     - eaadf0c
+     - sign-off (partial)
+     - -0.551
+     - -76.15
+     - met
+     - none
+     - not finished
+     - 125,830
+     - 2.34 routed
+     - ``006_signoff.rst``

@@ -30,8 +30,9 @@ a reason from a report, a review or a failing test.
 
 The targets of the specification against the latest measured results are
 listed below. Each figure names the run and the commit that made it (see
-`runs/runs.rst`). The timing and routing figures come from the flow's own
-reports, not from a whole sign-off run.
+`runs/runs.rst`). Run 11 is a whole sign-off run on the routed layout, of
+which only part had finished when these figures were written
+(`runs/006_signoff.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -40,8 +41,8 @@ reports, not from a whole sign-off run.
 | Die area | at most 7 mm2, about 1.3:1 | 6.86 mm2, 1.29:1 | run 10, eaadf0c |
 | Utilization | 62% | 62% routed (2.34 mm2 of cells) | run 10, eaadf0c |
 | Placed WNS, func, slow corner | no worse than -0.39 ns | -0.118 ns | run 10, eaadf0c |
-| Setup slack, routed, extracted | at least 0 | -0.354 ns (open) | run 10, eaadf0c |
-| Hold slack, routed, extracted | at least 0 | +0.148 ns, slow corner | run 10, eaadf0c |
+| Setup slack, routed, extracted | at least 0 | -0.354 ns flow, -0.551 ns sign-off (open) | runs 10 and 11, eaadf0c |
+| Hold slack, routed, extracted | at least 0 | met at both corners in sign-off | run 11, eaadf0c |
 | Clock insertion delay | at most 3.0 ns | 2.143 to 3.025 ns routed (open) | run 10, eaadf0c |
 | Routing | no violation, none at SRAM pins | 0 router markers, 0 at SRAM pins, 0 antenna | run 10, eaadf0c |
 | Static IR drop | at most 3% a rail | not run | |
