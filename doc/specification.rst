@@ -520,9 +520,13 @@ keeps room for one more sink.
 10.2 Power grid
 ---------------
 
-The supply pins are TopMetal1 straps. The grid uses Metal1 rails, Metal5
-horizontal straps and TopMetal1 vertical straps, and Metal5 straps cross each
-SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2
+The supply pins are TopMetal1 straps. The grid uses Metal1 rails under the
+cell rows, joined by via stacks to vertical TopMetal1 straps of 4 um, which
+alternate ``VDD`` and ``VSS`` every 37.8 um. Over each SRAM, Metal5 straps of
+2 um every 24 um cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``) and join the TopMetal1 straps. Metal5 carries no straps over the
+cell rows, since the grid tool could not join the rails under them, so it is
+left to signals. TopMetal2
 belongs to the chip. The block is fed where the chip's TopMetal2 straps
 cross its TopMetal1 straps, at the pitch given in ``integration.rst``, and
 the static drop stays within 3% of the supply on each rail.
