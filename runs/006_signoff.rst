@@ -29,6 +29,7 @@ macros          passed
 equiv           passed
 parasitics      passed
 corners         passed
+routing         passed, no marker, open or short
 structure       two unread inputs, ``reg_wdata[30]`` and ``reg_wdata[31]``
 electrical      two pins over their capacitance limit
 slack           setup in func mode at the slow corner, -0.551 ns
@@ -49,6 +50,6 @@ and at the fast corner. No write-data register has a field in bits 30 and
 under ``[[allow]]`` since commit 60f3173 with that reason. The sign-off
 setup figure is 0.197 ns worse than the flow's own extracted figure of run 10
 (-0.354 ns), which the flow's repair has to allow for. The other checks
-(clocks, routing, power, ir, drc, lvs, rtl, gatesim, sdc, constrained,
-exceptions and the project checks) had not finished, and their results are
+(clocks, power, ir, drc, lvs, rtl, gatesim, sdc, constrained, exceptions and
+the project checks) had not finished, and their results are
 not recorded here.
