@@ -44,6 +44,7 @@ which only part had finished when these figures were written
 | Setup slack, routed, extracted | at least 0 | -0.354 ns flow, -0.551 ns sign-off (open) | runs 10 and 11, eaadf0c |
 | Hold slack, routed, extracted | at least 0 | met at both corners in sign-off | run 11, eaadf0c |
 | Clock insertion delay | at most 3.0 ns | 2.143 to 3.025 ns routed (open) | run 10, eaadf0c |
+| Clock slew and port skew (sign-off) | 150 ps, 0.5 ns | 159.33 ps at 2 pins, 0.525 ns at 1 register (open) | run 11, eaadf0c |
 | Routing | no violation, none at SRAM pins | 0 router markers, 0 at SRAM pins, 0 antenna; sign-off routing and antenna passed | runs 10 and 11, eaadf0c |
 | Static IR drop | at most 3% a rail | not run | |
 | Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | runs 6 and 9 |
