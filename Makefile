@@ -15,9 +15,16 @@ logs    := $(work)/logs
 sram    := RM_IHPSG13_1P_512x64_c2_bm_bist
 views   := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,build/flow/kit/$(sram)_$(corner).lib)
 
+# The kit's extraction rules are nominal. Routed layouts are extracted at
+# the slow corner with their capacitance times 1.12 and at the fast corner
+# times 0.88, from run-time copies (flow/extract.tcl).
+kit_rules := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+rules     := build/flow/kit/rcx_max.rules build/flow/kit/rcx_min.rules
+views     += $(rules)
+
 # Every stage also reads the libraries and the constraints. Settings count
 # by the namespaces of flow/config.tcl that each stage names.
-common  := flow/open.tcl flow/stamp.tcl constraints/$(top)_common.sdc constraints/$(top)_func.sdc $(views)
+common  := flow/open.tcl flow/extract.tcl flow/stamp.tcl constraints/$(top)_common.sdc constraints/$(top)_func.sdc $(views)
 spaces  := flow kit layout
 
 stamp    = tclsh flow/stamp.tcl
@@ -84,6 +91,14 @@ build/flow/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	@mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
 	@grep -q 'max_capacitance : 0.064' $@ || { rm -f $@; echo "$@: the limit to mend was not found"; exit 1; }
+
+build/flow/kit/rcx_max.rules: $(kit_rules) scripts/scale_rules.py
+	@mkdir -p $(@D)
+	python3 scripts/scale_rules.py --rules $< --factor 1.12 --output $@
+
+build/flow/kit/rcx_min.rules: $(kit_rules) scripts/scale_rules.py
+	@mkdir -p $(@D)
+	python3 scripts/scale_rules.py --rules $< --factor 0.88 --output $@
 
 # ------------------------------------------------------------------
 # Pictures, reports and checks

@@ -28,6 +28,8 @@ namespace eval kit {
                                    $views/${sram}_typ_1p20V_25C.lib]
     variable wire_rc          $platform/setRC.tcl
     variable extraction_rules $platform/IHP_rcx_patterns.rules
+    variable cut_resistance   {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0
+                               TopVia1 4.0 TopVia2 2.2}
     variable site             CoreSite
     variable tie_low          {sg13g2_tielo L_LO}
     variable tie_high         {sg13g2_tiehi L_HI}

@@ -17,12 +17,9 @@ write_db $::env(FLOW_OUTPUT)
 write_def $output.def
 write_verilog $output.v
 
-# The timer takes the extracted wires from the SPEF, at each corner.
-extract_parasitics -ext_model_file $kit::extraction_rules
-write_spef $output.spef
-foreach corner $::corners {
-    read_spef -corner $corner $output.spef
-}
+# The timer takes the extracted wires of each corner from its SPEF
+# (flow/extract.tcl).
+extract_corners $output
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

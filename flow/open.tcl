@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/config.tcl
+source flow/extract.tcl
 set_thread_count $flow::threads
 
 # Libraries. Stages from the clock tree on set ::corners to both corners

@@ -11,15 +11,14 @@ foreach lib $kit::slow_libs {
 read_db $::env(FLOW_INPUT)
 
 # Behind the clock tree the port budgets count from its mean arrival, and
-# routed layouts are extracted.
+# routed layouts are extracted at the slow corner (flow/extract.tcl).
 set ::clock_tree_built $::env(FLOW_TREE)
 read_sdc constraints/${flow::top}_$::env(FLOW_MODE).sdc
 source $kit::wire_rc
 if {$::env(FLOW_PARASITICS) eq "extracted"} {
-    set spef [file rootname $::env(FLOW_INPUT)].spef
-    extract_parasitics -ext_model_file $kit::extraction_rules
-    write_spef $spef
-    read_spef $spef
+    source flow/extract.tcl
+    set ::corners slow
+    extract_corners [file rootname $::env(FLOW_INPUT)]_$::env(FLOW_MODE)
 } else {
     estimate_parasitics -$::env(FLOW_PARASITICS)
 }

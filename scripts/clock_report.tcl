@@ -19,12 +19,9 @@ set ::clock_tree_built 1
 read_sdc constraints/${flow::top}_func.sdc
 source $kit::wire_rc
 if {$::env(CLOCK_PARASITICS) eq "extracted"} {
-    set spef [file rootname $::env(FLOW_INPUT)].spef
-    extract_parasitics -ext_model_file $kit::extraction_rules
-    write_spef $spef
-    foreach corner {slow typical} {
-        read_spef -corner $corner $spef
-    }
+    source flow/extract.tcl
+    set ::corners {slow typical}
+    extract_corners [file rootname $::env(FLOW_INPUT)]_clock
 } else {
     estimate_parasitics -$::env(CLOCK_PARASITICS)
 }
