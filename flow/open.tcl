@@ -49,9 +49,17 @@ proc read_constraints {} {
     read_sdc constraints/${flow::top}_$flow::main_mode.sdc
 
     # Every sign-off mode holds scan_en and test_mode by case analysis, so
-    # no path from them is timed there. Left free here for the hold repair
-    # of the shift paths, their setup at the functional period is cut.
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    # no path from them is timed there. scan_en is left free here for the
+    # hold repair of the shift paths, and its setup at the functional
+    # period is cut.
+    set_false_path -setup -from [get_ports scan_en]
+
+    # test_mode only puts the reset ports in place of the reset
+    # synchronizers' outputs, and paths from the reset ports have no hold
+    # check. Held at its functional value, it leaves the reset ports the
+    # paths that the functional mode times, into the synchronizers, in
+    # place of a path through the whole reset tree within one period.
+    set_case_analysis 0 [get_ports test_mode]
 }
 read_constraints
 source $kit::wire_rc
