@@ -249,6 +249,94 @@ dict for {inst band} $member {
 puts "line-buffer cells fenced into their channels: [dict size $member]"
 
 # ------------------------------------------------------------------
+# First placement
+# ------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven \
+    -density     $place::density \
+    -overflow    $place::overflow \
+    -random_seed $flow::seed
+
+# ------------------------------------------------------------------
+# Error-loop regions
+# ------------------------------------------------------------------
+
+# A lane's error loop closes in one cycle, from the weight stage's
+# registers through the vertex decision into the decision registers, whose
+# colour feeds the weight stage again. Placed freely, each loop spread over
+# 1.5 to 1.8 mm, and its wires and repeaters took 2.6 to 2.9 ns of the
+# period. The decision registers, their fan-in cone and the weight-stage
+# registers that start it are placed again within one region a lane, at
+# their median place from the first placement, in the middle band.
+proc decision_loop {lane} {
+    set prefix "gen_lane\\\[$lane\\\].u_lane."
+    set registers {}
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {[string first ${prefix}u_decision. [$inst getName]] != 0} continue
+        set data [$inst findITerm D]
+        if {$data eq "NULL"} continue
+        dict set registers $inst 1
+        lappend pins $data
+    }
+    set loop [fan_in $pins]
+    dict for {inst flag} $loop {
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            set driver [driver_of [$input getNet]]
+            if {$driver ne "NULL" && [is_register $driver] &&
+                [string first ${prefix}u_weight. [$driver getName]] == 0} {
+                dict set registers $driver 1
+            }
+        }
+    }
+    dict merge $loop $registers
+}
+
+proc median {values} {
+    set values [lsort -integer $values]
+    lindex $values [expr {[llength $values] / 2}]
+}
+
+set band_y0 [expr {[lindex $rows 1] + $height}]
+set band_y1 [lindex $rows 2]
+set core [$block getCoreArea]
+set lanes [llength [lsearch -all -inline [lmap bterm [$block getBTerms] {$bterm getName}] pix_valid*]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set cells [dict filter [decision_loop $lane] script {inst flag} {
+        expr {![dict exists $member $inst]}
+    }]
+    set area 0.0
+    set xs {}
+    set ys {}
+    foreach inst [dict keys $cells] {
+        set bounds [$inst getBBox]
+        set area [expr {$area + double([$bounds dx]) * [$bounds dy]}]
+        lappend xs [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+        lappend ys [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    }
+    set area [expr {$area / $place::loop_density}]
+    set height [expr {min(sqrt($area), double($band_y1 - $band_y0))}]
+    set width [expr {$area / $height}]
+    set x0 [expr {max([$core xMin], min([$core xMax] - $width, [median $xs] - $width / 2))}]
+    set y0 [expr {max($band_y0, min($band_y1 - $height, [median $ys] - $height / 2))}]
+    set x0 [expr {round($x0)}]
+    set y0 [expr {round($y0)}]
+    set x1 [expr {round($x0 + $width)}]
+    set y1 [expr {round($y0 + $height)}]
+
+    set region [odb::dbRegion_create $block loop_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    dict for {inst flag} $cells {
+        $region addInst $inst
+    }
+    puts [format "lane %d: %d error-loop cells in a region of %.0f x %.0f um at (%.0f, %.0f)" \
+        $lane [dict size $cells] [expr {$width / $dbu}] [expr {$height / $dbu}] \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+}
+
+# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 
