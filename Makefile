@@ -24,12 +24,12 @@ views     += $(rules)
 
 # Every stage also reads the libraries and the constraints. Settings count
 # by the namespaces of flow/config.tcl that each stage names.
-common  := flow/open.tcl flow/extract.tcl flow/stamp.tcl constraints/$(top)_common.sdc constraints/$(top)_func.sdc $(views)
+common  := flow/open.tcl flow/extract.tcl flow/stamp.tcl $(LAYOUT_HOOKS) constraints/$(top)_common.sdc constraints/$(top)_func.sdc $(views)
 spaces  := flow kit layout
 
 stamp    = tclsh flow/stamp.tcl
 
-.PHONY: all synth floorplan place cts route final gds signoff congestion check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco final gds signoff congestion check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 all: gds
 
@@ -44,6 +44,7 @@ place:     $(results)/3_3_place.odb $(results)/floorplan.png $(results)/place.pn
 cts:       $(results)/4_cts.odb $(results)/reports/4_cts_clock.rpt \
            $(results)/reports/4_cts_func.rpt $(results)/reports/4_cts_shift.rpt
 route:     $(results)/5_2_route.odb $(results)/congestion.png $(results)/reports/5_2_sram_pins.rpt
+eco:       $(results)/5_3_eco.odb
 final:     $(results)/final.odb $(results)/reports/final_clock.rpt \
            $(results)/reports/final_func.rpt $(results)/reports/final_shift.rpt
 gds:       $(results)/final.gds doc/images/layout.png
@@ -70,7 +71,8 @@ $(eval $(call stage,detail_place,place,$(results)/3_2_stitch.odb,$(results)/3_3_
 $(eval $(call stage,cts,cts,$(results)/3_3_place.odb,$(results)/4_cts.odb,flow/cts.tcl))
 $(eval $(call stage,global_route,route,$(results)/4_cts.odb,$(results)/5_1_global_route.odb,flow/global_route.tcl))
 $(eval $(call stage,detail_route,route,$(results)/5_1_global_route.odb,$(results)/5_2_route.odb,flow/detail_route.tcl))
-$(eval $(call stage,final,route,$(results)/5_2_route.odb,$(results)/final.odb,flow/final.tcl))
+$(eval $(call stage,eco,route eco,$(results)/5_2_route.odb,$(results)/5_3_eco.odb,flow/eco.tcl))
+$(eval $(call stage,final,route,$(results)/5_3_eco.odb,$(results)/final.odb,flow/final.tcl))
 
 # ------------------------------------------------------------------
 # Synthesis

@@ -115,6 +115,18 @@ namespace eval route {
 }
 
 # ------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------
+
+# Slack that the repair of the routed layout aims to keep in hand, in ns,
+# and its most rounds.
+namespace eval eco {
+    variable setup_margin     0.05
+    variable hold_margin      0.05
+    variable rounds           3
+}
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 

@@ -6,6 +6,21 @@ source flow/config.tcl
 source flow/extract.tcl
 set_thread_count $flow::threads
 
+# Settings and steps that belong to one layout tool are procedures of the
+# namespace hook, in the file that FLOW_HOOKS names (given by tools.mk).
+# hook::call runs one if it is defined and returns 1, else returns 0.
+namespace eval hook {}
+proc hook::call {name args} {
+    if {[llength [info commands ::hook::$name]] == 0} {
+        return 0
+    }
+    ::hook::$name {*}$args
+    return 1
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
 # Libraries. Stages from the clock tree on set ::corners to both corners
 # before they source this file, so that hold is repaired at the fast one.
 if {![info exists ::corners]} {
@@ -62,6 +77,7 @@ proc read_constraints {} {
     set_case_analysis 0 [get_ports test_mode]
 }
 read_constraints
+hook::call settings
 source $kit::wire_rc
 set_dont_use $layout::dont_use
 if {[file extension $input] eq ".odb"} {
