@@ -56,7 +56,7 @@ read_sdc -read_dir /opt/signoff $synth::sdc
 # ------------------------------------------------------------------
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
-synthesize -stages [file rootname $::env(FLOW_OUTPUT)]_stages
+synthesize -effort high -stages [file rootname $::env(FLOW_OUTPUT)]_stages
 report_results
 report_cell_usage > [file rootname $::env(FLOW_OUTPUT)].stat
 write_netlist $::env(FLOW_OUTPUT)

@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# layout.tcl: laypnr's own settings and steps, called by the flow's hooks
+# ------------------------------------------------------------------
+
+# flow/open.tcl sources this file, which tools.mk names in FLOW_HOOKS, and
+# the stages call its procedures by hook::call. The flow's scripts name
+# OpenROAD's commands alone; what only laypnr has is here.
+
+namespace eval hook {}
+
+# ------------------------------------------------------------------
+# Repair prices, in every stage
+# ------------------------------------------------------------------
+
+# The repair after the clock tree of run 10 stopped where 1% of the period
+# was worth 2% of cell area (RSZ-9933), with 88% of the cells' area still
+# free. The core has room, so 1% of the period is worth 10% of area.
+proc hook::settings {} {
+    set_opt_config -area_per_period 10
+}
+
+# ------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------
+
+# Rounds of repair on the extracted layout: setup, hold, slew and
+# capacitance, each round routed and extracted again, and undone if it
+# loses. The extraction takes the slow corner's rules.
+proc hook::routed_repair {rules markers} {
+    lassign [split $::layout::signal_layers -] bottom top
+    repair_routed_timing \
+        -rounds       $::eco::rounds \
+        -setup_margin $::eco::setup_margin \
+        -hold_margin  $::eco::hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args   [list -bottom_routing_layer $bottom -top_routing_layer $top \
+                            -or_seed $::flow::seed -output_drc $markers]
+}
