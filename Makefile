@@ -44,7 +44,7 @@ place:     $(results)/3_3_place.odb $(results)/floorplan.png $(results)/place.pn
 cts:       $(results)/4_cts.odb $(results)/reports/4_cts_clock.rpt \
            $(results)/reports/4_cts_func.rpt $(results)/reports/4_cts_shift.rpt
 route:     $(results)/5_2_route.odb $(results)/congestion.png $(results)/reports/5_2_sram_pins.rpt
-eco:       $(results)/5_3_eco.odb
+eco:       $(results)/5_3_eco.odb $(results)/reports/5_3_markers.rpt
 final:     $(results)/final.odb $(results)/reports/final_clock.rpt \
            $(results)/reports/final_func.rpt $(results)/reports/final_shift.rpt
 gds:       $(results)/final.gds doc/images/layout.png
@@ -168,6 +168,13 @@ $(eval $(call clock_report,final,extracted))
 $(results)/reports/5_2_sram_pins.rpt: $(results)/5_2_route.odb scripts/sram_pin_violations.py
 	python3 scripts/sram_pin_violations.py --def $(results)/5_2_route.def \
 	    --lef $(kit_lef)/$(sram).lef --markers $(results)/reports/5_2_route_drc.rpt > $@.log \
+	    || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+# router markers of the routed repair's layout, none allowed anywhere
+$(results)/reports/5_3_markers.rpt: $(results)/5_3_eco.odb scripts/sram_pin_violations.py
+	python3 scripts/sram_pin_violations.py --any --def $(results)/5_3_eco.def \
+	    --lef $(kit_lef)/$(sram).lef --markers $(results)/reports/5_3_eco_drc.rpt > $@.log \
 	    || { cat $@.log; exit 1; }
 	mv $@.log $@
 

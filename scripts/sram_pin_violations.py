@@ -146,6 +146,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--markers", required=True)
     parser.add_argument("--master", default="RM_IHPSG13_1P_512x64_c2_bm_bist")
+    parser.add_argument("--any", action="store_true",
+                        help="fail on every marker, not only on those at SRAM pins")
     arguments = parser.parse_args()
 
     size, pins = read_macro(arguments.lef, arguments.master)
@@ -171,6 +173,10 @@ def main():
         print(f"FAIL  {name}/{pin}: {rule} on {layer} at "
               f"({box[0]:.3f}, {box[1]:.3f}) - ({box[2]:.3f}, {box[3]:.3f})")
     print(f"markers at SRAM pins: {len(found)}")
+    if arguments.any:
+        for rule, layer, box in markers:
+            print(f"FAIL  {rule} on {layer} at ({box[0]:.3f}, {box[1]:.3f}) - ({box[2]:.3f}, {box[3]:.3f})")
+        return 1 if markers else 0
     return 1 if found else 0
 
 
