@@ -445,7 +445,11 @@ corridor B (x = 1,862.3 to 2,055.5 um) through both bands, 193.3 um wide,
 with 100 um at each end. A channel holds the two line-buffer controllers of its band with
 their falling-edge launch and capture registers, kept below about 50%
 placement density so that a later change finds free sites there. Placement
-halos keep cells off the macros' other three edges.
+halos keep cells off the macros' other three edges. The corridors and ends
+of the inner rows hold no cells, since they carry the routes between the
+band and the channels. Those of the outer rows join their channel's fence,
+so they hold line-buffer cells alone, because other logic placed there would
+reach the band only across a channel and a row.
 
 8.3 Lanes and pins
 ------------------
@@ -457,6 +461,13 @@ edge and drop codes leave on the east edge at each lane's own height, so each
 lane's data flow runs west to east. A lane's line-buffer stream runs to its
 channel through the nearest corridor. The register port and both clocks
 enter on the north edge over corridors A and B.
+
+Stage 2 of each lane's error loop (section 4.3), which is the lane's longest
+path, is placed within a region of its own: the decision registers, their
+fan-in cone and the stage-1 registers that start it, at 70% density (about
+330 um square), centered on where a first placement puts these cells in the
+middle band. Placed freely, the stage spread over 1.5 to 1.8 mm of its
+strip, and its wires and repeaters took 2.6 to 2.9 ns of the period.
 
 Signals route on Metal1 to Metal5. Metal5 runs horizontally, so it can cross
 the macro rows, but nothing crosses a row vertically outside the corridors

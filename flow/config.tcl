@@ -161,7 +161,7 @@ namespace eval grid {
 
 namespace eval place {
     variable density          0.60
-    variable loop_density     0.55
+    variable loop_density     0.70
     variable overflow         0.10
     variable adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 }

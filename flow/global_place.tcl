@@ -32,12 +32,30 @@ set channels [dict create \
     south [list [expr {[lindex $rows 0] + $height}] [lindex $rows 1]] \
     north [list [expr {[lindex $rows 2] + $height}] [lindex $rows 3]]]
 
+# The corridors and ends beside each band's outer row join its fence. Lane
+# logic placed there reached the band only across the channel and a row,
+# and in run 13 the routes between such cells and the channel overflowed
+# where the corridors meet it.
+set core [$block getCoreArea]
+set outer [dict create south [lindex $rows 0] north [lindex $rows 3]]
 set fences {}
 dict for {band span} $channels {
     lassign $span y0 y1
     set region [odb::dbRegion_create $block ${band}_channel]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $x0 $y0 $x1 $y1
+
+    set row_y [dict get $outer $band]
+    set gap_x0 [$core xMin]
+    foreach bounds [lsort -integer -index 0 [lmap bounds $srams {
+        if {[$bounds yMin] != $row_y} continue
+        list [$bounds xMin] [$bounds xMax]
+    }]] {
+        lassign $bounds macro_x0 macro_x1
+        odb::dbBox_create $region $gap_x0 $row_y $macro_x0 [expr {$row_y + $height}]
+        set gap_x0 $macro_x1
+    }
+    odb::dbBox_create $region $gap_x0 $row_y [$core xMax] [expr {$row_y + $height}]
     dict set fences $band $region
 }
 
@@ -261,13 +279,13 @@ global_placement -timing_driven -routability_driven \
 # Error-loop regions
 # ------------------------------------------------------------------
 
-# A lane's error loop closes in one cycle, from the weight stage's
-# registers through the vertex decision into the decision registers, whose
-# colour feeds the weight stage again. Placed freely, each loop spread over
-# 1.5 to 1.8 mm, and its wires and repeaters took 2.6 to 2.9 ns of the
-# period. The decision registers, their fan-in cone and the weight-stage
-# registers that start it are placed again within one region a lane, at
-# their median place from the first placement, in the middle band.
+# Stage 2 of a lane's error loop runs from the weight stage's registers
+# through the vertex decision into the decision registers, whose color
+# feeds stage 1 again. Placed freely, it spread over 1.5 to 1.8 mm, and its
+# wires and repeaters took 2.6 to 2.9 ns of the period. The decision
+# registers, their fan-in cone and the weight-stage registers that start it
+# are placed again within one region a lane, at their median place from
+# the first placement, in the middle band.
 proc decision_loop {lane} {
     set prefix "gen_lane\\\[$lane\\\].u_lane."
     set registers {}
@@ -300,7 +318,6 @@ proc median {values} {
 
 set band_y0 [expr {[lindex $rows 1] + $height}]
 set band_y1 [lindex $rows 2]
-set core [$block getCoreArea]
 set lanes [llength [lsearch -all -inline [lmap bterm [$block getBTerms] {$bterm getName}] pix_valid*]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set cells [dict filter [decision_loop $lane] script {inst flag} {
