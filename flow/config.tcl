@@ -122,7 +122,7 @@ namespace eval route {
 # and its most rounds.
 namespace eval eco {
     variable setup_margin     0.05
-    variable hold_margin      0.05
+    variable hold_margin      0.03
     variable rounds           3
 }
 
@@ -186,4 +186,5 @@ namespace eval cts {
     variable sram_gap         4.0
     variable spare_leaf       {u_regfile.run_q*}
     variable hold_margin      0.10
+    variable setup_margin     0.30
 }

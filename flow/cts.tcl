@@ -303,7 +303,7 @@ foreach inst $tree {
 }
 puts "clock network: [llength $tree] cells held during repair"
 
-repair_timing -setup
+repair_timing -setup -setup_margin $cts::setup_margin
 repair_timing -hold -hold_margin $cts::hold_margin
 foreach inst $tree {
     $inst setDoNotTouch 0

@@ -78,7 +78,7 @@ proc read_constraints {} {
 }
 read_constraints
 hook::call settings
-source $kit::wire_rc
+set_wire_estimates
 set_dont_use $layout::dont_use
 if {[file extension $input] eq ".odb"} {
     set_routing_layers -signal $layout::signal_layers

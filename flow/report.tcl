@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------
 
 source flow/config.tcl
+source flow/extract.tcl
 set_thread_count $flow::threads
+set ::corners slow
 
 foreach lib $kit::slow_libs {
     read_liberty $lib
@@ -14,10 +16,8 @@ read_db $::env(FLOW_INPUT)
 # routed layouts are extracted at the slow corner (flow/extract.tcl).
 set ::clock_tree_built $::env(FLOW_TREE)
 read_sdc constraints/${flow::top}_$::env(FLOW_MODE).sdc
-source $kit::wire_rc
+set_wire_estimates
 if {$::env(FLOW_PARASITICS) eq "extracted"} {
-    source flow/extract.tcl
-    set ::corners slow
     extract_corners [file rootname $::env(FLOW_INPUT)]_$::env(FLOW_MODE)
 } else {
     estimate_parasitics -$::env(FLOW_PARASITICS)

@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------
 
 source flow/config.tcl
+source flow/extract.tcl
 set_thread_count $flow::threads
+set ::corners {slow typical}
 
 # Insertion delay is judged at the slow corner and clock-pin slew at the
 # typical one, where the specification states its limit.
@@ -17,10 +19,8 @@ read_db $::env(FLOW_INPUT)
 set ::free_test_ports 0
 set ::clock_tree_built 1
 read_sdc constraints/${flow::top}_func.sdc
-source $kit::wire_rc
+set_wire_estimates
 if {$::env(CLOCK_PARASITICS) eq "extracted"} {
-    source flow/extract.tcl
-    set ::corners {slow typical}
     extract_corners [file rootname $::env(FLOW_INPUT)]_clock
 } else {
     estimate_parasitics -$::env(CLOCK_PARASITICS)
