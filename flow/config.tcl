@@ -107,7 +107,7 @@ namespace eval route {
                                TopMetal2 {4.0  4.0  2.0  2.0}}
     variable adjustments      {Metal2 0.3  Metal3 0.35 Metal4 0.1  Metal5 0.15}
     variable overflow_rounds  100
-    variable overflow_limit   200
+    variable overflow_limit   500
     variable diode            sg13g2_antennanp
     variable antenna_margin   20
     variable fill             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -22,9 +22,9 @@ foreach {layer adjustment} $route::adjustments {
 set_routing_layers -signal $layout::signal_layers -clock $layout::clock_layers
 
 # The routes are kept even with overflow, so that the congestion map and the
-# DEF show where. The detailed router clears a few hundred tracks of
-# overflow (128 gcell edges routed without a violation), so the stage stops
-# ahead of it only beyond the limit.
+# DEF show where. The detailed router clears some hundreds of gcell edges
+# of overflow, and its markers are checked after the routed repair, so the
+# stage stops ahead of it only beyond the limit.
 set congestion $reports/5_1_congestion.rpt
 file delete $congestion
 global_route \
