@@ -24,6 +24,16 @@ name = "shift"
 sdc  = ["constraints/hts_top_shift.sdc"]
 
 # ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's extra rules run on one core each and took over two hours on
+# this die, beside 30 for the main rules. They are left out, as a release
+# of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 
