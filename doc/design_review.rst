@@ -146,9 +146,11 @@ reason for none, and the test or run that covers it.
 2. Coverage of the findings
 ===========================
 
-Every test and run named above exists and passes, with three exceptions.
-The gate simulation of DR-7 needs the final netlist, and the clock-net
-comparison of DR-8 needs the changed revision, so neither has run. The
-functional-mode slack from ``scan_in`` of DR-10 is set aside by its exception,
-which the early sign-off run finds matching real paths, and the scan shift
-simulation passes on the clock-tree netlist.
+Every test and run named above exists and passes, with two exceptions.
+The clock-net comparison of DR-8 needs the changed revision, so it has not
+run. The functional-mode slack from ``scan_in`` of DR-10 is set aside by its
+exception, which the early sign-off run finds matching real paths, and the
+scan shift simulation passes on the routed netlist. The gate simulation of
+DR-7 passed in sign-off's ``gatesim`` check on the synthesized and the
+routed netlist of run 10, from random and all-ones starts (run 15). Sign-off
+``clocks`` of DR-11 has run on the base revision alone.

@@ -41,8 +41,11 @@ TopMetal1 between the block's straps and on TopMetal2.
 ``clk`` is the 128 MHz core clock and ``reg_clk`` the 50 MHz register-port
 clock, asynchronous to it. The neighbours' interfaces are budgeted on a clock
 insertion delay of at most 3.0 ns inside the block, from the ``clk`` pin to
-every register and SRAM clock pin at the slow corner. Port budgets count from
-the mean clock arrival at the port registers, as listed below.
+every register and SRAM clock pin at the slow corner. The current layout
+misses that figure. Its arrivals at the slow corner run from 2.861 to
+3.683 ns in sign-off's timing (mean 3.083 ns), and the open list of the
+block carries the item. Port budgets count from the mean clock arrival at
+the port registers, as listed below.
 
 =========================  ===========  ===========  =============
 Ports                      Clock        Input (ns)   Output (ns)

@@ -9,7 +9,10 @@ Flow runs
 Every run below is of the full-size ``hts_top`` with four lanes, at the slow
 corner (1.08 V, 125 C) with scan flops, 5% derates and 0.25 ns setup
 uncertainty, in functional mode unless noted. Clocks are ideal before the
-clock tree. Area is the standard-cell area without the SRAMs.
+clock tree. Area is the standard-cell area without the SRAMs. Overflow is
+in tracks up to run 10 and in gcell edges from run 12 on. From run 14 on,
+routed layouts are extracted at the slow corner's maximum RC for setup and
+the fast corner's minimum RC for hold.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +149,91 @@ clock tree. Area is the standard-cell area without the SRAMs.
      - 125,830
      - 2.34 routed
      - ``006_signoff.rst``
+   * - 12
+     - 2766f9b, loop regions of 3af85ba
+     - global route (stopped)
+     - +0.341 after the tree
+     - 0.000
+     - 0.100
+     - 1,024 edges
+     - not run
+     - 125,838
+     - 2.34 after the tree
+     - ``007_error_loop.rst``
+   * - 13
+     - 2766f9b with 908def1's synthesis
+     - global route (stopped)
+     - +0.302 after the tree
+     - 0.000
+     - 0.100
+     - 1,122 edges
+     - not run
+     - 124,329
+     - 2.34 after the tree
+     - ``007_error_loop.rst``
+   * - 14
+     - 840968c, 2766f9b on run 10's layout
+     - routed repair trial
+     - -0.244
+     - -397
+     - 0.104
+     - as run 10
+     - 0
+     - 125,830
+     - 2.34 routed
+     - ``007_error_loop.rst``
+   * - 15
+     - 66052de on run 10's layout
+     - sign-off (drc unfinished)
+     - -0.551
+     - -76.15
+     - met
+     - none
+     - 0 (main rules)
+     - 125,830
+     - 2.34 routed
+     - ``008_signoff_run10.rst``
+   * - 16
+     - variants on run 13's netlist
+     - global route (stopped)
+     - +0.302 to +0.414 after the tree
+     - 0.000
+     - 0.100
+     - 148 to 19,793 edges
+     - not run
+     - 124,329
+     - not read
+     - ``007_error_loop.rst``
+   * - 17
+     - fe3d537
+     - routed repair
+     - -0.871
+     - -20.0
+     - 0.077
+     - 148 edges
+     - 0
+     - 124,329
+     - not read
+     - ``009_closed.rst``
+   * - 18
+     - 892200a
+     - final, GDS
+     - +0.139
+     - 0.000
+     - 0.082
+     - 334 edges
+     - 0
+     - 124,329
+     - 2.33 routed
+     - ``009_closed.rst``
+   * - 19
+     - 892200a, loop regions at 62%
+     - final
+     - +0.092
+     - 0.000
+     - 0.073
+     - 420 edges
+     - 0
+     - 124,329
+     - not read
+     - ``009_closed.rst``
