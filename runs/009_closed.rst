@@ -72,10 +72,27 @@ mode at the slow corner, hold +0.082 ns at the fast corner, and setup
     figures: period_ns=7.8125 setup_slack_ns=0.18627 hold_slack_ns=0.082182
 
 The clock insertion delay misses 3.0 ns at every sink. Sign-off's own
-arrivals at the slow corner run from 2.861 to 3.683 ns (mean 3.083 ns).
-With the LEF's 20 ohm a cut, each of the tree's up to 14 levels is slower
-than the wire estimate that built it, which had 2 ohm. Run 10's tree read
-2.143 to 3.025 ns at that estimate's cut resistance.
+arrivals at the slow corner run from 2.861 to 3.683 ns (mean 3.083 ns). The
+clock path of the worst setup path shows the cause: the clock gate of
+``u_regfile.gen_port[1]`` hangs on a leaf of the main tree at 2.02 ns, and
+its sinks sit five levels below it, at 3.36 ns::
+
+    1.9032 ^ clkbuf_leaf_0_clk/X (sg13g2_buf_16)
+    2.0190 ^ clkbuf_leaf_4_clk/X (sg13g2_buf_8)
+    2.1629 ^ u_regfile.gen_port[1].u_gate.u_cell/GCLK (sg13g2_slgcp_1)
+    2.3092 ^ gate_drive72461/X (sg13g2_buf_4)
+    2.4534 ^ gate_drive72295/X (sg13g2_buf_4)
+    2.6050 ^ clkbuf_0__001020_/X (sg13g2_buf_8)
+    3.3584 ^ clkbuf_leaf_47__001020_/X (sg13g2_buf_2)
+
+The tree builder then delays the ungated sinks to match the gated ones.
+Where the builder copied a gate's drive buffer, the clock-tree stage puts
+one more buffer ahead of the copies, so such a gate has two levels of drive
+buffers.
+With the LEF's 20 ohm a cut, which extraction now takes, every level is
+slower than the estimate of run 10 (2.143 to 3.025 ns at 2 ohm). Closing the
+item needs the gates driven from near the tree's root, so that their trees
+start earlier. It is left open.
 
 3. Run 19: loop regions at 62%
 ==============================
