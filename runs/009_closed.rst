@@ -101,3 +101,41 @@ Run 19 is run 18's flow with the loop regions at 62% density, at four
 threads. It read +0.548 ns after the tree, overflowed global routing by 420
 edges, routed with no marker, and ended at +0.092 ns setup and +0.073 ns
 hold after the routed repair. Run 18's setting of 70% stays.
+
+4. Run 20: whole sign-off run on run 18's layout
+================================================
+
+``signoff run signoff/hts_top.toml -j 6`` ran on run 18's routed layout and
+GDS with the configuration and open list of commit acf7d70, in both modes
+at the slow, fast and typical corners, in 66 minutes. Every check passed
+but ``record``, which found no committed row of figures for the block::
+
+    SIGNOFF FAIL hts_top (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for hts_top: run once with --record, and commit it
+
+The main figures of the run are listed below.
+
+=============================  ==============================================
+Figure                         Result
+=============================  ==============================================
+Setup, func, slow corner       +0.186 ns
+Hold, func, fast corner        +0.082 ns (+0.230 ns at the slow corner)
+Setup, shift                   +4.187 ns
+Static IR drop                 0.098% on VDD, 0.131% on VSS (limit 3%)
+Power, workload, typical       146.7 mW
+Coverage                       lines 100%, branches 99.58% (238 of 239)
+Mutants                        30 of 30, and 20 of 20 in control logic
+DRC                            no marker, 590 rules; extra rules not run
+LVS                            every pin and port on its net
+Gate simulation                synthesized and routed netlists, three random
+                               starts and all ones, every bench run
+rtl                            passed, with the registers of ``[[retimed]]``
+=============================  ==============================================
+
+The drc check notes that the kit's extra rules and its density rules did not
+run. The one branch that the bench does not cover is the test-mode arm of the
+reset synchronizer (``rtl/hts_reset_sync.sv`` line 23), which the scan shift
+simulation takes. The command's verdict stays FAIL until a run records its
+figures in ``runs/signoff.csv``, and the design is not signed off while the
+clock insertion delay misses its limit.

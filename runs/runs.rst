@@ -237,3 +237,14 @@ the fast corner's minimum RC for hold.
      - 124,329
      - not read
      - ``009_closed.rst``
+   * - 20
+     - acf7d70 on run 18's layout
+     - sign-off (all but record)
+     - +0.186
+     - 0.000
+     - 0.082
+     - none
+     - 0
+     - 124,329
+     - 2.35 routed
+     - ``009_closed.rst``

@@ -8,15 +8,16 @@ register file on a request/acknowledge register port, and each holds its
 next-row errors in three 512x64 SRAMs. The block is hardened flat as
 `hts_top`.
 
-**Status: not signed off.** The full-size layout is routed with no router
-violation (run 10, commit eaadf0c), but setup on the routed layout misses by
-0.354 ns in the error loop and a few clock sinks exceed the 3.0 ns insertion
-delay. The open items, each with its figure and cause, are in
-`signoff/pending`.
+**Status: not signed off.** The full-size layout of run 18 (commit 892200a)
+passed every check of a whole sign-off run (run 20) but the record of its
+figures, which no earlier run had written. It meets setup and hold in both
+modes at every corner and routes with no marker. The clock insertion delay
+misses its 3.0 ns limit, at 2.861 to 3.683 ns in sign-off's timing, and
+stays an open item in `signoff/pending` with its cause.
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
-The picture is the routed layout of run 10 (commit eaadf0c), drawn from its
+The picture is the routed layout of run 18 (commit 892200a), drawn from its
 GDS by `scripts/layout_picture.py`: twelve SRAMs in four rows against the
 south and north edges, with their pin channels between each pair of rows, and
 the lanes and the register file in the middle band.
@@ -30,27 +31,27 @@ a reason from a report, a review or a failing test.
 
 The targets of the specification against the latest measured results are
 listed below. Each figure names the run and the commit that made it (see
-`runs/runs.rst`). Run 11 is a whole sign-off run on the routed layout, of
-which only part had finished when these figures were written
-(`runs/006_signoff.rst`).
+`runs/runs.rst`). Run 20 is the whole sign-off run on run 18's layout
+(`runs/009_closed.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, lowest lane | at least 0.99 pixel a cycle | 0.9993 | bench workload run, 1ad45d2 |
-| Cells at four lanes | about 115,000, at most 230,000 | 125,830 synthesized | run 9 (CI), 7b2a4c2 |
-| Die area | at most 7 mm2, about 1.3:1 | 6.86 mm2, 1.29:1 | run 10, eaadf0c |
-| Utilization | 62% | 62% routed (2.34 mm2 of cells) | run 10, eaadf0c |
-| Placed WNS, func, slow corner | no worse than -0.39 ns | -0.118 ns | run 10, eaadf0c |
-| Setup slack, routed, extracted | at least 0 | -0.354 ns flow, -0.551 ns sign-off (open) | runs 10 and 11, eaadf0c |
-| Hold slack, routed, extracted | at least 0 | met at both corners in sign-off | run 11, eaadf0c |
-| Clock insertion delay | at most 3.0 ns | 2.143 to 3.025 ns routed (open) | run 10, eaadf0c |
-| Clock slew and port skew (sign-off) | 150 ps, 0.5 ns | 159.33 ps at 2 pins, 0.525 ns at 1 register (open) | run 11, eaadf0c |
-| Routing | no violation, none at SRAM pins | 0 router markers, 0 at SRAM pins, 0 antenna; sign-off routing and antenna passed | runs 10 and 11, eaadf0c |
-| Static IR drop | at most 3% a rail | not run | |
-| Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | runs 6 and 9 |
-| Equivalence, layout netlist to RTL | proved | proved on the clock-tree netlist | run 9 (CI), 7b2a4c2 |
-| Coverage, lines and branches | at least 90% | passed | sign-off coverage, CI of 7b2a4c2 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off mutants, b504b4b with its twelve runs |
+| Cells at four lanes | about 115,000, at most 230,000 | 124,329 synthesized | run 18, 892200a |
+| Die area | at most 7 mm2, about 1.3:1 | 6.86 mm2, 1.29:1 | run 18, 892200a |
+| Utilization | 62% | 62% routed (2.35 mm2 of cells in sign-off) | runs 18 and 20, 892200a |
+| Placed WNS, func, slow corner | no worse than -0.39 ns | -0.084 ns | run 18, 892200a |
+| Setup slack, routed, extracted | at least 0 | +0.139 ns flow, +0.186 ns sign-off | runs 18 and 20, 892200a |
+| Hold slack, routed, extracted | at least 0 | +0.082 ns at the fast corner in sign-off | run 20, 892200a |
+| Clock insertion delay | at most 3.0 ns | 2.861 to 3.683 ns sign-off, 3.011 to 3.880 ns flow with OCV (open) | runs 18 and 20, 892200a |
+| Clock slew and port skew (sign-off) | 150 ps, 0.5 ns | passed | run 20, 892200a |
+| Routing | no violation, none at SRAM pins | 0 router markers, 0 at SRAM pins, 0 antenna | run 18, 892200a |
+| Static IR drop | at most 3% a rail | 0.098% VDD, 0.131% VSS | run 20, 892200a |
+| Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed on the routed netlist | CI of c927bc5 (flow of 892200a) |
+| Equivalence, layout netlist to RTL | proved | proved on the routed netlist | CI of c927bc5 (flow of 892200a) |
+| Coverage, lines and branches | at least 90% | 100% lines, 99.58% branches | run 20, 892200a |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | run 20, 892200a |
+| DRC and LVS | no marker, every pin on its net | passed (kit's extra and density rules not run) | run 20, 892200a |
 
 ## Layout of the repository
 
@@ -78,15 +79,17 @@ The test command, which continuous integration runs, is
 
 It runs the model's self-test and cases, the sign-off command's lock, design,
 bench, coverage and mutant checks, the flow at full size through detailed
-routing, the clock reports, the early sign-off on the placed layout, the
+routing and the routed repair, with the router's markers checked, the clock
+reports, the early sign-off on the placed layout, the
 floorplan check, the size check, a check of the flow's slack against the open
 items, the scan shift simulation and the equivalence proof on the routed
 netlist, the four-state reset check and the supply feed points, and ends with
 a line `ci: N passed, N failed`. A check that fails while `signoff/pending`
 lists it counts as open.
 
-Other targets: `make place`, `make cts`, `make route`, `make final` and
-`make gds` run the flow to that stage, `make handoff` writes the hand-off
+Other targets: `make place`, `make cts`, `make route`, `make eco`, `make final`
+and `make gds` run the flow to that stage (`eco` is the repair of the routed
+layout), `make handoff` writes the hand-off
 views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC),
 `make signoff` runs the sign-off, `make equiv`, `make scan-sim` and `make xcheck` run the project's own
 checks, and `scripts/run_bench.sh` runs the bench in the simulators.
