@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 ======================================================
-Runs 17 to 20: routed layouts that meet setup and hold
+Runs 17 to 21: routed layouts that meet setup and hold
 ======================================================
 
 1. Run 17: fences and loop regions routed
@@ -139,3 +139,18 @@ reset synchronizer (``rtl/hts_reset_sync.sv`` line 23), which the scan shift
 simulation takes. The command's verdict stays FAIL until a run records its
 figures in ``runs/signoff.csv``, and the design is not signed off while the
 clock insertion delay misses its limit.
+
+5. Run 21: sign-off run with the figures recorded
+=================================================
+
+``signoff run signoff/hts_top.toml -j 12 --record`` ran again on run 18's
+layout with the configuration of commit acf7d70, in 43 minutes. It wrote
+the run's 17 main figures to ``runs/signoff.csv``, which the command
+generates and later runs compare within 2%, and every check passed::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hts_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures equal run 20's. The design is still not signed off, because the
+project's clock report (``flow_clock``) fails on the 3.0 ns insertion-delay
+limit, which the command does not judge.

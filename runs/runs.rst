@@ -12,7 +12,8 @@ uncertainty, in functional mode unless noted. Clocks are ideal before the
 clock tree. Area is the standard-cell area without the SRAMs. Overflow is
 in tracks up to run 10 and in gcell edges from run 12 on. From run 14 on,
 routed layouts are extracted at the slow corner's maximum RC for setup and
-the fast corner's minimum RC for hold.
+the fast corner's minimum RC for hold. ``runs/signoff.csv`` holds the main
+figures of run 21, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +241,17 @@ the fast corner's minimum RC for hold.
    * - 20
      - acf7d70 on run 18's layout
      - sign-off (all but record)
+     - +0.186
+     - 0.000
+     - 0.082
+     - none
+     - 0
+     - 124,329
+     - 2.35 routed
+     - ``009_closed.rst``
+   * - 21
+     - acf7d70 on run 18's layout, --record
+     - sign-off, SIGNOFF PASS
      - +0.186
      - 0.000
      - 0.082

@@ -8,12 +8,12 @@ register file on a request/acknowledge register port, and each holds its
 next-row errors in three 512x64 SRAMs. The block is hardened flat as
 `hts_top`.
 
-**Status: not signed off.** The full-size layout of run 18 (commit 892200a)
-passed every check of a whole sign-off run (run 20) but the record of its
-figures, which no earlier run had written. It meets setup and hold in both
-modes at every corner and routes with no marker. The clock insertion delay
-misses its 3.0 ns limit, at 2.861 to 3.683 ns in sign-off's timing, and
-stays an open item in `signoff/pending` with its cause.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the
+full-size layout of run 18 (commit 892200a) in both modes at every corner
+(run 21, with its figures in `runs/signoff.csv`). The clock insertion delay,
+which the command does not judge, misses its 3.0 ns limit at 2.861 to
+3.683 ns, so the project's clock report fails and the item stays open in
+`signoff/pending` with its cause.
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
@@ -31,8 +31,8 @@ a reason from a report, a review or a failing test.
 
 The targets of the specification against the latest measured results are
 listed below. Each figure names the run and the commit that made it (see
-`runs/runs.rst`). Run 20 is the whole sign-off run on run 18's layout
-(`runs/009_closed.rst`).
+`runs/runs.rst`). Runs 20 and 21 are whole sign-off runs on run 18's layout
+(`runs/009_closed.rst`), with the same figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
