@@ -81,3 +81,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_lane_pixels_per_cycle"
 min    = 0.99
+
+# Outline fixed at RTL freeze: die 2,980.32 x 2,305.80 um (core 2,940.00 x
+# 2,260.44 um at 62% utilization, 1.3:1, within 7 mm2). It never grows.
+[[goal]]
+figure = "die_area_um2"
+max    = 6872022
