@@ -29,7 +29,7 @@ spaces  := flow kit layout
 
 stamp    = tclsh flow/stamp.tcl
 
-.PHONY: all synth floorplan place cts route eco final gds signoff congestion check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts route repair final gds signoff congestion check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 all: gds
 
@@ -44,7 +44,7 @@ place:     $(results)/3_3_place.odb $(results)/floorplan.png $(results)/place.pn
 cts:       $(results)/4_cts.odb $(results)/reports/4_cts_clock.rpt \
            $(results)/reports/4_cts_func.rpt $(results)/reports/4_cts_shift.rpt
 route:     $(results)/5_2_route.odb $(results)/congestion.png $(results)/reports/5_2_sram_pins.rpt
-eco:       $(results)/5_3_eco.odb $(results)/reports/5_3_markers.rpt
+repair:    $(results)/5_3_repair.odb $(results)/reports/5_3_markers.rpt
 final:     $(results)/final.odb $(results)/reports/final_clock.rpt \
            $(results)/reports/final_func.rpt $(results)/reports/final_shift.rpt
 gds:       $(results)/final.gds doc/images/layout.png
@@ -71,8 +71,8 @@ $(eval $(call stage,detail_place,place,$(results)/3_2_stitch.odb,$(results)/3_3_
 $(eval $(call stage,cts,cts,$(results)/3_3_place.odb,$(results)/4_cts.odb,flow/cts.tcl))
 $(eval $(call stage,global_route,route,$(results)/4_cts.odb,$(results)/5_1_global_route.odb,flow/global_route.tcl))
 $(eval $(call stage,detail_route,route,$(results)/5_1_global_route.odb,$(results)/5_2_route.odb,flow/detail_route.tcl))
-$(eval $(call stage,eco,route eco,$(results)/5_2_route.odb,$(results)/5_3_eco.odb,flow/eco.tcl))
-$(eval $(call stage,final,route,$(results)/5_3_eco.odb,$(results)/final.odb,flow/final.tcl))
+$(eval $(call stage,repair,route repair,$(results)/5_2_route.odb,$(results)/5_3_repair.odb,flow/repair.tcl))
+$(eval $(call stage,final,route,$(results)/5_3_repair.odb,$(results)/final.odb,flow/final.tcl))
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -172,9 +172,9 @@ $(results)/reports/5_2_sram_pins.rpt: $(results)/5_2_route.odb scripts/sram_pin_
 	mv $@.log $@
 
 # router markers of the routed repair's layout, none allowed anywhere
-$(results)/reports/5_3_markers.rpt: $(results)/5_3_eco.odb scripts/sram_pin_violations.py
-	python3 scripts/sram_pin_violations.py --any --def $(results)/5_3_eco.def \
-	    --lef $(kit_lef)/$(sram).lef --markers $(results)/reports/5_3_eco_drc.rpt > $@.log \
+$(results)/reports/5_3_markers.rpt: $(results)/5_3_repair.odb scripts/sram_pin_violations.py
+	python3 scripts/sram_pin_violations.py --any --def $(results)/5_3_repair.def \
+	    --lef $(kit_lef)/$(sram).lef --markers $(results)/reports/5_3_repair_drc.rpt > $@.log \
 	    || { cat $@.log; exit 1; }
 	mv $@.log $@
 

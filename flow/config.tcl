@@ -120,7 +120,7 @@ namespace eval route {
 
 # Slack that the repair of the routed layout aims to keep in hand, in ns,
 # and its most rounds.
-namespace eval eco {
+namespace eval repair {
     variable setup_margin     0.05
     variable hold_margin      0.03
     variable rounds           3

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.tcl: timing and limit repair on the routed layout
+# repair.tcl: timing and limit repair on the routed layout
 # ------------------------------------------------------------------
 
 set ::corners {slow fast}
@@ -29,15 +29,15 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # Rounds of setup, hold, slew and capacitance repair, each routed and
 # extracted again, belong to the layout tool (hook::routed_repair). The
 # stage fails where the tool gives none.
-if {![hook::call routed_repair [dict get $extract::rules slow] $reports/5_3_eco_rounds_drc.rpt]} {
-    error "eco: the layout tool has no routed repair (hook::routed_repair)"
+if {![hook::call routed_repair [dict get $extract::rules slow] $reports/5_3_repair_rounds_drc.rpt]} {
+    error "repair: the layout tool has no routed repair (hook::routed_repair)"
 }
 check_placement
 check_antennas -report_file $reports/5_3_antennas.rpt
 
 # A round that loses is undone, so the router's markers of the last round
 # need not be those of the layout as kept. It is checked afresh.
-drt::check_drc -output_file $reports/5_3_eco_drc.rpt
+drt::check_drc -output_file $reports/5_3_repair_drc.rpt
 
 # ------------------------------------------------------------------
 # Timing after the repair

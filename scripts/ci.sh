@@ -76,7 +76,7 @@ step signoff_function signoff run signoff/hts_top.toml --only lock,design,bench,
 
 stages="build/hts_top/4_cts.odb build/hts_top/reports/4_cts_func.rpt build/hts_top/reports/4_cts_shift.rpt
         build/hts_top/5_2_route.odb build/hts_top/reports/5_2_sram_pins.rpt
-        build/hts_top/5_3_eco.odb build/hts_top/reports/5_3_markers.rpt
+        build/hts_top/5_3_repair.odb build/hts_top/reports/5_3_markers.rpt
         build/hts_top/final.odb build/hts_top/reports/final_func.rpt build/hts_top/reports/final_shift.rpt"
 step flow make place $stages
 open_step flow_clock make -k build/hts_top/reports/4_cts_clock.rpt build/hts_top/reports/final_clock.rpt

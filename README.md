@@ -87,8 +87,8 @@ netlist, the four-state reset check and the supply feed points, and ends with
 a line `ci: N passed, N failed`. A check that fails while `signoff/pending`
 lists it counts as open.
 
-Other targets: `make place`, `make cts`, `make route`, `make eco`, `make final`
-and `make gds` run the flow to that stage (`eco` is the repair of the routed
+Other targets: `make place`, `make cts`, `make route`, `make repair`, `make final`
+and `make gds` run the flow to that stage (`repair` is the repair of the routed
 layout), `make handoff` writes the hand-off
 views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC),
 `make signoff` runs the sign-off, `make equiv`, `make scan-sim` and `make xcheck` run the project's own
