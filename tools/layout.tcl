@@ -29,9 +29,9 @@ proc hook::settings {} {
 proc hook::routed_repair {rules markers} {
     lassign [split $::layout::signal_layers -] bottom top
     repair_routed_timing \
-        -rounds       $::eco::rounds \
-        -setup_margin $::eco::setup_margin \
-        -hold_margin  $::eco::hold_margin \
+        -rounds       $::repair::rounds \
+        -setup_margin $::repair::setup_margin \
+        -hold_margin  $::repair::hold_margin \
         -extract_args [list -ext_model_file $rules] \
         -route_args   [list -bottom_routing_layer $bottom -top_routing_layer $top \
                             -or_seed $::flow::seed -output_drc $markers]
