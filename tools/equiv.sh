@@ -5,9 +5,10 @@
 
 set -uo pipefail
 
-# The wall budget keeps the whole check within 20 minutes.
+# The wall budget keeps the whole check within 20 minutes. EQUIV_THREADS
+# sets the threads of gatesyn and eqcheck where a machine is shared.
 top=hts_top
-threads=4
+threads=${EQUIV_THREADS:-4}
 wall=1080
 memory=16
 netlist=
