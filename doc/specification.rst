@@ -216,7 +216,7 @@ Register  Contents
 6         delay, while the register file's tetrahedron data arrive
 7         loop stage 1 input (``hts_weight``), with the tetrahedron data
 8         loop stage 1 result: weights in carry-save form, candidates
-9         loop stage 2 result (``hts_decision``): vertex, drop code, residual
+9         loop stage 2 result (``hts_decision``): drop code, residual, next color
 10        shares of the residual
 ========  ==================================================================
 
@@ -239,6 +239,29 @@ The first pixel of a row enters the loop the same way. When the next pixel
 of the row is its first, stage 1 sets candidate 0 to that pixel's clamped
 base ``sat14(b)`` and stage 2 selects candidate 0 for the feedback, whatever
 the weights of the current slot, which may be empty.
+
+The loop's registers are listed below. A register of several fields holds
+them as one packed vector, field 0 in the lowest bits, so that each bit keeps
+its name from the RTL through synthesis and the equivalence checks pair it by
+that name. The vertex index and the slot's row are not stored, because the
+drop code, the residual and the feedback already carry the vertex, and the
+stage number gives the row.
+
+==================  =======  ======================================================
+Register            Bits     Contents
+==================  =======  ======================================================
+``s1_weight_sum``   3 x 26   sum row of each weight ``w[1]`` to ``w[3]``
+``weight_carry_q``  3 x 23   bits 3 to 25 of each carry row, whose bits 0 to 2 are 0
+``s1_residual``     12 x 15  the four candidate residuals ``e - VC[V[k]]``
+``s1_next_color``   12 x 14  the four candidate corrected colors of the next pixel
+``s1_vertex_code``  4 x 16   the drop codes of the four vertices
+``result_code``     16       drop code of the chosen vertex
+``residual_q``      3 x 15   residual ``r`` of each channel
+``feedback_color``  3 x 14   corrected color of the next pixel of the row
+``share3_q``        3 x 13   ``s3`` of each channel
+``share5_q``        3 x 13   ``s5`` of each channel
+``share1_q``        3 x 11   ``s1`` of each channel
+==================  =======  ======================================================
 
 4.4 Second-row lag
 ------------------
@@ -360,7 +383,8 @@ shift   40 ns        40 ns        ``scan_en`` = 1, ``test_mode`` = 1
 ``reg_clk`` is asynchronous to ``clk``. The register port crosses between
 them with two-flop synchronizers for the request, the acknowledge and each
 domain's reset state, and with held data for the address, write data and read
-data.
+data. The held write data are bits 29 to 0 of ``reg_wdata``, since no register
+has a field in bits 30 and 31.
 
 7.2 Resets
 ----------

@@ -2,16 +2,13 @@
 // hts_decision.sv: vertex decision, residual and error shares
 // ------------------------------------------------------------------
 
-module hts_decision #(
-    parameter int TAG_W = 16
-) (
+module hts_decision (
     input  logic                clk,
     input  logic                rst_n,
     input  logic                scan_en,
     input  logic                advance,
 
     input  logic                s1_valid,
-    input  logic [TAG_W-1:0]    s1_tag,
     input  logic                s1_first_next,
     input  logic [25:0]         s1_weight_sum [3],
     input  logic [25:0]         s1_weight_carry [3],
@@ -22,12 +19,9 @@ module hts_decision #(
     output logic signed [13:0]  feedback_color [3],
 
     output logic                result_valid,
-    output logic [TAG_W-1:0]    result_tag,
     output logic [15:0]         result_code,
-    output logic [1:0]          result_vertex,
 
     output logic                share_valid,
-    output logic [TAG_W-1:0]    share_tag,
     output logic signed [14:0]  share_s3 [3],
     output logic signed [14:0]  share_s5 [3],
     output logic signed [14:0]  share_s1 [3]
@@ -98,9 +92,11 @@ module hts_decision #(
     // Candidate 0 holds the clamped base when the next pixel of the row is
     // its first. The select is forced as well, so that the color stays known
     // in a four-state simulation where the weights of an empty slot are not.
-    logic [1:0]         feedback_vertex;
-    logic signed [14:0] residual [3];
-    logic               data_clk;
+    // The residual is a packed vector of three 15-bit fields, so that it keeps
+    // one name and one bit order in every reader of the text.
+    logic [1:0]  feedback_vertex;
+    logic [44:0] residual_q;
+    logic        data_clk;
 
     assign feedback_vertex = s1_first_next ? 2'd0 : vertex;
 
@@ -122,11 +118,11 @@ module hts_decision #(
     end
 
     always_ff @(posedge data_clk) begin
-        result_tag     <= s1_tag;
         result_code    <= s1_vertex_code[vertex];
-        result_vertex  <= vertex;
-        residual       <= s1_residual[vertex];
         feedback_color <= s1_next_color[feedback_vertex];
+        for (int j = 0; j < 3; j++) begin
+            residual_q[15*j +: 15] <= s1_residual[vertex][j];
+        end
     end
 
     // ------------------------------------------------------------------
@@ -136,28 +132,25 @@ module hts_decision #(
     // With r = 16 q + m and m in 0 to 15, floor(a r / 16) is a q plus
     // floor(a m / 16), so s1 = q + m - floor(3 m / 16) - floor(5 m / 16)
     // - floor(7 m / 16), whose last terms lie in 0 to 3. The residual lies in
-    // -12,287 to 8,191, so q needs 11 bits, s3 and s5 13 and s1 11.
-    logic signed [10:0] quotient [3];
-    logic signed [12:0] share3   [3];
-    logic signed [12:0] share5   [3];
-    logic signed [10:0] share1   [3];
+    // -12,287 to 8,191, so q needs 11 bits, s3 and s5 13 and s1 11. Bits 4 to
+    // 14 of each residual field are q and bits 0 to 3 are m.
+    logic [38:0] share3;
+    logic [38:0] share5;
+    logic [32:0] share1;
 
     always_comb begin
-        logic [3:0] rest;
         logic [1:0] part3;
         logic [2:0] part5;
         logic [2:0] part7;
         logic [1:0] part1;
         for (int j = 0; j < 3; j++) begin
-            quotient[j] = residual[j][14:4];
-            rest        = residual[j][3:0];
-            part3       = 2'((6'(rest) * 6'd3) >> 4);
-            part5       = 3'((7'(rest) * 7'd5) >> 4);
-            part7       = 3'((7'(rest) * 7'd7) >> 4);
-            part1       = 2'(rest - 4'(part3) - 4'(part5) - 4'(part7));
-            share3[j]   = 13'(quotient[j]) * 13'sd3 + 13'(part3);
-            share5[j]   = 13'(quotient[j]) * 13'sd5 + 13'(part5);
-            share1[j]   = quotient[j] + 11'(part1);
+            part3             = 2'((6'(residual_q[15*j +: 4]) * 6'd3) >> 4);
+            part5             = 3'((7'(residual_q[15*j +: 4]) * 7'd5) >> 4);
+            part7             = 3'((7'(residual_q[15*j +: 4]) * 7'd7) >> 4);
+            part1             = 2'(residual_q[15*j +: 4] - 4'(part3) - 4'(part5) - 4'(part7));
+            share3[13*j +: 13] = 13'($signed(residual_q[15*j+4 +: 11])) * 13'sd3 + 13'(part3);
+            share5[13*j +: 13] = 13'($signed(residual_q[15*j+4 +: 11])) * 13'sd5 + 13'(part5);
+            share1[11*j +: 11] = residual_q[15*j+4 +: 11] + 11'(part1);
         end
     end
 
@@ -165,22 +158,21 @@ module hts_decision #(
     // Stage 3 register
     // ------------------------------------------------------------------
 
-    logic signed [12:0] share3_q [3];
-    logic signed [12:0] share5_q [3];
-    logic signed [10:0] share1_q [3];
+    logic [38:0] share3_q;
+    logic [38:0] share5_q;
+    logic [32:0] share1_q;
 
     always_ff @(posedge data_clk) begin
-        share_tag <= result_tag;
-        share3_q  <= share3;
-        share5_q  <= share5;
-        share1_q  <= share1;
+        share3_q <= share3;
+        share5_q <= share5;
+        share1_q <= share1;
     end
 
     always_comb begin
         for (int j = 0; j < 3; j++) begin
-            share_s3[j] = 15'(share3_q[j]);
-            share_s5[j] = 15'(share5_q[j]);
-            share_s1[j] = 15'(share1_q[j]);
+            share_s3[j] = 15'($signed(share3_q[13*j +: 13]));
+            share_s5[j] = 15'($signed(share5_q[13*j +: 13]));
+            share_s1[j] = 15'($signed(share1_q[11*j +: 11]));
         end
     end
 

@@ -41,7 +41,6 @@ module hts_lane (
     logic        slot_row_b;
     logic [35:0] slot_color;
     logic        slot_first;
-    logic        slot_last;
     logic        slot_odd;
     logic        slot_above_clear;
 
@@ -61,7 +60,6 @@ module hts_lane (
         .slot_row_b       (slot_row_b),
         .slot_color       (slot_color),
         .slot_first       (slot_first),
-        .slot_last        (slot_last),
         .slot_odd         (slot_odd),
         .slot_above_clear (slot_above_clear)
     );
@@ -73,13 +71,12 @@ module hts_lane (
     logic        base_valid;
     logic [35:0] base_color;
     logic        base_first;
-    logic        base_last;
     logic        base_odd;
     logic        base_above_clear;
     logic        base_row_b;
 
     hts_locator #(
-        .SIDE_W (4)
+        .SIDE_W (3)
     ) u_locator (
         .clk          (clk),
         .rst_n        (rst_n),
@@ -87,13 +84,13 @@ module hts_lane (
         .advance      (advance),
         .in_valid     (slot_valid),
         .in_color     (slot_color),
-        .in_side      ({slot_first, slot_last, slot_odd, slot_above_clear}),
+        .in_side      ({slot_first, slot_odd, slot_above_clear}),
         .plane_region (plane_region),
         .plane_coef   (plane_coef),
         .tetra_select (tetra_select),
         .out_valid    (base_valid),
         .out_color    (base_color),
-        .out_side     ({base_first, base_last, base_odd, base_above_clear})
+        .out_side     ({base_first, base_odd, base_above_clear})
     );
 
     assign base_row_b = slot_row_b;
@@ -106,7 +103,6 @@ module hts_lane (
     // The sum is finished when the shares of x+1 arrive, one slot before
     // row B pixel x forms its base, which is what a lag of four allows.
     logic               share_valid;
-    logic               share_tag;
     logic signed [14:0] share_s3 [3];
     logic signed [14:0] share_s5 [3];
     logic signed [14:0] share_s1 [3];
@@ -176,8 +172,6 @@ module hts_lane (
     logic               valid_q5;
     logic               valid_q6;
     logic               first_q5;
-    logic               last_q5;
-    logic               last_q6;
     logic signed [14:0] base_q5 [3];
 
     hts_clock_gate u_stage_gate (
@@ -200,8 +194,6 @@ module hts_lane (
     always_ff @(posedge stage_clk) begin
         base_q5  <= base;
         first_q5 <= base_first;
-        last_q5  <= base_last;
-        last_q6  <= last_q5;
     end
 
     // ==================================================================
@@ -210,7 +202,6 @@ module hts_lane (
 
     logic               loop_clk;
     logic               valid_q7;
-    logic               last_q7;
     logic [89:0]        matrix_q7;
     logic [143:0]       color_q7;
     logic [63:0]        code_q7;
@@ -232,7 +223,6 @@ module hts_lane (
 
     // The register file shows this slot's tables in stage 6.
     always_ff @(posedge loop_clk) begin
-        last_q7   <= last_q6;
         matrix_q7 <= tetra_matrix;
         color_q7  <= tetra_color;
         code_q7   <= tetra_code;
@@ -262,7 +252,6 @@ module hts_lane (
     end
 
     logic               s1_valid;
-    logic               s1_tag;
     logic               s1_first_next;
     logic [25:0]        s1_weight_sum   [3];
     logic [25:0]        s1_weight_carry [3];
@@ -270,19 +259,15 @@ module hts_lane (
     logic signed [13:0] s1_next_color   [4][3];
     logic [15:0]        s1_vertex_code  [4];
 
-    // The tag carries the row of the slot, which the assertions below hold
-    // against the row that the stage number gives. Stage 5 holds the next
-    // pixel of the row, whose candidates stage 1 forms, and a first pixel
-    // takes its clamped base through the feedback two advances later.
-    hts_weight #(
-        .TAG_W (1)
-    ) u_weight (
+    // Stage 5 holds the next pixel of the row, whose candidates stage 1
+    // forms, and a first pixel takes its clamped base through the feedback
+    // two advances later.
+    hts_weight u_weight (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .advance         (advance),
         .in_valid        (valid_q7),
-        .in_tag          (!slot_row_b),
         .in_first_next   (first_q5),
         .in_base_next    (base_q5),
         .in_vertex_color (weight_color),
@@ -290,7 +275,6 @@ module hts_lane (
         .in_matrix       (weight_matrix),
         .feedback_color  (feedback_color),
         .s1_valid        (s1_valid),
-        .s1_tag          (s1_tag),
         .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
@@ -300,19 +284,15 @@ module hts_lane (
     );
 
     logic        result_valid;
-    logic        result_tag;
     logic [15:0] result_code;
     logic        result_row_b;
 
-    hts_decision #(
-        .TAG_W (1)
-    ) u_decision (
+    hts_decision u_decision (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .advance         (advance),
         .s1_valid        (s1_valid),
-        .s1_tag          (s1_tag),
         .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
@@ -321,11 +301,8 @@ module hts_lane (
         .s1_vertex_code  (s1_vertex_code),
         .feedback_color  (feedback_color),
         .result_valid    (result_valid),
-        .result_tag      (result_tag),
         .result_code     (result_code),
-        .result_vertex   (),
         .share_valid     (share_valid),
-        .share_tag       (share_tag),
         .share_s3        (share_s3),
         .share_s5        (share_s5),
         .share_s1        (share_s1)
@@ -400,17 +377,6 @@ module hts_lane (
     // ==================================================================
 
 `ifndef SYNTHESIS
-
-    // Loop stage rows
-    assert property (@(posedge clk) disable iff (!rst_n)
-        result_valid |-> result_tag == result_row_b);
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-        share_valid |-> share_tag == share_row_b);
-
-    // Next base ready for the candidates
-    assert property (@(posedge clk) disable iff (!rst_n)
-        valid_q7 && !last_q7 |-> valid_q5);
 
     // Held pixel count in range
     assert property (@(posedge clk) disable iff (!rst_n)

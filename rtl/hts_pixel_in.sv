@@ -21,7 +21,6 @@ module hts_pixel_in (
     output logic        slot_row_b,
     output logic [35:0] slot_color,
     output logic        slot_first,
-    output logic        slot_last,
     output logic        slot_odd,
     output logic        slot_above_clear
 );
@@ -196,7 +195,6 @@ module hts_pixel_in (
     always_ff @(posedge slot_clk) begin
         slot_color       <= load_a ? head_q : delay_q[LAG-1];
         slot_first       <= load_a ? step_zero : (step_q == 12'(LAG));
-        slot_last        <= load_a ? (step_q == 12'(PIXELS - 1)) : step_last;
         slot_odd         <= step_q[0];
         slot_above_clear <= above_clear_q;
     end

@@ -13,7 +13,7 @@ module hts_regfile #(
     input  logic                        access_request,
     input  logic                        access_write,
     input  logic [11:0]                 access_address,
-    input  logic [31:0]                 access_write_data,
+    input  logic [29:0]                 access_write_data,
     output logic [31:0]                 access_read_data,
 
     // Control and status

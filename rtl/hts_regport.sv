@@ -19,11 +19,15 @@ module hts_regport (
     output logic        access_request,
     output logic        access_write,
     output logic [11:0] access_address,
-    output logic [31:0] access_write_data,
+    output logic [29:0] access_write_data,
     input  logic [31:0] access_read_data
 );
 
     localparam logic [31:0] ABORT_WORD = 32'hFFFF_FFFF;
+
+    // No register has a field in write-data bits 30 and 31, so they are not
+    // taken from the port.
+    localparam int WRITE_BITS = 30;
 
     // After its own reset the port waits this many reg_clk cycles before it
     // raises a request. A request level cut short by the reset may still reach
@@ -103,7 +107,7 @@ module hts_regport (
     logic        port_req_in_q;
     logic        port_write_in_q;
     logic [11:0] port_address_in_q;
-    logic [31:0] port_write_data_in_q;
+    logic [WRITE_BITS-1:0] port_write_data_in_q;
 
     port_state_t port_state_q;
     logic [SETTLE_WIDTH-1:0] port_settle_count_q;
@@ -111,7 +115,7 @@ module hts_regport (
     logic        port_start;
     logic        port_held_write_q;
     logic [11:0] port_held_address_q;
-    logic [31:0] port_held_write_data_q;
+    logic [WRITE_BITS-1:0] port_held_write_data_q;
     logic        port_ack_q;
     logic [31:0] port_read_data_q;
 
@@ -127,7 +131,7 @@ module hts_regport (
     always_ff @(posedge reg_clk) begin
         port_write_in_q      <= reg_write;
         port_address_in_q    <= reg_addr;
-        port_write_data_in_q <= reg_wdata;
+        port_write_data_in_q <= reg_wdata[WRITE_BITS-1:0];
     end
 
     // Settling time after reset
@@ -214,7 +218,7 @@ module hts_regport (
     logic        core_request_rise;
     logic        core_write_q;
     logic [11:0] core_address_q;
-    logic [31:0] core_write_data_q;
+    logic [WRITE_BITS-1:0] core_write_data_q;
     logic        core_access_q;
     logic [READ_STAGES-2:0] core_pending_q;
 

@@ -2,16 +2,13 @@
 // hts_weight.sv: barycentric weights of the corrected color
 // ------------------------------------------------------------------
 
-module hts_weight #(
-    parameter int TAG_W = 16
-) (
+module hts_weight (
     input  logic                clk,
     input  logic                rst_n,
     input  logic                scan_en,
     input  logic                advance,
 
     input  logic                in_valid,
-    input  logic [TAG_W-1:0]    in_tag,
     input  logic                in_first_next,
     input  logic signed [14:0]  in_base_next [3],
     input  logic [11:0]         in_vertex_color [4][3],
@@ -20,7 +17,6 @@ module hts_weight #(
     input  logic signed [13:0]  feedback_color [3],
 
     output logic                s1_valid,
-    output logic [TAG_W-1:0]    s1_tag,
     output logic                s1_first_next,
     output logic [25:0]         s1_weight_sum [3],
     output logic [25:0]         s1_weight_carry [3],
@@ -176,11 +172,14 @@ module hts_weight #(
     // ------------------------------------------------------------------
 
     // The adder that forms the last carry row sees at most one bit in columns
-    // 0 and 1, so bits 0 to 2 of that row are zero and are not stored.
+    // 0 and 1, so bits 0 to 2 of that row are zero and are not stored. The
+    // stored bits are a packed vector of three fields counted from 0, so that
+    // they keep one name and one bit order in every reader of the text.
     localparam int CARRY_LOW = 3;
+    localparam int CARRY_W   = WIDTH - CARRY_LOW;
 
-    logic [WIDTH-1:CARRY_LOW] weight_carry_q [3];
-    logic                     data_clk;
+    logic [3*CARRY_W-1:0] weight_carry_q;
+    logic                 data_clk;
 
     hts_clock_gate u_clock_gate (
         .clk         (clk),
@@ -198,20 +197,19 @@ module hts_weight #(
     end
 
     always_ff @(posedge data_clk) begin
-        s1_tag         <= in_tag;
         s1_first_next  <= in_first_next;
         s1_residual    <= residual;
         s1_next_color  <= next_color;
         s1_vertex_code <= in_vertex_code;
         for (int k = 0; k < 3; k++) begin
-            s1_weight_sum[k]  <= tree[k][LEVELS][0];
-            weight_carry_q[k] <= tree[k][LEVELS][1][WIDTH-1:CARRY_LOW];
+            s1_weight_sum[k]                     <= tree[k][LEVELS][0];
+            weight_carry_q[CARRY_W*k +: CARRY_W] <= tree[k][LEVELS][1][WIDTH-1:CARRY_LOW];
         end
     end
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
-            s1_weight_carry[k] = {weight_carry_q[k], CARRY_LOW'(0)};
+            s1_weight_carry[k] = {weight_carry_q[CARRY_W*k +: CARRY_W], CARRY_LOW'(0)};
         end
     end
 

@@ -10,7 +10,6 @@ module tb_loop;
     // Settings
     // ------------------------------------------------------------------
 
-    localparam int TAG_W     = 16;
     localparam int SLOTS     = 200000;
     localparam int MAX_SLOTS = SLOTS + 64;
     localparam int RESET_AT  = SLOTS / 2;
@@ -29,7 +28,6 @@ module tb_loop;
     logic                advance;
 
     logic                in_valid;
-    logic [TAG_W-1:0]    in_tag;
     logic                in_first_next;
     logic signed [14:0]  in_base_next [3];
     logic [11:0]         in_vertex_color [4][3];
@@ -38,7 +36,6 @@ module tb_loop;
     logic signed [13:0]  feedback_color [3];
 
     logic                s1_valid;
-    logic [TAG_W-1:0]    s1_tag;
     logic                s1_first_next;
     logic [25:0]         s1_weight_sum [3];
     logic [25:0]         s1_weight_carry [3];
@@ -47,22 +44,18 @@ module tb_loop;
     logic [15:0]         s1_vertex_code [4];
 
     logic                result_valid;
-    logic [TAG_W-1:0]    result_tag;
     logic [15:0]         result_code;
-    logic [1:0]          result_vertex;
     logic                share_valid;
-    logic [TAG_W-1:0]    share_tag;
     logic signed [14:0]  share_s3 [3];
     logic signed [14:0]  share_s5 [3];
     logic signed [14:0]  share_s1 [3];
 
-    hts_weight #(.TAG_W(TAG_W)) u_weight (
+    hts_weight u_weight (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .advance         (advance),
         .in_valid        (in_valid),
-        .in_tag          (in_tag),
         .in_first_next   (in_first_next),
         .in_base_next    (in_base_next),
         .in_vertex_color (in_vertex_color),
@@ -70,7 +63,6 @@ module tb_loop;
         .in_matrix       (in_matrix),
         .feedback_color  (feedback_color),
         .s1_valid        (s1_valid),
-        .s1_tag          (s1_tag),
         .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
@@ -79,13 +71,12 @@ module tb_loop;
         .s1_vertex_code  (s1_vertex_code)
     );
 
-    hts_decision #(.TAG_W(TAG_W)) u_decision (
+    hts_decision u_decision (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .advance         (advance),
         .s1_valid        (s1_valid),
-        .s1_tag          (s1_tag),
         .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
@@ -94,11 +85,8 @@ module tb_loop;
         .s1_vertex_code  (s1_vertex_code),
         .feedback_color  (feedback_color),
         .result_valid    (result_valid),
-        .result_tag      (result_tag),
         .result_code     (result_code),
-        .result_vertex   (result_vertex),
         .share_valid     (share_valid),
-        .share_tag       (share_tag),
         .share_s3        (share_s3),
         .share_s5        (share_s5),
         .share_s1        (share_s1)
@@ -121,7 +109,6 @@ module tb_loop;
         bit known;
         bit first;
         bit first_next;
-        int tag;
         int base       [3];
         int base_next  [3];
         int color      [4][3];
@@ -309,7 +296,6 @@ module tb_loop;
         slot.valid = ($urandom_range(15) != 0);
         slot.known = 1'b1;
         slot.first = !chain_ok || ($urandom_range(9) == 0);
-        slot.tag   = index % (1 << TAG_W);
         for (int j = 0; j < 3; j++) begin
             slot.base[j] = pick_base();
             for (int k = 0; k < 4; k++) begin
@@ -441,7 +427,6 @@ module tb_loop;
         slots[input_slot] = slot;
 
         in_valid      = slot.valid;
-        in_tag        = TAG_W'(slot.tag);
         in_first_next = slot.first_next;
         for (int j = 0; j < 3; j++) begin
             in_base_next[j] = 15'(slot.base_next[j]);
@@ -466,9 +451,9 @@ module tb_loop;
             fail($sformatf("result_valid %b, expected %b", result_valid, want), stage_slot[1]);
         end else if (want) begin
             slot = slots[stage_slot[1]];
-            if (result_tag !== TAG_W'(slot.tag) || result_vertex !== 2'(slot.vertex) || result_code !== 16'(slot.code[slot.vertex])) begin
-                fail($sformatf("vertex %0d code %h tag %0d, expected %0d %h %0d (weights %0d %0d %0d %0d)",
-                               result_vertex, result_code, result_tag, slot.vertex, 16'(slot.code[slot.vertex]), slot.tag,
+            if (result_code !== 16'(slot.code[slot.vertex])) begin
+                fail($sformatf("code %h, expected %h of vertex %0d (weights %0d %0d %0d %0d)",
+                               result_code, 16'(slot.code[slot.vertex]), slot.vertex,
                                slot.weight[0], slot.weight[1], slot.weight[2], slot.weight[3]), stage_slot[1]);
             end else if (feedback_color[0] !== 14'(slot.next_color[0]) || feedback_color[1] !== 14'(slot.next_color[1])
                          || feedback_color[2] !== 14'(slot.next_color[2])) begin
@@ -484,19 +469,15 @@ module tb_loop;
             fail($sformatf("share_valid %b, expected %b", share_valid, want), stage_slot[2]);
         end else if (want) begin
             slot = slots[stage_slot[2]];
-            if (share_tag !== TAG_W'(slot.tag)) begin
-                fail($sformatf("share tag %0d, expected %0d", share_tag, slot.tag), stage_slot[2]);
-            end else begin
-                for (int j = 0; j < 3; j++) begin
-                    if (share_s3[j] !== 15'(slot.s3[j]) || share_s5[j] !== 15'(slot.s5[j]) || share_s1[j] !== 15'(slot.s1[j])) begin
-                        fail($sformatf("channel %0d shares %0d %0d %0d, expected %0d %0d %0d (residual %0d)", j, share_s3[j],
-                                       share_s5[j], share_s1[j], slot.s3[j], slot.s5[j], slot.s1[j], slot.residual[j]),
-                             stage_slot[2]);
-                    end
+            for (int j = 0; j < 3; j++) begin
+                if (share_s3[j] !== 15'(slot.s3[j]) || share_s5[j] !== 15'(slot.s5[j]) || share_s1[j] !== 15'(slot.s1[j])) begin
+                    fail($sformatf("channel %0d shares %0d %0d %0d, expected %0d %0d %0d (residual %0d)", j, share_s3[j],
+                                   share_s5[j], share_s1[j], slot.s3[j], slot.s5[j], slot.s1[j], slot.residual[j]),
+                         stage_slot[2]);
                 end
-                if (fresh) begin
-                    passed++;
-                end
+            end
+            if (fresh) begin
+                passed++;
             end
         end
     endtask

@@ -62,7 +62,7 @@ module tb_regport;
     logic        access_request;
     logic        access_write;
     logic [11:0] access_address;
-    logic [31:0] access_write_data;
+    logic [29:0] access_write_data;
     logic [31:0] access_read_data;
 
     logic                        run;
