@@ -95,18 +95,3 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
-
-# ------------------------------------------------------------------
-# Register names
-# ------------------------------------------------------------------
-
-# The RTL reader names some registers by the nets that they drive (the
-# lane's share ports, the quotient and remainder fields of the decision's
-# residual) or numbers a two-dimensional array apart, where synthesis keeps
-# the declared names. These registers are paired by the equivalence proof
-# of the routed netlist against the RTL (make equiv).
-[[retimed]]
-registers = ["gen_lane*.u_lane.share_s1*", "gen_lane*.u_lane.share_s3*", "gen_lane*.u_lane.share_s5*",
-             "gen_lane*.u_lane.u_decision.quotient*", "gen_lane*.u_lane.u_decision.residual*",
-             "gen_lane*.u_lane.u_weight.weight_carry_q*"]
-reason    = "named by the nets that they drive, or numbered apart, in the RTL reader; paired by the equivalence proof of the routed netlist"
