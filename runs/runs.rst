@@ -260,3 +260,25 @@ figures of run 21, written by ``signoff run --record``.
      - 124,329
      - 2.35 routed
      - ``009_closed.rst``
+   * - 22
+     - 65ddd1a, synthesized netlist
+     - synthesis, sign-off rtl check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 124,329
+     - 1.86 synthesized
+     - ``011_register_names.rst``
+   * - 23
+     - 399d615, synthesized netlist
+     - synthesis, sign-off rtl check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 125,686
+     - 1.86 synthesized
+     - ``011_register_names.rst``
