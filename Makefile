@@ -192,10 +192,18 @@ $(results)/final.gds: $(results)/final.odb scripts/merge_gds.py
 	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --output $@ > $(logs)/gds.log 2>&1 \
 	    || { tail -20 $(logs)/gds.log; exit 1; }
 
-# The layout picture of the README is generated from the GDS.
-doc/images/layout.png: $(results)/final.gds scripts/layout_picture.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --lyp $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+# The layout picture of the README is drawn from the final DEF, cells
+# coloured by unit. Its caption names the run and the commit of the flow
+# (make gds run=NN, and commit=ID where the layout is older than the
+# checkout).
+run    ?=
+commit ?= $(shell git rev-parse --short HEAD)
+
+doc/images/layout.png: $(results)/final.odb scripts/layout_picture.py scripts/layout_reader.py
+	@mkdir -p $(@D) $(logs)
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(results)/final.def \
+	    --lef $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/$(sram).lef \
+	    $(if $(run),--run $(run)) --commit $(commit) \
 	    --output $@ > $(logs)/layout.png.log 2>&1 || { tail -20 $(logs)/layout.png.log; exit 1; }
 
 # ------------------------------------------------------------------

@@ -18,9 +18,12 @@ which the command does not judge, misses its 3.0 ns limit at 2.861 to
 ![Routed layout of hts_top](doc/images/layout.png)
 
 The picture is the routed layout of run 18 (commit 892200a), drawn from its
-GDS by `scripts/layout_picture.py`: twelve SRAMs in four rows against the
-south and north edges, with their pin channels between each pair of rows, and
-the lanes and the register file in the middle band.
+final DEF by `scripts/layout_picture.py` (`make gds run=NN` redraws it), with
+the cells coloured by unit and the planned strips of the middle band dashed.
+The twelve SRAMs stand in four rows against the south and north edges, with
+the line buffers in the pin channels between each pair of rows. The lanes and
+the register file do not keep to their strips (`doc/specification.rst`,
+section 8.3).
 
 The RTL is frozen at commit 1ad45d2. Its placed area fixed the outline at a
 core of 2,940 x 2,262 um in a die of 2,980 x 2,302 um (6.86 mm2), for 62%
