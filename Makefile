@@ -29,7 +29,7 @@ spaces  := flow kit layout
 
 stamp    = tclsh flow/stamp.tcl
 
-.PHONY: all synth floorplan place cts route repair final gds signoff congestion check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts route repair final gds signoff congestion check-floorplan floorplan-reports clean-flow FORCE
 .DELETE_ON_ERROR:
 all: gds
 
@@ -205,6 +205,50 @@ doc/images/layout.png: $(results)/final.odb scripts/layout_picture.py scripts/la
 	    --lef $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/$(sram).lef \
 	    $(if $(run),--run $(run)) --commit $(commit) \
 	    --output $@ > $(logs)/layout.png.log 2>&1 || { tail -20 $(logs)/layout.png.log; exit 1; }
+
+# ------------------------------------------------------------------
+# Floorplan as built
+# ------------------------------------------------------------------
+
+# Where each unit's cells sit against its strip, where the register file's
+# read ports sit with their slack, and the routed repair's cells by place
+# and cause with the free sites of the pin channels (specification,
+# sections 8.2 and 8.3).
+lefs  := $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/$(sram).lef
+built := $(results)/reports/built
+label := $(if $(run),run $(run) at )commit $(commit)
+
+floorplan-reports: $(built)/unit_extents.rpt $(built)/read_ports.rpt $(built)/hold_buffers.rpt \
+                   $(built)/hold_paths_before.rpt $(built)/hold_paths_after.rpt
+
+$(built)/unit_extents.rpt: $(results)/final.odb $(results)/3_3_place.odb scripts/unit_extents.py scripts/layout_reader.py
+	@mkdir -p $(@D)
+	python3 scripts/unit_extents.py --def $(results)/final.def --regions $(results)/3_3_place.def \
+	    --lef $(lefs) --run "$(label)" > $@.log || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+$(built)/read_ports.rpt: $(results)/final.odb scripts/read_ports.tcl $(views)
+	@mkdir -p $(@D)
+	FLOW_INPUT=$(results)/final.odb READ_PORTS_SPEF=$(results)/final_slow.spef \
+	    $(PLACE_ROUTE) scripts/read_ports.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(built)/hold_buffers.rpt: $(results)/5_3_repair.odb scripts/hold_buffers.py scripts/layout_reader.py
+	@mkdir -p $(@D)
+	python3 scripts/hold_buffers.py --before $(results)/5_2_route.def --after $(results)/5_3_repair.def \
+	    --lef $(lefs) --run "$(label)" --endpoints $(built)/hold_endpoints.txt > $@.log || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+# hold_paths: name, layout, fast-corner extraction
+define hold_paths
+$(built)/hold_paths_$(1).rpt: $(built)/hold_buffers.rpt scripts/hold_paths.tcl $(views)
+	FLOW_INPUT=$(2) HOLD_SPEF=$(3) HOLD_ENDPOINTS=$(built)/hold_endpoints.txt \
+	    $(PLACE_ROUTE) scripts/hold_paths.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	mv $$@.log $$@
+endef
+
+$(eval $(call hold_paths,before,$(results)/5_2_route.odb,$(results)/5_3_repair_before_fast.spef))
+$(eval $(call hold_paths,after,$(results)/final.odb,$(results)/final_fast.spef))
 
 # ------------------------------------------------------------------
 # Sign-off
