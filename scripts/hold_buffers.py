@@ -296,6 +296,27 @@ def main():
     table("free sites: sites of the rows not covered by cells other than fillers",
           rows, ["rows", "sites", "taken", "free", "free um2", "free"])
 
+    # cells of every kind in the channels and the outer rows' gaps
+    kinds = ["line buffers", "lanes", "clock tree", "other"]
+    counts = collections.Counter()
+    for name, unit in units.items():
+        x0, y0, x1, y1 = after.box(after.components[name], masters)
+        place = floorplan.place((x0 + x1) / 2, (y0 + y1) / 2)
+        if "channel" in place:
+            area = place
+        elif "corridor" in place or "ends" in place:
+            area = place.split()[0] + " outer row gaps"
+        else:
+            continue
+        if name in clock:
+            kind = "clock tree"
+        else:
+            kind = {"linebuf": "line buffers", "lane": "lanes"}.get(unit[0], "other")
+        counts[(area, kind)] += 1
+    areas = ["south channel", "south outer row gaps", "north channel", "north outer row gaps"]
+    table("cells in the channels and the outer rows' gaps, by kind (unnamed cells by the registers they feed)",
+          [(area,) + tuple(counts[(area, kind)] for kind in kinds) for area in areas], kinds)
+
     if arguments.endpoints:
         with open(arguments.endpoints, "w") as handle:
             handle.write("".join(f"{pin}\n" for pin in sorted(endpoints)))
