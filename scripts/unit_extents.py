@@ -62,11 +62,21 @@ def main():
     print(f"unit extents of {arguments.layout} ({arguments.run})")
     print(f"core origin at ({um(core[0]):.2f}, {um(core[1]):.2f}) um of the die; "
           f"figures in um of the core")
-    print("strips of the middle band:")
+    # cell area within each strip, clock tree included
+    covered = {name: 0.0 for name in STRIPS}
+    for name in units:
+        x0, y0, x1, y1 = layout.box(layout.components[name], masters)
+        for strip in STRIPS:
+            low, high = strips[strip]
+            inside = min(y1, high) - max(y0, low)
+            if inside > 0:
+                covered[strip] += um(x1 - x0) * um(inside) / 1e6
+    print("strips of the middle band, with the density of all their cells:")
     for name in STRIPS:
         y0, y1 = strips[name]
         area = um(core[2] - core[0]) * um(y1 - y0) / 1e6
-        print(f"  {name:8s} y = {um(y0 - core[1]):8.2f} to {um(y1 - core[1]):8.2f}, {area:.3f} mm2")
+        print(f"  {name:8s} y = {um(y0 - core[1]):8.2f} to {um(y1 - core[1]):8.2f}, {area:.3f} mm2, "
+              f"{100 * covered[name] / area:5.1f}% covered")
     print()
     print("cells of each unit, without the clock tree; y ranges hold the middle 80% and 95% of the cells")
     header = (f"{'unit':14s} {'cells':>6s} {'mm2':>6s}  {'x range':>17s}  {'y range':>17s}  {'y 80%':>17s}  "
