@@ -424,54 +424,178 @@ Largest core within 7 mm2             2,977 x 2,281   at most 2.41 mm2 of placed
 --------------
 
 The SRAMs form four rows of three, in two bands against the south and north
-core edges. In each band two rows face each other across a pin channel 150 um
-high, so the middle of the core is free of macros and the register file
-reaches every lane without crossing one. Facing banks share x. The banks of
-a row start 100 um from the core's west and east edges with two equal
-corridors between them, so they start at x = 100, 1,077.8 and 2,055.5 um
-in core coordinates.
+core edges. In each band two rows face each other across a pin channel, so
+the middle of the core is free of macros and the register file reaches every
+lane without crossing one. Facing banks share x. The banks of a row start
+about 100 um from the core's west and east edges with two equal corridors
+between them, so they start at x = 99.84, 1,077.60 and 2,055.36 um in core
+coordinates, on the site grid. Facing rows stand one macro and at least
+150 um apart in whole cell rows of 3.78 um, so each channel is 152.64 um
+high, and the core is 2,260.44 um high in whole rows. The rows as built are
+listed below in core coordinates, whose origin is the die's point
+(20.16, 22.68) um.
 
 =====  ====  ====================  ===========  ==============================
 Row    Lane  y (um)                Orientation  Pins face
 =====  ====  ====================  ===========  ==============================
 S0     0     0 to 191.34           FS           north, into the south channel
-S1     1     341.34 to 532.68      N            south, into the south channel
-N1     2     1,729.32 to 1,920.66  FS           north, into the north channel
-N0     3     2,070.66 to 2,262     N            south, into the north channel
+S1     1     343.98 to 535.32      N            south, into the south channel
+N1     2     1,725.12 to 1,916.46  FS           north, into the north channel
+N0     3     2,069.10 to 2,260.44  N            south, into the north channel
 =====  ====  ====================  ===========  ==============================
 
-The gaps between banks form corridor A (x = 884.5 to 1,077.8 um) and
-corridor B (x = 1,862.3 to 2,055.5 um) through both bands, 193.3 um wide,
-with 100 um at each end. A channel holds the two line-buffer controllers of its band with
-their falling-edge launch and capture registers, kept below about 50%
-placement density so that a later change finds free sites there. Placement
-halos keep cells off the macros' other three edges. The corridors and ends
-of the inner rows hold no cells, since they carry the routes between the
-band and the channels. Those of the outer rows join their channel's fence,
-so they hold line-buffer cells alone, because other logic placed there would
-reach the band only across a channel and a row.
+The gaps between banks form corridor A (x = 884.32 to 1,077.60 um) and
+corridor B (x = 1,862.08 to 2,055.36 um) through both bands, 193.28 um wide,
+with about 100 um at each end. A channel holds the two line-buffer
+controllers of its band with their falling-edge launch and capture
+registers, kept below about 50% placement density so that a later change
+finds free sites there. Placement halos keep cells off the macros' other
+three edges. The corridors and ends of the inner rows hold no cells, since
+they carry the routes between the band and the channels. Those of the outer
+rows join their channel's fence, so they hold line-buffer cells alone,
+because other logic placed there would reach the band only across a channel
+and a row.
+
+The free sites of the channels on the routed layout of run 18 (commit
+892200a) are listed below. A free site is a site of the channel's rows that
+no cell other than a filler covers, and the ECO places its cells there. The
+gaps of each band's outer row, which belong to the same fence, are listed
+apart. ``scripts/hold_buffers.py`` counts them (``make floorplan-reports``).
+
+=========================  ====  =======  ======  =======  ========  ======
+Area                       Rows  Sites    Taken   Free     Free um2  Free
+=========================  ====  =======  ======  =======  ========  ======
+South channel              40    235,136  34,152  200,984  364,665   85.5%
+North channel              40    235,136  35,267  199,869  362,642   85.0%
+South outer row, gaps      50    59,650   36,757  22,893   41,537    38.4%
+North outer row, gaps      50    59,650   37,085  22,565   40,942    37.8%
+=========================  ====  =======  ======  =======  ========  ======
+
+Cells cover 14.5% of the south channel's sites and 15.0% of the north
+channel's, well under the 50% limit. The fences end ahead of the clock tree,
+so on the same layout the outer rows' gaps hold, beside 2,134 (south) and
+2,311 (north) line-buffer cells, 341 and 337 clock-tree cells and 652 and
+553 cells that feed lane registers.
 
 8.3 Lanes and pins
 ------------------
 
-The middle band (y = 532.68 to 1,729.32 um) holds the lanes as horizontal
-strips, lane 0 at the bottom, with the register file and its read ports in a
-strip across the full width between lanes 1 and 2. Pixels enter on the west
-edge and drop codes leave on the east edge at each lane's own height, so each
-lane's data flow runs west to east. A lane's line-buffer stream runs to its
-channel through the nearest corridor. The register port and both clocks
-enter on the north edge over corridors A and B.
+The middle band (y = 535.32 to 1,725.12 um) was planned to hold the lanes
+as horizontal strips of 237.96 um, lane 0 at the bottom, then lane 1, the
+register file with its read ports, lane 2 and lane 3. Pixels enter on the
+west edge and drop codes leave on the east edge within each lane's own
+strip, and the register port and both clocks enter on the north edge over
+corridors A and B. The flow uses the strips for the pin ranges and for a
+density limit of 40% on the register file's strip, and for nothing else: no
+region holds a lane's cells to its strip.
+
+The lanes do not keep to their strips. Where each unit's cells sit on the
+routed layout of run 18 (commit 892200a) is listed below, as measured by
+``scripts/unit_extents.py``. Cells without a module name count in the unit
+whose named registers their outputs reach, so the line buffers' read
+multiplexers, fenced into the channels, count in their lanes. The clock
+tree is left out.
+The y ranges hold the middle 80% and 95% of a unit's cells.
+
+=============  ====================  ======  ==========  ==================  ==================  ========
+Unit           Strip y (um)          Cells   Area (mm2)  80% in y (um)       95% in y (um)       In strip
+=============  ====================  ======  ==========  ==================  ==================  ========
+Lane 0         535.32 to 773.28      21,862  0.310       584.0 to 807.0      553.8 to 841.0      78.3%
+Lane 1         773.28 to 1,011.24    22,050  0.311       723.9 to 1,653.8    580.2 to 1,925.9    18.7%
+Register file  1,011.24 to 1,249.20  42,703  0.753       867.5 to 1,502.5    788.1 to 1,604.6    6.4%
+Lane 2         1,249.20 to 1,487.16  21,510  0.307       1,351.3 to 1,661.3  1,324.9 to 1,695.3  37.8%
+Lane 3         1,487.16 to 1,725.12  22,044  0.312       602.9 to 1,430.7    546.2 to 1,702.9    3.5%
+=============  ====================  ======  ==========  ==================  ==================  ========
+
+A strip holds 0.700 mm2. A lane's cells take about 0.31 mm2, so a lane fits
+its strip at 44%. The register file's take 0.753 mm2, more than its whole
+strip, of which the strip's 40% limit admits at most 0.28 mm2, so the file
+spreads into the lanes' strips by design.
+
+In x each lane runs west to east as planned. Its pixel input stage sits at
+its west pins, its locator in the west half and its weight and decision
+stages east of the middle, with their medians at x = 1,720 to 2,780 um. In y
+only lane 0 keeps to its strip. Lane 2 lies over its own strip and lane 3's
+(37.8% and 60.8%). The weight and decision stages of lane 1 sit in the
+north-east of the band, at the top of lane 2's strip and in lane 3's, and
+those of lane 3 in the south-east, in lane 1's strip, so each of these two
+lanes reaches its line buffer across the band. The register file lies mostly
+in the strips of lanes 1 and 2 (51.2% and 29.6%). Cells covered 28.4% of
+its own strip after placement and 8.0% after the clock-tree stage, whose
+legalization moved the file's cells out of the strip to just beyond its
+edges, so that its share within the strip fell from 22.5% to 6.5%. The
+strips of lanes 1 and 2 beside it stand 84.3% and 86.4% covered on the
+routed layout. The layout picture of the README draws the strips over the
+cells.
 
 Stage 2 of each lane's error loop (section 4.3), which is the lane's longest
 path, is placed within a region of its own: the decision registers, their
 fan-in cone and the stage-1 registers that start it, at 70% density (about
-330 um square), centered on where a first placement puts these cells in the
-middle band. Placed freely, the stage spread over 1.5 to 1.8 mm of its
-strip, and its wires and repeaters took 2.6 to 2.9 ns of the period.
+330 um square). Placed freely, the stage spread over 1.5 to 1.8 mm, and its
+wires and repeaters took 2.6 to 2.9 ns of the period. A region is centred on
+where a first placement without regions puts these cells, and refers to no
+strip. The regions of run 18 are listed below.
+
+======  ==================  ==================  ===================
+Region  x (um)              y (um)              Strip of its centre
+======  ==================  ==================  ===================
+Lane 0  1,591.2 to 1,917.1  535.3 to 861.2      lane 0
+Lane 1  2,370.4 to 2,713.5  1,382.1 to 1,725.1  lane 3
+Lane 2  1,905.1 to 2,229.7  1,400.5 to 1,725.1  lane 3
+Lane 3  2,578.8 to 2,915.7  613.3 to 950.1      lane 1
+======  ==================  ==================  ===================
+
+The regions of lanes 1 and 3 lie in the other half of the band, and lane 2's
+one strip above its own, because the first placement had already put these
+cells there, and the second placement keeps them there. Nothing in the first placement holds a lane to its strip,
+and a lane's largest connection to the rest of the block is the register
+file, mostly its read port: 905 to 995 driver-to-load pairs, against 394 to
+432 with its line buffer and 56 with its pins. So each lane settles against
+the register file where there is room.
+
+The single connections between a lane and its line buffer reach 1,132 to
+1,397 um, longer than the hop of about 900 um that section 9 budgets for the
+line-buffer transport. Run 18 still meets setup by 0.139 ns at the slow
+corner.
 
 Signals route on Metal1 to Metal5. Metal5 runs horizontally, so it can cross
 the macro rows, but nothing crosses a row vertically outside the corridors
 and the ends.
+
+8.4 Read ports as built
+-----------------------
+
+Each read port of the register file (section 6) sits where its tables and
+its lane pull it. On the routed layout of run 18 (commit 892200a) the index
+and vertex registers of every port (``index_q``, ``vertices_q``) stand
+together at about x = 880 to 1,030 um, y = 890 to 990 um, between the
+tetrahedron map at (653, 822), the matrix table at (941, 1,397) and the
+vertex table at (1,812, 928), since every bit of them selects among the 24
+matrices or 16 vertices of each output bit. The output registers spread
+from the tables toward the lane that takes them, so the table read from
+``index_q`` into ``tetra_matrix_q`` spans the distance from the tables to
+the lane. It is the block's worst path on port 1, whose lane sits in the
+north-east of the band, and holds +0.50 to +0.58 ns on the other ports. The
+places (median, um) and the worst setup slack at the slow corner are
+listed below, from ``scripts/read_ports.tcl`` on the final layout with its
+slow-corner extraction (``make floorplan-reports``).
+
+====  ==========  ==============  ==============  ================  =========  ================  ============
+Port  index_q     tetra_matrix_q  Lane matrix_q7  Matrix read (ns)  Span (um)  Vertex read (ns)  To lane (ns)
+====  ==========  ==============  ==============  ================  =========  ================  ============
+0     (903, 962)  (1,031, 1,170)  (1,053, 837)    +0.540            304        +0.634            +1.186
+1     (877, 988)  (1,415, 1,431)  (2,256, 1,431)  +0.139            1,990      +0.166            +0.662
+2     (916, 985)  (1,432, 1,416)  (1,500, 1,397)  +0.500            942        +0.720            +1.302
+3     (882, 977)  (1,053, 1,329)  (2,135, 781)    +0.575            374        +0.207            +1.129
+====  ==========  ==============  ==============  ================  =========  ================  ============
+
+The matrix read is the worst path from ``index_q`` into ``tetra_matrix_q``
+and its span the distance from its start to its end. The vertex read is the
+worst path from ``vertices_q`` into ``tetra_color_q``, and the last column
+the worst path from the port's matrix, color and plane registers into the
+lane. Port 1's matrix read
+runs 2,438 um through its cells, more than twice the 900 um hop of section
+9, and port 1's and port 3's vertex reads hold +0.166 and +0.207 ns.
 
 9. Timing budget
 ================
