@@ -244,13 +244,4 @@ power-sources: $(results)/2_3_grid.odb
 # Hand-off views
 # ------------------------------------------------------------------
 
-# GDS, abstract LEF, netlist, SPEF and SDC, and a timing view for each
-# corner, written in a session of its own.
-handoff := $(results)/handoff
-.PHONY: handoff
-handoff: $(results)/final.gds $(handoff)/$(top).slow.lib $(handoff)/$(top).fast.lib
-
-$(handoff)/$(top).%.lib: $(results)/final.odb flow/views.tcl
-	@mkdir -p $(handoff)
-	FLOW_CORNER=$* FLOW_INPUT=$(results)/final.odb FLOW_OUTPUT=$(handoff) $(PLACE_ROUTE) flow/views.tcl \
-	    > $(handoff)/$*.log 2>&1 || { tail -20 $(handoff)/$*.log; exit 1; }
+include flow/handoff.mk

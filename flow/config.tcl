@@ -188,3 +188,12 @@ namespace eval cts {
     variable hold_margin      0.10
     variable setup_margin     0.30
 }
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Each view is a session of its own on the routed layout, under 2 GB.
+namespace eval handoff {
+    variable threads          2
+}

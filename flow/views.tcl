@@ -1,38 +1,27 @@
 # ------------------------------------------------------------------
-# views.tcl: hand-off views of the final layout, one corner a session
+# views.tcl: timing view of a routed layout at one corner
 # ------------------------------------------------------------------
 
 source flow/config.tcl
-set_thread_count $flow::threads
+set_thread_count $handoff::threads
 
-# A session holds one corner, so each timing view gets its own delays.
+# A session holds one corner, since with both loaded the fast view took the
+# slow corner's least clock periods. The layout's SPEF of that corner lies
+# beside it (flow/extract.tcl).
 set corner $::env(FLOW_CORNER)
-set output $::env(FLOW_OUTPUT)
+set input  $::env(FLOW_INPUT)
 foreach lib [set kit::${corner}_libs] {
     read_liberty $lib
 }
-read_db $::env(FLOW_INPUT)
+read_db $input
+read_spef [file rootname $input]_$corner.spef
 
+# The view leaves the input drivers out (::timing_view), because a driver
+# would be counted into every arc that the chip then times again. The
+# constraints in force are written beside the view for the hand-off check.
 set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc constraints/${flow::top}_$flow::main_mode.sdc
+write_sdc -no_timestamp $::env(FLOW_CONSTRAINTS)
 
-# ------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------
-
-# The kit's extraction rules have one set, so both corners share the SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit::extraction_rules
-
-# ------------------------------------------------------------------
-# Views
-# ------------------------------------------------------------------
-
-write_timing_model -library_name ${flow::top}_$corner $output/$flow::top.$corner.lib
-if {$corner eq "slow"} {
-    write_spef $output/$flow::top.spef
-    write_abstract_lef -bloat_occupied_layers $output/$flow::top.lef
-    write_verilog $output/$flow::top.v
-    write_sdc -no_timestamp $output/$flow::top.sdc
-}
+write_timing_model -library_name ${flow::top}_$corner -cell_name $flow::top $::env(FLOW_OUTPUT)
