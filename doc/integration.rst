@@ -9,13 +9,37 @@ remora-hts integration notes
 1. Block
 ========
 
-``hts_top`` is one flat hard block of 2,980 x 2,302 um (6.86 mm2) with a
-core of 2,940 x 2,262 um inside a 20 um margin. The chip carries four
-instances, each of four lanes, so sixteen lanes cover the 48,000 pixels of a
-40-inch row at 1,200 dpi. Its ports, transfers and registers are given in
-``interface.rst``.
+``hts_top`` is one flat hard block of 2,980.32 x 2,305.80 um (6.87 mm2),
+with a core of 2,940 x 2,260.44 um inside a margin of about 20 um. The chip
+carries four instances, each of four lanes, so sixteen lanes cover the
+48,000 pixels of a 40-inch row at 1,200 dpi. Its ports, transfers and
+registers are given in ``interface.rst``. The views that are handed over,
+and how they are built and checked, are given in ``handoff.rst``.
 
-2. Pins
+2. Revisions
+============
+
+The block is delivered in two revisions with the same outline, pins, port
+budgets, macros and clock tree. The base revision ships first. The ECO
+revision adds the saturation select of section 7, which awaits the
+customer's approval of a coated-media profile. The revisions are listed
+below.
+
+=========  ==============================  ===============================  ==========================
+Revision   Layout                          Sign-off configuration           Hand-off folder
+=========  ==============================  ===============================  ==========================
+base       routed by the flow              ``signoff/hts_top.toml``         ``build/handoff/base/``
+ECO        the base layout, edited by      the ECO's own configuration,     ``build/handoff/eco/``
+           the ECO script (section 8)      with the same limits
+=========  ==============================  ===============================  ==========================
+
+Each revision has its own GDS, abstract, netlist, timing views, SPEF and
+SDC. The chip takes all of them from one folder. The hand-off check of the
+ECO revision compares its outline, every pin's direction, layer and shape,
+and every port budget of both modes with the base revision's, and fails on
+any difference, so the chip's floorplan and constraints serve both.
+
+3. Pins
 =======
 
 The pins sit on the block edges by interface, as listed below, so that each
@@ -31,21 +55,41 @@ Pins                                            Edge                   Place
 ``scan_in``, ``scan_out``                       west, east and north   spread by chain, chain 17 north
 ==============================================  =====================  ============================================
 
-Signal pins are on Metal2 (north) and Metal3 (west and east). Signals of the
-block route on Metal1 to Metal5 only, so the chip may route over the block on
-TopMetal1 between the block's straps and on TopMetal2.
+Signal pins are on Metal2 (north) and Metal3 (west and east), 0.2 um wide
+and 0.72 um deep at the die edge. The positions in the abstract of run 18's
+layout are listed below in block coordinates, with the origin at the die's
+south-west corner.
 
-3. Clocks and budgets
+==============================================  ==========  ========================================
+Pins                                            Edge        Position (um)
+==============================================  ==========  ========================================
+lane 0 ``pix_*``                                west        y = 611.10 to 642.18
+lane 1 ``pix_*``                                west        y = 805.98 to 837.06
+lane 2 ``pix_*``                                west        y = 1,468.74 to 1,499.82
+lane 3 ``pix_*``                                west        y = 1,706.46 to 1,737.54
+lane 0 ``drop_*``                               east        y = 581.70 to 595.98
+lane 1 ``drop_*``                               east        y = 805.98 to 820.26
+lane 2 ``drop_*``                               east        y = 1,282.26 to 1,296.54
+lane 3 ``drop_*``                               east        y = 1,711.50 to 1,725.78
+``reg_*``, ``reg_clk``, ``reg_rst_n``           north       x = 916.32 to 1,087.20
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``  north       x = 1,892.64 to 1,906.08
+==============================================  ==========  ========================================
+
+Signals of the block route on Metal1 to Metal5 only, and TopMetal1 holds
+only the block's supply straps. The abstract nevertheless closes every
+layer from Metal1 to TopMetal1 over the whole die, so the chip routes no
+signal across the block below TopMetal2, and reaches the signal pins from
+outside the die.
+
+4. Clocks and budgets
 =====================
 
+4.1 Port budgets
+----------------
+
 ``clk`` is the 128 MHz core clock and ``reg_clk`` the 50 MHz register-port
-clock, asynchronous to it. The neighbours' interfaces are budgeted on a clock
-insertion delay of at most 3.0 ns inside the block, from the ``clk`` pin to
-every register and SRAM clock pin at the slow corner. The current layout
-misses that figure. Its arrivals at the slow corner run from 2.861 to
-3.683 ns in sign-off's timing (mean 3.083 ns), and the open list of the
-block carries the item. Port budgets count from the mean clock arrival at
-the port registers, as listed below.
+clock, asynchronous to it. Port budgets count from the mean clock arrival at
+the port registers, as listed below. They are the same in both revisions.
 
 =========================  ===========  ===========  =============
 Ports                      Clock        Input (ns)   Output (ns)
@@ -59,7 +103,37 @@ Each input is expected from a driver no weaker than ``sg13g2_buf_4``, and
 each output drives up to 20 fF. ``rst_n`` and ``reg_rst_n`` may be asserted
 at any time and are released inside the block through reset synchronizers.
 
-4. Power
+4.2 Clock insertion delay
+-------------------------
+
+The port registers are clocked one insertion delay after the edge at the
+``clk`` pin, so the neighbours' interfaces see the block's outputs and
+sample its inputs that much later than the chip's clock edge. Both
+neighbours' interfaces are budgeted on an insertion delay of at most
+3.0 ns inside the block, from the ``clk`` pin to every register and SRAM
+clock pin at the slow corner, and that is the figure they may count on.
+The ECO leaves the clock tree as it is, so the figure holds for both
+revisions.
+
+Run 18's layout misses the limit, and the open list of the block carries
+the item. The figures of that layout are listed below. The layout that
+closes the item replaces them, and its timing views then give the
+insertion delay that the chip's clock tree allows for.
+
+=================================================  ==================  ==================
+Figure of run 18's layout (commit 892200a)         Slow corner (ns)    Fast corner (ns)
+=================================================  ==================  ==================
+Arrival at the registers, sign-off's clock check   2.861 to 3.683      not recorded
+Mean arrival at the registers, sign-off run 21     3.083               1.283
+Insertion delay with 5% OCV, flow's clock report   3.011 to 3.880      not reported
+Clock-tree arcs of the hand-off timing views       2.737 to 3.565      1.133 to 1.454
+=================================================  ==================  ==================
+
+The timing views give the insertion delay for an ideal edge at the ``clk``
+pin. ``reg_clk`` reaches its registers in 0.601 to 0.631 ns at the slow
+corner in the same views.
+
+5. Power
 ========
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins
@@ -71,13 +145,23 @@ um in block coordinates, and join each TopMetal1 strap of the same net at
 every crossing. Sign-off feeds the block at exactly those crossings
 (``signoff/hts_top.power.toml``, written by ``scripts/power_sources.py``).
 
-The static drop limit of the requirements, 3% a rail, is the block's share,
-measured from those crossings to every cell and SRAM pin. The chip's
-TopMetal2 network from its bumps to the crossings adds its own drop on top,
-so the chip's budget for that network is its total limit less the 3% that the
-block uses.
+The drops of the block and of the chip's network add, so the static drop
+limit of the specification is shared between them. The block's share is
+3% of the supply on each rail, measured from the crossings to every cell
+and SRAM supply pin. The chip's TopMetal2 network from its bumps to the
+crossings must keep its own drop within the chip's total limit less that
+3%. Sign-off run 21 measured the block's share on run 18's layout at the
+workload's 146.7 mW, as listed below. The ECO revision is measured by its
+own sign-off run, whose ``ir/`` reports are handed over with it.
 
-5. Test
+=========  ==================  ===============  ===========
+Rail       Worst drop (mV)     Share of 1.2 V   Limit
+=========  ==================  ===============  ===========
+``VDD``    1.18                0.098%           3%
+``VSS``    1.57                0.131%           3%
+=========  ==================  ===============  ===========
+
+6. Test
 =======
 
 Scan shift runs at 25 MHz with ``test_mode`` and ``scan_en`` at 1. In test
@@ -87,3 +171,56 @@ flow's stitch step, and a chain whose head is a falling-edge flop delivers
 its pattern one cycle earlier than its flop count (specification section
 7.3). ``scan_out`` carries the last flop of each chain and has no defined
 value in functional use.
+
+The ECO revision's new control flop joins the scan chain that passes the
+control register, so that chain is one flop longer than in the base
+revision. The tester therefore takes the chain lengths and patterns of the
+revision that it tests.
+
+7. Control bit
+==============
+
+Bit 2 of the control register ``CTRL`` (address ``0x000``) differs between
+the revisions, as listed below. Every other register and field is the same
+in both.
+
+=========  ================================================================================
+Revision   ``CTRL`` bit 2
+=========  ================================================================================
+base       reserved, reads 0 and ignores writes; every lane saturates the error that it
+           stores in its line buffer at plus or minus 511 codes
+ECO        when 1, every lane saturates the error that it stores in its line buffer at plus
+           or minus 255 codes in place of plus or minus 511; resets to 0 with the core
+=========  ================================================================================
+
+The ``ID`` register reads the same in both revisions. Firmware tells them
+apart by a write of ``CTRL`` with bit 2 at 1 and a read of ``CTRL``, which
+gives bit 2 at 0 in the base revision and at 1 in the ECO revision, and then
+writes bit 2 as the print mode needs it.
+
+8. ECO revision
+===============
+
+The ECO revision is the base revision's routed layout edited by a script.
+The script places the change cells in free sites with the least
+displacement and routes only the changed nets, and the edit is proved
+equivalent to the RTL with the change applied. The macros, the pins and
+the clock tree are frozen, and the specification allows at most 400 cells
+added or moved. The layout differs from the base revision as listed below.
+
+=========================================  ==============================================================
+Place                                      Change
+=========================================  ==============================================================
+register file                              the new control flop and the read-back of ``CTRL`` bit 2
+control register's clock leaf              one more sink, the new flop, on the leaf that was left with
+                                           room for it
+line-buffer pin channels                   the saturation select to each lane's line buffer and the
+                                           saturators of the stored errors
+scan                                       the chain that passes the control register is one flop longer
+=========================================  ==============================================================
+
+The ECO run's report, handed over in ``eco/`` with the script and the
+equivalence proof, gives the exact counts of cells added and moved and of
+nets routed again. The ECO revision's timing views, SPEF and sign-off
+reports are its own, since the edited nets and the new leaf sink change
+the timing inside the block.

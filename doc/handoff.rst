@@ -1,0 +1,166 @@
+.. ------------------------------------------------------------------
+.. handoff.rst: hand-off views of hts_top and how they are built
+.. ------------------------------------------------------------------
+
+======================
+hts_top hand-off views
+======================
+
+1. Views
+========
+
+``hts_top`` is handed to chip integration in two revisions, the base
+revision and the ECO revision (``integration.rst``, section 2). Each has a
+folder of its own under ``build/handoff/``, and each folder holds the files
+listed below.
+
+=====================================  ============================================================
+File                                   Contents
+=====================================  ============================================================
+``hts_top.gds``                        layout with the kit's cells and SRAMs merged, pin labels
+``hts_top.def``                        routed database, as signed off
+``hts_top.lef``                        abstract: outline, pins, and an obstruction on every layer
+                                       from Metal1 to TopMetal1 over the whole die
+``hts_top.v``                          netlist of the layout, without fill cells
+``hts_top_slow.lib``                   timing view at the slow corner (1.08 V, 125 C), library
+                                       ``hts_top_slow``
+``hts_top_fast.lib``                   timing view at the fast corner (1.32 V, -40 C), library
+                                       ``hts_top_fast``
+``hts_top_slow.spef``                  parasitics of the layout at the slow corner's maximum RC
+``hts_top_fast.spef``                  parasitics of the layout at the fast corner's minimum RC
+``hts_top_func.sdc``                   constraints of the functional mode
+``hts_top_shift.sdc``                  constraints of the scan-shift mode
+``signoff/report.json``                verdict, figures and input checksums of the sign-off run
+``signoff/timing/MODE/CORNER/``        setup, hold, slew, capacitance and fanout reports of each
+                                       mode at the slow, typical and fast corners
+``signoff/ir/``                        static drop of ``VDD`` and ``VSS``, with the voltage at
+                                       every cell and SRAM supply pin
+``eco/``                               ECO revision only: the ECO script, its report and the
+                                       equivalence proof of the edit
+``manifest.tsv``                       size and SHA-256 checksum of every file above
+=====================================  ============================================================
+
+The timing views are models of the functional mode. Each holds the arcs
+from the clock pins to the outputs, the setup and hold checks of the
+inputs, the least period and pulse width of each clock, and the insertion
+delay of each clock tree (``min_clock_tree_path`` and
+``max_clock_tree_path``), which the chip's clock tree must allow for. Each
+view is written in a session that holds its corner alone. The views leave
+the input drivers out, since a driver would be counted into every arc that
+the chip then times again. The timing-model writer leaves out the
+exceptions that name an end point. In these constraints those are the
+bounds of the crossings between ``clk`` and ``reg_clk``, and no port path
+crosses between the clocks.
+
+The SDC files hold each mode's constraints as sign-off reads them, written
+out flat. The clock tree counts as built, ``scan_en`` and ``test_mode`` are
+held by case analysis, and every input has the ``sg13g2_buf_4`` driver that
+sign-off times with. The port budgets count from the mean clock arrival at
+the port registers, each through the register whose arrival lies nearest
+to that mean at the slow corner (``-reference_pin``). The driver lines name
+no library, so either SDC serves at both corners. The netlist, either SPEF
+and either SDC are read back together in a layout session by the checks of
+section 3.
+
+2. Building the views
+=====================
+
+``make handoff`` builds both revisions, and ``make handoff-base`` or
+``make handoff-eco`` one of them. Each revision is handed off from its
+routed layout and from its own sign-off run, as listed below.
+
+=========  ======================  ==================================  ============================
+Revision   Layout                  Sign-off run                        Made by
+=========  ======================  ==================================  ============================
+base       ``build/hts_top/``      ``build/signoff/hts_top/``          ``make signoff``
+ECO        ``build/hts_top_eco/``  ``build/signoff/hts_top_eco/``      the ECO stage and its
+                                                                       sign-off run
+=========  ======================  ==================================  ============================
+
+The layout folder holds ``final.odb``, ``final.def``, ``final.gds`` and
+the SPEF of each corner as ``final_slow.spef`` and ``final_fast.spef``.
+For the ECO revision the make variables ``ECO_SCRIPT``, ``ECO_REPORT`` and
+``ECO_PROOF`` name the script, its report and the equivalence proof, and
+the proof must hold the line ``EQUIV PASS`` (``ECO_PROOF_PASS``).
+
+Every file of a hand-off folder is a make target, so a missing layout file
+or sign-off report stops the hand-off with the name of that file. The
+sign-off run is never started from here, because it takes most of an
+hour. ``make handoff`` builds the base layout through the flow's stages
+wherever its settings or sources have changed since the last build. A
+layout built in another folder and copied to ``build/hts_top/`` is handed
+off as it is with ``make handoff-base -o build/hts_top/final.odb -o
+build/hts_top/final.gds``.
+
+Each view is written in a layout session of its own, on two threads and
+under 2 GB, and the sessions run one at a time.
+
+3. Checks
+=========
+
+The manifest of a revision is written only when every check below passes.
+Otherwise ``make handoff`` fails with a ``FAIL`` line for each check that
+failed and the line ``HANDOFF FAIL``.
+
+===========================  ==================================================================
+Check                        Passes when
+===========================  ==================================================================
+Presence                     every file of the folder exists and is not empty
+Abstract                     one macro ``hts_top`` of class BLOCK, supply pins ``VDD`` (power)
+                             and ``VSS`` (ground)
+GDS                          one top cell ``hts_top`` whose extent is the abstract's outline,
+                             with a label for every signal pin
+DEF                          design ``hts_top`` with the abstract's die, and every pin
+Netlist                      module ``hts_top`` with the abstract's pins and directions
+Timing views                 read by the timer, one cell ``hts_top`` with the abstract's pins
+                             and directions, the corner's nominal voltage, clock pins with
+                             their insertion delay and least period, and no pin with arcs from
+                             two clocks
+Corners apart                the fast view's clock-to-output and least periods are below the
+                             slow view's, and the two SPEF files differ
+View constraints             each view was written from constraints without a driver
+SDC                          both clocks, and ``scan_en`` and ``test_mode`` held at 0 (func)
+                             or 1 (shift)
+Read-back                    netlist, SPEF and SDC read together in one session for each mode
+                             and corner with no warning, and ``check_setup`` finding nothing
+                             but the unread inputs ``reg_wdata[30]`` and ``reg_wdata[31]``
+Sign-off run                 the run's ``report.json`` gives the checksums of this GDS and DEF
+                             among its inputs
+ECO proof                    the proof holds the line ``EQUIV PASS``
+ECO pins and budgets         the ECO revision's outline, every pin's direction, layer and shape,
+                             and every port budget of both modes equal the base revision's
+===========================  ==================================================================
+
+The check prints the sign-off verdict and main figures, the slack that each
+read-back session finds beside the sign-off run's, and the insertion delay
+of both clocks in each timing view. The sign-off verdict itself does not
+stop the hand-off, so that a revision that is not signed off can still be
+handed over from its best routed layout.
+
+4. Hand-off of run 18's layout
+==============================
+
+``make handoff-base`` ran on run 18's routed layout (commit 892200a) and its
+whole sign-off run 21, with the rules of commit 2504ed9. The ECO layout
+was not yet built, so ``make handoff-eco`` ran on a copy of the same base
+files placed as the ECO revision, which tested the rules alone. The sizes
+and figures of the base folder are listed below.
+
+=================================  ============  ==========================================
+Item                               Size          Figures
+=================================  ============  ==========================================
+GDS                                211 MB        217 cells, 345 signal pins labelled
+DEF                                201 MB        2,980.32 x 2,305.80 um
+Abstract                           0.19 MB       345 signal pins
+Netlist                            20.8 MB       fill cells removed
+Timing view, slow                  1.14 MB       ``clk`` insertion 2.737 to 3.565 ns
+Timing view, fast                  1.15 MB       ``clk`` insertion 1.133 to 1.454 ns
+SPEF, slow and fast                337, 315 MB
+SDC, func and shift                0.24 MB each  686 port budgets each
+Sign-off reports                   39 MB         verdict PASS
+Folder                             1.13 GB       45 files
+=================================  ============  ==========================================
+
+The insertion delays are those of the views' clock-tree arcs for an ideal
+edge at the ``clk`` pin. The read-back sessions found setup and hold slack
+within 0.05 ns of the sign-off run at each mode and corner.
