@@ -164,3 +164,8 @@ Folder                             1.13 GB       45 files
 The insertion delays are those of the views' clock-tree arcs for an ideal
 edge at the ``clk`` pin. The read-back sessions found setup and hold slack
 within 0.05 ns of the sign-off run at each mode and corner.
+
+From empty hand-off folders, ``make handoff`` took 3 min 15 s for both
+revisions, about 1 min 40 s each, on two threads, and no session held more
+than 1.37 GB. The two folders, built from the same files, had the same
+checksum for every file, views included.

@@ -19,9 +19,12 @@ handoff_signoff_base := build/signoff/$(top)
 handoff_layout_eco   := build/$(top)_eco
 handoff_signoff_eco  := build/signoff/$(top)_eco
 
+# The final stage writes the DEF and each corner's SPEF beside its database.
+$(results)/final.def $(foreach corner,slow fast,$(results)/final_$(corner).spef): $(results)/final.odb
+
 # The ECO stage leaves its report and the equivalence proof of the edit
 # beside its layout.
-ECO_SCRIPT ?= eco/eco.tcl
+ECO_SCRIPT ?= flow/eco.tcl
 ECO_REPORT ?= $(handoff_layout_eco)/reports/eco.rpt
 ECO_PROOF  ?= $(handoff_layout_eco)/reports/eco_equiv.log
 
