@@ -36,13 +36,29 @@ def read_report(path):
     return found
 
 
+def read_floors(entries):
+    floors = {}
+    for entry in entries:
+        match = re.fullmatch(r"(\w+):(setup|hold)=(-?\d+(?:\.\d+)?)", entry)
+        if not match:
+            raise ValueError(f"cannot read the floor {entry}")
+        floors[(match.group(1), match.group(2))] = float(match.group(3))
+    return floors
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--floor", action="append", default=[], help="STAGE:KIND=NS, the least slack allowed there")
     parser.add_argument("reports", nargs="+", help="STAGE:MODE=REPORT")
     arguments = parser.parse_args()
 
     pending = read_pending(Path(arguments.pending))
+    try:
+        floors = read_floors(arguments.floor)
+    except ValueError as error:
+        print(f"check_slack: {error}")
+        return 1
     failures = 0
     for entry in arguments.reports:
         match = re.fullmatch(r"([\w.]+):(\w+)=(.+)", entry)
@@ -62,15 +78,16 @@ def main():
                 failures += 1
                 continue
             slack = found[kind]
+            floor = floors.get((stage, kind), 0.0)
             key = f"flow_{stage}_{mode}_{kind}"
-            if slack >= 0:
-                state = "met"
+            if slack >= floor:
+                state = "met" if floor == 0 else f"met, at least {floor:+.3f} ns allowed here"
             elif key in pending:
                 state = f"open, listed as {key}"
             else:
-                state = f"negative and not listed as {key}"
+                state = f"under {floor:+.3f} ns and not listed as {key}"
                 failures += 1
-            print(f"{'PASS' if slack >= 0 or key in pending else 'FAIL'}  {stage} {mode} {kind} {slack:+.3f} ns: {state}")
+            print(f"{'PASS' if slack >= floor or key in pending else 'FAIL'}  {stage} {mode} {kind} {slack:+.3f} ns: {state}")
     print(f"check_slack: {failures} failure(s)")
     return 1 if failures else 0
 

@@ -83,7 +83,8 @@ open_step flow_clock make -k build/hts_top/reports/4_cts_clock.rpt build/hts_top
 step early signoff run signoff/hts_top.toml --early build/hts_top/3_3_place.def \
     -j "$threads" --out build/signoff/early
 step floorplan python3 scripts/check_floorplan.py build/hts_top/3_3_place.def
-step slack python3 scripts/check_slack.py \
+# Placed timing may miss by 5% of the period before routing is judged.
+step slack python3 scripts/check_slack.py --floor place:setup=-0.390 \
     place:func=build/hts_top/reports/3_3_place_func.rpt place:shift=build/hts_top/reports/3_3_place_shift.rpt \
     cts:func=build/hts_top/reports/4_cts_func.rpt cts:shift=build/hts_top/reports/4_cts_shift.rpt \
     final:func=build/hts_top/reports/final_func.rpt final:shift=build/hts_top/reports/final_shift.rpt
