@@ -13,7 +13,7 @@ Run 22 is ``signoff run --only rtl -j 3`` on the synthesized netlist of
 commit 65ddd1a (``make synth``), from a configuration outside the
 repository that equals ``signoff/hts_top.toml`` but for ``[files]``. It
 names the synthesized netlist as ``synth`` and, as ``def``, a DEF that
-laypnr wrote of the same netlist in a bare floorplan. The check passed with
+the layout tool wrote of the same netlist in a bare floorplan. The check passed with
 the registers of the ``[[retimed]]`` entry excused, and 425 of 51,891
 compare points rest on random runs::
 
