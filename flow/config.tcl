@@ -175,7 +175,11 @@ namespace eval place {
 # for the flop that the ECO adds.
 namespace eval cts {
     variable gate             sg13g2_slgcp_1
+    variable tree_buffer      sg13g2_buf_16
+    variable inverter         sg13g2_inv_4
+    variable trunk_inset      20.0
     variable gate_buffer      sg13g2_buf_4
+    variable gate_diameter    200.0
     variable cluster_size     8
     variable cluster_diameter 80.0
     variable max_skew         0.30

@@ -67,7 +67,15 @@ proc distance {from to} {
 
 # The tree builder also puts buffers over the SRAM rows, and the legalizer
 # would push those that clock the pin channels out of a fence into the
-# middle band, so the fences end ahead of the tree.
+# middle band, so the fences end ahead of the tree. So do the density
+# limits of the channels and the register file's strip, which the tree
+# stage's legalization took for keep-outs: in run 18 it moved half of the
+# cells out of the register file's strip into the lanes' strips.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 foreach region [$block getRegions] {
     foreach inst [$region getRegionInsts] {
         $region removeInst $inst
@@ -76,18 +84,123 @@ foreach region [$block getRegions] {
 }
 
 # ------------------------------------------------------------------
-# Clock gates
+# Floorplan
 # ------------------------------------------------------------------
 
-# The gate has drive 1 and meets the clock-slew limit only up to about
-# 35 fF, so it drives one buffer, and the tree below hangs on that.
+set core [$block getCoreArea]
+set srams [lmap inst [instances_of $kit::sram] {$inst getBBox}]
+set rows [lsort -integer -unique [lmap bounds $srams {$bounds yMin}]]
+set macro_height [[lindex $srams 0] dy]
+set banks [lsort -integer -unique [lmap bounds $srams {$bounds xMin}]]
+set macro_width [[lindex $srams 0] dx]
+set band_y0 [expr {[lindex $rows 1] + $macro_height}]
+set band_y1 [lindex $rows 2]
+set channel_y [dict create \
+    south [expr {([lindex $rows 0] + $macro_height + [lindex $rows 1]) / 2}] \
+    north [expr {([lindex $rows 2] + $macro_height + [lindex $rows 3]) / 2}]]
+set corridor_x [list [expr {([lindex $banks 0] + $macro_width + [lindex $banks 1]) / 2}] \
+                     [expr {([lindex $banks 1] + $macro_width + [lindex $banks 2]) / 2}]]
+
+# ------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------
+
+# Splits sinks into groups of at most size pins and at most diameter in
+# either direction, halving along the wider side each time.
+proc split_sinks {sinks size diameter} {
+    set count [llength $sinks]
+    set points [lmap iterm $sinks {list $iterm {*}[location $iterm]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $size && ($diameter eq "inf" || max($dx, $dy) <= $diameter * $::dbu)} {
+        return [list $sinks]
+    }
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
+    set points [lsort -integer -index [expr {$dx > $dy ? 1 : 2}] $points]
+    set first_groups [expr {$groups / 2}]
+    set first [expr {($count * $first_groups + $groups / 2) / $groups}]
+    set first [expr {min($first, $first_groups * $size, $count - 1)}]
+    set first [expr {max($first, $count - ($groups - $first_groups) * $size, 1)}]
+    set low [lmap point [lrange $points 0 [expr {$first - 1}]] {lindex $point 0}]
+    set high [lmap point [lrange $points $first end] {lindex $point 0}]
+    concat [split_sinks $low $size $diameter] [split_sinks $high $size $diameter]
+}
+
+proc centre {iterms} {
+    set xs [lmap iterm $iterms {lindex [location $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [location $iterm] 1}]
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# Copies a clock cell once for each cluster of its sinks, each copy at its
+# cluster's centre and on the original's inputs. Returns the copies made.
+proc copy_by_cluster {inst output master} {
+    set groups [split_sinks [loads [[$inst findITerm $output] getNet]] $::cts::cluster_size $::cts::gate_diameter]
+    lassign [centre [lindex $groups 0]] x y
+    $inst swapMaster $master
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set copy [odb::dbInst_create $::block $master [$inst getName]_copy$index]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+            }
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+        set net [odb::dbNet_create $::block [$inst getName]_copy${index}_clock]
+        $net setSigType CLOCK
+        [$copy findITerm $output] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [centre $group] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+    return $index
+}
+
+# Each clock gate and each clock inverter is copied so that every copy
+# clocks one cluster of registers at the leaf level of the tree. A gate at
+# the top of a tree of its own starts that tree from the leaf level of the
+# main one, which made the insertion delay of run 18 about 1.3 ns longer.
+set db [ord::get_db]
+set copies 0
+foreach gate [instances_of $cts::gate] {
+    incr copies [copy_by_cluster $gate GCLK [$gate getMaster]]
+}
 set gates [instances_of $cts::gate]
+puts "clock gates: [llength $gates] after $copies copies"
+
+set clock_net [[$block findBTerm clk] getNet]
+set copies 0
+foreach iterm [loads $clock_net] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+    incr copies [copy_by_cluster $inst Y [$db findMaster $cts::inverter]]
+}
+puts "clock inverters: $copies copies"
+
+# The gate has drive 1 and meets the clock-slew limit only up to about
+# 35 fF, so it drives one buffer beside it, and its cluster hangs on that.
 foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
     insert_buffer -net [$net getName] -buffer_cell $cts::gate_buffer \
         -buffer_name gate_drive -net_name gate_clock
 }
-puts "clock gates: [llength $gates], each given one buffer"
+detailed_placement
+
+# The copies load each enable and each scan enable many times over.
+estimate_parasitics -placement
+repair_design
 
 # ------------------------------------------------------------------
 # SRAM clock pins
@@ -104,25 +217,202 @@ foreach sram [instances_of $kit::sram] {
 }
 
 # ------------------------------------------------------------------
-# Trees
+# Trunk and H-tree
 # ------------------------------------------------------------------
 
-# The tree uses no inverters, so every leaf keeps the phase of its source.
+# Buffers of the upper tree by name: place in microns and parent.
+set um [expr {double($dbu)}]
+set core_x0 [expr {[$core xMin] / $um}]
+set core_x1 [expr {[$core xMax] / $um}]
+set core_y1 [expr {[$core yMax] / $um}]
+set band_bottom [expr {$band_y0 / $um}]
+set band_top [expr {$band_y1 / $um}]
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set centre_y [expr {($band_bottom + $band_top) / 2}]
+set trunk_x [expr {[lindex $corridor_x 1] / $um}]
+
+# A buffer of the upper tree costs about 0.17 ns at the slow corner, and
+# a millimetre of its wire on Metal4 or Metal5 about 0.05 ns, so the upper
+# tree has few levels and long wires. One buffer at the clock pin drives
+# the trunk down corridor B to the band's top and on to its centre.
+set nodes [dict create]
+dict set nodes trunk [list $trunk_x [expr {$core_y1 - $cts::trunk_inset}] {}]
+dict set nodes h [list $centre_x $centre_y trunk]
+
+# The H-tree over the band halves it across x and y at once at each level,
+# so that each node drives four children at equal distance.
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$band_top - $band_bottom}]
+set level_nodes [list h]
+foreach level {1 2} {
+    set width [expr {$width / 2}]
+    set height [expr {$height / 2}]
+    set next {}
+    foreach parent $level_nodes {
+        lassign [dict get $nodes $parent] x y
+        foreach column {0 1} {
+            foreach row {0 1} {
+                set name $parent$column$row
+                dict set nodes $name [list [expr {$x + ($column - 0.5) * $width}] [expr {$y + ($row - 0.5) * $height}] $parent]
+                lappend next $name
+            }
+        }
+    }
+    if {$level == 1} {
+        set quadrants $next
+    }
+    set level_nodes $next
+}
+set band_taps $level_nodes
+set tap_width $width
+set tap_height $height
+
+# The pin channels are reached through the corridors only. Each quadrant
+# node also drives the two taps of the channel on its side, each at the
+# middle of a quarter of the channel.
+set channel_taps [dict create south {} north {}]
+set quarter [expr {($core_x1 - $core_x0) / 4}]
+foreach quadrant $quadrants {
+    lassign [dict get $nodes $quadrant] x y
+    set band [expr {$y < $centre_y ? "south" : "north"}]
+    set side [expr {$x < $centre_x ? 0 : 1}]
+    set y [expr {[dict get $channel_y $band] / $um}]
+    foreach column [expr {$side ? {2 3} : {0 1}}] {
+        set name ${band}$column
+        dict set nodes $name [list [expr {$core_x0 + ($column + 0.5) * $quarter}] $y $quadrant]
+        dict lappend channel_taps $band $name
+    }
+}
+
+set tree_master [[ord::get_db] findMaster $cts::tree_buffer]
+set tree_nets {}
+dict for {name node} $nodes {
+    lassign $node x y parent
+    set inst [odb::dbInst_create $block $tree_master clock_$name]
+    set net [odb::dbNet_create $block clock_$name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    lappend tree_nets $net
+    set x [expr {round($x * $dbu - [$tree_master getWidth] / 2)}]
+    set y [expr {round($y * $dbu - [$tree_master getHeight] / 2)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+dict for {name node} $nodes {
+    set parent [lindex $node 2]
+    set input [[$block findInst clock_$name] findITerm A]
+    if {$parent eq ""} {
+        set root_input $input
+    } else {
+        $input connect [$block findNet clock_$parent]
+    }
+}
+
+# Every sink of the core clock moves to the tap of its part of the core:
+# one of the band's tiles, or a quarter of the channel below or above it.
+set clock_net [[$block findBTerm clk] getNet]
+set sinks [loads $clock_net]
+$root_input connect $clock_net
+set tap_counts [dict create]
+foreach iterm $sinks {
+    lassign [location $iterm] x y
+    set x [expr {$x / $um}]
+    set y [expr {$y / $um}]
+    if {$y < $band_bottom || $y > $band_top} {
+        set band [expr {$y < $band_bottom ? "south" : "north"}]
+        set column [expr {min(3, max(0, int(($x - $core_x0) / $quarter)))}]
+        foreach tap [dict get $channel_taps $band] {
+            if {[string index $tap end] == $column} break
+        }
+    } else {
+        set best {}
+        foreach tap $band_taps {
+            lassign [dict get $nodes $tap] tap_x tap_y
+            if {abs($x - $tap_x) <= $tap_width / 2 + 1 && abs($y - $tap_y) <= $tap_height / 2 + 1} {
+                set best $tap
+                break
+            }
+        }
+        set tap $best
+    }
+    if {$tap eq ""} {
+        error "cts: no tap covers [[$iterm getInst] getName] at $x $y"
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet clock_$tap]
+    dict incr tap_counts $tap
+}
+set tap_nets {}
+foreach tap [concat $band_taps [dict get $channel_taps south] [dict get $channel_taps north]] {
+    if {![dict exists $tap_counts $tap]} {
+        error "cts: tap $tap has no sinks"
+    }
+    puts [format "tap %-12s %5d sinks at %.0f %.0f" $tap [dict get $tap_counts $tap] {*}[lrange [dict get $nodes $tap] 0 1]]
+    lappend tap_nets clock_$tap
+}
+detailed_placement
+foreach name [dict keys $nodes] {
+    [$block findInst clock_$name] setPlacementStatus FIRM
+}
+
+# The upper tree's nets take a rule of twice the width and spacing, and the
+# upper layers where the layout tool can hold them there.
+set layers [string map {- :} $layout::clock_layers]
+create_ndr -name clock_trunk -width [list $layers *2] -spacing [list $layers *2]
+foreach net $tree_nets {
+    if {[lsearch -exact $tap_nets [$net getName]] >= 0} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+hook::call clock_trunk_layers [lmap net $tree_nets {$net getName}]
+
+# ------------------------------------------------------------------
+# Leaf trees
+# ------------------------------------------------------------------
+
+# The builder makes the trees below the taps alone, and that of the
+# register port's clock. The tree uses no inverters, so every leaf keeps
+# the phase of its source.
+set reg_clock_net [[$block findBTerm reg_clk] getNet]
 clock_tree_synthesis \
+    -clk_nets                     [concat $tap_nets [$reg_clock_net getName]] \
     -sink_clustering_size         $cts::cluster_size \
     -sink_clustering_max_diameter $cts::cluster_diameter \
     -max_skew                     $cts::max_skew \
     -no_inverters
 
-# The tree builder copies gates and their buffers where the sinks lie far
-# apart. A gate left driving several cells gets one buffer ahead of them.
-set gates [instances_of $cts::gate]
-foreach gate $gates {
-    set net [[$gate findITerm GCLK] getNet]
-    if {[llength [loads $net]] > 1} {
-        insert_buffer -net [$net getName] -buffer_cell $cts::gate_buffer \
-            -buffer_name gate_drive -net_name gate_clock
+# The builder gives the net of a tap as many branches as it likes. Where
+# it gave more than the library's fanout limit of 8, the net's buffer is
+# copied, each copy on the same input and driving the nearest branches,
+# and so on up the tree where the input net then drives too many.
+proc limit_fanout {net} {
+    set branches [loads $net]
+    if {[llength $branches] <= $::cts::cluster_size} return
+    set buffer [[driver $net] getInst]
+    if {![is_buffer $buffer]} {
+        error "cts: [$net getName] drives [llength $branches] cells from [$buffer getName]"
     }
+    set input [[$buffer findITerm A] getNet]
+    set groups [split_sinks $branches $::cts::cluster_size inf]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set copy [odb::dbInst_create $::block [$buffer getMaster] [$buffer getName]_copy$index]
+        [$copy findITerm A] connect $input
+        set copy_net [odb::dbNet_create $::block [$net getName]_copy$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm X] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[centre $group]
+        $copy setPlacementStatus PLACED
+    }
+    puts "[$net getName]: [llength $branches] branches, [$buffer getName] copied $index times"
+    limit_fanout $input
+}
+foreach tap $tap_nets {
+    limit_fanout [$block findNet $tap]
 }
 
 # Where the tree builder left a small clock without a tree, one buffer
