@@ -36,3 +36,13 @@ proc hook::routed_repair {rules markers} {
         -route_args   [list -bottom_routing_layer $bottom -top_routing_layer $top \
                             -or_seed $::flow::seed -output_drc $markers]
 }
+
+# ------------------------------------------------------------------
+# Clock trunk layers
+# ------------------------------------------------------------------
+
+# The trunk and H-tree keep to Metal4 and Metal5, the thickest signal
+# layers, in both routers.
+proc hook::clock_trunk_layers {nets} {
+    set_net_routing -layers Metal4-Metal5 $nets
+}
