@@ -666,15 +666,84 @@ variation and uncertainty, must be within 5% of the period (no worse than
 10.1 Clock tree
 ---------------
 
-The core clock enters on the north edge over corridor B. A trunk carries it
-to the centre of the core, an H-tree to four quadrant taps, then leaf
-clusters of at most eight sinks, which is the fanout limit of the library.
+The core clock has about 16,000 sinks, and 95% of them sit behind 291 clock
+gates of synthesis. The tree is built in three parts. A trunk and an H-tree
+of ``sg13g2_buf_16`` are placed by the flow at fixed points derived from the
+floorplan. The tree builder makes only the trees below the 24 taps. Every
+clock gate, and the inverter of the falling-edge flops, is copied once for
+each cluster of at most eight of its sinks within 200 um, and each copy
+stands beside its cluster, so the gates sit at the leaf level of the tree. A
+gate at the top of a tree of its own starts that tree from the leaf level of
+the main tree, which made the insertion delay of run 18 about 1.3 ns too long.
+
+The upper tree is listed below in core coordinates. The core is
+2,940 um wide and the middle band runs from y = 535 um to y = 1,725 um.
+
+======================  =====  ==============================================
+Node                    Count  Place
+======================  =====  ==============================================
+Trunk buffer            1      corridor B, 20 um below the core's north edge
+Centre                  1      centre of the middle band (1,470, 1,130)
+Quadrant nodes          4      centres of the band's quadrants, 735 um and
+                               298 um from the centre
+Band taps               16     centres of the band's 16 tiles of 735 x 298 um
+Channel taps            8      centres of the four quarters of each pin channel
+======================  =====  ==============================================
+
+The trunk buffer at the clock pin drives the trunk down corridor B to the
+band's top and on to the centre. The centre drives the four quadrant nodes,
+and each quadrant node drives the four band taps of its quadrant and the two
+taps of the pin channel on its side, which the wire reaches through the
+corridor beside it, because nothing crosses a macro row vertically outside
+the corridors and the ends. Each sink goes to the tap of its tile or of its
+channel quarter. The wires of the upper tree have twice the width and
+spacing of the layer and keep to Metal4 and Metal5. Where the builder gives a
+tap more than eight branches, the tap buffer is copied, so every clock net
+keeps to the library's fanout limit of 8.
+
+The delay of each level at the slow corner is derived below, with 5% of
+on-chip variation, the wire values of the layers (Metal4 0.63 ohm and
+0.19 fF a micron, Metal5 0.68 ohm and 0.10 fF a micron) and the LEF's 20 ohm
+a cut. A buffer of the upper tree costs about 0.17 ns and its input slew
+adds to that, so the tree has few levels and long wires. The figures are
+those of the placed tree of run 26 with estimated wires, and the last row
+gives run 27 after extraction.
+
+=====================================  =========================  ==========
+Level                                  Wire                       ns
+=====================================  =========================  ==========
+Clock pin to the trunk buffer          90 um, Metal2 and Metal3   0.06
+Trunk buffer to the centre             1,600 um, Metal4, Metal5   0.38
+Centre to a quadrant node              1,030 um, Metal5, Metal4   0.45
+Quadrant node to a tap                 520 um band, 0.9 to        0.36 to
+                                       1.4 mm channel             0.58
+Tap buffer                             to the builder's tree      0.22 to
+                                                                  0.31
+Builder's tree, two to four levels     clusters of at most 8      0.45 to
+                                                                  0.65
+Clock gate copy (``sg13g2_slgcp_1``)   one buffer beside it       0.17
+Gate buffer (``sg13g2_buf_4``)         at most 8 sinks, 200 um    0.15 to
+                                                                  0.19
+Sum, placed (run 26)                                              2.14 to
+                                                                  2.57
+Planned                                                           2.5
+Limit, specification 9                                            3.0
+=====================================  =========================  ==========
+
 ``sg13g2_slgcp_1`` has drive 1 and passes the 150 ps clock-slew limit only up
-to about 35 fF, so every clock gate drives one clock buffer and its sinks
-hang on that buffer. The twelve SRAM clock pins hang on the same register
-tree, and the insertion delay at every sink, SRAM pins included, stays within
-3.0 ns at the slow corner. The control register's leaf is buffer-driven and
-keeps room for one more sink.
+to about 35 fF, so every gate copy drives one ``sg13g2_buf_4`` beside it, and
+its cluster hangs on that buffer. The enables and scan enables of the copies
+are buffered like any other net. The enable of a gate copy is timed to the
+copy's own clock pin, which the clock reaches about 0.3 ns before the
+registers that the copy clocks.
+
+The twelve SRAM clock pins leave the net before the builder runs. Each then
+gets a ``sg13g2_buf_8`` beside its pin, driven from a net one level above the
+register leaves of its channel, so that the SRAM is clocked as the registers
+beside its pins are. The control register's leaf is buffer-driven and keeps
+room for one more sink. The insertion delay at every sink, SRAM pins
+included, stays within 3.0 ns at the slow corner, with about 2.8 ns aimed at
+in the flow's report after extraction, so that sign-off keeps margin.
 
 10.2 Power grid
 ---------------
