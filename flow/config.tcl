@@ -177,7 +177,8 @@ namespace eval cts {
     variable gate             sg13g2_slgcp_1
     variable tree_buffer      sg13g2_buf_16
     variable inverter         sg13g2_inv_4
-    variable trunk_inset      20.0
+    variable balance_samples  40
+    variable delay_step       0.17
     variable gate_buffer      sg13g2_buf_4
     variable gate_diameter    200.0
     variable cluster_size     8

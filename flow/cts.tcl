@@ -233,11 +233,12 @@ set trunk_x [expr {[lindex $corridor_x 1] / $um}]
 
 # A buffer of the upper tree costs about 0.17 ns at the slow corner, and
 # a millimetre of its wire on Metal4 or Metal5 about 0.05 ns, so the upper
-# tree has few levels and long wires. One buffer at the clock pin drives
-# the trunk down corridor B to the band's top and on to its centre.
+# tree has few levels and long wires. The trunk starts in the north pin
+# channel below the clock pin, since the corridor of the row above holds
+# line-buffer cells alone, and runs down corridor B to the band's centre.
+set trunk [list $trunk_x [expr {[dict get $channel_y north] / $um}]]
 set nodes [dict create]
-dict set nodes trunk [list $trunk_x [expr {$core_y1 - $cts::trunk_inset}] {}]
-dict set nodes h [list $centre_x $centre_y trunk]
+dict set nodes h [list $centre_x $centre_y {}]
 
 # The H-tree over the band halves it across x and y at once at each level,
 # so that each node drives four children at equal distance.
@@ -284,10 +285,19 @@ foreach quadrant $quadrants {
     }
 }
 
+# Each wire of the upper tree has a buffer of its own at its start, so a
+# node holds one buffer for each branch below it, all on the node's input.
+# The trunk's buffer stands at its start below the clock pin, and each tap
+# net runs from its quadrant node to the tree that the builder makes.
 set tree_master [[ord::get_db] findMaster $cts::tree_buffer]
 set tree_nets {}
 dict for {name node} $nodes {
-    lassign $node x y parent
+    set parent [lindex $node 2]
+    if {$parent eq ""} {
+        lassign $trunk x y
+    } else {
+        lassign [dict get $nodes $parent] x y
+    }
     set inst [odb::dbInst_create $block $tree_master clock_$name]
     set net [odb::dbNet_create $block clock_$name]
     $net setSigType CLOCK
@@ -360,7 +370,6 @@ foreach name [dict keys $nodes] {
 set layers [string map {- :} $layout::clock_layers]
 create_ndr -name clock_trunk -width [list $layers *2] -spacing [list $layers *2]
 foreach net $tree_nets {
-    if {[lsearch -exact $tap_nets [$net getName]] >= 0} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 hook::call clock_trunk_layers [lmap net $tree_nets {$net getName}]
@@ -413,6 +422,77 @@ proc limit_fanout {net} {
 }
 foreach tap $tap_nets {
     limit_fanout [$block findNet $tap]
+}
+
+# The builder's trees differ by up to three levels from tap to tap. A tap
+# whose registers are clocked earlier than those of the latest tap by a
+# buffer's delay or more gets that many buffers at the start of its net.
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output ""
+            foreach {pattern pin} [list sg13g2_buf_* X sg13g2_inv_* Y $::cts::gate GCLK] {
+                if {[string match $pattern $master]} {
+                    set output $pin
+                }
+            }
+            if {$output eq ""} {
+                lappend sinks $iterm
+            } else {
+                lappend nets [[$inst findITerm $output] getNet]
+            }
+        }
+    }
+    return $sinks
+}
+
+# late arrival of the clock edge at a sink, less the edge's time
+proc insertion {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+    foreach line [split $text \n] {
+        if {![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+)} $line -> clock edge early late]} continue
+        if {$late eq "---"} continue
+        set waveform [[lindex [get_clocks $clock] 0] waveform]
+        return [expr {$late - [sta::time_sta_ui [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]]}]
+    }
+    error "cts: no clock arrival at [get_full_name $pin]"
+}
+
+proc mean_arrival {sinks} {
+    set step [expr {max(1, [llength $sinks] / $::cts::balance_samples)}]
+    set total 0.0
+    set count 0
+    for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+        set total [expr {$total + [insertion [lindex $sinks $index]]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+estimate_parasitics -placement
+set tap_drivers {}
+foreach quadrant $quadrants {
+    foreach iterm [loads [$block findNet clock_$quadrant]] {
+        lappend tap_drivers [[$iterm getInst] findITerm X]
+    }
+}
+set arrivals {}
+foreach output $tap_drivers {
+    dict set arrivals [[$output getNet] getName] [mean_arrival [clock_sinks [$output getNet]]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+dict for {name arrival} $arrivals {
+    set count [expr {int(($latest - $arrival) / $cts::delay_step + 0.5)}]
+    puts [format "tap net %-22s mean arrival %.3f ns, %d buffers ahead" $name $arrival $count]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -net $name -buffer_cell $cts::tree_buffer -buffer_name tap_delay -net_name tap_delay
+    }
 }
 
 # Where the tree builder left a small clock without a tree, one buffer

@@ -33,6 +33,10 @@ set failures 0
 set slew_limit 0.150
 set fanout_limit 8
 
+# The tree's own buffers take their inputs at up to 200 ps, so that each
+# keeps near the delay of the derivation in specification 10.1.
+set tree_slew_limit 0.200
+
 proc fail {text} {
     puts "FAIL  $text"
     incr ::failures
@@ -179,13 +183,15 @@ puts [format "clock gates %d, worst clock-pin slew below a gate %.1f ps at the t
 # ------------------------------------------------------------------
 
 # Clock nets from the clock ports through buffers, inverters and gates, and
-# the slew at every register, macro and clock-gate clock pin on them.
+# the slew at every register, macro and clock-gate clock pin on them, and
+# at the inputs of the tree's own buffers and inverters.
 set clock_nets {}
 set nets {}
 foreach clock [all_clocks] {
     lappend nets [[$block findBTerm [get_name $clock]] getNet]
 }
 set worst_slew 0
+set worst_tree_slew 0
 while {[llength $nets]} {
     set nets [lassign $nets net]
     if {[dict exists $clock_nets [$net getName]]} continue
@@ -195,6 +201,11 @@ while {[llength $nets]} {
         set next [passes $inst]
         if {$next ne "NULL"} {
             lappend nets $next
+            set slew [slew [get_pins [pin_name $iterm]]]
+            set worst_tree_slew [expr {max($worst_tree_slew, $slew)}]
+            if {$slew > $tree_slew_limit} {
+                fail [format "%s: tree slew %.1f ps over %.1f ps" [pin_name $iterm] [expr {$slew * 1000}] [expr {$tree_slew_limit * 1000}]]
+            }
             continue
         }
         if {[[$inst getMaster] getName] eq $cts::gate} {
@@ -211,8 +222,8 @@ while {[llength $nets]} {
         fail "clock net [$net getName] drives $fanout pins, over $fanout_limit"
     }
 }
-puts [format "clock nets %d, worst clock-pin slew %.1f ps against %.1f ps at the typical corner" \
-    [dict size $clock_nets] [expr {$worst_slew * 1000}] [expr {$slew_limit * 1000}]]
+puts [format "clock nets %d, worst clock-pin slew %.1f ps against %.1f ps, worst slew into the tree's buffers %.1f ps against %.1f ps, at the typical corner" \
+    [dict size $clock_nets] [expr {$worst_slew * 1000}] [expr {$slew_limit * 1000}] [expr {$worst_tree_slew * 1000}] [expr {$tree_slew_limit * 1000}]]
 
 # ------------------------------------------------------------------
 # Spare place on the control register's leaf
