@@ -17,6 +17,12 @@ namespace eval hook {}
 # free. The core has room, so 1% of the period is worth 10% of area.
 proc hook::settings {} {
     set_opt_config -area_per_period 10
+
+    # Repair buffers nets ahead of reset pins against crosstalk, which no
+    # limit of the specification asks for. In run 31 that strung 69
+    # buffers in a row on the core reset's tree, and its recovery at the
+    # falling-edge line-buffer flops missed by 0.99 ns.
+    set_signoff_parts -noise_cures 0
 }
 
 # ------------------------------------------------------------------
