@@ -17,6 +17,12 @@ namespace eval hook {}
 # free. The core has room, so 1% of the period is worth 10% of area.
 proc hook::settings {} {
     set_opt_config -area_per_period 10
+
+    # Repair buffers nets ahead of reset pins against crosstalk, which no
+    # limit of the specification asks for. In run 31 that strung 69
+    # buffers in a row on the core reset's tree, and its recovery at the
+    # falling-edge line-buffer flops missed by 0.99 ns.
+    set_signoff_parts -noise_cures 0
 }
 
 # ------------------------------------------------------------------
@@ -35,4 +41,14 @@ proc hook::routed_repair {rules markers} {
         -extract_args [list -ext_model_file $rules] \
         -route_args   [list -bottom_routing_layer $bottom -top_routing_layer $top \
                             -or_seed $::flow::seed -output_drc $markers]
+}
+
+# ------------------------------------------------------------------
+# Clock trunk layers
+# ------------------------------------------------------------------
+
+# The trunk and H-tree keep to Metal4 and Metal5, the thickest signal
+# layers, in both routers.
+proc hook::clock_trunk_layers {nets} {
+    set_net_routing -layers Metal4-Metal5 $nets
 }
