@@ -254,11 +254,28 @@ $(eval $(call hold_paths,after,$(results)/final.odb,$(results)/final_fast.spef))
 # Sign-off
 # ------------------------------------------------------------------
 
-# every stage from a clean build, then the sign-off command on the result
+# Every stage from a clean build, the project's own checks on the result,
+# then the sign-off command. SIGNOFF_ARGS takes its options (--record,
+# -j N). A failing check stops the run, and so does a failing sign-off.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds
-	signoff run signoff/$(top).toml
+	$(MAKE) place cts final gds
+	$(MAKE) project-checks
+	signoff run signoff/$(top).toml $(SIGNOFF_ARGS)
+
+# the checks that sign-off does not make, on the routed layout
+.PHONY: project-checks
+project-checks:
+	python3 scripts/check_floorplan.py $(results)/3_3_place.def
+	python3 scripts/check_slack.py --floor place:setup=-0.390 \
+	    place:func=$(results)/reports/3_3_place_func.rpt place:shift=$(results)/reports/3_3_place_shift.rpt \
+	    cts:func=$(results)/reports/4_cts_func.rpt cts:shift=$(results)/reports/4_cts_shift.rpt \
+	    final:func=$(results)/reports/final_func.rpt final:shift=$(results)/reports/final_shift.rpt
+	$(MAKE) scan-sim SCAN_LAYOUT=$(results)/final.odb
+	$(MAKE) xcheck
+	$(MAKE) power-sources
+	$(MAKE) equiv EQUIV_LAYOUT=$(results)/final.odb
 
 check-floorplan: $(results)/3_3_place.odb
 	python3 scripts/check_floorplan.py $(results)/3_3_place.def
