@@ -34,8 +34,12 @@ set slew_limit 0.150
 set fanout_limit 8
 
 # The tree's own buffers take their inputs at up to 200 ps, so that each
-# keeps near the delay of the derivation in specification 10.1.
+# keeps near the delay of the derivation in specification 10.1. Placement
+# estimates give the upper tree's wires the layer's own width, not the
+# doubled width they are routed at, and read twice the slew there, so the
+# limit holds on extracted wires alone.
 set tree_slew_limit 0.200
+set tree_slew_judged [expr {$::env(CLOCK_PARASITICS) eq "extracted"}]
 
 proc fail {text} {
     puts "FAIL  $text"
@@ -203,7 +207,7 @@ while {[llength $nets]} {
             lappend nets $next
             set slew [slew [get_pins [pin_name $iterm]]]
             set worst_tree_slew [expr {max($worst_tree_slew, $slew)}]
-            if {$slew > $tree_slew_limit} {
+            if {$tree_slew_judged && $slew > $tree_slew_limit} {
                 fail [format "%s: tree slew %.1f ps over %.1f ps" [pin_name $iterm] [expr {$slew * 1000}] [expr {$tree_slew_limit * 1000}]]
             }
             continue
@@ -222,8 +226,9 @@ while {[llength $nets]} {
         fail "clock net [$net getName] drives $fanout pins, over $fanout_limit"
     }
 }
-puts [format "clock nets %d, worst clock-pin slew %.1f ps against %.1f ps, worst slew into the tree's buffers %.1f ps against %.1f ps, at the typical corner" \
-    [dict size $clock_nets] [expr {$worst_slew * 1000}] [expr {$slew_limit * 1000}] [expr {$worst_tree_slew * 1000}] [expr {$tree_slew_limit * 1000}]]
+puts [format "clock nets %d, worst clock-pin slew %.1f ps against %.1f ps, worst slew into the tree's buffers %.1f ps against %s, at the typical corner" \
+    [dict size $clock_nets] [expr {$worst_slew * 1000}] [expr {$slew_limit * 1000}] [expr {$worst_tree_slew * 1000}] \
+    [expr {$tree_slew_judged ? [format "%.1f ps" [expr {$tree_slew_limit * 1000}]] : "no limit on estimates"}]]
 
 # ------------------------------------------------------------------
 # Spare place on the control register's leaf
