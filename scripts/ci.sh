@@ -79,7 +79,7 @@ stages="build/hts_top/4_cts.odb build/hts_top/reports/4_cts_func.rpt build/hts_t
         build/hts_top/5_3_repair.odb build/hts_top/reports/5_3_markers.rpt
         build/hts_top/final.odb build/hts_top/reports/final_func.rpt build/hts_top/reports/final_shift.rpt"
 step flow make place $stages
-open_step flow_clock make -k build/hts_top/reports/4_cts_clock.rpt build/hts_top/reports/final_clock.rpt
+step flow_clock make -k build/hts_top/reports/4_cts_clock.rpt build/hts_top/reports/final_clock.rpt
 step early signoff run signoff/hts_top.toml --early build/hts_top/3_3_place.def \
     -j "$threads" --out build/signoff/early
 step floorplan python3 scripts/check_floorplan.py build/hts_top/3_3_place.def
