@@ -142,6 +142,51 @@ reason for none, and the test or run that covers it.
      - medium
      - The zero select follows the pair number of the pixel.
      - Bench run ``backpressure`` against the model over two pairs.
+   * - CR-1
+     - One buffer at each node of the upper clock tree drives four to six
+       wires of about 1 mm, so the quadrant nodes' inputs see 0.23 ns of
+       slew at the typical corner and the taps 0.24 ns.
+     - high
+     - Each wire of the upper tree has a buffer of its own (specification
+       10.1). The 150 ps limit holds at clock pins. The tree's own inputs
+       are held to 200 ps and reach 187 ps at the quadrant wires' far ends.
+     - Clock report of run 34: 126.7 ps at clock pins, 186.6 ps into the
+       tree's buffers.
+   * - CR-2
+     - A copy of a gate and its buffer for each cluster costs 0.086 mm2,
+       over the 0.07 mm2 that section 8.1 allows for the tree and repair.
+     - medium
+     - Copies take clusters within 200 um, not 80, which took the gates of
+       run 28 from 4,076 to 2,964. Section 8.1 states the area as built.
+     - Run 34: 2.40 mm2 of routed cells, 63% of the core.
+   * - CR-3
+     - The 24 trees below the taps are built apart and differ by up to
+       0.43 ns, over the 0.15 ns of section 9, and a loop region spans two
+       band taps.
+     - medium
+     - Taps clocked early by a buffer's delay or more get that many buffers
+       at their start. Section 9 states the skew as built.
+     - Run 34: sinks within 0.36 ns, routed setup +0.31 ns and hold
+       +0.04 ns.
+   * - CR-4
+     - The delay table's rows do not add up to its sum, and the extracted
+       figure it announces is missing.
+     - low
+     - The table gives the levels of one routed path and the range over
+       all sinks.
+     - Run 34, specification 10.1.
+   * - CR-5
+     - Copies of tap buffers have no bound, and a quadrant node can then
+       drive over eight pins.
+     - low
+     - Copies go up the tree until every net drives at most eight pins.
+     - Clock report fanout check, runs 30 to 34.
+   * - CR-6
+     - The trunk buffer stands in the outer row's corridor, which holds
+       line-buffer cells alone.
+     - low
+     - The trunk starts in the north pin channel.
+     - Run 34.
 
 2. Coverage of the findings
 ===========================
@@ -154,3 +199,7 @@ scan shift simulation passes on the routed netlist. The gate simulation of
 DR-7 passed in sign-off's ``gatesim`` check on the synthesized and the
 routed netlist of run 10, from random and all-ones starts (run 15). Sign-off
 ``clocks`` of DR-11 has run on the base revision alone.
+
+The findings CR-1 to CR-6 come from a reading of the first form of the
+clock tree (run 28) against the requirements and the plan, and the present
+form of specification 10.1 holds their fixes.

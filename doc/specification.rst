@@ -444,6 +444,12 @@ Die                                   2,980 x 2,302   core plus a 20 um margin, 
 Largest core within 7 mm2             2,977 x 2,281   at most 2.41 mm2 of placed cells at 62%
 ====================================  ==============  ==================================
 
+Snapped to whole rows and sites, the core is 2,940.00 x 2,260.44 um and the
+die 2,980.32 x 2,305.80 um (6,872,022 um2), which the locked limits hold as
+the outline. The clock gates copied to the leaf level (section 10.1) bring
+the routed cells of run 34 to 2.40 mm2, 63% of the core with the SRAMs, for
+2.35 mm2 in run 18.
+
 8.2 Macro rows
 --------------
 
@@ -653,12 +659,17 @@ Pixel input pin to register                7.81 - 3.1 - 0.25 ns, less setup and 
 Register to drop-code pin                  7.81 - 3.5 - 0.25 ns, less clock-to-output, about 3.6 ns
 Register port                              20 - 9 - 0.25 ns each way on ``reg_clk``
 Table read and line-buffer transport       one registered stage a read, or a hop of up to 900 um
-Clock insertion delay                      at most 3.0 ns at the slow corner, 2.5 ns planned
+Clock insertion delay                      at most 3.0 ns at the slow corner, 2.2 ns as built
 =========================================  ==========================================
 
 Placed timing at the slow corner, with scan flops, clock gates, on-chip
 variation and uncertainty, must be within 5% of the period (no worse than
 -0.39 ns) before routing is judged.
+
+The clock tree of section 10.1 spreads the insertion delay of its sinks over
+0.36 ns in run 34, more than the 0.15 ns above. Registers joined by a path
+see part of that spread, and the logic budget takes the rest. The routed
+layout of run 34 keeps +0.31 ns of setup slack at the slow corner.
 
 10. Clock tree, scan and power grid
 ===================================
@@ -668,7 +679,7 @@ variation and uncertainty, must be within 5% of the period (no worse than
 
 The core clock has about 16,000 sinks, and 95% of them sit behind 291 clock
 gates of synthesis. The tree is built in three parts. A trunk and an H-tree
-of ``sg13g2_buf_16`` are placed by the flow at fixed points derived from the
+of ``sg13g2_buf_16`` are placed by the flow at points derived from the
 floorplan. The tree builder makes only the trees below the 24 taps. Every
 clock gate, and the inverter of the falling-edge flops, is copied once for
 each cluster of at most eight of its sinks within 200 um, and each copy
@@ -676,13 +687,14 @@ stands beside its cluster, so the gates sit at the leaf level of the tree. A
 gate at the top of a tree of its own starts that tree from the leaf level of
 the main tree, which made the insertion delay of run 18 about 1.3 ns too long.
 
-The upper tree is listed below in core coordinates. The core is
-2,940 um wide and the middle band runs from y = 535 um to y = 1,725 um.
+The nodes of the upper tree are listed below in core coordinates. The core
+is 2,940 um wide and the middle band runs from y = 535 um to y = 1,725 um.
 
 ======================  =====  ==============================================
 Node                    Count  Place
 ======================  =====  ==============================================
-Trunk buffer            1      corridor B, 20 um below the core's north edge
+Trunk start             1      north pin channel, below the clock pin in
+                               corridor B
 Centre                  1      centre of the middle band (1,470, 1,130)
 Quadrant nodes          4      centres of the band's quadrants, 735 um and
                                298 um from the centre
@@ -690,60 +702,67 @@ Band taps               16     centres of the band's 16 tiles of 735 x 298 um
 Channel taps            8      centres of the four quarters of each pin channel
 ======================  =====  ==============================================
 
-The trunk buffer at the clock pin drives the trunk down corridor B to the
-band's top and on to the centre. The centre drives the four quadrant nodes,
-and each quadrant node drives the four band taps of its quadrant and the two
-taps of the pin channel on its side, which the wire reaches through the
-corridor beside it, because nothing crosses a macro row vertically outside
-the corridors and the ends. Each sink goes to the tap of its tile or of its
-channel quarter. The wires of the upper tree have twice the width and
-spacing of the layer and keep to Metal4 and Metal5. Where the builder gives a
-tap more than eight branches, the tap buffer is copied, so every clock net
-keeps to the library's fanout limit of 8.
+Each wire of the upper tree has a buffer of its own at its start, so a node
+holds one buffer for each branch below it. The trunk buffer in the north
+channel drives the trunk down corridor B to the centre. The centre holds the
+four buffers of the quadrant wires, and each quadrant node the buffers of its
+four band taps and of the two taps of the pin channel on its side, whose
+wires run through the corridor beside it, because nothing crosses a macro
+row vertically outside the corridors and the ends. Each sink goes to the tap
+of its tile or of its channel quarter. The wires of the upper tree have twice
+the width and spacing of the layer and keep to Metal4 and Metal5.
 
-The delay of each level at the slow corner is derived below, with 5% of
-on-chip variation, the wire values of the layers (Metal4 0.63 ohm and
-0.19 fF a micron, Metal5 0.68 ohm and 0.10 fF a micron) and the LEF's 20 ohm
-a cut. A buffer of the upper tree costs about 0.17 ns and its input slew
-adds to that, so the tree has few levels and long wires. The figures are
-those of the placed tree of run 26 with estimated wires, and the last row
-gives run 27 after extraction.
+The builder's trees below the taps differ by up to three levels. After the
+builder, a tap whose registers are clocked earlier than those of the latest
+tap by a buffer's delay (0.17 ns) or more gets that many buffers at the start
+of its wire. Where the builder gives a tap more than eight branches, the tap
+buffer is copied, so every clock net keeps to the library's fanout limit of 8.
 
-=====================================  =========================  ==========
-Level                                  Wire                       ns
-=====================================  =========================  ==========
-Clock pin to the trunk buffer          90 um, Metal2 and Metal3   0.06
-Trunk buffer to the centre             1,600 um, Metal4, Metal5   0.38
-Centre to a quadrant node              1,030 um, Metal5, Metal4   0.45
-Quadrant node to a tap                 520 um band, 0.9 to        0.36 to
-                                       1.4 mm channel             0.58
-Tap buffer                             to the builder's tree      0.22 to
-                                                                  0.31
-Builder's tree, two to four levels     clusters of at most 8      0.45 to
-                                                                  0.65
-Clock gate copy (``sg13g2_slgcp_1``)   one buffer beside it       0.17
-Gate buffer (``sg13g2_buf_4``)         at most 8 sinks, 200 um    0.15 to
-                                                                  0.19
-Sum, placed (run 26)                                              2.14 to
-                                                                  2.57
-Planned                                                           2.5
-Limit, specification 9                                            3.0
-=====================================  =========================  ==========
+The delay of each level on the latest path of run 34 is listed below, routed
+and extracted at the slow corner with 5% of on-chip variation and the LEF's
+20 ohm a cut. A buffer of the upper tree costs about 0.17 ns and a millimetre
+of its wire about 0.1 ns, so the tree has few levels and long wires.
+
+=====================================  ==========================  =====
+Level                                  Wire                        ns
+=====================================  ==========================  =====
+Clock pin to the trunk buffer          290 um                      0.07
+Trunk buffer                           1,350 um to the centre      0.19
+Quadrant buffer, with the trunk        1,030 um to the quadrant    0.29
+Tap buffer, with the quadrant wire     520 um band, up to          0.26
+                                       1,400 um channel
+Balancing buffers, none to three       at the quadrant node        0.11
+Builder's tree, four levels            clusters of at most 8       0.72
+Clock gate copy (``sg13g2_slgcp_1``)   one buffer beside it        0.14
+Gate buffer (``sg13g2_buf_4``)         at most 8 sinks, 200 um     0.21
+Sum on this path (run 34)                                          1.99
+Range over all sinks (run 34)                                      1.83
+                                                                   to 2.19
+Limit, section 9                                                   3.0
+=====================================  ==========================  =====
 
 ``sg13g2_slgcp_1`` has drive 1 and passes the 150 ps clock-slew limit only up
 to about 35 fF, so every gate copy drives one ``sg13g2_buf_4`` beside it, and
-its cluster hangs on that buffer. The enables and scan enables of the copies
-are buffered like any other net. The enable of a gate copy is timed to the
-copy's own clock pin, which the clock reaches about 0.3 ns before the
-registers that the copy clocks.
+its cluster hangs on that buffer. The builder counts the delay behind the
+gates, so it delays the leaves of ungated registers and of the inverter
+copies to match. The enables and scan enables of the copies are buffered like
+any other net. The enable of a gate copy is timed to the copy's own clock
+pin, which the clock reaches about 0.35 ns before the registers that the copy
+clocks, so the enable path keeps about 6.4 ns.
 
 The twelve SRAM clock pins leave the net before the builder runs. Each then
 gets a ``sg13g2_buf_8`` beside its pin, driven from a net one level above the
 register leaves of its channel, so that the SRAM is clocked as the registers
 beside its pins are. The control register's leaf is buffer-driven and keeps
-room for one more sink. The insertion delay at every sink, SRAM pins
-included, stays within 3.0 ns at the slow corner, with about 2.8 ns aimed at
-in the flow's report after extraction, so that sign-off keeps margin.
+room for one more sink.
+
+The limit of 150 ps at the typical corner holds at every register, SRAM and
+gate clock pin. The inputs of the tree's own buffers see up to 187 ps at the
+far ends of the quadrant wires, and the clock report holds them to 200 ps so
+that each buffer keeps near the delay derived above. The insertion delay at
+every sink, SRAM pins included, stays within 3.0 ns at the slow corner, with
+about 2.8 ns aimed at in the flow's report after extraction, so that sign-off
+keeps margin.
 
 10.2 Power grid
 ---------------

@@ -282,3 +282,124 @@ figures of run 21, written by ``signoff run --record``.
      - 125,686
      - 1.86 synthesized
      - ``011_register_names.rst``
+   * - 24
+     - 892200a placement, tree trial
+     - clock tree
+     - -4.029
+     - -1,390.0
+     - 0.018
+     - not run
+     - not run
+     - 124,329
+     - not read
+     - ``013_clock_tree.rst``
+   * - 25
+     - 892200a placement, tree trial
+     - clock tree
+     - +0.550
+     - 0.000
+     - 0.100
+     - not run
+     - not run
+     - 124,329
+     - not read
+     - ``013_clock_tree.rst``
+   * - 26
+     - 892200a placement, tree trial
+     - clock tree
+     - +0.453
+     - 0.000
+     - 0.100
+     - not run
+     - not run
+     - 124,329
+     - not read
+     - ``013_clock_tree.rst``
+   * - 27
+     - 892200a placement, tree trial
+     - clock tree
+     - +0.446
+     - 0.000
+     - 0.100
+     - not run
+     - not run
+     - 124,329
+     - not read
+     - ``013_clock_tree.rst``
+   * - 28
+     - 892200a placement, tree trial
+     - global route, stopped
+     - -0.645
+     - not read
+     - -0.033
+     - 678 edges
+     - not run
+     - 124,329
+     - not read
+     - ``013_clock_tree.rst``
+   * - 29
+     - 892200a placement, tree trial
+     - global route
+     - -0.461
+     - not read
+     - 0.066
+     - 629 edges
+     - not run
+     - 124,329
+     - not read
+     - ``013_clock_tree.rst``
+   * - 30
+     - 892200a placement, tree trial
+     - routed repair
+     - +0.337
+     - 0.000
+     - 0.053
+     - 174 edges
+     - 0
+     - 124,329
+     - not read
+     - ``013_clock_tree.rst``
+   * - 31
+     - 633ad1b
+     - GDS
+     - -0.990
+     - -6.711
+     - 0.064
+     - 323 edges
+     - 0
+     - 125,686
+     - 2.39 routed
+     - ``013_clock_tree.rst``
+   * - 32
+     - a25bd65 before its commit
+     - GDS
+     - +0.306
+     - 0.000
+     - 0.037
+     - 244 edges
+     - 0
+     - 125,686
+     - 2.40 routed
+     - ``013_clock_tree.rst``
+   * - 33
+     - a25bd65 with wires three wide
+     - GDS
+     - +0.146
+     - 0.000
+     - 0.029
+     - 234 edges
+     - 0
+     - 125,686
+     - not read
+     - ``013_clock_tree.rst``
+   * - 34
+     - 1699104
+     - GDS
+     - +0.306
+     - 0.000
+     - 0.037
+     - 244 edges
+     - 0
+     - 125,686
+     - 2.40 routed
+     - ``013_clock_tree.rst``
