@@ -26,34 +26,6 @@ step() {
     fi
 }
 
-# A check that fails while signoff/pending lists its key counts as open; a
-# listed check that passes fails, since its row must then be removed.
-open_step() {
-    local key=$1
-    shift
-    local listed=0
-    if grep -q "^$key " signoff/pending; then
-        listed=1
-    fi
-    if "$@" > "$logs/$key.log" 2>&1; then
-        if [ "$listed" -eq 1 ]; then
-            failed=$((failed + 1))
-            echo "FAIL  $key passes but is still listed in signoff/pending"
-        else
-            passed=$((passed + 1))
-            echo "PASS  $key"
-        fi
-    elif [ "$listed" -eq 1 ]; then
-        passed=$((passed + 1))
-        echo "OPEN  $key, listed in signoff/pending; last lines of $logs/$key.log:"
-        tail -4 "$logs/$key.log"
-    else
-        failed=$((failed + 1))
-        echo "FAIL  $key, last lines of $logs/$key.log:"
-        tail -15 "$logs/$key.log"
-    fi
-}
-
 # ------------------------------------------------------------------
 # Model and cases
 # ------------------------------------------------------------------
