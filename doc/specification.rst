@@ -447,8 +447,8 @@ Largest core within 7 mm2             2,977 x 2,281   at most 2.41 mm2 of placed
 Snapped to whole rows and sites, the core is 2,940.00 x 2,260.44 um and the
 die 2,980.32 x 2,305.80 um (6,872,022 um2), which the locked limits hold as
 the outline. The clock gates copied to the leaf level (section 10.1) bring
-the routed cells of run 34 to 2.40 mm2, 63% of the core with the SRAMs, for
-2.35 mm2 in run 18.
+the routed cells of run 35 (commit 7bbfad4) to 2.41 mm2, 63% of the core
+with the SRAMs, against 2.35 mm2 in run 18.
 
 8.2 Macro rows
 --------------
@@ -486,26 +486,34 @@ rows join their channel's fence, so they hold line-buffer cells alone,
 because other logic placed there would reach the band only across a channel
 and a row.
 
-The free sites of the channels on the routed layout of run 18 (commit
-892200a) are listed below. A free site is a site of the channel's rows that
+The free sites of the channels on the routed layout of run 35 (commit
+7bbfad4) are listed below. A free site is a site of the channel's rows that
 no cell other than a filler covers, and the ECO places its cells there. The
 gaps of each band's outer row, which belong to the same fence, are listed
-apart. ``scripts/hold_buffers.py`` counts them (``make floorplan-reports``).
+apart. ``scripts/hold_buffers.py`` counts them
+(``runs/010_floorplan_as_built.rst``, section 6).
 
 =========================  ====  =======  ======  =======  ========  ======
 Area                       Rows  Sites    Taken   Free     Free um2  Free
 =========================  ====  =======  ======  =======  ========  ======
-South channel              40    235,136  34,152  200,984  364,665   85.5%
-North channel              40    235,136  35,267  199,869  362,642   85.0%
-South outer row, gaps      50    59,650   36,757  22,893   41,537    38.4%
-North outer row, gaps      50    59,650   37,085  22,565   40,942    37.8%
+South channel              40    235,136  58,178  176,958  321,073   75.3%
+North channel              40    235,136  57,944  177,192  321,497   75.4%
+South outer row, gaps      50    59,650   14,831  44,819   81,320    75.1%
+North outer row, gaps      50    59,650   15,660  43,990   79,815    73.7%
 =========================  ====  =======  ======  =======  ========  ======
 
-Cells cover 14.5% of the south channel's sites and 15.0% of the north
-channel's, well under the 50% limit. The fences end ahead of the clock tree,
-so on the same layout the outer rows' gaps hold, beside 2,134 (south) and
-2,311 (north) line-buffer cells, 341 and 337 clock-tree cells and 652 and
-553 cells that feed lane registers.
+Cells cover 24.7% of the south channel's sites and 24.6% of the north
+channel's, under the 50% limit. The fences and the channels' density limits
+end ahead of the clock tree (``flow/cts.tcl``), and the channels keep what
+placement put there, which covered 23.5% and 23.4% of their sites. In run 18
+only the fences ended there. Its tree stage moved cells out of the channels
+into the outer rows' gaps, from 22.7% and 23.0% of the channel sites covered
+after placement to 14.5% and 15.0%, so run 18 left 85.5% and 85.0% of the
+channel sites free and 38.4% and 37.8% of the gaps. On the routed layout of
+run 35 the outer rows' gaps hold, beside 779 (south) and 1,002 (north)
+line-buffer cells, 87 and 107 clock-tree cells and 192 and 96 cells that
+feed lane registers. The corridors and ends of the inner rows hold no cell in
+either run.
 
 8.3 Lanes and pins
 ------------------
@@ -515,48 +523,58 @@ as horizontal strips of 237.96 um, lane 0 at the bottom, then lane 1, the
 register file with its read ports, lane 2 and lane 3. Pixels enter on the
 west edge and drop codes leave on the east edge within each lane's own
 strip, and the register port and both clocks enter on the north edge over
-corridors A and B. The flow uses the strips for the pin ranges and for a
-density limit of 40% on the register file's strip, and for nothing else: no
-region holds a lane's cells to its strip.
+corridors A and B. The flow uses the strips for the pin ranges and, during
+placement, for a density limit of 40% on the register file's strip, which
+ends ahead of the clock tree like the channels' limits. It uses them for
+nothing else: no region holds a lane's cells to its strip.
 
-The lanes do not keep to their strips. Where each unit's cells sit on the
-routed layout of run 18 (commit 892200a) is listed below, as measured by
-``scripts/unit_extents.py``. Cells without a module name count in the unit
-whose named registers their outputs reach, so the line buffers' read
-multiplexers, fenced into the channels, count in their lanes. The clock
-tree is left out.
-The y ranges hold the middle 80% and 95% of a unit's cells.
+The lanes do not keep to their strips, but each pair of lanes keeps to its
+half of the band. Where each unit's cells sit on the routed layout of run 35
+(commit 7bbfad4) is listed below, as measured by
+``scripts/unit_extents.py``, with the share within the strip on run 18's
+layout (commit 892200a) for comparison. Cells without a module name count in
+the unit whose named registers their outputs reach, so the line buffers'
+read multiplexers, fenced into the channels, count in their lanes. The clock
+tree is left out. The y ranges hold the middle 80% and 95% of a unit's
+cells.
 
-=============  ====================  ======  ==========  ==================  ==================  ========
-Unit           Strip y (um)          Cells   Area (mm2)  80% in y (um)       95% in y (um)       In strip
-=============  ====================  ======  ==========  ==================  ==================  ========
-Lane 0         535.32 to 773.28      21,862  0.310       584.0 to 807.0      553.8 to 841.0      78.3%
-Lane 1         773.28 to 1,011.24    22,050  0.311       723.9 to 1,653.8    580.2 to 1,925.9    18.7%
-Register file  1,011.24 to 1,249.20  42,703  0.753       867.5 to 1,502.5    788.1 to 1,604.6    6.4%
-Lane 2         1,249.20 to 1,487.16  21,510  0.307       1,351.3 to 1,661.3  1,324.9 to 1,695.3  37.8%
-Lane 3         1,487.16 to 1,725.12  22,044  0.312       602.9 to 1,430.7    546.2 to 1,702.9    3.5%
-=============  ====================  ======  ==========  ==================  ==================  ========
+=============  ====================  ======  ==========  ==================  ==================  ========  ========
+Unit           Strip y (um)          Cells   Area (mm2)  80% in y (um)       95% in y (um)       In strip  Run 18
+=============  ====================  ======  ==========  ==================  ==================  ========  ========
+Lane 0         535.32 to 773.28      22,136  0.311       580.2 to 973.4      285.4 to 1,014.9    55.0%     78.3%
+Lane 1         773.28 to 1,011.24    22,026  0.312       610.5 to 962.0      565.1 to 1,007.4    59.2%     18.7%
+Register file  1,011.24 to 1,249.20  42,036  0.747       795.7 to 1,385.4    723.9 to 1,521.5    17.7%     6.4%
+Lane 2         1,249.20 to 1,487.16  22,691  0.317       1,283.3 to 1,665.1  1,203.9 to 1,944.8  38.5%     37.8%
+Lane 3         1,487.16 to 1,725.12  22,641  0.318       1,374.0 to 1,657.5  1,306.0 to 1,706.7  50.8%     3.5%
+=============  ====================  ======  ==========  ==================  ==================  ========  ========
 
 A strip holds 0.700 mm2. A lane's cells take about 0.31 mm2, so a lane fits
-its strip at 44%. The register file's take 0.753 mm2, more than its whole
-strip, of which the strip's 40% limit admits at most 0.28 mm2, so the file
-spreads into the lanes' strips by design.
+its strip at about 45%. The register file's take 0.747 mm2, more than its
+whole strip, of which the strip's 40% limit admits at most 0.28 mm2, so the
+file spreads into the lanes' strips by design.
 
 In x each lane runs west to east as planned. Its pixel input stage sits at
-its west pins, its locator in the west half and its weight and decision
-stages east of the middle, with their medians at x = 1,720 to 2,780 um. In y
-only lane 0 keeps to its strip. Lane 2 lies over its own strip and lane 3's
-(37.8% and 60.8%). The weight and decision stages of lane 1 sit in the
-north-east of the band, at the top of lane 2's strip and in lane 3's, and
-those of lane 3 in the south-east, in lane 1's strip, so each of these two
-lanes reaches its line buffer across the band. The register file lies mostly
-in the strips of lanes 1 and 2 (51.2% and 29.6%). Cells covered 28.4% of
-its own strip after placement and 8.0% after the clock-tree stage, whose
-legalization moved the file's cells out of the strip to just beyond its
-edges, so that its share within the strip fell from 22.5% to 6.5%. The
-strips of lanes 1 and 2 beside it stand 84.3% and 86.4% covered on the
-routed layout. The layout picture of the README draws the strips over the
-cells.
+its west pins, its locator in the west beside its port's plane registers
+(medians at x = 232 to 450 um), and its weight and decision stages east of
+the middle, the weight stages' medians at x = 1,717 to 2,699 um. In y the
+lanes pair by half of the band, on the side of their line buffers. Lanes 0
+and 1 hold 93.3% and 96.8% of their cells in the two southern strips, and
+lanes 2 and 3 hold 92.5% and 97.6% in the two northern ones. Within a half
+the two lanes stand side by side, lanes 1 and 3 west of lanes 0 and 2 (weight
+stages at x = 1,868 and 1,717 um, against 2,587 and 2,699 um), so each lane
+spreads over its own strip and its neighbour's. No lane crosses the band to
+reach its line buffer, as lanes 1 and 3 did in run 18.
+
+The register file lies mostly in the strips of lanes 1 and 2 (40.4% and
+30.3%), with 17.7% in its own. Cells covered 29.3% of its strip after
+placement and 33.9% after the clock-tree stage and on the routed layout,
+within the strip's 40% limit, and the file's share within the strip stayed
+at 17.5% and 17.7%. In run 18, whose density limit held through the tree
+stage, that stage's legalization moved the file's cells out of the strip to
+just beyond its edges, from 28.4% to 8.0% covered. The strips of lanes 1 and
+2 beside it stand 72.5% and 78.2% covered on the routed layout of run 35,
+against 84.3% and 86.4% in run 18. The layout picture of the README draws
+the strips over the cells of the layout that its caption names.
 
 Stage 2 of each lane's error loop (section 4.3), which is the lane's longest
 path, is placed within a region of its own: the decision registers, their
@@ -564,29 +582,35 @@ fan-in cone and the stage-1 registers that start it, at 70% density (about
 330 um square). Placed freely, the stage spread over 1.5 to 1.8 mm, and its
 wires and repeaters took 2.6 to 2.9 ns of the period. A region is centred on
 where a first placement without regions puts these cells, and refers to no
-strip. The regions of run 18 are listed below.
+strip. The regions of run 35 are listed below.
 
 ======  ==================  ==================  ===================
 Region  x (um)              y (um)              Strip of its centre
 ======  ==================  ==================  ===================
-Lane 0  1,591.2 to 1,917.1  535.3 to 861.2      lane 0
-Lane 1  2,370.4 to 2,713.5  1,382.1 to 1,725.1  lane 3
-Lane 2  1,905.1 to 2,229.7  1,400.5 to 1,725.1  lane 3
-Lane 3  2,578.8 to 2,915.7  613.3 to 950.1      lane 1
+Lane 0  2,500.8 to 2,846.4  535.3 to 880.9      lane 0
+Lane 1  1,763.9 to 2,090.2  535.3 to 861.6      lane 0
+Lane 2  2,607.6 to 2,940.0  1,392.7 to 1,725.1  lane 3
+Lane 3  1,624.4 to 1,949.6  1,399.9 to 1,725.1  lane 3
 ======  ==================  ==================  ===================
 
-The regions of lanes 1 and 3 lie in the other half of the band, and lane 2's
-one strip above its own, because the first placement had already put these
-cells there, and the second placement keeps them there. Nothing in the first placement holds a lane to its strip,
-and a lane's largest connection to the rest of the block is the register
-file, mostly its read port: 905 to 995 driver-to-load pairs, against 394 to
-432 with its line buffer and 56 with its pins. So each lane settles against
-the register file where there is room.
+The regions of lanes 0 and 1 stand against the south edge of the band and
+those of lanes 2 and 3 against its north edge, each on the side of its
+lane's line buffer, so the centres of lane 1's and lane 2's lie one strip
+from their own. The first placement had put these cells there, and the
+second placement keeps them there. Nothing in the first placement holds a
+lane to its strip. A lane's largest connection to another unit is the
+register file, mostly its read port, with 878 to 1,058 driver-to-load pairs
+against 384 to 422 with its line buffer and 56 with its pins, and the file
+spreads over the three middle strips, so a lane can settle against it on
+either side. Run 18's first placement put the loops of lanes 1 and 3 across
+the band from their line buffers, and run 35's put every loop on its line
+buffer's side.
 
-The single connections between a lane and its line buffer reach 1,132 to
-1,397 um, longer than the hop of about 900 um that section 9 budgets for the
-line-buffer transport. Run 18 still meets setup by 0.139 ns at the slow
-corner.
+The single connections between a lane and its line buffer reach 713 to
+1,437 um, with medians of 113 to 351 um (1,132 to 1,397 um and 129 to
+598 um in run 18). Those of lanes 1 and 3 (up to 1,437 and 1,042 um) are
+longer than the hop of about 900 um that section 9 budgets for the
+line-buffer transport. Run 35 meets setup by +0.306 ns at the slow corner.
 
 Signals route on Metal1 to Metal5. Metal5 runs horizontally, so it can cross
 the macro rows, but nothing crosses a row vertically outside the corridors
@@ -596,36 +620,45 @@ and the ends.
 -----------------------
 
 Each read port of the register file (section 6) sits where its tables and
-its lane pull it. On the routed layout of run 18 (commit 892200a) the index
-and vertex registers of every port (``index_q``, ``vertices_q``) stand
-together at about x = 880 to 1,030 um, y = 890 to 990 um, between the
-tetrahedron map at (653, 822), the matrix table at (941, 1,397) and the
-vertex table at (1,812, 928), since every bit of them selects among the 24
-matrices or 16 vertices of each output bit. The output registers spread
-from the tables toward the lane that takes them, so the table read from
-``index_q`` into ``tetra_matrix_q`` spans the distance from the tables to
-the lane. It is the block's worst path on port 1, whose lane sits in the
-north-east of the band, and holds +0.50 to +0.58 ns on the other ports. The
-places (median, um) and the worst setup slack at the slow corner are
-listed below, from ``scripts/read_ports.tcl`` on the final layout with its
-slow-corner extraction (``make floorplan-reports``).
+its lane pull it. On the routed layout of run 35 (commit 7bbfad4) the index
+registers of every port (``index_q``) stand at the north edge of the file's
+strip, at about x = 790 to 1,010 um, y = 1,230 to 1,260 um, near the
+tetrahedron map at (697, 1,332) whose entry loads them. The vertex registers
+(``vertices_q``) stand south of them at about x = 645 to 670 um, y = 795 to
+870 um. Both sit at the west end of the tables that they select from, the
+matrix table around (1,971, 1,280) and the vertex table around (1,118, 890).
+Every bit of them selects among the 24 matrices or 16 vertices of each
+output bit, so each drives selection logic spread over its whole table. The
+output registers spread from the tables toward the lane that takes them, and
+the lanes' weight stages sit in the east of the band. The matrix registers
+of ports 0 and 1 stand at y = 1,030 to 1,121 um, south of the band's middle
+(y = 1,130 um), and those of ports 2 and 3 at y = 1,295 to 1,344 um, north
+of it, each on its lane's side. So the table read from ``index_q`` into
+``tetra_matrix_q`` spans 1,203 to 1,708 um from the west of the band to the
+east. It holds +0.663 to +1.013 ns, against +0.139 to +0.575 ns in run 18,
+whose port 1 fed a lane across the band and gave the block's worst path. The
+worst path of run 35, at +0.306 ns, is the register port's read of the
+vertex table within the file. The places (median, um) and the worst setup
+slack at the slow corner are listed below, from ``scripts/read_ports.tcl``
+on the final layout with its slow-corner extraction.
 
-====  ==========  ==============  ==============  ================  =========  ================  ============
-Port  index_q     tetra_matrix_q  Lane matrix_q7  Matrix read (ns)  Span (um)  Vertex read (ns)  To lane (ns)
-====  ==========  ==============  ==============  ================  =========  ================  ============
-0     (903, 962)  (1,031, 1,170)  (1,053, 837)    +0.540            304        +0.634            +1.186
-1     (877, 988)  (1,415, 1,431)  (2,256, 1,431)  +0.139            1,990      +0.166            +0.662
-2     (916, 985)  (1,432, 1,416)  (1,500, 1,397)  +0.500            942        +0.720            +1.302
-3     (882, 977)  (1,053, 1,329)  (2,135, 781)    +0.575            374        +0.207            +1.129
-====  ==========  ==============  ==============  ================  =========  ================  ============
+====  ==============  ==============  ==============  ================  =========  ================  ============
+Port  index_q         tetra_matrix_q  Lane matrix_q7  Matrix read (ns)  Span (um)  Vertex read (ns)  To lane (ns)
+====  ==============  ==============  ==============  ================  =========  ================  ============
+0     (886, 1,242)    (2,363, 1,121)  (2,599, 1,038)  +1.013            1,560      +1.098            +1.478
+1     (793, 1,227)    (2,109, 1,030)  (2,186, 996)    +0.802            1,708      +1.721            +1.366
+2     (893, 1,253)    (2,343, 1,295)  (2,465, 1,280)  +0.695            1,602      +0.863            +1.397
+3     (1,013, 1,261)  (1,799, 1,344)  (1,187, 1,370)  +0.663            1,203      +1.586            +1.409
+====  ==============  ==============  ==============  ================  =========  ================  ============
 
 The matrix read is the worst path from ``index_q`` into ``tetra_matrix_q``
 and its span the distance from its start to its end. The vertex read is the
 worst path from ``vertices_q`` into ``tetra_color_q``, and the last column
 the worst path from the port's matrix, color and plane registers into the
-lane. Port 1's matrix read
-runs 2,438 um through its cells, more than twice the 900 um hop of section
-9, and port 1's and port 3's vertex reads hold +0.166 and +0.207 ns.
+lane, which is the plane registers' path on every port. The matrix reads run
+2,333 to 3,322 um through their cells, more than twice the 900 um hop of
+section 9, and the read ports keep at least +0.663 ns (port 3's matrix read)
+on the closed layout.
 
 9. Timing budget
 ================
