@@ -158,7 +158,7 @@ reason for none, and the test or run that covers it.
      - medium
      - Copies take clusters within 200 um, not 80, which took the gates of
        run 28 from 4,076 to 2,964. Section 8.1 states the area as built.
-     - Run 34: 2.40 mm2 of routed cells, 63% of the core.
+     - Run 34: 2.41 mm2 of routed cells, 63% of the core.
    * - CR-3
      - The 24 trees below the taps are built apart and differ by up to
        0.43 ns, over the 0.15 ns of section 9, and a loop region spans two

@@ -379,7 +379,7 @@ figures of run 21, written by ``signoff run --record``.
      - 244 edges
      - 0
      - 125,686
-     - 2.40 routed
+     - 2.41 routed
      - ``013_clock_tree.rst``
    * - 33
      - a25bd65 with wires three wide
@@ -401,5 +401,5 @@ figures of run 21, written by ``signoff run --record``.
      - 244 edges
      - 0
      - 125,686
-     - 2.40 routed
+     - 2.41 routed
      - ``013_clock_tree.rst``
