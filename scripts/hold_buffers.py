@@ -224,8 +224,10 @@ def main():
     moved = sum(1 for name in cells & old
                 if (after.components[name].x, after.components[name].y) !=
                 (before.components[name].x, before.components[name].y))
-    if not added:
-        fail(f"{arguments.after} holds no cell that {arguments.before} lacks; are the files in order?")
+    # A repair that found nothing to do adds and removes nothing. Cells
+    # removed with none added mean that the two files are swapped.
+    if removed and not added:
+        fail(f"{arguments.after} holds no cell that {arguments.before} lacks but lacks {len(removed)} of its cells; are the files in order?")
 
     prefixes = collections.Counter(re.sub(r"\d+$", "", name) for name in added)
     print(f"routed repair of {arguments.run}: {arguments.before} -> {arguments.after}")
