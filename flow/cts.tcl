@@ -298,7 +298,7 @@ dict for {name node} $nodes {
     } else {
         lassign [dict get $nodes $parent] x y
     }
-    set inst [odb::dbInst_create $block $tree_master clock_$name]
+    set inst [odb::dbInst_create $block $tree_master clock_buffer_$name]
     set net [odb::dbNet_create $block clock_$name]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
@@ -310,7 +310,7 @@ dict for {name node} $nodes {
 }
 dict for {name node} $nodes {
     set parent [lindex $node 2]
-    set input [[$block findInst clock_$name] findITerm A]
+    set input [[$block findInst clock_buffer_$name] findITerm A]
     if {$parent eq ""} {
         set root_input $input
     } else {
@@ -362,7 +362,7 @@ foreach tap [concat $band_taps [dict get $channel_taps south] [dict get $channel
 }
 detailed_placement
 foreach name [dict keys $nodes] {
-    [$block findInst clock_$name] setPlacementStatus FIRM
+    [$block findInst clock_buffer_$name] setPlacementStatus FIRM
 }
 
 # The upper tree's nets take a rule of twice the width and spacing, and the
@@ -491,7 +491,7 @@ dict for {name arrival} $arrivals {
     set count [expr {int(($latest - $arrival) / $cts::delay_step + 0.5)}]
     puts [format "tap net %-22s mean arrival %.3f ns, %d buffers ahead" $name $arrival $count]
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -net $name -buffer_cell $cts::tree_buffer -buffer_name tap_delay -net_name tap_delay
+        insert_buffer -net $name -buffer_cell $cts::tree_buffer -buffer_name tap_delay -net_name tap_delay_clock
     }
 }
 

@@ -12,6 +12,15 @@ check_placement
 check_antennas
 report_design_area
 
+# The netlist's readers refuse a cell and a net of one name.
+set clashes [lmap inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] eq "NULL"} continue
+    $inst getName
+}]
+if {[llength $clashes]} {
+    error "final: [llength $clashes] cells share their names with nets, such as [lindex $clashes 0]"
+}
+
 # Extraction drops the router's patches, so every view is written first.
 write_db $::env(FLOW_OUTPUT)
 write_def $output.def
