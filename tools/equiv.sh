@@ -100,6 +100,13 @@ if count != 1:
 open(target, 'w').write(text)
 EOF
 
+# The clock tree copies each clock gate once for each cluster of its
+# registers, which eqcheck takes for registers without a partner. The copies
+# are folded back into their originals where their inputs come from the
+# same sources, and the check fails on any that differs.
+python3 scripts/fold_gate_copies.py --netlist "$inputs/netlist.v" --output "$inputs/folded.v" \
+    && mv "$inputs/folded.v" "$inputs/netlist.v" || fail "the clock-gate copies could not be folded"
+
 cp -r "$stages" "$inputs/stages" || fail "can't copy $stages"
 
 # ------------------------------------------------------------------
