@@ -21,9 +21,12 @@ CASES = ROOT / "tests" / "cases"
 WIDTH = model.STRIP_PIXELS
 
 CONTROL_START = [(model.ADDR_CTRL, model.CTRL_PAGE_START), (model.ADDR_CTRL, model.CTRL_RUN)]
-ECO_START     = [(model.ADDR_CTRL, model.CTRL_PAGE_START | model.CTRL_NARROW_ERROR),
-                 (model.ADDR_CTRL, model.CTRL_RUN | model.CTRL_NARROW_ERROR)]
+ECO_START     = [(model.ADDR_CTRL, model.CTRL_PAGE_START | model.CTRL_SATURATE),
+                 (model.ADDR_CTRL, model.CTRL_RUN | model.CTRL_SATURATE)]
 READ_SPAN     = 0x600
+
+# Revision whose register file computes the cases, and the output folder
+settings = {"revision": "eco", "cases": CASES}
 
 # ==================================================================
 # Pixel content
@@ -67,12 +70,17 @@ def stream_of(rows):
 # ==================================================================
 
 
-def write_case(name, writes, streams, limit=model.ERROR_LIMIT, read_back=False):
-    folder = CASES / name
-    folder.mkdir(parents=True, exist_ok=True)
-    registers = model.RegisterFile(revision="eco" if limit == model.ECO_ERROR_LIMIT else "base")
+def load_writes(writes):
+    registers = model.RegisterFile(revision=settings["revision"])
     for address, data in writes:
         registers.write(address, data)
+    return registers
+
+
+def write_case(name, writes, streams, limit=model.ERROR_LIMIT, read_back=False):
+    folder = settings["cases"] / name
+    folder.mkdir(parents=True, exist_ok=True)
+    registers = load_writes(writes)
     if registers.error_limit != limit or not registers.running:
         raise ValueError(f"{name}: register writes leave RUN at 0 or give limit {registers.error_limit}")
     tables = registers.tables()
@@ -336,28 +344,150 @@ The coverage per lane is listed below.
 def make_eco_tables(base_codes):
     tables = stress_tables()
     writes = stress_writes(tables, ECO_START, random.Random(300))
-    _, lanes = write_case("eco_tables", writes, tables_streams(), model.ECO_ERROR_LIMIT, read_back=True)
-    check_stress("eco_tables", lanes, model.ECO_ERROR_LIMIT)
+    _, lanes = write_case("eco_tables", writes, tables_streams(), model.NARROW_LIMIT, read_back=True)
+    check_stress("eco_tables", lanes, model.NARROW_LIMIT)
+    folder = settings["cases"] / "eco_tables"
     rows = []
     for lane, (_, statistics) in enumerate(lanes):
-        eco_codes = model.read_hex(CASES / "eco_tables" / f"drop_{lane}.hex", model.DROP_DIGITS)
+        eco_codes = model.read_hex(folder / f"drop_{lane}.hex", model.DROP_DIGITS)
         differ = sum(a != b for a, b in zip(eco_codes, base_codes[lane]))
         rows.append((str(lane), f"{statistics.error_high} / {statistics.error_low}", str(differ)))
+
+    # SATURATE taken out of the writes gives the tables case's codes
+    cleared = [(a, d & ~model.CTRL_SATURATE if a == model.ADDR_CTRL else d) for a, d in writes]
+    registers = load_writes(cleared)
+    for lane, stream in enumerate(tables_streams()):
+        codes = model.run_lane(tables, stream, registers.error_limit)
+        if codes != base_codes[lane]:
+            raise ValueError(f"eco_tables lane {lane}: the codes without SATURATE are not the tables case's")
+        model.write_hex(folder / f"clear_{lane}.hex", codes, model.DROP_DIGITS)
+    switch_text = make_switch(tables, writes, base_codes)
     text = f"""\
-The eco_tables case holds the drop codes of the later revision, in which
-``CTRL`` bit 2 makes the line buffer store errors clamped at plus or minus
-255 instead of 511. Its pixels and table writes are those of the tables case,
-except that both ``CTRL`` writes also set bit 2. The base revision ignores
-that bit, so its drop codes differ from these, and the model checks this case
-as the later revision (``--revision auto`` takes it from bit 2). The interface
-does not yet name the bit, and bit 2, now reserved, is assumed. The clamp
-counts and the codes that differ from the tables case are listed below.
+The eco_tables case holds the drop codes of the ECO revision, in which
+``CTRL.SATURATE`` (bit 2) makes the line buffer store errors clamped at plus
+or minus 255 instead of 511. Its pixels and table writes are those of the
+tables case, except that both ``CTRL`` writes also set ``SATURATE``. The base
+revision ignores that bit, so its drop codes differ from these, and the model
+checks this case as the ECO revision (``--revision auto`` takes it from the
+bit). The clamp counts and the codes that differ from the tables case are
+listed below.
 
 {rst_table(("Lane", "Error clamps at 255", "Codes that differ"), rows)}
 
+``clear_L.hex`` holds the codes of the ECO revision for the same writes with
+``SATURATE`` taken out of them. They equal the tables case's codes, which the
+generator requires.
+
+{switch_text}
 The coverage per lane is listed below.
 
 {coverage_table(lanes)}
+"""
+    return text
+
+
+# ==================================================================
+# Writes of SATURATE in mid-row
+# ==================================================================
+
+# Row B pixels after which each lane stands stalled for the two writes, the
+# first candidates of a search for a boundary that the codes resolve.
+SWITCH_FIRST  = (1000, 2000)
+SWITCH_SPAN   = 300
+SWITCH_WRITES = (model.CTRL_RUN, model.CTRL_RUN | model.CTRL_SATURATE)
+
+
+def boundary_codes(tables, pair_1, sums, limits):
+    channels = [model.scale_errors([sums[x][j] for x in range(WIDTH)], limits)[0] for j in range(3)]
+    stored = [tuple(channels[j][x] for j in range(3)) for x in range(WIDTH)]
+    result = model.run_pair(tables, pair_1[0], pair_1[1], stored)
+    return result.row_a.codes + result.row_b.codes
+
+
+def row_limits(boundaries):
+    limits = []
+    limit = model.NARROW_LIMIT
+    for x in range(WIDTH):
+        if x in boundaries:
+            limit = model.ERROR_LIMIT if limit == model.NARROW_LIMIT else model.NARROW_LIMIT
+        limits.append(limit)
+    return limits
+
+
+# A lane that applies a write one error early or late moves both of its
+# boundaries by one pixel. The first boundary is one whose move changes the
+# codes of pair 1 in either direction, and the second makes both moves of
+# the two together change them.
+def switch_search(tables, stream, lane):
+    pairs = list(model.split_pairs(stream))
+    pair_0 = model.run_pair(tables, *pairs[0])
+    sums = model.below_sums(pair_0.row_b)
+    unclamped = [model.scale_errors([sums[x][j] for x in range(WIDTH)], 1 << 20)[0] for j in range(3)]
+    wide = [any(abs(unclamped[j][x]) > model.NARROW_LIMIT for j in range(3)) for x in range(WIDTH)]
+
+    def codes(boundaries):
+        return boundary_codes(tables, pairs[1], sums, row_limits(boundaries))
+
+    def candidates(first):
+        for y in range(first + 37 * lane, first + 37 * lane + SWITCH_SPAN):
+            boundary = model.stored_while_stalled(y)
+            if wide[boundary - 1] or wide[boundary]:
+                yield boundary
+
+    for early in candidates(SWITCH_FIRST[0]):
+        if codes([early - 1]) != codes([early]) or codes([early + 1]) != codes([early]):
+            break
+    else:
+        raise ValueError(f"eco_tables lane {lane}: no switch point near row B pixel {SWITCH_FIRST[0]}")
+    for late in candidates(SWITCH_FIRST[1]):
+        nominal = codes([early, late])
+        if codes([early - 1, late - 1]) != nominal and codes([early + 1, late + 1]) != nominal:
+            return [early, late]
+    raise ValueError(f"eco_tables lane {lane}: no switch point near row B pixel {SWITCH_FIRST[1]}")
+
+
+def make_switch(tables, writes, base_codes):
+    streams = tables_streams()
+    stops = []
+    for lane, stream in enumerate(streams):
+        boundaries = switch_search(tables, stream, lane)
+        stops.append([2 * (b + model.LAG + model.SHARE_REGISTER // 2 + 1) + 2 for b in boundaries])
+    events = [(SWITCH_WRITES[k], [stops[lane][k] for lane in range(model.NUM_LANES)])
+              for k in range(len(SWITCH_WRITES))]
+    folder = settings["cases"] / "eco_tables"
+    model.write_switch(folder / "switch.hex", events)
+
+    rows = []
+    for lane, stream in enumerate(streams):
+        limits = model.switched_limits(load_writes(writes), [(d, s[lane]) for d, s in events],
+                                       len(stream) // model.PAIR_PIXELS)
+        codes = model.run_lane(tables, stream, row_limits=limits)
+        model.write_hex(folder / f"switch_{lane}.hex", codes, model.DROP_DIGITS)
+        eco_codes = model.read_hex(folder / f"drop_{lane}.hex", model.DROP_DIGITS)
+        pixels = [(s[lane] - 2) // 2 for _, s in events]
+        first = [model.stored_while_stalled(y) for y in pixels]
+        rows.append((str(lane), f"{pixels[0]}, {pixels[1]}", f"{first[0]}, {first[1]}",
+                     str(sum(a != b for a, b in zip(codes, eco_codes))),
+                     str(sum(a != b for a, b in zip(codes, base_codes[lane])))))
+    header = ("Lane", "Stalled after row B pixel", "First error at the new limit",
+              "Codes unlike drop", "Codes unlike clear")
+    text = f"""\
+``switch.hex`` and ``switch_L.hex`` cover writes of ``SATURATE`` with ``RUN``
+at 1 in mid-row. The run starts as ``drop_L.hex`` does. In row pair 0 every
+lane stands stalled after a row B pixel of its own, waiting for the next row
+A pixel, while ``CTRL`` is written with ``RUN`` alone, and later after
+another while ``CTRL`` is written with ``RUN`` and ``SATURATE``.
+``switch.hex`` holds for each write the data and then the pixels that each
+lane takes before it, lane 0 first, 8 hex digits each. A lane stalled after
+row B pixel ``y`` has stored the errors of pixels 0 to ``y - 11``, so the
+write applies from pixel ``y - 10`` on (``interface.rst``, section 4.3).
+The stall points are the first of a fixed search for which the codes of
+pair 1 change when both first pixels at the new limit move by one pixel,
+earlier or later, as they would in a lane that applied the writes one error
+early or late. The stall points and the codes that differ from
+``drop_L.hex`` and ``clear_L.hex`` are listed below.
+
+{rst_table(header, rows)}
 """
     return text
 
@@ -644,7 +774,8 @@ File            Digits  Entry
 ``read.hex``    11      expected read of each address, ``{addr, data}``
 ==============  ======  =====================================================
 
-Only the tables and eco_tables cases hold ``read.hex``.
+Only the tables and eco_tables cases hold ``read.hex``. The eco_tables case
+also holds ``clear_L.hex``, ``switch_L.hex`` and ``switch.hex`` (section 4).
 
 Port order is ``A0 B0 A1 B1 ... A3071 B3071`` for each row pair, and the
 first pair of every lane follows a page start. ``tables.hex`` ends with a
@@ -658,20 +789,31 @@ largest residual magnitude of a channel at pixel 0 or 3,071.
 """
 
 
+# The committed cases are those of the ECO revision, whose register file
+# also computes the base revision's cases, with SATURATE clear. The base
+# revision writes those cases alone, into a folder of their own.
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the cases under tests/cases")
-    parser.parse_args(argv)
+    parser.add_argument("--revision", choices=("base", "eco"), default="eco",
+                        help="register file that computes the cases; base leaves out eco_tables")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder of the cases")
+    arguments = parser.parse_args(argv)
+    if arguments.revision == "base" and arguments.out.resolve() == CASES:
+        parser.error("the base revision's cases go to a folder of their own (--out)")
+    settings["revision"] = arguments.revision
+    settings["cases"] = arguments.out
     sections = [("workload", make_workload()), ("tables", make_tables())]
-    base_codes = [model.read_hex(CASES / "tables" / f"drop_{lane}.hex", model.DROP_DIGITS)
+    base_codes = [model.read_hex(arguments.out / "tables" / f"drop_{lane}.hex", model.DROP_DIGITS)
                   for lane in range(model.NUM_LANES)]
-    sections.append(("eco_tables", make_eco_tables(base_codes)))
+    if arguments.revision == "eco":
+        sections.append(("eco_tables", make_eco_tables(base_codes)))
     sections.append(("lag", make_lag()))
     sections.append(("planes", make_planes()))
     text = README_HEAD
     for number, (name, body) in enumerate(sections, start=2):
         title = f"{number}. Case ``{name}``"
         text += f"\n{title}\n{'=' * len(title)}\n\n{body}"
-    (CASES / "README.rst").write_text(text)
+    (arguments.out / "README.rst").write_text(text)
     return 0
 
 

@@ -25,7 +25,9 @@ WEIGHT_ONE        = 1 << 18
 COLOR_LOW         = -8192
 COLOR_HIGH        = 8191
 ERROR_LIMIT       = 511
-ECO_ERROR_LIMIT   = 255
+NARROW_LIMIT      = 255
+LAG               = 4
+SHARE_REGISTER    = 10
 LINE_WORDS        = STRIP_PIXELS // 2
 BANK_WORDS        = 512
 NUM_LANES         = 4
@@ -42,7 +44,7 @@ ADDR_VERTEX       = 0x500
 
 CTRL_RUN          = 1 << 0
 CTRL_PAGE_START   = 1 << 1
-CTRL_NARROW_ERROR = 1 << 2
+CTRL_SATURATE     = 1 << 2
 
 # ==================================================================
 # Field encoding
@@ -171,19 +173,35 @@ def shares_of(residual):
     return s7, s3, s5, s1
 
 
+# The limit is one number for the row, or a list of one a pixel where
+# CTRL.SATURATE changes in mid-row. The carry is taken before the clamp.
 def scale_errors(sums, limit=ERROR_LIMIT):
+    limits = [limit] * len(sums) if isinstance(limit, int) else list(limit)
+    if len(limits) != len(sums):
+        raise ValueError(f"{len(limits)} limits for {len(sums)} pixels")
     stored = []
     high = 0
     low = 0
     carry = 0
-    for value in sums:
+    for value, bound in zip(sums, limits):
         total = value + carry
         quotient = total >> 2
         carry = total - 4 * quotient
-        high += quotient > limit
-        low += quotient < -limit
-        stored.append(min(max(quotient, -limit), limit))
+        high += quotient > bound
+        low += quotient < -bound
+        stored.append(min(max(quotient, -bound), bound))
     return stored, high, low
+
+
+# Row B pixel x's error is stored when the shares of row B pixel x+1 leave
+# the share register. A lane that has taken row B pixel y of a pair and
+# waits for row A pixel y+1 stands with slot 2y+1 in the slot register, so
+# the errors of pixels 0 to y-11 are stored and the rest are in flight.
+def stored_while_stalled(row_b_pixel):
+    stored = row_b_pixel - LAG - SHARE_REGISTER // 2 - 1
+    if stored < 0 or row_b_pixel >= STRIP_PIXELS - 1:
+        raise ValueError(f"row B pixel {row_b_pixel} is not inside the row")
+    return stored
 
 
 # ==================================================================
@@ -362,10 +380,12 @@ def split_pairs(stream):
         yield pair[0::2], pair[1::2]
 
 
-def run_lane_pairs(tables, stream, limit=ERROR_LIMIT):
+def run_lane_pairs(tables, stream, limit=ERROR_LIMIT, row_limits=None):
     results = []
     stored_above = None
-    for colors_a, colors_b in split_pairs(stream):
+    for pair, (colors_a, colors_b) in enumerate(split_pairs(stream)):
+        if row_limits is not None:
+            limit = row_limits[pair]
         result = run_pair(tables, colors_a, colors_b, stored_above, limit)
         results.append(result)
         stored_above = result.stored
@@ -381,8 +401,8 @@ def interleave(results):
     return codes
 
 
-def run_lane(tables, stream, limit=ERROR_LIMIT):
-    return interleave(run_lane_pairs(tables, stream, limit))
+def run_lane(tables, stream, limit=ERROR_LIMIT, row_limits=None):
+    return interleave(run_lane_pairs(tables, stream, limit, row_limits))
 
 
 # ==================================================================
@@ -452,13 +472,13 @@ class RegisterFile:
 
     @property
     def error_limit(self):
-        return ECO_ERROR_LIMIT if self.control & CTRL_NARROW_ERROR else ERROR_LIMIT
+        return NARROW_LIMIT if self.control & CTRL_SATURATE else ERROR_LIMIT
 
     def write(self, address, data):
         address &= 0xFFF
         data &= 0xFFFF_FFFF
         if address == ADDR_CTRL:
-            kept = CTRL_RUN | (CTRL_NARROW_ERROR if self.revision == "eco" else 0)
+            kept = CTRL_RUN | (CTRL_SATURATE if self.revision == "eco" else 0)
             if data & CTRL_PAGE_START and not data & CTRL_RUN and not self.busy:
                 self.page_starts += 1
             self.control = data & kept
@@ -509,12 +529,41 @@ class RegisterFile:
 
 
 # ==================================================================
+# Writes in mid-row
+# ==================================================================
+
+
+# Limits of every stored pixel of each pair, for CTRL writes made while the
+# lane stands stalled. Each event is the data written and the pixels taken
+# before it, in port order, which must end on a row B pixel inside a row.
+def switched_limits(registers, events, pairs):
+    marks = {}
+    last = 0
+    for data, taken in events:
+        pair, position = divmod(taken - 1, PAIR_PIXELS)
+        if taken <= last or position % 2 == 0 or pair >= pairs:
+            raise ValueError(f"a write after {taken} pixels does not follow a row B pixel in order")
+        marks[(pair, stored_while_stalled(position // 2))] = data
+        last = taken
+    rows = []
+    for pair in range(pairs):
+        row = []
+        for x in range(STRIP_PIXELS):
+            if (pair, x) in marks:
+                registers.write(ADDR_CTRL, marks[(pair, x)])
+            row.append(registers.error_limit)
+        rows.append(row)
+    return rows
+
+
+# ==================================================================
 # Case files
 # ==================================================================
 
-TABLE_DIGITS = 11
-PIXEL_DIGITS = 9
-DROP_DIGITS  = 4
+TABLE_DIGITS  = 11
+PIXEL_DIGITS  = 9
+DROP_DIGITS   = 4
+SWITCH_DIGITS = 8
 
 
 def write_hex(path, values, digits):
@@ -560,15 +609,35 @@ def unpack_write(value):
     return value >> 32, value & 0xFFFF_FFFF
 
 
-def load_register_file(case, revision):
+# With clear, SATURATE is taken out of the case's CTRL writes.
+def load_register_file(case, revision, clear=False):
     writes = [unpack_write(v) for v in read_hex(Path(case) / "tables.hex", TABLE_DIGITS)]
     if revision == "auto":
-        narrow = any(address == ADDR_CTRL and data & CTRL_NARROW_ERROR for address, data in writes)
+        narrow = any(address == ADDR_CTRL and data & CTRL_SATURATE for address, data in writes)
         revision = "eco" if narrow else "base"
     registers = RegisterFile(revision=revision)
     for address, data in writes:
+        if clear and address == ADDR_CTRL:
+            data &= ~CTRL_SATURATE
         registers.write(address, data)
     return registers
+
+
+def read_switch(path, lanes=NUM_LANES):
+    values = read_hex(path, SWITCH_DIGITS)
+    if not values or len(values) % (lanes + 1):
+        raise ValueError(f"{path}: {len(values)} entries are not whole events of {lanes + 1}")
+    events = []
+    for start in range(0, len(values), lanes + 1):
+        events.append((values[start], values[start + 1:start + 1 + lanes]))
+    return events
+
+
+def write_switch(path, events):
+    values = []
+    for data, stops in events:
+        values += [data] + list(stops)
+    write_hex(path, values, SWITCH_DIGITS)
 
 
 # ==================================================================
@@ -576,31 +645,55 @@ def load_register_file(case, revision):
 # ==================================================================
 
 
+# Every case holds drop_L.hex for its writes as they stand. A case may also
+# hold clear_L.hex, for its writes with SATURATE taken out, and switch_L.hex
+# with switch.hex, for CTRL writes in mid-row.
 def check_case(case, revision="auto", lanes=NUM_LANES, report=print):
     case = Path(case)
     registers = load_register_file(case, revision)
     if not registers.running:
         raise ValueError(f"{case}/tables.hex leaves RUN at 0, so no lane would accept a pixel")
     tables = registers.tables()
-    limit = registers.error_limit
-    report(f"{case.name}: revision {registers.revision}, error limit {limit}")
+    report(f"{case.name}: revision {registers.revision}, error limit {registers.error_limit}")
+    streams = [[unpack_color(v) for v in read_hex(case / f"pix_{lane}.hex", PIXEL_DIGITS)]
+               for lane in range(lanes)]
 
+    failures = compare_codes(case, "drop", tables, streams, registers.error_limit, None, report)
+    if (case / "clear_0.hex").exists():
+        cleared = load_register_file(case, registers.revision, clear=True)
+        report(f"{case.name}: SATURATE taken out of the writes, error limit {cleared.error_limit}")
+        failures += compare_codes(case, "clear", tables, streams, cleared.error_limit, None, report)
+    if (case / "switch.hex").exists():
+        events = read_switch(case / "switch.hex", lanes)
+        report(f"{case.name}: {len(events)} CTRL writes in mid-row")
+        row_limits = []
+        for lane in range(lanes):
+            start = load_register_file(case, registers.revision)
+            lane_events = [(data, stops[lane]) for data, stops in events]
+            row_limits.append(switched_limits(start, lane_events, len(streams[lane]) // PAIR_PIXELS))
+        failures += compare_codes(case, "switch", tables, streams, None, row_limits, report)
+    return failures
+
+
+def compare_codes(case, name, tables, streams, limit, row_limits, report):
     failures = 0
-    for lane in range(lanes):
-        stream = [unpack_color(v) for v in read_hex(case / f"pix_{lane}.hex", PIXEL_DIGITS)]
-        expected = read_hex(case / f"drop_{lane}.hex", DROP_DIGITS)
-        computed = run_lane(tables, stream, limit)
+    for lane, stream in enumerate(streams):
+        expected = read_hex(case / f"{name}_{lane}.hex", DROP_DIGITS)
+        if row_limits is None:
+            computed = run_lane(tables, stream, limit)
+        else:
+            computed = run_lane(tables, stream, row_limits=row_limits[lane])
         if len(expected) != len(computed):
-            report(f"lane {lane}: {len(expected)} expected codes against {len(computed)} pixels")
+            report(f"{name} lane {lane}: {len(expected)} expected codes against {len(computed)} pixels")
             failures += 1
             continue
         mismatches = [i for i in range(len(computed)) if computed[i] != expected[i]]
         for index in mismatches[:5]:
             pair, offset = divmod(index, PAIR_PIXELS)
             row = "AB"[offset % 2]
-            report(f"lane {lane}: beat {index} (pair {pair}, row {row}, pixel {offset // 2}) "
+            report(f"{name} lane {lane}: beat {index} (pair {pair}, row {row}, pixel {offset // 2}) "
                    f"expected {expected[index]:04x}, model {computed[index]:04x}")
-        report(f"lane {lane}: {len(computed)} codes, {len(mismatches)} mismatches")
+        report(f"{name} lane {lane}: {len(computed)} codes, {len(mismatches)} mismatches")
         failures += bool(mismatches)
     return failures
 
@@ -610,7 +703,7 @@ def main(argv=None):
     parser.add_argument("--case", required=True, help="case folder under tests/cases")
     parser.add_argument("--check", action="store_true", help="recompute the drop codes and compare")
     parser.add_argument("--revision", choices=("auto", "base", "eco"), default="auto",
-                        help="auto takes the ECO revision when tables.hex sets CTRL bit 2")
+                        help="base ignores CTRL.SATURATE, eco applies it, auto takes eco when tables.hex sets it")
     parser.add_argument("--lanes", type=int, default=NUM_LANES)
     arguments = parser.parse_args(argv)
     if not arguments.check:
@@ -620,7 +713,7 @@ def main(argv=None):
     except (OSError, ValueError) as error:
         print(f"CHECK ERROR: {error}")
         return 2
-    print("CHECK PASS" if not failures else f"CHECK FAIL: {failures} lanes differ")
+    print("CHECK PASS" if not failures else f"CHECK FAIL: {failures} lane files differ")
     return 1 if failures else 0
 
 

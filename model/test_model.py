@@ -3,6 +3,8 @@
 # test_model.py: self-test of the reference model
 # ------------------------------------------------------------------
 
+import argparse
+import random
 import sys
 import tempfile
 import traceback
@@ -11,6 +13,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import gen_cases
 import hts_model as model
 from firmware import realistic_tables
 
@@ -345,11 +348,94 @@ def test_control_register():
     registers.write(0x300, 0x1111)
     assert registers.read(0x300) == 0x1111
     assert registers.error_limit == 511
+    registers.write(0x000, 0x5)
+    assert registers.read(0x000) == 1
+    assert registers.error_limit == 511
 
+
+# ==================================================================
+# ECO revision
+# ==================================================================
+
+
+def test_eco_control_register():
     eco = model.RegisterFile(revision="eco")
+    assert eco.read(0x000) == 0
+    assert eco.error_limit == 511
     eco.write(0x000, 0x7)
     assert eco.read(0x000) == 0x5
+    assert eco.page_starts == 0
     assert eco.error_limit == 255
+    eco.write(0x000, 0x1)
+    assert eco.read(0x000) == 0x1
+    assert eco.error_limit == 511
+    eco.write(0x000, 0x6)
+    assert eco.read(0x000) == 0x4
+    assert eco.page_starts == 1
+    eco.write(0x000, 0xFFFF_FFFF)
+    assert eco.read(0x000) == 0x5
+    eco.reset()
+    assert eco.read(0x000) == 0
+    assert eco.error_limit == 511
+
+
+def test_eco_clamp_keeps_carry():
+    assert model.scale_errors([1203, 1], 255) == ([255, 1], 1, 0)
+    assert model.scale_errors([1203, 1], 511) == ([300, 1], 0, 0)
+    assert model.scale_errors([-1025, 3], 255) == ([-255, 1], 0, 1)
+    assert model.scale_errors([-1025, 3], 511) == ([-257, 1], 0, 0)
+    sums = [1203, 1, -2100, 2, 5000, -3]
+    assert model.scale_errors(sums, [511, 511, 255, 255, 511, 255]) == ([300, 1, -255, 0, 511, -1], 1, 1)
+
+
+def test_eco_stall_point():
+    assert model.stored_while_stalled(1000) == 990
+    assert model.stored_while_stalled(10) == 0
+    for pixel in (9, 3071):
+        try:
+            model.stored_while_stalled(pixel)
+        except ValueError:
+            continue
+        raise AssertionError(f"a stall after row B pixel {pixel} was accepted")
+
+
+def test_eco_switched_limits():
+    eco = model.RegisterFile(revision="eco")
+    eco.write(0x000, 0x5)
+    events = [(0x1, 2 * 1000 + 2), (0x5, 2 * 2000 + 2), (0x1, model.PAIR_PIXELS + 2 * 500 + 2)]
+    rows = model.switched_limits(eco, events, 2)
+    assert rows[0][:990] == [255] * 990
+    assert rows[0][990:1990] == [511] * 1000
+    assert rows[0][1990:] == [255] * (3072 - 1990)
+    assert rows[1][:490] == [255] * 490
+    assert rows[1][490:] == [511] * (3072 - 490)
+    base = model.RegisterFile(revision="base")
+    base.write(0x000, 0x5)
+    assert model.switched_limits(base, events, 2) == [[511] * 3072, [511] * 3072]
+    for bad in ([(0x1, 2 * 1000 + 1)], [(0x1, 4002), (0x5, 2002)], [(0x1, 2 * model.PAIR_PIXELS + 2002)]):
+        try:
+            model.switched_limits(model.RegisterFile(revision="eco"), bad, 2)
+        except ValueError:
+            continue
+        raise AssertionError(f"events {bad} were accepted")
+
+
+def test_eco_clear_gives_base_codes():
+    tables = gen_cases.stress_tables()
+    stream = gen_cases.stream_of(gen_cases.tables_rows(0, random.Random(200)))
+    codes = {}
+    for revision, control in (("base", 0x5), ("eco", 0x1), ("eco", 0x5)):
+        registers = model.RegisterFile(revision=revision)
+        for address, data in model.tables_to_writes(tables):
+            registers.write(address, data)
+        registers.write(0x000, control)
+        results = model.run_lane_pairs(registers.tables(), stream, registers.error_limit)
+        codes[(revision, control)] = model.interleave(results)
+        if (revision, control) == ("eco", 0x5):
+            assert results[0].statistics.error_high and results[0].statistics.error_low
+    assert codes[("base", 0x5)] == codes[("eco", 0x1)]
+    assert codes[("eco", 0x5)] != codes[("eco", 0x1)]
+    assert codes[("eco", 0x5)][:model.PAIR_PIXELS] == codes[("eco", 0x1)][:model.PAIR_PIXELS]
 
 
 # ==================================================================
@@ -379,8 +465,15 @@ def test_hex_files():
 # ==================================================================
 
 
-def main():
+# Tests named test_eco_ belong to the ECO revision and run with it alone.
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="self-test of the reference model")
+    parser.add_argument("--revision", choices=("base", "eco"), default="eco",
+                        help="eco runs every test, base leaves out those of the ECO revision")
+    arguments = parser.parse_args(argv)
     tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
+    if arguments.revision == "base":
+        tests = [(name, item) for name, item in tests if not name.startswith("test_eco_")]
     passed = 0
     failed = 0
     for name, test in tests:
