@@ -149,7 +149,7 @@ The register map is listed below.
 ===================  =========  ======  ==========================================
 Address              Name       Access  Fields
 ===================  =========  ======  ==========================================
-``0x000``            CTRL       RW      bit 0 ``RUN``, bit 1 ``PAGE_START`` (write 1, reads 0), bit 2 reserved (reads 0)
+``0x000``            CTRL       RW      bit 0 ``RUN``, bit 1 ``PAGE_START`` (write 1, reads 0), bit 2 ``SATURATE`` (ECO revision, section 4.3)
 ``0x001``            STATUS     RO      bits ``NUM_LANES-1:0`` lane busy
 ``0x002``            ID         RO      ``0x4854_5300`` plus ``NUM_LANES``
 ``0x100 + 2p``       PLANE_A    RW      bits 7:0 ``a[0]``, 15:8 ``a[1]``, 23:16 ``a[2]``, signed
@@ -182,9 +182,38 @@ carried out and return the current value. Firmware therefore writes the
 tables with ``RUN`` at 0 after the lanes have drained (``STATUS`` reads 0),
 then gives ``PAGE_START``, then sets ``RUN``.
 
-4.3 After a core reset
+4.3 Error saturation
+--------------------
+
+``CTRL.SATURATE`` (bit 2) exists in the ECO revision of the block. It resets
+to 0 with the core. While it is 1, every error that a lane stores for the row
+below is clamped at plus or minus 255 codes instead of 511 (section 2.5 of
+the specification). While it is 0, the ECO revision gives exactly the drop
+codes of the base revision. In the base revision the bit reads 0 and writes
+to it are ignored.
+
+Every write of ``CTRL`` sets ``RUN`` and ``SATURATE`` together, so firmware
+gives the chosen value in each of its ``CTRL`` writes. It changes
+``SATURATE`` only while ``RUN`` is 0 and every lane is idle (``STATUS`` reads
+0), in the write of ``PAGE_START`` or in the write that sets ``RUN``, so that
+every error of a page takes one limit.
+
+A write while ``RUN`` is 1 is carried out as well. Its value of ``SATURATE``
+applies to every error that a lane stores after the core has carried out the
+write, which it does before the acknowledge. Errors stored before the
+request reached the core keep the old limit. The error of row B pixel ``x``
+is stored when the shares of row B pixel ``x + 1`` leave pipeline register 10
+(section 4.2 of the specification), so the row in flight takes the old limit
+up to a pixel that depends on where the lane stands when the write arrives,
+and the new one from there on. Row A of the next pair reads those errors as
+stored. A lane that stands stalled after taking row B pixel ``y`` of a pair,
+while it waits for row A pixel ``y + 1``, has stored the errors of pixels 0
+to ``y - 11``, so a write made while it stands there applies from pixel
+``y - 10`` on.
+
+4.4 After a core reset
 ----------------------
 
-A core reset clears the tables and ``RUN``, so firmware writes the tables
-again and sets ``RUN`` before the source restarts at pixel A0 of pair 0. A
-lane never accepts a pixel before ``RUN`` is set.
+A core reset clears the tables, ``RUN`` and ``SATURATE``, so firmware writes
+the tables again and sets ``RUN`` before the source restarts at pixel A0 of
+pair 0. A lane never accepts a pixel before ``RUN`` is set.

@@ -153,6 +153,17 @@ buffer holds. The choice is made by pair number, not by whether a word was
 written, so drop codes never depend on gaps in the input or on stale or
 uninitialized SRAM contents.
 
+In the ECO revision, ``CTRL.SATURATE`` (``interface.rst``, section 4.3) adds
+a second clamp behind the first. While the bit is set, the stored error is
+``clamp(q(x), -255, 255)``, which discards the error beyond plus or minus 255
+stored codes (1,020 color codes), and row A of the next pair takes it in
+place of ``q(x)``. While the bit is clear, the stored error is ``q(x)`` and
+the drop codes are exactly those of the base revision. The second clamp acts
+on the stored error alone. ``carry(x)`` is taken from ``tot(x)`` before
+either clamp, so the carry along the row is the same for both limits. A
+stored error is a 10-bit two's complement field in both revisions (section
+5.1), with values from -511 to 511, or from -255 to 255 while the bit is set.
+
 3. Block structure
 ==================
 

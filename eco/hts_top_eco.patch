@@ -1,0 +1,336 @@
+--- a/rtl/hts_lane.sv
++++ b/rtl/hts_lane.sv
+@@ -14,6 +14,7 @@
+     input  logic         drop_ready,
+     input  logic         run,
+     input  logic         page_start,
++    input  logic         saturate,
+     output logic         busy,
+     output logic         advance,
+     output logic [2:0]   plane_region,
+@@ -342,6 +343,7 @@
+         .rst_n       (rst_n),
+         .scan_en     (scan_en),
+         .advance     (advance),
++        .saturate    (saturate),
+         .read_slot   (base_valid & !base_row_b),
+         .read_odd    (base_odd),
+         .read_ready  (read_ready),
+--- a/rtl/hts_linebuf.sv
++++ b/rtl/hts_linebuf.sv
+@@ -7,6 +7,7 @@
+     input  logic               rst_n,
+     input  logic               scan_en,
+     input  logic               advance,
++    input  logic               saturate,
+ 
+     input  logic               read_slot,
+     input  logic               read_odd,
+@@ -45,7 +46,11 @@
+     logic               done_valid_q;
+     logic               done_before_q;
+     logic signed [11:0] quotient [3];
++    (* keep *)
+     logic [29:0]        stored;
++    logic signed [9:0]  stored_error [3];
++    logic [29:0]        stored_narrow;
++    logic [29:0]        stored_limited;
+     logic [29:0]        stored_q;
+     logic               quotient_first_q;
+     logic               quotient_new_q;
+@@ -78,6 +83,26 @@
+         end
+     end
+ 
++    // Narrow saturation, selected by CTRL.SATURATE. The clamp at 511 stays
++    // a net of its own, so that the base revision's layout takes this
++    // revision by adding only the logic behind it.
++    localparam int NARROW_LIMIT = 255;
++
++    always_comb begin
++        for (int j = 0; j < 3; j++) begin
++            stored_error[j] = stored[10*j +: 10];
++            if (stored_error[j] > 10'(NARROW_LIMIT)) begin
++                stored_narrow[10*j +: 10] = 10'(NARROW_LIMIT);
++            end else if (stored_error[j] < 10'(-NARROW_LIMIT)) begin
++                stored_narrow[10*j +: 10] = 10'(-NARROW_LIMIT);
++            end else begin
++                stored_narrow[10*j +: 10] = stored_error[j];
++            end
++        end
++    end
++
++    assign stored_limited = saturate ? stored_narrow : stored;
++
+     hts_clock_gate u_sum_gate (
+         .clk         (clk),
+         .enable      (sum_take),
+@@ -92,7 +117,7 @@
+             last_s1_q[j]  <= take_s1[j];
+             carry_q[j]    <= done_valid_q ? total[j][1:0] : 2'd0;
+         end
+-        stored_q <= stored;
++        stored_q <= stored_limited;
+         quotient_first_q <= done_valid_q & !done_before_q;
+     end
+ 
+--- a/rtl/hts_regfile.sv
++++ b/rtl/hts_regfile.sv
+@@ -19,6 +19,7 @@
+     // Control and status
+     output logic                        run,
+     output logic                        page_start,
++    output logic                        saturate,
+     input  logic [NUM_LANES-1:0]        lane_busy,
+ 
+     // Lane read ports
+@@ -77,6 +78,7 @@
+     logic       table_write;
+     logic       control_write;
+     logic       run_q;
++    logic       saturate_q;
+     logic       page_start_q;
+ 
+     assign group  = access_address[11:8];
+@@ -165,6 +167,14 @@
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
++            saturate_q <= 1'b0;
++        end else if (control_write) begin
++            saturate_q <= access_write_data[2];
++        end
++    end
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
+             page_start_q <= 1'b0;
+         end else begin
+             page_start_q <= control_write & access_write_data[1] & !access_write_data[0] & !any_busy;
+@@ -176,6 +186,7 @@
+     // ignored as for a busy lane.
+     assign run        = run_q;
+     assign page_start = page_start_q & !any_busy;
++    assign saturate   = saturate_q;
+ 
+     // ------------------------------------------------------------------
+     // Table words
+@@ -438,7 +449,9 @@
+     logic [29:0] matrix_value_q;
+     logic [27:0] vertex_value_q;
+     logic [31:0] control_value;
++    (* keep *)
+     logic [31:0] read_value;
++    logic [31:0] read_word;
+     logic [31:0] read_data_q;
+ 
+     // Word within each group
+@@ -505,6 +518,10 @@
+         endcase
+     end
+ 
++    // CTRL.SATURATE joins the read data last, so that the read path of
++    // the base revision stays as it is and only bit 2 gains a gate.
++    assign read_word = read_value | {29'b0, access_group_q[GROUP_CONTROL] & word_select[OFFSET_CTRL] & saturate_q, 2'b0};
++
+     hts_clock_gate u_merge_gate (
+         .clk         (clk),
+         .enable      (read_merge_q),
+@@ -515,7 +532,7 @@
+     // The read data carry no reset and stay as they are until the next read,
+     // so the register port takes them as held data.
+     always_ff @(posedge merge_clock) begin
+-        read_data_q <= read_value;
++        read_data_q <= read_word;
+     end
+ 
+     assign access_read_data = read_data_q;
+--- a/rtl/hts_top.sv
++++ b/rtl/hts_top.sv
+@@ -68,6 +68,7 @@
+ 
+     logic                        run;
+     logic                        page_start;
++    logic                        saturate;
+     logic [NUM_LANES-1:0]        lane_busy;
+     logic [NUM_LANES-1:0]        lane_advance;
+     logic [NUM_LANES-1:0][2:0]   lane_plane_region;
+@@ -108,6 +109,7 @@
+         .access_read_data  (access_read_data),
+         .run               (run),
+         .page_start        (page_start),
++        .saturate          (saturate),
+         .lane_busy         (lane_busy),
+         .lane_advance      (lane_advance),
+         .lane_plane_region (lane_plane_region),
+@@ -135,6 +137,7 @@
+             .drop_ready   (drop_ready[lane]),
+             .run          (run),
+             .page_start   (page_start),
++            .saturate     (saturate),
+             .busy         (lane_busy[lane]),
+             .advance      (lane_advance[lane]),
+             .plane_region (lane_plane_region[lane]),
+--- a/tb/hts_tb.sv
++++ b/tb/hts_tb.sv
+@@ -29,6 +29,8 @@
+   localparam logic [11:0] ADDR_ID       = 12'h002;
+   localparam logic [31:0] CTRL_RUN      = 32'h1;
+   localparam logic [31:0] CTRL_PAGE_START     = 32'h2;
++  localparam logic [31:0] CTRL_SATURATE       = 32'h4;
++  localparam int          SWITCH_DEPTH        = 16;
+   localparam int          TRANSFER_ACKED    = 0;
+   localparam int          TRANSFER_CUT      = 1;
+   localparam int          CORE_RESET    = 0;
+@@ -107,6 +109,7 @@
+   logic [35:0] pixel_image [0:LANES*LANE_STRIDE-1];
+   logic [15:0] drop_image  [0:LANES*LANE_STRIDE-1];
+   int          table_count;
++  string       codes_name = "drop";
+   int          pixel_count [LANES];
+   int          drop_count  [LANES];
+ 
+@@ -319,7 +322,7 @@
+         abandon($sformatf("%s ends before its entry count", path));
+       end
+ 
+-      path = $sformatf("tests/cases/%s/drop_%0d.hex", name, lane);
++      path = $sformatf("tests/cases/%s/%s_%0d.hex", name, codes_name, lane);
+       require_file(path);
+       drop_image[base] = '1;
+       $readmemh(path, drop_image, base);
+@@ -1093,12 +1096,12 @@
+     end
+ 
+     // CTRL fields
+-    reg_write_word(ADDR_CTRL, 32'h0000_0004);
+-    reg_expect(ADDR_CTRL, 32'h0, "CTRL bit 2 reads 0");
++    reg_write_word(ADDR_CTRL, CTRL_SATURATE);
++    reg_expect(ADDR_CTRL, CTRL_SATURATE, "SATURATE read-back");
+     reg_write_word(ADDR_CTRL, CTRL_PAGE_START);
+     reg_expect(ADDR_CTRL, 32'h0, "PAGE_START reads 0");
+     reg_write_word(ADDR_CTRL, 32'hFFFF_FFFF);
+-    reg_expect(ADDR_CTRL, CTRL_RUN, "CTRL after writing all ones");
++    reg_expect(ADDR_CTRL, CTRL_RUN | CTRL_SATURATE, "CTRL after writing all ones");
+ 
+     // table writes are ignored while RUN is set
+     for (int index = 0; index < TABLE_WORDS; index++) begin
+@@ -1582,6 +1585,105 @@
+   endtask
+ 
+   // ------------------------------------------------------------------
++  // Saturation runs
++  // ------------------------------------------------------------------
++
++  // The eco_tables case with SATURATE as its writes set it (+saturate=1),
++  // or with the bit taken out of them (+saturate=0), whose codes are those
++  // of the tables case. A core reset then clears the bit.
++  task automatic run_eco_tables();
++    int saturate;
++    if (!$value$plusargs("saturate=%d", saturate) || saturate < 0 || saturate > 1) begin
++      abandon("the eco_tables run needs +saturate=0 or +saturate=1");
++    end
++    codes_name = (saturate == 1) ? "drop" : "clear";
++    load_case("eco_tables");
++    for (int entry = 1; entry <= table_count; entry++) begin
++      if (table_image[entry][43:32] == ADDR_CTRL && saturate == 0) begin
++        table_image[entry][2] = 1'b0;
++      end
++    end
++    bring_up();
++    restart_lanes();
++    program_tables(1'b1);
++    wait_drained("eco_tables");
++    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the last code");
++    reg_expect(ADDR_CTRL, (saturate == 1) ? (CTRL_RUN | CTRL_SATURATE) : CTRL_RUN, "CTRL after the case");
++
++    @(negedge clk);
++    assert_reset(CORE_RESET);
++    repeat (4) @(posedge clk);
++    release_reset(CORE_RESET);
++    repeat (8) @(posedge reg_clk);
++    reg_expect(ADDR_CTRL, 32'h0, "CTRL after a core reset");
++  endtask
++
++  // Writes of SATURATE with RUN at 1 in mid-row. Before each write every
++  // lane stands stalled after the pixel that switch.hex gives, so the
++  // errors that it has stored are fixed, and the codes of the next pair
++  // show where the limit changed.
++  logic [31:0] switch_image [0:SWITCH_DEPTH];
++
++  task automatic run_eco_switch();
++    string       path;
++    logic [31:0] switch_last;
++    int          switch_count;
++    int          events;
++    int          stop;
++    int          codes_before [LANES];
++    codes_name = "switch";
++    load_case("eco_tables");
++
++    path = "tests/cases/eco_tables/switch.hex";
++    require_file(path);
++    switch_image[0] = '1;
++    $readmemh(path, switch_image);
++    if ($isunknown(switch_image[0]) || switch_image[0] == 0 || switch_image[0] > SWITCH_DEPTH
++        || switch_image[0] % (LANES + 1) != 0) begin
++      abandon($sformatf("%s has no valid entry count", path));
++    end
++    switch_count = int'(switch_image[0]);
++    switch_last  = switch_image[switch_count];
++    switch_image[switch_count] = ~switch_last;
++    $readmemh(path, switch_image);
++    if (switch_image[switch_count] !== switch_last || $isunknown(switch_last)) begin
++      abandon($sformatf("%s ends before its entry count", path));
++    end
++    events = switch_count / (LANES + 1);
++
++    bring_up();
++    restart_lanes();
++    for (int lane = 0; lane < LANES; lane++) begin
++      source_last[lane] = int'(switch_image[2 + lane]);
++    end
++    program_tables(1'b1);
++
++    for (int event_index = 0; event_index < events; event_index++) begin
++      for (int lane = 0; lane < LANES; lane++) begin
++        wait_pixel(lane, int'(switch_image[(LANES + 1) * event_index + 2 + lane]));
++      end
++      repeat (64) @(posedge clk);
++      for (int lane = 0; lane < LANES; lane++) begin
++        codes_before[lane] = codes_seen[lane];
++      end
++      reg_write_word(ADDR_CTRL, switch_image[(LANES + 1) * event_index + 1]);
++      @(negedge clk);
++      for (int lane = 0; lane < LANES; lane++) begin
++        if (codes_seen[lane] != codes_before[lane]) begin
++          report_error($sformatf("lane %0d delivered codes while it stood stalled for a mid-row write", lane));
++        end
++        stop = (event_index + 1 < events) ? int'(switch_image[(LANES + 1) * (event_index + 1) + 2 + lane])
++                                          : pixel_count[lane];
++        source_last[lane] = stop;
++      end
++    end
++    wait_drained("eco_tables with mid-row writes");
++    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the last code");
++    reg_expect(ADDR_CTRL, switch_image[(LANES + 1) * (events - 1) + 1] & (CTRL_RUN | CTRL_SATURATE),
++               "CTRL after the mid-row writes");
++  endtask
++
++  // ------------------------------------------------------------------
+   // Run selection
+   // ------------------------------------------------------------------
+ 
+@@ -1677,6 +1779,12 @@
+       "regport": begin
+         run_regport();
+       end
++      "eco_tables": begin
++        run_eco_tables();
++      end
++      "eco_switch": begin
++        run_eco_switch();
++      end
+       "resets": begin
+         if (part_name == "sweep" || part_name == "") begin
+           run_reset_sweep();

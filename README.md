@@ -68,6 +68,7 @@ listed below. Each figure names the run and the commit that made it (see
 | `scripts/` | floorplan, clock, slack, SRAM-pin and supply checks, CI |
 | `tools/` | tool-specific scripts and the tools' versions (`tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | patch of the ECO revision on `rtl/` and `tb/`, with its make include, design file and faults |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the flow runs |
 
@@ -78,8 +79,8 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the model's self-test and cases, the sign-off command's lock, design,
-bench, coverage and mutant checks, the flow at full size through detailed
-routing and the routed repair, with the router's markers checked, the clock
+bench, coverage and mutant checks of the base and the ECO revision, the flow
+at full size through detailed routing and the routed repair, with the router's markers checked, the clock
 reports, the early sign-off on the placed layout, the
 floorplan check, the size check, a check of the flow's slack against the open
 items, the scan shift simulation and the equivalence proof on the routed
@@ -91,7 +92,7 @@ Other targets: `make place`, `make cts`, `make route`, `make repair`, `make fina
 and `make gds` run the flow to that stage (`repair` is the repair of the routed
 layout), `make handoff` writes the hand-off
 views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC),
-`make signoff` runs the sign-off, `make equiv`, `make scan-sim` and `make xcheck` run the project's own
+`make signoff` runs the sign-off, `make eco-src` writes the ECO revision's patched copy (`eco/README.rst`), `make equiv`, `make scan-sim` and `make xcheck` run the project's own
 checks, and `scripts/run_bench.sh` runs the bench in the simulators.
 
 The project needs the installed `signoff` command, which is its sign-off,
