@@ -70,6 +70,11 @@ done
 step signoff_function signoff run signoff/hts_top.toml --only lock,design,bench,coverage,mutants \
     -j "$threads" --out build/signoff/ci
 
+# ECO revision, on its patched copy
+step eco_src make eco-src
+step eco_function signoff run signoff/hts_top_eco.toml --only lock,design,bench,coverage,mutants \
+    -j "$threads" --out build/signoff/ci_eco
+
 # ------------------------------------------------------------------
 # Flow at full size
 # ------------------------------------------------------------------
