@@ -30,8 +30,9 @@ reason = "scan chains are stitched after global placement"
 # Faults
 # ------------------------------------------------------------------
 
-# Each fault damages the patched copy that make eco-src writes, so that a
-# run of the bench that covers the saturation select fails.
+# The draw of mutants holds the narrow clamp but not its select, so these
+# faults name the select. Each damages the patched copy that make eco-src
+# writes, and the run of the bench that covers it must fail.
 [[fault]]
 name  = "select_clear"
 build = "patch -d build/eco/src -p1 --fuzz=0 < eco/faults/select_clear.patch"
