@@ -179,6 +179,7 @@ namespace eval cts {
     variable inverter         sg13g2_inv_4
     variable balance_samples  40
     variable delay_step       0.17
+    variable weak_span        500.0
     variable gate_buffer      sg13g2_buf_4
     variable gate_diameter    200.0
     variable cluster_size     8

@@ -678,6 +678,30 @@ repair_timing -hold -hold_margin $cts::hold_margin
 foreach inst $tree {
     $inst setDoNotTouch 0
 }
+
+# The layout tool's timer clips the slew of a weak cell on a long wire far
+# under sign-off's: 0.40 against 3.22 ns for a sg13g2_inv_1 on 1.3 mm of the
+# core reset's tree in run 36. Buffers and inverters of drive 1 and 2 that
+# drive a net spanning more than cts::weak_span take drive 4.
+set db [ord::get_db]
+set resized 0
+set tree_names [dict create]
+foreach inst $tree {
+    dict set tree_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $tree_names [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv))_[12]$} $master -> base]} continue
+    set output [$inst findITerm [expr {[string match *buf* $base] ? "X" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set bounds [$net getTermBBox]
+    if {[$bounds dx] + [$bounds dy] <= $cts::weak_span * $dbu} continue
+    $inst swapMaster [$db findMaster ${base}_4]
+    incr resized
+}
+puts "weak drivers of long nets: $resized resized to drive 4"
 detailed_placement
 check_placement
 
