@@ -56,8 +56,8 @@ Pins                                            Edge                   Place
 ==============================================  =====================  ============================================
 
 Signal pins are on Metal2 (north) and Metal3 (west and east), 0.2 um wide
-and 0.72 um deep at the die edge. The positions in the abstract of run 18's
-layout are listed below in block coordinates, with the origin at the die's
+and 0.72 um deep at the die edge. The positions in the abstract of the base
+revision's layout, unchanged from run 18 to run 37, are listed below in block coordinates, with the origin at the die's
 south-west corner.
 
 ==============================================  ==========  ========================================
@@ -115,23 +115,19 @@ clock pin at the slow corner, and that is the figure they may count on.
 The ECO leaves the clock tree as it is, so the figure holds for both
 revisions.
 
-Run 18's layout misses the limit, and the open list of the block carries
-the item. The figures of that layout are listed below. The layout that
-closes the item replaces them, and its timing views then give the
-insertion delay that the chip's clock tree allows for.
+The figures of the base revision's layout of run 37 are listed below.
 
 =================================================  ==================  ==================
-Figure of run 18's layout (commit 892200a)         Slow corner (ns)    Fast corner (ns)
+Figure of run 37's layout (commit f36f794)         Slow corner (ns)    Fast corner (ns)
 =================================================  ==================  ==================
-Arrival at the registers, sign-off's clock check   2.861 to 3.683      not recorded
-Mean arrival at the registers, sign-off run 21     3.083               1.283
-Insertion delay with 5% OCV, flow's clock report   3.011 to 3.880      not reported
-Clock-tree arcs of the hand-off timing views       2.737 to 3.565      1.133 to 1.454
+Mean arrival at the registers, sign-off run 37     1.988               0.966
+Insertion delay with 5% OCV, flow's clock report   1.814 to 2.170      not reported
+Clock-tree arcs of the hand-off timing views       1.593 to 1.931      0.748 to 0.933
 =================================================  ==================  ==================
 
 The timing views give the insertion delay for an ideal edge at the ``clk``
-pin. ``reg_clk`` reaches its registers in 0.601 to 0.631 ns at the slow
-corner in the same views.
+pin. ``reg_clk`` reaches its registers in 0.539 to 0.550 ns at the slow corner in
+the same views.
 
 5. Power
 ========
@@ -150,14 +146,14 @@ limit of the specification is shared between them. The block's share is
 3% of the supply on each rail, measured from the crossings to every cell
 and SRAM supply pin. The chip's TopMetal2 network from its bumps to the
 crossings must keep its own drop within the chip's total limit less that
-3%. Sign-off run 21 measured the block's share on run 18's layout at the
-workload's 146.7 mW, as listed below. The ECO revision is measured by its
+3%. Sign-off run 37 measured the block's share on the base revision's layout
+at the workload's 164.7 mW, as listed below. The ECO revision is measured by its
 own sign-off run, whose ``ir/`` reports are handed over with it.
 
 =========  ==================  ===============  ===========
 Rail       Worst drop (mV)     Share of 1.2 V   Limit
 =========  ==================  ===============  ===========
-``VDD``    1.18                0.098%           3%
+``VDD``    1.04                0.087%           3%
 ``VSS``    1.57                0.131%           3%
 =========  ==================  ===============  ===========
 
@@ -202,7 +198,10 @@ writes bit 2 as the print mode needs it.
 ===============
 
 The ECO revision is the base revision's routed layout edited by a script.
-The script places the change cells in free sites with the least
+Its RTL change, reference model and bench are in the repository and pass
+sign-off's function checks, but the script is not, so the ECO revision has
+no layout, hand-off folder or sign-off run yet, and this section gives the
+edit that it is to make. The script places the change cells in free sites with the least
 displacement and routes only the changed nets, and the edit is proved
 equivalent to the RTL with the change applied. The macros, the pins and
 the clock tree are frozen, and the specification allows at most 400 cells

@@ -13,7 +13,8 @@ clock tree. Area is the standard-cell area without the SRAMs. Overflow is
 in tracks up to run 10 and in gcell edges from run 12 on. From run 14 on,
 routed layouts are extracted at the slow corner's maximum RC for setup and
 the fast corner's minimum RC for hold. ``runs/signoff.csv`` holds the main
-figures of run 21, written by ``signoff run --record``.
+figures of run 37, written by ``signoff run --record``. The WNS and hold of
+run 37 are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +404,36 @@ figures of run 21, written by ``signoff run --record``.
      - 125,686
      - 2.41 routed
      - ``013_clock_tree.rst``
+   * - 35
+     - 7bbfad4, make signoff from a clean clone
+     - GDS, project checks, stopped at the equivalence proof
+     - +0.306
+     - 0.000
+     - 0.037
+     - 244 edges
+     - 0
+     - 125,686
+     - 2.41 routed
+     - ``014_signoff.rst``
+   * - 36
+     - 2305574
+     - GDS and sign-off, stopped at electrical
+     - +0.306
+     - 0.000
+     - 0.037
+     - 244 edges
+     - 0
+     - 125,686
+     - 2.41 routed
+     - ``014_signoff.rst``
+   * - 37
+     - f36f794
+     - GDS and sign-off, SIGNOFF PASS
+     - +0.162
+     - 0.000
+     - 0.059
+     - 254 edges
+     - 0
+     - 125,686
+     - 2.43 routed
+     - ``014_signoff.rst``

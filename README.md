@@ -8,53 +8,64 @@ register file on a request/acknowledge register port, and each holds its
 next-row errors in three 512x64 SRAMs. The block is hardened flat as
 `hts_top`.
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the
-full-size layout of run 18 (commit 892200a) in both modes at every corner
-(run 21, with its figures in `runs/signoff.csv`). The clock insertion delay,
-which the command does not judge, misses its 3.0 ns limit at 2.861 to
-3.683 ns, so the project's clock report fails and the item stays open in
-`signoff/pending` with its cause.
+**Status: base revision signed off; ECO revision not signed off.** The base
+revision's layout of run 37 (commit f36f794) gives SIGNOFF PASS in both modes
+at every corner (`runs/014_signoff.rst`, figures in `runs/signoff.csv`), and
+the project's own checks pass on it: clock report, scan shift simulation,
+four-state reset check, equivalence, floorplan, slack and supply points.
+The ECO revision's RTL patch, model and bench pass sign-off's function
+checks (`signoff/hts_top_eco.toml`), but its layout, the scripted edit of
+the base revision's routed database, is not built yet, so it has no
+sign-off run or hand-off views, and release 1.0 is not tagged. That item
+stands in `signoff/pending`.
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
-The picture is the routed layout of run 18 (commit 892200a), drawn from its
+The picture is the routed layout of run 37 (commit f36f794), drawn from its
 final DEF by `scripts/layout_picture.py` (`make gds run=NN` redraws it), with
 the cells coloured by unit and the planned strips of the middle band dashed.
 The twelve SRAMs stand in four rows against the south and north edges, with
-the line buffers in the pin channels between each pair of rows. The lanes and
-the register file do not keep to their strips (`doc/specification.rst`,
-section 8.3).
+the line buffers in the pin channels between each pair of rows. Each lane
+keeps to its half of the band beside its line buffers, but not to its own
+strip (`doc/specification.rst`, section 8.3).
 
-The RTL is frozen at commit 1ad45d2. Its placed area fixed the outline at a
-core of 2,940 x 2,262 um in a die of 2,980 x 2,302 um (6.86 mm2), for 62%
-utilization (`doc/specification.rst`, section 8.1). A later RTL change needs
-a reason from a report, a review or a failing test.
+The outline was fixed at RTL freeze (commit 1ad45d2): a core of 2,940.00 x
+2,260.44 um in a die of 2,980.32 x 2,305.80 um (6.87 mm2). The RTL changed
+once after freeze, at commit 399d615, so that every register of the lane's
+loop pairs by name in sign-off's RTL check and the 58 register bits that
+nothing read are gone (`runs/011_register_names.rst`).
 
 ## Targets and results
 
-The targets of the specification against the latest measured results are
-listed below. Each figure names the run and the commit that made it (see
-`runs/runs.rst`). Runs 20 and 21 are whole sign-off runs on run 18's layout
-(`runs/009_closed.rst`), with the same figures.
+The targets of the specification against the measured results of the base
+revision are listed below. Each figure names its run and commit (see
+`runs/runs.rst`). Run 37 is the flow at commit f36f794 with its whole
+sign-off run. CI at that commit repeats the flow's layout exactly and runs
+the project's checks on it.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, lowest lane | at least 0.99 pixel a cycle | 0.9993 | bench workload run, 1ad45d2 |
-| Cells at four lanes | about 115,000, at most 230,000 | 124,329 synthesized | run 18, 892200a |
-| Die area | at most 7 mm2, about 1.3:1 | 6.86 mm2, 1.29:1 | run 18, 892200a |
-| Utilization | 62% | 62% routed (2.35 mm2 of cells in sign-off) | runs 18 and 20, 892200a |
-| Placed WNS, func, slow corner | no worse than -0.39 ns | -0.084 ns | run 18, 892200a |
-| Setup slack, routed, extracted | at least 0 | +0.139 ns flow, +0.186 ns sign-off | runs 18 and 20, 892200a |
-| Hold slack, routed, extracted | at least 0 | +0.082 ns at the fast corner in sign-off | run 20, 892200a |
-| Clock insertion delay | at most 3.0 ns | 2.861 to 3.683 ns sign-off, 3.011 to 3.880 ns flow with OCV (open) | runs 18 and 20, 892200a |
-| Clock slew and port skew (sign-off) | 150 ps, 0.5 ns | passed | run 20, 892200a |
-| Routing | no violation, none at SRAM pins | 0 router markers, 0 at SRAM pins, 0 antenna | run 18, 892200a |
-| Static IR drop | at most 3% a rail | 0.098% VDD, 0.131% VSS | run 20, 892200a |
-| Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed on the routed netlist | CI of c927bc5 (flow of 892200a) |
-| Equivalence, layout netlist to RTL | proved | proved on the routed netlist | CI of c927bc5 (flow of 892200a) |
-| Coverage, lines and branches | at least 90% | 100% lines, 99.58% branches | run 20, 892200a |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | run 20, 892200a |
-| DRC and LVS | no marker, every pin on its net | passed (kit's extra and density rules not run) | run 20, 892200a |
+| Throughput, lowest lane | at least 0.99 pixel a cycle | 0.9993 | run 37, f36f794 |
+| Cells at four lanes | about 115,000, at most 230,000 | 125,674 synthesized, with 12 SRAMs | run 37, f36f794 |
+| Die area | at most 6,872,022 um2 (locked), about 1.3:1 | 6,872,022 um2, 1.29:1 | run 37, f36f794 |
+| Utilization | 62% planned | 63.7% routed (2.43 mm2 of cells) | run 37, f36f794 |
+| Placed WNS, func, slow corner | no worse than -0.39 ns | +0.425 ns | run 37, f36f794 |
+| Setup slack, routed, extracted | at least 0 | +0.132 ns flow, +0.162 ns sign-off | run 37, f36f794 |
+| Hold slack, routed, extracted | at least 0 | +0.072 ns flow, +0.059 ns sign-off | run 37, f36f794 |
+| Clock insertion delay | at most 3.0 ns | 1.814 to 2.170 ns flow with OCV, mean arrival 1.988 ns in sign-off | run 37, f36f794 |
+| Clock slew and port skew (sign-off) | 150 ps, 0.5 ns | 126.8 ps, 0.185 ns | run 37, f36f794 |
+| Routing | no violation, none at SRAM pins | 0 router markers, 0 at SRAM pins, 0 antenna | run 37, f36f794 |
+| Static IR drop | at most 3% a rail | 0.087% VDD (1.04 mV), 0.131% VSS (1.57 mV) | run 37, f36f794 |
+| Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed on the routed netlist | CI of f36f794 |
+| Equivalence, layout netlist to RTL | proved | proved on the routed netlist, clock-gate copies folded | CI of f36f794 |
+| Coverage, lines and branches | at least 90% | 100% lines, 99.58% branches | run 37, f36f794 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | run 37, f36f794 |
+| DRC and LVS | no marker, every pin on its net | passed (kit's extra and density rules not run) | run 37, f36f794 |
+
+Sign-off's `rtl` check passes with 1,084 of its compare points resting on
+random runs, since its own proof does not settle the next states of four
+registers of the loop that it pairs by name (`runs/011_register_names.rst`);
+`make equiv` proves the routed netlist in full.
 
 ## Layout of the repository
 
@@ -88,15 +99,20 @@ reports, the early sign-off on the placed layout, the
 floorplan check, the size check, a check of the flow's slack against the open
 items, the scan shift simulation and the equivalence proof on the routed
 netlist, the four-state reset check and the supply feed points, and ends with
-a line `ci: N passed, N failed`. A check that fails while `signoff/pending`
-lists it counts as open.
+a line `ci: N passed, N failed`. Every check must pass.
 
-Other targets: `make place`, `make cts`, `make route`, `make repair`, `make final`
-and `make gds` run the flow to that stage (`repair` is the repair of the routed
-layout), `make handoff` writes the hand-off
-views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC),
-`make signoff` runs the sign-off, `make eco-src` writes the ECO revision's patched copy (`eco/README.rst`), `make equiv`, `make scan-sim` and `make xcheck` run the project's own
-checks, and `scripts/run_bench.sh` runs the bench in the simulators.
+Other targets: `make place`, `make cts`, `make route`, `make repair`,
+`make final` and `make gds` run the flow to that stage (`repair` is the
+repair of the routed layout). `make handoff-base` writes the base revision's
+hand-off views into `build/handoff/base/` (GDS, DEF, abstract LEF, netlist,
+Liberty and SPEF at the slow and fast corners, SDC of both modes and the
+sign-off reports, `doc/handoff.rst`), and `make handoff` also the ECO
+revision's, which fails until its layout exists. `make signoff` rebuilds the
+base revision from a clean build, runs the project's own checks on it
+(`make project-checks`) and then the sign-off command. `make eco-src` writes
+the ECO revision's patched copy (`eco/README.rst`). `make equiv`,
+`make scan-sim` and `make xcheck` run the project's own checks, and
+`scripts/run_bench.sh` runs the bench in the simulators.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD, Yosys, Verilator, KLayout, Python 3 and Tcl, the IHP SG13G2 kit in
