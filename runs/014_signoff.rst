@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 =================================================================
-Runs 35 to 37: sign-off of the base revision with the new tree
+Runs 35 to 38: sign-off of the base revision with the new tree
 =================================================================
 
 1. Run 35: make signoff from a clean clone
@@ -88,10 +88,23 @@ the four-state reset check, the supply points and the equivalence proof
 The routed repair found nothing to repair. The global route overflowed by
 254 gcell edges, which detailed routing cleared with no marker.
 
-4. Not run
+4. Run 38: make signoff from a clean clone
+==========================================
+
+Run 38 is ``make signoff SIGNOFF_ARGS="-j 10"`` from a clean clone of commit
+369d566, which holds run 37's figures in ``runs/signoff.csv``. It built the
+same ``final.def`` as run 37 byte for byte, and the project's checks passed
+on it: floorplan, slack, scan shift, four-state reset, supply points and the
+equivalence proof (EQUIVALENT, exit 0). The sign-off command then gave::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hts_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of run 37 was within 2% of ``runs/signoff.csv`` (the ``record``
+check), so run 38's figures are run 37's.
+
+5. Not run
 ==========
 
 The kit's extra DRC rules and its density rules are left out of sign-off, as
-``[decks]`` in ``signoff/hts_top.toml`` states. Run 37 was not rebuilt from
-a clean clone in one ``make signoff``: its stages up to placement are run
-35's, which the stage sums show unchanged.
+``[decks]`` in ``signoff/hts_top.toml`` states.

@@ -437,3 +437,14 @@ run 37 are sign-off's.
      - 125,686
      - 2.43 routed
      - ``014_signoff.rst``
+   * - 38
+     - 369d566, make signoff from a clean clone
+     - GDS, project checks and sign-off, SIGNOFF PASS
+     - +0.162
+     - 0.000
+     - 0.059
+     - 254 edges
+     - 0
+     - 125,686
+     - 2.43 routed
+     - ``014_signoff.rst``

@@ -13,7 +13,9 @@ revision's layout of run 37 (commit f36f794) gives SIGNOFF PASS in both modes
 at every corner (`runs/014_signoff.rst`, figures in `runs/signoff.csv`), and
 the project's own checks pass on it: clock report, scan shift simulation,
 four-state reset check, equivalence, floorplan, slack and supply points.
-The ECO revision's RTL patch, model and bench pass sign-off's function
+`make signoff` from a clean clone of commit 369d566 (run 38) rebuilt the
+same layout, passed those checks and gave SIGNOFF PASS with every figure
+within 2% of the recorded ones. The ECO revision's RTL patch, model and bench pass sign-off's function
 checks (`signoff/hts_top_eco.toml`), but its layout, the scripted edit of
 the base revision's routed database, is not built yet, so it has no
 sign-off run or hand-off views, and release 1.0 is not tagged. That item
