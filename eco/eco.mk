@@ -28,3 +28,31 @@ $(eco_src)/files.f: build/eco/src.sum
 	    || { rm -rf $(eco_stage); echo "eco: $(eco_patch) does not apply to rtl/ and tb/"; exit 1; }
 	sed 's|^rtl/|$(eco_src)/rtl/|' $(eco_stage)/rtl/files.f > $(eco_stage)/files.f
 	mv $(eco_stage) $(eco_src)
+
+# ------------------------------------------------------------------
+# ECO stage on the base revision's routed layout
+# ------------------------------------------------------------------
+
+# The patched RTL is synthesized by the flow's own synthesis script,
+# scripts/eco_diff.py writes the edit list (the changed registers' cones,
+# matched by register names), and flow/eco.tcl applies it to the base
+# revision's routed database. make eco builds the base layout first.
+eco_results := build/eco/hts_top
+eco_lib     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: eco
+eco: $(eco_results)/final.odb
+
+$(eco_results)/1_synth.v: $(eco_src)/files.f tools/synth.tcl flow/config.tcl | $(views)
+	@mkdir -p $(@D) build/eco/logs
+	SYNTH_FILES=$(eco_src)/files.f FLOW_OUTPUT=$@ $(SYNTHESIS) > build/eco/logs/synth.log 2>&1 \
+	    || { tail -20 build/eco/logs/synth.log; exit 1; }
+
+build/eco/edit.tcl: $(eco_results)/1_synth.v $(results)/final.odb scripts/eco_diff.py
+	python3 scripts/eco_diff.py --liberty $(eco_lib) --base $(results)/1_synth.v \
+	    --eco $(eco_results)/1_synth.v --layout $(results)/final.v --output $@
+
+$(eco_results)/final.odb: build/eco/edit.tcl flow/eco.tcl $(results)/final.odb
+	FLOW_INPUT=$(results)/final.odb ECO_EDIT=build/eco/edit.tcl FLOW_OUTPUT=$@ \
+	    $(PLACE_ROUTE) flow/eco.tcl > build/eco/logs/eco.log 2>&1 \
+	    || { tail -20 build/eco/logs/eco.log; exit 1; }

@@ -43,7 +43,9 @@ namespace eval kit {
 # Clock gates come from the RTL alone, and latches and three-state cells
 # have no place in this design.
 namespace eval synth {
-    variable files            rtl/files.f
+    # SYNTH_FILES names another file list, such as the ECO revision's
+    # patched copy (eco/eco.mk).
+    variable files            [expr {[info exists ::env(SYNTH_FILES)] ? $::env(SYNTH_FILES) : "rtl/files.f"}]
     variable sdc              constraints/hts_top_func.sdc
     variable dont_use         {sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_lgcp_1
                                sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*

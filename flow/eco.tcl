@@ -1,0 +1,427 @@
+# ------------------------------------------------------------------
+# eco.tcl: the ECO revision's edit of the base revision's routed layout
+# ------------------------------------------------------------------
+
+# FLOW_INPUT is the base revision's routed database, ECO_EDIT the edit list
+# of scripts/eco_diff.py, FLOW_OUTPUT the ECO revision's database. Of the
+# ECO flow in "Inside the ECO flow of ICC II: from pre-tapeout to freeze
+# silicon", this takes the placement of section 2.2 (new cells in free
+# sites, with the least displacement of the cells in place) and leaves
+# the proof of equivalence to the ECO's own check (eco/eco.mk).
+
+set ::corners {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+
+namespace eval eco {
+    # The control register whose clock leaf, reset leaf, scan enable and
+    # scan chain the new flop joins (specification, section 11).
+    variable sibling          {u_regfile.run_q$_DFFE_PP0P_}
+    # The scan twin that the base revision's flops took (flow/scan_swap.tcl).
+    variable scan_master      sg13g2_sdfrbpq_1
+    # Masters of the cells that only fill rows.
+    variable fill_masters     $route::fill
+    variable registers_changed {}
+    variable registers_added   {}
+    variable nets              {}
+    variable cells             {}
+    variable register_inputs   {}
+}
+
+set output [file rootname $::env(FLOW_OUTPUT)]
+set reports [file dirname $::env(FLOW_OUTPUT)]/reports
+file mkdir $reports
+source $::env(ECO_EDIT)
+
+proc eco::inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name in the layout"
+    }
+    return $inst
+}
+
+proc eco::iterm {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $pin on [$inst getName]"
+    }
+    return $iterm
+}
+
+# A reference of the edit list as a net of the layout.
+proc eco::net {reference} {
+    lassign $reference kind a b
+    switch $kind {
+        new  { set net [$::block findNet $a] }
+        net  { set net [$::block findNet $a] }
+        port { set net [[$::block findBTerm $a] getNet] }
+        pin  { set net [[eco::iterm [eco::inst $a] $b] getNet] }
+        default { error "eco: unknown reference $reference" }
+    }
+    if {$net eq "NULL"} {
+        error "eco: reference $reference names no net of the layout"
+    }
+    return $net
+}
+
+# ------------------------------------------------------------------
+# Timing of the base revision
+# ------------------------------------------------------------------
+
+extract_corners ${output}_base
+puts "base revision:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ------------------------------------------------------------------
+# Edit
+# ------------------------------------------------------------------
+
+# Nets whose pins change are routed again; the clock leaf keeps its wires.
+set touched {}
+set base_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set base_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+foreach name $eco::nets {
+    if {[$block findNet $name] ne "NULL"} {
+        error "eco: net $name is already in the layout"
+    }
+    odb::dbNet_create $block $name
+}
+
+set new_cells {}
+foreach entry $eco::cells {
+    lassign $entry name master pins
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco: cell $name is already in the layout"
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach {pin reference} $pins {
+        set net [eco::net $reference]
+        [eco::iterm $inst $pin] connect $net
+        dict set touched [$net getName] 1
+    }
+    lappend new_cells $inst
+}
+
+# The new flop takes the sibling's scan twin, clock leaf, reset and scan
+# enable, and stands ahead of it in its chain.
+set sibling [eco::inst $eco::sibling]
+foreach name $eco::registers_added {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $eco::scan_master] $name]
+    foreach pin {CLK RESET_B SCE SCD} {
+        set net [[eco::iterm $sibling $pin] getNet]
+        [eco::iterm $inst $pin] connect $net
+        if {$pin ne "CLK"} {
+            dict set touched [$net getName] 1
+        }
+    }
+    set leaf [[eco::iterm $sibling CLK] getNet]
+    lappend new_cells $inst
+    set eco::new_flop $inst
+}
+
+# Every reference is read before any register's input is moved, since a
+# reference may name a register's data input as the layout holds it.
+set inputs {}
+foreach entry $eco::register_inputs {
+    lassign $entry name master pins
+    foreach {pin reference} $pins {
+        lappend inputs $name $pin [eco::net $reference]
+    }
+}
+set dead {}
+foreach {name pin net} $inputs {
+    set iterm [eco::iterm [eco::inst $name] $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set touched [$old getName] 1
+        lappend dead $old
+    }
+    $iterm connect $net
+    dict set touched [$net getName] 1
+}
+
+# The chain runs through the new flop into its sibling.
+foreach name $eco::registers_added {
+    set inst [eco::inst $name]
+    set iterm [eco::iterm $sibling SCD]
+    $iterm disconnect
+    $iterm connect [[eco::iterm $inst Q] getNet]
+}
+
+# Sweep: cells whose outputs nothing reads any longer go, back through
+# their inputs. Antenna diodes on a swept net go with it.
+proc eco::is_load {iterm} {
+    if {[$iterm isOutputSignal]} {
+        return 0
+    }
+    set master [[$iterm getInst] getMaster]
+    return [expr {![string match *antenna* [$master getName]]}]
+}
+set removed {}
+while {[llength $dead]} {
+    set net [lindex $dead 0]
+    set dead [lrange $dead 1 end]
+    if {[$net getName] eq "" || [llength [$net getBTerms]]} continue
+    set loads [llength [lmap iterm [$net getITerms] {
+        if {![eco::is_load $iterm]} continue
+        set iterm
+    }]]
+    if {$loads} continue
+    set drivers [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        $iterm getInst
+    }]
+    foreach inst [lmap iterm [$net getITerms] {
+        if {[eco::is_load $iterm] || [$iterm isOutputSignal]} continue
+        $iterm getInst
+    }] {
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+    foreach inst $drivers {
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master getType] ne "CORE"} continue
+        set outputs [lmap iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        set live 0
+        foreach iterm $outputs {
+            set other [$iterm getNet]
+            if {$other eq "NULL"} continue
+            foreach load [$other getITerms] {
+                if {[eco::is_load $load]} { set live 1 }
+            }
+            if {[llength [$other getBTerms]]} { set live 1 }
+        }
+        if {$live} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+            set input [$iterm getNet]
+            if {$input ne "NULL"} {
+                lappend dead $input
+                dict set touched [$input getName] 1
+            }
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+}
+puts "eco: [llength $new_cells] cells added, [llength $removed] removed: [join [lrange $removed 0 9] { }]"
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# Each new cell starts at the mean of the cells in place that it connects
+# to, in rounds, so that a chain of new cells spreads between its ends.
+proc eco::centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set placed [dict create]
+foreach inst $new_cells {
+    set sx 0; set sy 0; set n 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst || ![dict exists $base_insts [$peer getName]]} continue
+            lassign [eco::centre $peer] x y
+            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n
+        }
+    }
+    if {$n == 0} {
+        lassign [eco::centre $sibling] sx sy
+        set n 1
+    }
+    dict set placed [$inst getName] [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+for {set round 0} {$round < 8} {incr round} {
+    foreach inst $new_cells {
+        set sx 0; set sy 0; set n 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst} continue
+                if {[dict exists $placed [$peer getName]]} {
+                    lassign [dict get $placed [$peer getName]] x y
+                } else {
+                    lassign [eco::centre $peer] x y
+                }
+                set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n
+            }
+        }
+        if {$n} {
+            dict set placed [$inst getName] [list [expr {$sx / $n}] [expr {$sy / $n}]]
+        }
+    }
+}
+foreach inst $new_cells {
+    lassign [dict get $placed [$inst getName]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Fill cells leave the rows for legalization, and every cell in place is
+# locked, so that only the new cells move, into free sites.
+set fills {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $eco::fill_masters} {
+        lappend fills [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+    }
+}
+proc eco::legalize {} {
+    set statuses {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::base_insts [$inst getName]]} continue
+        if {[dict get $::base_insts [$inst getName]] ne [[$inst getMaster] getName]} continue
+        set status [$inst getPlacementStatus]
+        if {$status eq "PLACED"} {
+            lappend statuses $inst $status
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
+    check_placement
+}
+eco::legalize
+
+# The new logic's nets are estimated, the rest keep the base revision's
+# extraction. Repair buffers the new select's long net to the four lanes
+# and mends the new paths; what it adds is legalized as the new cells were.
+repair_design
+report_checks -path_delay max -digits 3 -fields {slew cap fanout}
+repair_timing -setup -setup_margin $repair::setup_margin
+report_checks -path_delay max -digits 3 -fields {slew cap fanout}
+if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin 0
+}
+eco::legalize
+set new_cells [lmap inst [$block getInsts] {
+    if {[dict exists $base_insts [$inst getName]]} continue
+    set inst
+}]
+set resized [llength [lmap inst [$block getInsts] {
+    if {![dict exists $base_insts [$inst getName]]} continue
+    set inst
+}]]
+puts "eco: [llength $new_cells] cells new after repair"
+
+# The fill cells come back where no new cell stands, and new fill takes the
+# rest of the gaps.
+set boxes [lmap inst $new_cells { $inst getBBox }]
+set kept 0
+foreach fill $fills {
+    lassign $fill name master location orient
+    set m [[ord::get_db] findMaster $master]
+    lassign $location x y
+    set x2 [expr {$x + [$m getWidth]}]
+    set y2 [expr {$y + [$m getHeight]}]
+    set clear 1
+    foreach box $boxes {
+        if {$x < [$box xMax] && $x2 > [$box xMin] && $y < [$box yMax] && $y2 > [$box yMin]} {
+            set clear 0
+            break
+        }
+    }
+    if {!$clear} continue
+    set inst [odb::dbInst_create $block $m $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr kept
+}
+puts "eco: [llength $fills] fill cells, $kept put back"
+filler_placement $eco::fill_masters
+global_connect
+check_placement
+
+set moved 0
+foreach inst $new_cells {
+    if {![dict exists $placed [$inst getName]]} continue
+    lassign [dict get $placed [$inst getName]] x y
+    lassign [$inst getLocation] lx ly
+    set moved [expr {$moved + abs($lx - $x) + abs($ly - $y)}]
+}
+puts [format "eco: new cells legalized %.1f um from their starts in all" [expr {double($moved) / $dbu}]]
+
+# ------------------------------------------------------------------
+# Routes
+# ------------------------------------------------------------------
+
+# Only nets whose pins changed lose their wires; the clock leaf keeps its
+# own, and the router joins the new flop to it.
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+if {[info exists leaf]} {
+    dict unset touched [$leaf getName]
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+foreach {layer adjustment} $route::adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $layout::signal_layers -clock $layout::clock_layers
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+lassign [split $layout::signal_layers -] bottom top
+detailed_route \
+    -output_drc           $reports/eco_route_drc.rpt \
+    -bottom_routing_layer $bottom \
+    -top_routing_layer    $top \
+    -or_seed              $flow::seed \
+    -verbose              1
+puts "router violations: [detailed_route_num_drvs]"
+check_antennas -report_file $reports/eco_antennas.rpt
+check_placement
+
+# ------------------------------------------------------------------
+# Views and timing
+# ------------------------------------------------------------------
+
+write_db $::env(FLOW_OUTPUT)
+write_def $output.def
+write_verilog $output.v
+
+extract_corners $output
+puts "ECO revision:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -digits 3 -through [get_pins -of_objects [get_cells eco_*]] -group_path_count 5 -format end
+report_checks -path_delay min -digits 3 -through [get_pins -of_objects [get_cells eco_*]] -group_path_count 5 -format end

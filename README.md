@@ -16,10 +16,13 @@ four-state reset check, equivalence, floorplan, slack and supply points.
 `make signoff` from a clean clone of commit 369d566 (run 38) rebuilt the
 same layout, passed those checks and gave SIGNOFF PASS with every figure
 within 2% of the recorded ones. The ECO revision's RTL patch, model and bench pass sign-off's function
-checks (`signoff/hts_top_eco.toml`), but its layout, the scripted edit of
-the base revision's routed database, is not built yet, so it has no
-sign-off run or hand-off views, and release 1.0 is not tagged. That item
-stands in `signoff/pending`.
+checks (`signoff/hts_top_eco.toml`). Its layout, the scripted edit of the
+base revision's routed database (`make eco`: `eco/eco.mk`,
+`scripts/eco_diff.py`, `flow/eco.tcl`), is not closed: on run 37's layout
+the edit brings in 240 cells for the 109 changed registers and the new
+flop, but its paths miss setup by 3.8 ns after repair and the stage stops at
+its placement check (`signoff/pending`). So the ECO revision has no
+sign-off run or hand-off views, and release 1.0 is not tagged.
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
