@@ -56,3 +56,21 @@ $(eco_results)/final.odb: build/eco/edit.tcl flow/eco.tcl $(results)/final.odb
 	FLOW_INPUT=$(results)/final.odb ECO_EDIT=build/eco/edit.tcl FLOW_OUTPUT=$@ \
 	    $(PLACE_ROUTE) flow/eco.tcl > build/eco/logs/eco.log 2>&1 \
 	    || { tail -20 build/eco/logs/eco.log; exit 1; }
+
+# The ECO layout against the base: cells added, removed, resized and moved
+# (at most 400 added and moved), and the clock nets' wiring, which only the
+# leaf that the new flop joins may extend.
+.PHONY: eco-checks eco-check-cases
+eco-checks: $(eco_results)/final.odb
+	python3 scripts/eco_count.py --base $(results)/final.def --eco $(eco_results)/final.def
+	python3 scripts/clock_wiring.py --base $(results)/final.def --eco $(eco_results)/final.def \
+	    --grows $$(cat $(eco_results)/reports/eco_leaf.txt)
+
+# Both checks fail on the hand-written case tests/cases/eco_checks, whose ECO
+# adds and moves three cells and moves one clock wire, and pass on its base.
+eco-check-cases:
+	! python3 scripts/eco_count.py --base tests/cases/eco_checks/base.def \
+	    --eco tests/cases/eco_checks/eco.def --limit 2
+	! python3 scripts/clock_wiring.py --base tests/cases/eco_checks/base.def --eco tests/cases/eco_checks/eco.def
+	python3 scripts/eco_count.py --base tests/cases/eco_checks/base.def --eco tests/cases/eco_checks/base.def --limit 0
+	python3 scripts/clock_wiring.py --base tests/cases/eco_checks/base.def --eco tests/cases/eco_checks/base.def

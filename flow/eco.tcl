@@ -21,6 +21,12 @@ namespace eval eco {
     variable scan_master      sg13g2_sdfrbpq_1
     # Masters of the cells that only fill rows.
     variable fill_masters     $route::fill
+    # Nets of more pins than this do not pull a new cell's start: the new
+    # select reaches all four lanes.
+    variable spread_fanout    8
+    # Half the side, in um, of the square round each new cell's start in
+    # which cells in place may move for it; 0 keeps them all.
+    variable window           [expr {[info exists ::env(ECO_WINDOW)] ? $::env(ECO_WINDOW) : 0}]
     variable registers_changed {}
     variable registers_added   {}
     variable nets              {}
@@ -83,6 +89,7 @@ set touched {}
 set base_insts [dict create]
 foreach inst [$block getInsts] {
     dict set base_insts [$inst getName] [[$inst getMaster] getName]
+    dict set base_places [$inst getName] [$inst getLocation]
 }
 
 foreach name $eco::nets {
@@ -120,6 +127,10 @@ foreach name $eco::registers_added {
         }
     }
     set leaf [[eco::iterm $sibling CLK] getNet]
+    set channel [open $reports/eco_leaf.txt w]
+    puts $channel [$leaf getName]
+    close $channel
+    puts "eco: $name joins the clock leaf [$leaf getName] of [llength [$leaf getITerms]] pins"
     lappend new_cells $inst
     set eco::new_flop $inst
 }
@@ -233,6 +244,7 @@ foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getITermCount] > $eco::spread_fanout} continue
         foreach other [$net getITerms] {
             set peer [$other getInst]
             if {$peer eq $inst || ![dict exists $base_insts [$peer getName]]} continue
@@ -252,6 +264,7 @@ for {set round 0} {$round < 8} {incr round} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$net getITermCount] > $eco::spread_fanout} continue
             foreach other [$net getITerms] {
                 set peer [$other getInst]
                 if {$peer eq $inst} continue
@@ -283,17 +296,35 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+# Cells in place within eco::window of a new cell's start may make room
+# (section 2.2's minimum physical impact); the rest are locked.
+proc eco::near_starts {inst} {
+    if {$eco::window <= 0} {
+        return 0
+    }
+    set reach [expr {$eco::window * $::dbu}]
+    lassign [$inst getLocation] x y
+    foreach {name start} $::placed {
+        lassign $start sx sy
+        if {abs($sx - $x) < $reach && abs($sy - $y) < $reach} {
+            return 1
+        }
+    }
+    return 0
+}
 proc eco::legalize {} {
     set statuses {}
     foreach inst [$::block getInsts] {
         if {![dict exists $::base_insts [$inst getName]]} continue
         if {[dict get $::base_insts [$inst getName]] ne [[$inst getMaster] getName]} continue
+        if {[[$inst getMaster] isSequential] == 0 && [eco::near_starts $inst]} continue
         set status [$inst getPlacementStatus]
         if {$status eq "PLACED"} {
             lappend statuses $inst $status
             $inst setPlacementStatus LOCKED
         }
     }
+    hold_fences
     detailed_placement
     foreach {inst status} $statuses {
         $inst setPlacementStatus $status
@@ -325,7 +356,13 @@ puts "eco: [llength $new_cells] cells new after repair"
 
 # The fill cells come back where no new cell stands, and new fill takes the
 # rest of the gaps.
-set boxes [lmap inst $new_cells { $inst getBBox }]
+set boxes [lmap inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_insts $name] &&
+        [dict get $base_insts $name] eq [[$inst getMaster] getName] &&
+        [dict get $base_places $name] eq [$inst getLocation]} continue
+    $inst getBBox
+}]
 set kept 0
 foreach fill $fills {
     lassign $fill name master location orient

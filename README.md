@@ -19,10 +19,11 @@ within 2% of the recorded ones. The ECO revision's RTL patch, model and bench pa
 checks (`signoff/hts_top_eco.toml`). Its layout, the scripted edit of the
 base revision's routed database (`make eco`: `eco/eco.mk`,
 `scripts/eco_diff.py`, `flow/eco.tcl`), is not closed: on run 37's layout
-the edit brings in 240 cells for the 109 changed registers and the new
-flop, but its paths miss setup by 3.8 ns after repair and the stage stops at
-its placement check (`signoff/pending`). So the ECO revision has no
-sign-off run or hand-off views, and release 1.0 is not tagged.
+the edit adds 258 cells and moves 19 (within the 400 allowed, `make
+eco-checks`), and routes with no violation, but its new paths miss setup by
+2.479 ns and the router moves the wiring of 5 clock nets
+(`signoff/pending`). So the ECO revision has no sign-off run or hand-off
+views, and release 1.0 is not tagged.
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
