@@ -52,3 +52,14 @@ proc hook::routed_repair {rules markers} {
 proc hook::clock_trunk_layers {nets} {
     set_net_routing -layers Metal4-Metal5 $nets
 }
+
+# ------------------------------------------------------------------
+# ECO repair price
+# ------------------------------------------------------------------
+
+# The ECO's repair mends a few hundred new cells on paths of the base
+# layout, so speed is worth any area there: 1% of the period for up to
+# 100% of area.
+proc hook::eco_settings {} {
+    set_opt_config -area_per_period 100
+}
