@@ -54,6 +54,7 @@ build/eco/edit.tcl: $(eco_results)/1_synth.v $(results)/final.odb scripts/eco_di
 
 $(eco_results)/final.odb: build/eco/edit.tcl flow/eco.tcl $(results)/final.odb
 	FLOW_INPUT=$(results)/final.odb ECO_EDIT=build/eco/edit.tcl FLOW_OUTPUT=$@ \
+	    ECO_SCAN_REPORT=$(logs)/scan_stitch.log \
 	    $(PLACE_ROUTE) flow/eco.tcl > build/eco/logs/eco.log 2>&1 \
 	    || { tail -20 build/eco/logs/eco.log; exit 1; }
 
@@ -66,11 +67,27 @@ eco-checks: $(eco_results)/final.odb
 	python3 scripts/clock_wiring.py --base $(results)/final.def --eco $(eco_results)/final.def \
 	    --grows $$(cat $(eco_results)/reports/eco_leaf.txt)
 
-# Both checks fail on the hand-written case tests/cases/eco_checks, whose ECO
+# Both checks fail on the hand-written case tests/cases/eco_checks_*.def, whose ECO
 # adds and moves three cells and moves one clock wire, and pass on its base.
 eco-check-cases:
-	! python3 scripts/eco_count.py --base tests/cases/eco_checks/base.def \
-	    --eco tests/cases/eco_checks/eco.def --limit 2
-	! python3 scripts/clock_wiring.py --base tests/cases/eco_checks/base.def --eco tests/cases/eco_checks/eco.def
-	python3 scripts/eco_count.py --base tests/cases/eco_checks/base.def --eco tests/cases/eco_checks/base.def --limit 0
-	python3 scripts/clock_wiring.py --base tests/cases/eco_checks/base.def --eco tests/cases/eco_checks/base.def
+	! python3 scripts/eco_count.py --base tests/cases/eco_checks_base.def \
+	    --eco tests/cases/eco_checks_eco.def --limit 2
+	! python3 scripts/clock_wiring.py --base tests/cases/eco_checks_base.def --eco tests/cases/eco_checks_eco.def
+	python3 scripts/eco_count.py --base tests/cases/eco_checks_base.def --eco tests/cases/eco_checks_base.def --limit 0
+	python3 scripts/clock_wiring.py --base tests/cases/eco_checks_base.def --eco tests/cases/eco_checks_base.def
+
+# The scan shift simulation through every chain of the ECO netlist, at the
+# lengths that the ECO stage walks from the ports.
+.PHONY: eco-scan eco-equiv
+eco-scan: $(eco_results)/final.odb
+	$(MAKE) scan-sim SCAN_LAYOUT=$(eco_results)/final.odb \
+	    SCAN_REPORT=$(eco_results)/reports/eco_scan_chains.rpt dft=build/eco/dft
+
+# The ECO revision's routed netlist against its RTL, the patched copy.
+eco-equiv: $(eco_results)/final.odb
+	@mkdir -p build/eco/equiv
+	FLOW_INPUT=$(eco_results)/final.odb FLOW_OUTPUT=build/eco/equiv/netlist.v $(PLACE_ROUTE) \
+	    tests/scan/write_netlist.tcl > build/eco/equiv/netlist.log 2>&1 \
+	    || { tail -20 build/eco/equiv/netlist.log; echo "EQUIV FAIL"; exit 1; }
+	$(EQUIVALENCE) --netlist build/eco/equiv/netlist.v --stages $(eco_results)/1_synth_stages \
+	    --files $(eco_src)/files.f --build build/eco/equiv/proof

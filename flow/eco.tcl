@@ -12,6 +12,7 @@
 set ::corners {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/scan_chains.tcl
 
 namespace eval eco {
     # The control register whose clock leaf, reset leaf, scan enable and
@@ -24,6 +25,8 @@ namespace eval eco {
     # Nets of more pins than this do not pull a new cell's start: the new
     # select reaches all four lanes.
     variable spread_fanout    8
+    # Setup slack in ns that the repair of the new paths aims at.
+    variable setup_margin     0.3
     # Half the side, in um, of the square round each new cell's start in
     # which cells in place may move for it; 0 keeps them all.
     variable window           [expr {[info exists ::env(ECO_WINDOW)] ? $::env(ECO_WINDOW) : 0}]
@@ -232,40 +235,28 @@ puts "eco: [llength $new_cells] cells added, [llength $removed] removed: [join [
 # Placement
 # ------------------------------------------------------------------
 
-# Each new cell starts at the mean of the cells in place that it connects
-# to, in rounds, so that a chain of new cells spreads between its ends.
+# Each new cell starts at the mean of the cells that its output drives, in
+# rounds, so that the new logic gathers at the registers that take it: its
+# inputs already reach those registers, and a mean over its inputs as well
+# lands in the SRAMs between the lanes' logic and their line buffers. Nets
+# of over eco::spread_fanout pins (the new select) pull no cell.
 proc eco::centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set placed [dict create]
 foreach inst $new_cells {
-    set sx 0; set sy 0; set n 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[$net getITermCount] > $eco::spread_fanout} continue
-        foreach other [$net getITerms] {
-            set peer [$other getInst]
-            if {$peer eq $inst || ![dict exists $base_insts [$peer getName]]} continue
-            lassign [eco::centre $peer] x y
-            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n
-        }
-    }
-    if {$n == 0} {
-        lassign [eco::centre $sibling] sx sy
-        set n 1
-    }
-    dict set placed [$inst getName] [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    dict set placed [$inst getName] [eco::centre $sibling]
 }
-for {set round 0} {$round < 8} {incr round} {
-    foreach inst $new_cells {
+for {set round 0} {$round < 12} {incr round} {
+    foreach inst [lreverse $new_cells] {
         set sx 0; set sy 0; set n 0
         foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            if {[$net getITermCount] > $eco::spread_fanout} continue
+            if {$net eq "NULL" || [$net getITermCount] > $eco::spread_fanout + 1} continue
             foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} continue
                 set peer [$other getInst]
                 if {$peer eq $inst} continue
                 if {[dict exists $placed [$peer getName]]} {
@@ -336,9 +327,12 @@ eco::legalize
 # The new logic's nets are estimated, the rest keep the base revision's
 # extraction. Repair buffers the new select's long net to the four lanes
 # and mends the new paths; what it adds is legalized as the new cells were.
+# The edit's cells are a ten-thousandth of the area, so its repair may buy
+# speed with area at any price the layout tool takes (hook::eco_settings),
+# and it aims at eco::setup_margin, since the new nets are estimated.
+hook::call eco_settings
 repair_design
-report_checks -path_delay max -digits 3 -fields {slew cap fanout}
-repair_timing -setup -setup_margin $repair::setup_margin
+repair_timing -setup -setup_margin $eco::setup_margin
 report_checks -path_delay max -digits 3 -fields {slew cap fanout}
 if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin 0
@@ -442,7 +436,9 @@ detailed_route \
     -or_seed              $flow::seed \
     -verbose              1
 puts "router violations: [detailed_route_num_drvs]"
+
 check_antennas -report_file $reports/eco_antennas.rpt
+drt::check_drc -output_file $reports/eco_drc.rpt
 check_placement
 
 # ------------------------------------------------------------------
@@ -452,6 +448,10 @@ check_placement
 write_db $::env(FLOW_OUTPUT)
 write_def $output.def
 write_verilog $output.v
+
+# The chains as they now run, for the scan shift simulation; the domains
+# are those of the base revision's stitch log (ECO_SCAN_REPORT).
+scan_chains::report $block $::env(ECO_SCAN_REPORT) $reports/eco_scan_chains.rpt
 
 extract_corners $output
 puts "ECO revision:"

@@ -47,6 +47,10 @@ step eco_src make eco-src
 step eco_function signoff run signoff/hts_top_eco.toml --only lock,design,bench,coverage,mutants \
     -j "$threads" --out build/signoff/ci_eco
 
+# the ECO layout checks, on their hand-written cases (each must fail on the
+# bad one)
+step eco_check_cases make eco-check-cases
+
 # ------------------------------------------------------------------
 # Flow at full size
 # ------------------------------------------------------------------
