@@ -448,3 +448,14 @@ run 37 are sign-off's.
      - 125,686
      - 2.43 routed
      - ``014_signoff.rst``
+   * - 39
+     - 6cc0dbb, ECO stage on run 37's layout
+     - ECO edit routed, flow timing; no sign-off run
+     - -0.478
+     - -7.547
+     - 0.072
+     - incremental
+     - 0
+     - 125,686 and 259 added
+     - 2.43 routed
+     - ``015_eco.rst``

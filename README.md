@@ -18,12 +18,14 @@ same layout, passed those checks and gave SIGNOFF PASS with every figure
 within 2% of the recorded ones. The ECO revision's RTL patch, model and bench pass sign-off's function
 checks (`signoff/hts_top_eco.toml`). Its layout, the scripted edit of the
 base revision's routed database (`make eco`: `eco/eco.mk`,
-`scripts/eco_diff.py`, `flow/eco.tcl`), is not closed: on run 37's layout
-the edit adds 258 cells and moves 19 (within the 400 allowed, `make
-eco-checks`), and routes with no violation, but its new paths miss setup by
-2.479 ns and the router moves the wiring of 5 clock nets
-(`signoff/pending`). So the ECO revision has no sign-off run or hand-off
-views, and release 1.0 is not tagged.
+`scripts/eco_diff.py`, `flow/eco.tcl`), is not closed (run 39, commit
+6cc0dbb, `runs/015_eco.rst`): it adds 259 cells and moves 15 (within the 400
+allowed, `make eco-checks`), routes with no violation, is proved
+equivalent to the patched RTL (`make eco-equiv`) and passes the scan shift
+simulation (`make eco-scan`), but its new paths miss setup by 0.478 ns and
+the router moves the wiring of 8 clock nets (`signoff/pending`). So the
+ECO revision has no sign-off run or hand-off views, and release 1.0 is not
+tagged.
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
