@@ -118,7 +118,15 @@ sign-off reports, `doc/handoff.rst`), and `make handoff` also the ECO
 revision's, which fails until its layout exists. `make signoff` rebuilds the
 base revision from a clean build, runs the project's own checks on it
 (`make project-checks`) and then the sign-off command. `make eco-src` writes
-the ECO revision's patched copy (`eco/README.rst`). `make equiv`,
+the ECO revision's patched copy (`eco/README.rst`). `make eco` builds the
+ECO revision's layout from the base revision's routed database
+(`build/eco/hts_top/`), `make eco-checks` counts its changed cells against
+the 400 allowed and compares the clock nets' wiring, `make eco-scan` and
+`make eco-equiv` run the scan shift simulation and the equivalence proof on
+it, and `make eco-check-cases` shows both layout checks fail on a bad case.
+CI runs only `make eco-check-cases` of these: the ECO stage, its checks and
+the ECO revision's sign-off are not in CI, and `make signoff` does not yet
+run them. `make equiv`,
 `make scan-sim` and `make xcheck` run the project's own checks, and
 `scripts/run_bench.sh` runs the bench in the simulators.
 
