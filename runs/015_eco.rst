@@ -13,7 +13,10 @@ Run 39 is ``make eco`` at commit 6cc0dbb on the base layout that ``make gds``
 rebuilt at that commit (final DEF identical to run 37's, md5 641c2bd6), then
 ``make eco-checks``, ``make eco-scan`` and ``make eco-equiv``. The ECO
 revision's sign-off run (``signoff run signoff/hts_top_eco.toml``), its
-hand-off views and ``make signoff`` for both revisions were not run.
+hand-off views and ``make signoff`` for both revisions were not run. CI
+on a clean clone of the same commit, with an empty HOME, gave
+``ci: 20 passed, 0 failed`` in 23 minutes; it runs the hand-written cases
+of the ECO layout checks, but not the ECO stage.
 
 The stage follows section 2.2 of "Inside the ECO flow of ICC II: from
 pre-tapeout to freeze silicon" for placement (new cells in free sites, the
