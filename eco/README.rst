@@ -34,8 +34,11 @@ File                      Change
                           ``read_value``, which is kept as a net of its own
 ``rtl/hts_top.sv``        wire ``saturate`` from the register file to every lane
 ``rtl/hts_lane.sv``       input ``saturate``, passed to the line buffer
-``rtl/hts_linebuf.sv``    input ``saturate``, and the clamp at 255 behind the clamp at 511
-                          (``stored``, kept as a net of its own), which ``stored_q`` takes
+``rtl/hts_linebuf.sv``    input ``saturate``, and the clamp at 255 on the output of the clamp
+                          at 511 (``stored``, kept as a net of its own): where bits 9 and 8
+                          differ the select stores 255 or -255 by the sign, and -256 becomes
+                          -255 by bit 0 (``over`` and ``low_clear`` kept as nets), which
+                          ``stored_q`` takes
 ``tb/hts_tb.sv``          ``SATURATE`` read-back in the register run, and the runs
                           ``eco_tables`` and ``eco_switch`` on the case ``tests/cases/eco_tables``
 ========================  ==================================================================

@@ -52,11 +52,40 @@ build/eco/edit.tcl: $(eco_results)/1_synth.v $(results)/final.odb scripts/eco_di
 	python3 scripts/eco_diff.py --liberty $(eco_lib) --base $(results)/1_synth.v \
 	    --eco $(eco_results)/1_synth.v --layout $(results)/final.v --output $@
 
-$(eco_results)/final.odb: build/eco/edit.tcl flow/eco.tcl $(results)/final.odb
-	FLOW_INPUT=$(results)/final.odb ECO_EDIT=build/eco/edit.tcl FLOW_OUTPUT=$@ \
-	    ECO_SCAN_REPORT=$(logs)/scan_stitch.log \
-	    $(PLACE_ROUTE) flow/eco.tcl > build/eco/logs/eco.log 2>&1 \
+# The base layout's clock wiring on Metal1 and Metal2, which new cells keep
+# off while they are legalized.
+build/eco/clock_keepout.txt: $(results)/final.odb scripts/clock_keepout.py scripts/clock_wiring.py
+	@mkdir -p $(@D)
+	python3 scripts/clock_keepout.py --def $(results)/final.def --output $@
+
+$(eco_results)/routed.odb: build/eco/edit.tcl flow/eco.tcl build/eco/clock_keepout.txt $(results)/final.odb
+	FLOW_INPUT=$(results)/final.odb ECO_EDIT=build/eco/edit.tcl ECO_KEEPOUT=build/eco/clock_keepout.txt \
+	    FLOW_OUTPUT=$@ $(PLACE_ROUTE) flow/eco.tcl > build/eco/logs/eco.log 2>&1 \
 	    || { tail -20 build/eco/logs/eco.log; exit 1; }
+
+# Clock nets whose wiring the router moved get the base revision's wiring
+# again, and the signal nets that touch it are routed round it.
+$(eco_results)/final.odb: $(eco_results)/routed.odb flow/eco_restore.tcl scripts/restore_clock_wiring.py
+	python3 scripts/restore_clock_wiring.py --base $(results)/final.def --eco $(eco_results)/routed.def \
+	    --output build/eco/restored.def --list build/eco/restored.txt \
+	    --grows $$(cat $(eco_results)/reports/eco_leaf.txt)
+	FLOW_INPUT=build/eco/restored.def ECO_RESTORED=build/eco/restored.txt \
+	    ECO_SCAN_REPORT=$(logs)/scan_stitch.log FLOW_OUTPUT=$@ \
+	    $(PLACE_ROUTE) flow/eco_restore.tcl > build/eco/logs/eco_restore.log 2>&1 \
+	    || { tail -20 build/eco/logs/eco_restore.log; exit 1; }
+	cat build/eco/logs/eco.log build/eco/logs/eco_restore.log > $(eco_results)/reports/eco.rpt
+
+# GDS and the SPEF of each corner, as for the base revision
+$(eco_results)/final.gds: $(eco_results)/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(eco_results)/final.def \
+	    --lef $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/$(sram).lef \
+	    --gds $(kit_gds)/sg13g2_stdcell.gds $(kit_gds)/$(sram).gds \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --output $@ > build/eco/logs/gds.log 2>&1 \
+	    || { tail -20 build/eco/logs/gds.log; exit 1; }
+$(eco_results)/final.def $(foreach corner,slow fast,$(eco_results)/final_$(corner).spef): $(eco_results)/final.odb
+
+.PHONY: eco-gds
+eco-gds: $(eco_results)/final.gds
 
 # The ECO layout against the base: cells added, removed, resized and moved
 # (at most 400 added and moved), and the clock nets' wiring, which only the
@@ -89,5 +118,11 @@ eco-equiv: $(eco_results)/final.odb
 	FLOW_INPUT=$(eco_results)/final.odb FLOW_OUTPUT=build/eco/equiv/netlist.v $(PLACE_ROUTE) \
 	    tests/scan/write_netlist.tcl > build/eco/equiv/netlist.log 2>&1 \
 	    || { tail -20 build/eco/equiv/netlist.log; echo "EQUIV FAIL"; exit 1; }
+	@mkdir -p $(eco_results)/reports
 	$(EQUIVALENCE) --netlist build/eco/equiv/netlist.v --stages $(eco_results)/1_synth_stages \
-	    --files $(eco_src)/files.f --build build/eco/equiv/proof
+	    --files $(eco_src)/files.f --build build/eco/equiv/proof > $(eco_results)/reports/eco_equiv.log 2>&1; \
+	    status=$$?; cat $(eco_results)/reports/eco_equiv.log; exit $$status
+
+# The proof's log, for the hand-off, is made by make eco-equiv.
+$(eco_results)/reports/eco_equiv.log:
+	$(MAKE) eco-equiv

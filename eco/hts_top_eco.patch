@@ -1,6 +1,6 @@
 --- a/rtl/hts_lane.sv
 +++ b/rtl/hts_lane.sv
-@@ -14,6 +14,7 @@
+@@ -14,6 +14,7 @@ module hts_lane (
      input  logic         drop_ready,
      input  logic         run,
      input  logic         page_start,
@@ -8,7 +8,7 @@
      output logic         busy,
      output logic         advance,
      output logic [2:0]   plane_region,
-@@ -342,6 +343,7 @@
+@@ -319,6 +320,7 @@ module hts_lane (
          .rst_n       (rst_n),
          .scan_en     (scan_en),
          .advance     (advance),
@@ -18,7 +18,7 @@
          .read_ready  (read_ready),
 --- a/rtl/hts_linebuf.sv
 +++ b/rtl/hts_linebuf.sv
-@@ -7,6 +7,7 @@
+@@ -7,6 +7,7 @@ module hts_linebuf (
      input  logic               rst_n,
      input  logic               scan_en,
      input  logic               advance,
@@ -26,46 +26,60 @@
  
      input  logic               read_slot,
      input  logic               read_odd,
-@@ -45,7 +46,11 @@
+@@ -45,7 +46,9 @@ module hts_linebuf (
      logic               done_valid_q;
      logic               done_before_q;
      logic signed [11:0] quotient [3];
 +    (* keep *)
      logic [29:0]        stored;
-+    logic signed [9:0]  stored_error [3];
-+    logic [29:0]        stored_narrow;
 +    logic [29:0]        stored_limited;
      logic [29:0]        stored_q;
      logic               quotient_first_q;
      logic               quotient_new_q;
-@@ -78,6 +83,26 @@
+@@ -78,6 +81,42 @@ module hts_linebuf (
          end
      end
  
-+    // Narrow saturation, selected by CTRL.SATURATE. The clamp at 511 stays
-+    // a net of its own, so that the base revision's layout takes this
-+    // revision by adding only the logic behind it.
-+    localparam int NARROW_LIMIT = 255;
++    // Narrow saturation, selected by CTRL.SATURATE, on the stored error of
++    // the clamp at 511 (ten bits, two's complement). An error over 255 has
++    // bit 8 set and the sign clear, one under -256 the sign set and bit 8
++    // clear: where the two differ, the select stores 255 or -255 by the
++    // sign. -256 itself has both set and bits 7 to 0 clear, and becomes
++    // -255 by bit 0, which alone looks at bits 7 to 1 (low_clear, kept as
++    // a net of its own so that it is one balanced tree of gates). The
++    // clamp at 511 stays a net of its own, and the select sits in the last
++    // gates ahead of stored_q, so that the base revision's layout takes
++    // this revision by adding only the logic behind it, and its paths to
++    // stored_q gain two gates.
++    logic               select;
++    logic [2:0]         sign;
++    (* keep *)
++    logic [2:0]         over;
++    (* keep *)
++    logic [2:0]         low_clear;
++    logic [2:0]         at_min;
++
++    assign select = saturate;
 +
 +    always_comb begin
 +        for (int j = 0; j < 3; j++) begin
-+            stored_error[j] = stored[10*j +: 10];
-+            if (stored_error[j] > 10'(NARROW_LIMIT)) begin
-+                stored_narrow[10*j +: 10] = 10'(NARROW_LIMIT);
-+            end else if (stored_error[j] < 10'(-NARROW_LIMIT)) begin
-+                stored_narrow[10*j +: 10] = 10'(-NARROW_LIMIT);
-+            end else begin
-+                stored_narrow[10*j +: 10] = stored_error[j];
++            sign[j]      = stored[10*j + 9];
++            over[j]      = select & (stored[10*j + 8] ^ sign[j]);
++            low_clear[j] = stored[10*j + 1 +: 7] == 7'd0;
++            at_min[j]    = select & sign[j] & stored[10*j + 8] & low_clear[j];
++            stored_limited[10*j + 9] = sign[j];
++            stored_limited[10*j + 8] = over[j] ? sign[j] : stored[10*j + 8];
++            for (int k = 1; k < 8; k++) begin
++                stored_limited[10*j + k] = over[j] ? !sign[j] : stored[10*j + k];
 +            end
++            stored_limited[10*j] = over[j] | at_min[j] | stored[10*j];
 +        end
 +    end
-+
-+    assign stored_limited = saturate ? stored_narrow : stored;
 +
      hts_clock_gate u_sum_gate (
          .clk         (clk),
          .enable      (sum_take),
-@@ -92,7 +117,7 @@
+@@ -92,7 +131,7 @@ module hts_linebuf (
              last_s1_q[j]  <= take_s1[j];
              carry_q[j]    <= done_valid_q ? total[j][1:0] : 2'd0;
          end
@@ -76,7 +90,7 @@
  
 --- a/rtl/hts_regfile.sv
 +++ b/rtl/hts_regfile.sv
-@@ -19,6 +19,7 @@
+@@ -19,6 +19,7 @@ module hts_regfile #(
      // Control and status
      output logic                        run,
      output logic                        page_start,
@@ -84,7 +98,7 @@
      input  logic [NUM_LANES-1:0]        lane_busy,
  
      // Lane read ports
-@@ -77,6 +78,7 @@
+@@ -77,6 +78,7 @@ module hts_regfile #(
      logic       table_write;
      logic       control_write;
      logic       run_q;
@@ -92,22 +106,22 @@
      logic       page_start_q;
  
      assign group  = access_address[11:8];
-@@ -165,6 +167,14 @@
+@@ -163,6 +165,14 @@ module hts_regfile #(
+         end
+     end
  
-     always_ff @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
 +            saturate_q <= 1'b0;
 +        end else if (control_write) begin
 +            saturate_q <= access_write_data[2];
 +        end
 +    end
 +
-+    always_ff @(posedge clk or negedge rst_n) begin
-+        if (!rst_n) begin
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
              page_start_q <= 1'b0;
-         end else begin
-             page_start_q <= control_write & access_write_data[1] & !access_write_data[0] & !any_busy;
-@@ -176,6 +186,7 @@
+@@ -176,6 +186,7 @@ module hts_regfile #(
      // ignored as for a busy lane.
      assign run        = run_q;
      assign page_start = page_start_q & !any_busy;
@@ -115,7 +129,7 @@
  
      // ------------------------------------------------------------------
      // Table words
-@@ -438,7 +449,9 @@
+@@ -438,7 +449,9 @@ module hts_regfile #(
      logic [29:0] matrix_value_q;
      logic [27:0] vertex_value_q;
      logic [31:0] control_value;
@@ -125,7 +139,7 @@
      logic [31:0] read_data_q;
  
      // Word within each group
-@@ -505,6 +518,10 @@
+@@ -505,6 +518,10 @@ module hts_regfile #(
          endcase
      end
  
@@ -136,7 +150,7 @@
      hts_clock_gate u_merge_gate (
          .clk         (clk),
          .enable      (read_merge_q),
-@@ -515,7 +532,7 @@
+@@ -515,7 +532,7 @@ module hts_regfile #(
      // The read data carry no reset and stay as they are until the next read,
      // so the register port takes them as held data.
      always_ff @(posedge merge_clock) begin
@@ -147,7 +161,7 @@
      assign access_read_data = read_data_q;
 --- a/rtl/hts_top.sv
 +++ b/rtl/hts_top.sv
-@@ -68,6 +68,7 @@
+@@ -68,6 +68,7 @@ module hts_top #(
  
      logic                        run;
      logic                        page_start;
@@ -155,7 +169,7 @@
      logic [NUM_LANES-1:0]        lane_busy;
      logic [NUM_LANES-1:0]        lane_advance;
      logic [NUM_LANES-1:0][2:0]   lane_plane_region;
-@@ -108,6 +109,7 @@
+@@ -108,6 +109,7 @@ module hts_top #(
          .access_read_data  (access_read_data),
          .run               (run),
          .page_start        (page_start),
@@ -163,7 +177,7 @@
          .lane_busy         (lane_busy),
          .lane_advance      (lane_advance),
          .lane_plane_region (lane_plane_region),
-@@ -135,6 +137,7 @@
+@@ -135,6 +137,7 @@ module hts_top #(
              .drop_ready   (drop_ready[lane]),
              .run          (run),
              .page_start   (page_start),
@@ -173,7 +187,7 @@
              .plane_region (lane_plane_region[lane]),
 --- a/tb/hts_tb.sv
 +++ b/tb/hts_tb.sv
-@@ -29,6 +29,8 @@
+@@ -29,6 +29,8 @@ module hts_tb;
    localparam logic [11:0] ADDR_ID       = 12'h002;
    localparam logic [31:0] CTRL_RUN      = 32'h1;
    localparam logic [31:0] CTRL_PAGE_START     = 32'h2;
@@ -182,7 +196,7 @@
    localparam int          TRANSFER_ACKED    = 0;
    localparam int          TRANSFER_CUT      = 1;
    localparam int          CORE_RESET    = 0;
-@@ -107,6 +109,7 @@
+@@ -107,6 +109,7 @@ module hts_tb;
    logic [35:0] pixel_image [0:LANES*LANE_STRIDE-1];
    logic [15:0] drop_image  [0:LANES*LANE_STRIDE-1];
    int          table_count;
@@ -190,7 +204,7 @@
    int          pixel_count [LANES];
    int          drop_count  [LANES];
  
-@@ -319,7 +322,7 @@
+@@ -319,7 +322,7 @@ module hts_tb;
          abandon($sformatf("%s ends before its entry count", path));
        end
  
@@ -199,7 +213,7 @@
        require_file(path);
        drop_image[base] = '1;
        $readmemh(path, drop_image, base);
-@@ -1093,12 +1096,12 @@
+@@ -1093,12 +1096,12 @@ module hts_tb;
      end
  
      // CTRL fields
@@ -215,10 +229,11 @@
  
      // table writes are ignored while RUN is set
      for (int index = 0; index < TABLE_WORDS; index++) begin
-@@ -1582,6 +1585,105 @@
+@@ -1581,6 +1584,105 @@ module hts_tb;
+     reg_expect(ADDR_STATUS, 32'h0, "STATUS after the restarted case");
    endtask
  
-   // ------------------------------------------------------------------
++  // ------------------------------------------------------------------
 +  // Saturation runs
 +  // ------------------------------------------------------------------
 +
@@ -317,11 +332,10 @@
 +               "CTRL after the mid-row writes");
 +  endtask
 +
-+  // ------------------------------------------------------------------
+   // ------------------------------------------------------------------
    // Run selection
    // ------------------------------------------------------------------
- 
-@@ -1677,6 +1779,12 @@
+@@ -1677,6 +1779,12 @@ module hts_tb;
        "regport": begin
          run_regport();
        end

@@ -27,6 +27,11 @@ namespace eval eco {
     variable spread_fanout    8
     # Setup slack in ns that the repair of the new paths aims at.
     variable setup_margin     0.3
+    # Rounds of repair on the routed, extracted layout, and the setup slack
+    # in ns that they aim at: under the base revision's worst (0.132 ns in
+    # run 37), so that they take on only the new paths.
+    variable routed_rounds    2
+    variable routed_margin    0.05
     # Half the side, in um, of the square round each new cell's start in
     # which cells in place may move for it; 0 keeps them all.
     variable window           [expr {[info exists ::env(ECO_WINDOW)] ? $::env(ECO_WINDOW) : 0}]
@@ -41,6 +46,7 @@ set output [file rootname $::env(FLOW_OUTPUT)]
 set reports [file dirname $::env(FLOW_OUTPUT)]/reports
 file mkdir $reports
 source $::env(ECO_EDIT)
+
 
 proc eco::inst {name} {
     set inst [$::block findInst $name]
@@ -235,46 +241,105 @@ puts "eco: [llength $new_cells] cells added, [llength $removed] removed: [join [
 # Placement
 # ------------------------------------------------------------------
 
-# Each new cell starts at the mean of the cells that its output drives, in
-# rounds, so that the new logic gathers at the registers that take it: its
-# inputs already reach those registers, and a mean over its inputs as well
-# lands in the SRAMs between the lanes' logic and their line buffers. Nets
-# of over eco::spread_fanout pins (the new select) pull no cell.
+# Each new cell starts at the mean of the cells that it shares a net
+# with, the new ones at their own starts, in rounds: a star model of its
+# wires, in which the cells in place hold still and the new logic spreads
+# along the path from its inputs to the registers that take it. Nets of
+# over eco::spread_fanout pins (the new select) pull no cell. The new flop
+# starts at its sibling, whose clock leaf it joins.
 proc eco::centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set placed [dict create]
-foreach inst $new_cells {
-    dict set placed [$inst getName] [eco::centre $sibling]
-}
-for {set round 0} {$round < 12} {incr round} {
-    foreach inst [lreverse $new_cells] {
-        set sx 0; set sy 0; set n 0
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getITermCount] > $eco::spread_fanout + 1} continue
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} continue
-                set peer [$other getInst]
-                if {$peer eq $inst} continue
-                if {[dict exists $placed [$peer getName]]} {
-                    lassign [dict get $placed [$peer getName]] x y
-                } else {
-                    lassign [eco::centre $peer] x y
-                }
-                set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n
+proc eco::peers {inst} {
+    set peers {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getITermCount] > $eco::spread_fanout + 1} continue
+        # The select's tree pulls its own buffers to their loads, but no
+        # load to it: the select has the cycle to spare, the data do not.
+        if {[dict exists $eco::select_nets [$net getName]] && ![$iterm isOutputSignal]} continue
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer ne $inst} {
+                lappend peers [$peer getName]
             }
         }
-        if {$n} {
-            dict set placed [$inst getName] [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+    return $peers
+}
+# The new flop's output and the nets behind the new buffers and inverters
+# that it feeds: the select's tree.
+set eco::select_nets [dict create]
+if {[info exists eco::new_flop]} {
+    set queue [list [[eco::iterm $eco::new_flop Q] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $eco::select_nets [$net getName]]} continue
+        dict set eco::select_nets [$net getName] 1
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set cell [$load getInst]
+            if {![string match eco_* [$cell getName]]} continue
+            if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} continue
+            foreach out [$cell getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
         }
     }
 }
+puts "eco: [dict size $eco::select_nets] nets in the select's tree"
+set placed [dict create]
+set peers [dict create]
+foreach inst $new_cells {
+    dict set peers [$inst getName] [eco::peers $inst]
+}
+set anchors [dict create]
+foreach inst $new_cells {
+    set name [$inst getName]
+    if {[info exists eco::new_flop] && $inst eq $eco::new_flop} {
+        dict set anchors $name [eco::centre $sibling]
+    }
+    dict set placed $name [eco::centre $sibling]
+}
+# The first round takes only cells in place, so that the new logic starts
+# from where its connections stand.
+for {set round 0} {$round < 40} {incr round} {
+    foreach inst $new_cells {
+        set name [$inst getName]
+        if {[dict exists $anchors $name]} {
+            dict set placed $name [dict get $anchors $name]
+            continue
+        }
+        set sx 0.0; set sy 0.0; set n 0
+        foreach peer [dict get $peers $name] {
+            if {[dict exists $placed $peer]} {
+                if {$round == 0} continue
+                lassign [dict get $placed $peer] x y
+            } else {
+                lassign [eco::centre [$block findInst $peer]] x y
+            }
+            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n
+        }
+        if {$n} {
+            dict set placed $name [list [expr {$sx / $n}] [expr {$sy / $n}]]
+        }
+    }
+}
+set channel [open $reports/eco_starts.txt w]
 foreach inst $new_cells {
     lassign [dict get $placed [$inst getName]] x y
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    puts $channel [format "%s %.2f %.2f" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+close $channel
+foreach inst $new_cells {
+    lassign [dict get $placed [$inst getName]] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
     $inst setPlacementStatus PLACED
 }
 
@@ -316,12 +381,51 @@ proc eco::legalize {} {
         }
     }
     hold_fences
+    set keepouts [lmap box $eco::keepout_boxes {
+        odb::dbBlockage_create $::block {*}$box
+    }]
     detailed_placement
+    foreach keepout $keepouts {
+        odb::dbBlockage_destroy $keepout
+    }
     foreach {inst status} $statuses {
         $inst setPlacementStatus $status
     }
     check_placement
 }
+
+# New cells keep off the clock wiring on Metal1 and Metal2 (ECO_KEEPOUT,
+# written from the base DEF by scripts/clock_keepout.py): a cell whose pins
+# lie under a clock wire there can be reached only by moving that wire.
+# The boxes near the new cells' starts become placement blockages while
+# the cells are legalized (eco::legalize), and go before it checks them.
+set eco::keepout_boxes {}
+set bin [expr {100 * $dbu}]
+set bins [dict create]
+foreach {name start} $placed {
+    lassign $start x y
+    dict set bins [expr {int($x / $bin)}],[expr {int($y / $bin)}] 1
+}
+set channel [open $::env(ECO_KEEPOUT)]
+foreach line [split [read $channel] \n] {
+    if {[llength $line] != 4} continue
+    lassign $line x1 y1 x2 y2
+    set bx [expr {int(($x1 + $x2) / 2 / $bin)}]
+    set by [expr {int(($y1 + $y2) / 2 / $bin)}]
+    set near 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            if {[dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} {
+                set near 1
+            }
+        }
+    }
+    if {$near} {
+        lappend eco::keepout_boxes [list $x1 $y1 $x2 $y2]
+    }
+}
+close $channel
+puts "eco: [llength $eco::keepout_boxes] clock keep-out boxes near the new cells"
 eco::legalize
 
 # The new logic's nets are estimated, the rest keep the base revision's
@@ -330,6 +434,31 @@ eco::legalize
 # The edit's cells are a ten-thousandth of the area, so its repair may buy
 # speed with area at any price the layout tool takes (hook::eco_settings),
 # and it aims at eco::setup_margin, since the new nets are estimated.
+
+# The clock tree is frozen: every clock net but the leaf that the new flop
+# joins is dont_touch, so that no repair buffers it and the detailed router
+# routes round its wires instead of moving them to make way. Clock nets
+# are those that reach a clock pin or carry a clock by name or type, as
+# scripts/clock_wiring.py reads them.
+set frozen_clocks {}
+foreach net [$block getNets] {
+    if {[info exists leaf] && [$net getName] eq [$leaf getName]} continue
+    set clock [expr {[$net getSigType] eq "CLOCK" || [string match *clock* [$net getName]]}]
+    if {!$clock} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] in {CLK GCLK A_CLK}} {
+                set clock 1
+                break
+            }
+        }
+    }
+    if {$clock} {
+        $net setDoNotTouch 1
+        lappend frozen_clocks [$net getName]
+    }
+}
+puts "eco: [llength $frozen_clocks] clock nets dont_touch"
+
 hook::call eco_settings
 repair_design
 repair_timing -setup -setup_margin $eco::setup_margin
@@ -348,46 +477,56 @@ set resized [llength [lmap inst [$block getInsts] {
 }]]
 puts "eco: [llength $new_cells] cells new after repair"
 
-# The fill cells come back where no new cell stands, and new fill takes the
-# rest of the gaps.
-set boxes [lmap inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $base_insts $name] &&
-        [dict get $base_insts $name] eq [[$inst getMaster] getName] &&
-        [dict get $base_places $name] eq [$inst getLocation]} continue
-    $inst getBBox
-}]
-set kept 0
-foreach fill $fills {
-    lassign $fill name master location orient
-    set m [[ord::get_db] findMaster $master]
-    lassign $location x y
-    set x2 [expr {$x + [$m getWidth]}]
-    set y2 [expr {$y + [$m getHeight]}]
-    set clear 1
-    foreach box $boxes {
-        if {$x < [$box xMax] && $x2 > [$box xMin] && $y < [$box yMax] && $y2 > [$box yMin]} {
-            set clear 0
-            break
+# The fill cells come back where no new or changed cell stands, and new
+# fill takes the rest of the gaps.
+proc eco::unfill {} {
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] in $eco::fill_masters} {
+            odb::dbInst_destroy $inst
         }
     }
-    if {!$clear} continue
-    set inst [odb::dbInst_create $block $m $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr kept
 }
-puts "eco: [llength $fills] fill cells, $kept put back"
-filler_placement $eco::fill_masters
-global_connect
-check_placement
+proc eco::refill {} {
+    set boxes [lmap inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::base_insts $name] &&
+            [dict get $::base_insts $name] eq [[$inst getMaster] getName] &&
+            [dict get $::base_places $name] eq [$inst getLocation]} continue
+        $inst getBBox
+    }]
+    set kept 0
+    foreach fill $::fills {
+        lassign $fill name master location orient
+        set m [[ord::get_db] findMaster $master]
+        lassign $location x y
+        set x2 [expr {$x + [$m getWidth]}]
+        set y2 [expr {$y + [$m getHeight]}]
+        set clear 1
+        foreach box $boxes {
+            if {$x < [$box xMax] && $x2 > [$box xMin] && $y < [$box yMax] && $y2 > [$box yMin]} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} continue
+        set inst [odb::dbInst_create $::block $m $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr kept
+    }
+    puts "eco: [llength $::fills] fill cells, $kept put back"
+    filler_placement $eco::fill_masters
+    global_connect
+    check_placement
+}
+eco::refill
 
 set moved 0
 foreach inst $new_cells {
     if {![dict exists $placed [$inst getName]]} continue
     lassign [dict get $placed [$inst getName]] x y
-    lassign [$inst getLocation] lx ly
+    lassign [eco::centre $inst] lx ly
     set moved [expr {$moved + abs($lx - $x) + abs($ly - $y)}]
 }
 puts [format "eco: new cells legalized %.1f um from their starts in all" [expr {double($moved) / $dbu}]]
@@ -398,6 +537,37 @@ puts [format "eco: new cells legalized %.1f um from their starts in all" [expr {
 
 # Only nets whose pins changed lose their wires; the clock leaf keeps its
 # own, and the router joins the new flop to it.
+proc eco::route {names} {
+    set rerouted 0
+    foreach name $names {
+        if {[info exists ::leaf] && $name eq [$::leaf getName]} continue
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "eco: $rerouted nets to route again"
+
+    foreach {layer adjustment} $route::adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_routing_layers -signal $layout::signal_layers -clock $layout::clock_layers
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file $::reports/eco_congestion.rpt
+
+    lassign [split $layout::signal_layers -] bottom top
+    detailed_route \
+        -output_drc           $::reports/eco_route_drc.rpt \
+        -bottom_routing_layer $bottom \
+        -top_routing_layer    $top \
+        -or_seed              $flow::seed \
+        -verbose              1
+    puts "router violations: [detailed_route_num_drvs]"
+}
+
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -406,36 +576,54 @@ foreach inst $new_cells {
         }
     }
 }
-if {[info exists leaf]} {
-    dict unset touched [$leaf getName]
-}
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+eco::route [dict keys $touched]
+extract_corners $output
+
+# Rounds of repair on the extracted layout, while setup misses: the new
+# paths' wires are now known. The margin stays under the base revision's
+# worst slack, so that only the ECO's paths are taken on; the repair moves
+# no cell in place for wire length, and only the nets of cells that it
+# added, resized or moved are routed again.
+proc eco::snapshot {} {
+    set snapshot [dict create]
+    foreach inst [$::block getInsts] {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-    incr rerouted
+    return $snapshot
 }
-puts "eco: $rerouted nets to route again"
-
-foreach {layer adjustment} $route::adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+proc eco::changed_nets {snapshot} {
+    set nets [dict create]
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $eco::fill_masters} continue
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] &&
+            [dict get $snapshot $name] eq [list $master [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $nets]
 }
-set_routing_layers -signal $layout::signal_layers -clock $layout::clock_layers
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-lassign [split $layout::signal_layers -] bottom top
-detailed_route \
-    -output_drc           $reports/eco_route_drc.rpt \
-    -bottom_routing_layer $bottom \
-    -top_routing_layer    $top \
-    -or_seed              $flow::seed \
-    -verbose              1
-puts "router violations: [detailed_route_num_drvs]"
+for {set round 1} {$round <= $eco::routed_rounds} {incr round} {
+    set wns [sta::worst_slack_cmd max]
+    puts [format "eco: routed round %d, setup %.3f ns" $round [expr {$wns * 1e9}]]
+    if {$wns >= 0} break
+    set snapshot [eco::snapshot]
+    eco::unfill
+    repair_timing -setup -setup_margin $eco::routed_margin \
+        -skip_cell_moves -skip_placing_again -skip_buffer_removal
+    if {[sta::worst_slack_cmd min] < 0} {
+        repair_timing -hold -hold_margin 0 -skip_placing_again
+    }
+    eco::legalize
+    eco::refill
+    eco::route [eco::changed_nets $snapshot]
+    extract_corners $output
+}
 
 check_antennas -report_file $reports/eco_antennas.rpt
 drt::check_drc -output_file $reports/eco_drc.rpt
@@ -449,11 +637,6 @@ write_db $::env(FLOW_OUTPUT)
 write_def $output.def
 write_verilog $output.v
 
-# The chains as they now run, for the scan shift simulation; the domains
-# are those of the base revision's stitch log (ECO_SCAN_REPORT).
-scan_chains::report $block $::env(ECO_SCAN_REPORT) $reports/eco_scan_chains.rpt
-
-extract_corners $output
 puts "ECO revision:"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

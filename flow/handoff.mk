@@ -16,14 +16,14 @@ handoff_work := $(work)/handoff
 # revision: layout folder, sign-off output folder
 handoff_layout_base  := $(results)
 handoff_signoff_base := build/signoff/$(top)
-handoff_layout_eco   := build/$(top)_eco
+handoff_layout_eco   := build/eco/$(top)
 handoff_signoff_eco  := build/signoff/$(top)_eco
 
 # The final stage writes the DEF and each corner's SPEF beside its database.
 $(results)/final.def $(foreach corner,slow fast,$(results)/final_$(corner).spef): $(results)/final.odb
 
-# The ECO stage leaves its report and the equivalence proof of the edit
-# beside its layout.
+# The ECO stage leaves its log as its report, and make eco-equiv the
+# equivalence proof of the edit, beside its layout (eco/eco.mk).
 ECO_SCRIPT ?= flow/eco.tcl
 ECO_REPORT ?= $(handoff_layout_eco)/reports/eco.rpt
 ECO_PROOF  ?= $(handoff_layout_eco)/reports/eco_equiv.log

@@ -80,5 +80,13 @@ step xcheck make xcheck
 step power_sources make power-sources
 step equiv make equiv EQUIV_LAYOUT=build/hts_top/final.odb
 
+# The ECO stage on the routed layout, its count of changed cells and its
+# clock-wiring comparison, and the scan shift simulation and equivalence
+# proof on its routed netlist
+step eco make eco
+step eco_checks make eco-checks
+step eco_scan make eco-scan
+step eco_equiv make eco-equiv
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,18 +2,18 @@ deliberate test bug: a write of CTRL.SATURATE reaches the line buffers one store
 
 --- a/rtl/hts_linebuf.sv
 +++ b/rtl/hts_linebuf.sv
-@@ -101,7 +101,13 @@
-         end
-     end
+@@ -100,7 +100,13 @@ module hts_linebuf (
+     logic [2:0]         low_clear;
+     logic [2:0]         at_min;
  
--    assign stored_limited = saturate ? stored_narrow : stored;
+-    assign select = saturate;
 +    logic saturate_late_q;
 +
 +    always_ff @(posedge sum_clk) begin
 +        saturate_late_q <= saturate;
 +    end
 +
-+    assign stored_limited = saturate_late_q ? stored_narrow : stored;
++    assign select = saturate_late_q;
  
-     hts_clock_gate u_sum_gate (
-         .clk         (clk),
+     always_comb begin
+         for (int j = 0; j < 3; j++) begin

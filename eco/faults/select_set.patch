@@ -2,12 +2,12 @@ deliberate test bug: the line buffers store every error clamped at 255, whatever
 
 --- a/rtl/hts_linebuf.sv
 +++ b/rtl/hts_linebuf.sv
-@@ -101,7 +101,7 @@
-         end
-     end
+@@ -100,7 +100,7 @@ module hts_linebuf (
+     logic [2:0]         low_clear;
+     logic [2:0]         at_min;
  
--    assign stored_limited = saturate ? stored_narrow : stored;
-+    assign stored_limited = stored_narrow;
+-    assign select = saturate;
++    assign select = 1'b1;
  
-     hts_clock_gate u_sum_gate (
-         .clk         (clk),
+     always_comb begin
+         for (int j = 0; j < 3; j++) begin
