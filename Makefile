@@ -254,15 +254,21 @@ $(eval $(call hold_paths,after,$(results)/final.odb,$(results)/final_fast.spef))
 # Sign-off
 # ------------------------------------------------------------------
 
-# Every stage from a clean build, the project's own checks on the result,
-# then the sign-off command. SIGNOFF_ARGS takes its options (--record,
-# -j N). A failing check stops the run, and so does a failing sign-off.
+# Both revisions from a clean build: every stage of the base revision and
+# the project's own checks on it, the ECO stage on its routed layout and the
+# same checks on the ECO revision, then the sign-off command on each.
+# SIGNOFF_ARGS takes its options (--record, --release, -j N). A failing
+# check stops the run, and so does a failing sign-off.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean-flow
+	rm -rf build/eco
 	$(MAKE) place cts final gds
 	$(MAKE) project-checks
+	$(MAKE) eco eco-gds
+	$(MAKE) eco-project-checks
 	signoff run signoff/$(top).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(top)_eco.toml $(SIGNOFF_ARGS)
 
 # the checks that sign-off does not make, on the routed layout
 .PHONY: project-checks

@@ -73,15 +73,18 @@ routed layout and from its own sign-off run, as listed below.
 Revision   Layout                  Sign-off run                        Made by
 =========  ======================  ==================================  ============================
 base       ``build/hts_top/``      ``build/signoff/hts_top/``          ``make signoff``
-ECO        ``build/hts_top_eco/``  ``build/signoff/hts_top_eco/``      the ECO stage and its
-                                                                       sign-off run
+ECO        ``build/eco/hts_top/``  ``build/signoff/hts_top_eco/``      ``make signoff`` (the ECO
+                                                                       stage and its sign-off run)
 =========  ======================  ==================================  ============================
 
 The layout folder holds ``final.odb``, ``final.def``, ``final.gds`` and
 the SPEF of each corner as ``final_slow.spef`` and ``final_fast.spef``.
 For the ECO revision the make variables ``ECO_SCRIPT``, ``ECO_REPORT`` and
-``ECO_PROOF`` name the script, its report and the equivalence proof, and
-the proof must hold the line ``EQUIV PASS`` (``ECO_PROOF_PASS``).
+``ECO_PROOF`` name the script (``flow/eco.tcl``), its report (the logs of
+the ECO stage and of its clock-wiring step, ``reports/eco.rpt``) and the
+equivalence proof (``reports/eco_equiv.log``, which ``make eco-equiv``
+writes), and the proof must hold the line ``EQUIV PASS``
+(``ECO_PROOF_PASS``).
 
 Every file of a hand-off folder is a make target, so a missing layout file
 or sign-off report stops the hand-off with the name of that file. The

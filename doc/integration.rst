@@ -197,29 +197,35 @@ writes bit 2 as the print mode needs it.
 8. ECO revision
 ===============
 
-The ECO revision is the base revision's routed layout edited by a script.
-Its RTL change, reference model and bench are in the repository and pass
-sign-off's function checks, but the script is not, so the ECO revision has
-no layout, hand-off folder or sign-off run yet, and this section gives the
-edit that it is to make. The script places the change cells in free sites with the least
-displacement and routes only the changed nets, and the edit is proved
-equivalent to the RTL with the change applied. The macros, the pins and
-the clock tree are frozen, and the specification allows at most 400 cells
-added or moved. The layout differs from the base revision as listed below.
+The ECO revision is the base revision's routed layout edited by a script
+(``make eco``: ``scripts/eco_diff.py`` and ``flow/eco.tcl``). It follows
+section 2.2 of "Inside the ECO flow of ICC II: from pre-tapeout to freeze
+silicon" in placing the change's cells in free sites with the least
+displacement of the cells in place, and the edit is proved equivalent to
+the RTL with the change applied. The SRAMs, the pins, the outline and the
+clock tree stay as they are: every clock net keeps its wiring, and the
+control register's leaf gains only the branch to the new flop. The layout
+differs from the base revision as listed below (run 40, commit given in
+``runs/runs.rst``).
 
 =========================================  ==============================================================
 Place                                      Change
 =========================================  ==============================================================
-register file                              the new control flop and the read-back of ``CTRL`` bit 2
-control register's clock leaf              one more sink, the new flop, on the leaf that was left with
-                                           room for it
-line-buffer pin channels                   the saturation select to each lane's line buffer and the
-                                           saturators of the stored errors
-scan                                       the chain that passes the control register is one flop longer
+register file                              the new control flop ``u_regfile.saturate_q`` and the gates of
+                                           the read-back of ``CTRL`` bit 2
+control register's clock leaf              one more sink, the new flop, on the leaf of ``u_regfile.run_q``
+                                           (seven sinks with it, of the eight allowed)
+each lane's line buffer                    the saturation select on bits 9 and 8 of the stored error of
+                                           each colour, ahead of ``stored_q``, and the select's buffers
+cells in place                             cells that drive the new logic resized, some of them shifted
+                                           to the nearest free site
+scan                                       the new flop stands ahead of ``u_regfile.run_q`` in its chain,
+                                           which is one flop longer
 =========================================  ==============================================================
 
 The ECO run's report, handed over in ``eco/`` with the script and the
-equivalence proof, gives the exact counts of cells added and moved and of
-nets routed again. The ECO revision's timing views, SPEF and sign-off
-reports are its own, since the edited nets and the new leaf sink change
-the timing inside the block.
+equivalence proof, gives the counts of cells added, resized and moved and
+of nets routed again. Pins, port budgets, the clock insertion delay of
+section 4.2 and the supply figures of section 5 are those of the base
+revision; the ECO revision's timing views, SPEF and sign-off reports are
+its own, since the edited nets change the timing inside the block.

@@ -126,3 +126,38 @@ eco-equiv: $(eco_results)/final.odb
 # The proof's log, for the hand-off, is made by make eco-equiv.
 $(eco_results)/reports/eco_equiv.log:
 	$(MAKE) eco-equiv
+
+# ------------------------------------------------------------------
+# The project's checks on the ECO revision
+# ------------------------------------------------------------------
+
+# The clock report on the ECO layout, as on the base revision's final stage
+.PHONY: eco-clock eco-xcheck eco-floorplan eco-project-checks
+eco-clock: $(eco_results)/reports/final_clock.rpt
+$(eco_results)/reports/final_clock.rpt: $(eco_results)/final.odb scripts/clock_report.tcl
+	FLOW_INPUT=$(eco_results)/final.odb CLOCK_LIMIT=$(CLOCK_LIMIT) CLOCK_PARASITICS=extracted \
+	    CLOCK_SINKS=$(eco_results)/reports/final_clock_sinks.rpt \
+	    $(PLACE_ROUTE) scripts/clock_report.tcl > $@.log 2>&1 \
+	    || { grep -v '^ ' $@.log | tail -20; exit 1; }
+	mv $@.log $@
+
+# The four-state reset check on the patched RTL
+eco-xcheck: $(eco_src)/files.f
+	$(MAKE) xcheck XCHECK_FILES=$(eco_src)/files.f dft=build/eco/dft
+
+# The ECO revision keeps the base revision's floorplan (outline, pins and
+# SRAMs, which sign-off's frozen check and make eco-checks compare), and the
+# floorplan check reads a placed layout before the tree, its buffers and
+# fill: it runs on the base revision's placed layout, from which both
+# revisions come.
+eco-floorplan: $(results)/3_3_place.odb
+	python3 scripts/check_floorplan.py $(results)/3_3_place.def
+
+# Everything make signoff runs on the ECO revision before its sign-off
+eco-project-checks:
+	$(MAKE) eco-checks
+	$(MAKE) eco-clock
+	$(MAKE) eco-floorplan
+	$(MAKE) eco-scan
+	$(MAKE) eco-xcheck
+	$(MAKE) eco-equiv

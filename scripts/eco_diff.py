@@ -242,6 +242,7 @@ def main():
     functions = read_functions(arguments.liberty)
     base_key = signatures(base, functions, arguments.seed)
     eco_key = signatures(eco, functions, arguments.seed)
+    layout_key = signatures(layout, functions, arguments.seed)
 
     # base nets by key, the one that the layout still holds first
     by_key = defaultdict(list)
@@ -288,23 +289,42 @@ def main():
             at_register.setdefault(base_key[pins["D"]], name)
 
     # a base net as the layout holds it: at a register's data input, by its
-    # driver, else by its name
+    # driver, else by its name. The layout's repair may have rebuilt a cone
+    # round a cell that kept its name, so a reference stands only where the
+    # layout's own netlist gives the net the same signature.
+    def layout_net(found):
+        if found[0] == "port":
+            return found[1]
+        if found[0] == "pin":
+            return layout.cells[found[1]][1].get(found[2])
+        return found[1]
+
+    def holds(found, value):
+        return found is not None and layout_key.get(layout_net(found)) == value
+
     def in_layout(value):
+        candidates = []
         if value in at_register:
-            return ("pin", at_register[value], "D")
+            candidates.append(("pin", at_register[value], "D"))
         for net in by_key.get(value, []):
             cell, pin = base.driver[net]
             if cell is None:
-                return ("port", pin)
+                candidates.append(("port", pin))
+                continue
             if base.is_register(cell):
                 if cell in layout.cells:
-                    return ("pin", cell, pin)
+                    candidates.append(("pin", cell, pin))
                 continue
             if cell in layout.cells and function(layout.cells[cell][0]) == function(base.cells[cell][0]):
-                return ("pin", cell, pin)
+                candidates.append(("pin", cell, pin))
             if net in layout.driver:
-                return ("net", net)
+                candidates.append(("net", net))
+        for found in candidates:
+            if holds(found, value):
+                return found
+        refused.extend(candidates)
         return None
+    refused = []
 
     # the cones, from each changed register's data input back to the base
     new_cells = {}
@@ -374,6 +394,7 @@ def main():
             out.write(f"    {{{{{name}}} {master} {{{refs}}}}}\n")
         out.write("}\n")
 
+    print(f"eco_diff: {len(refused)} references of the base netlist refused, since the layout's net differs")
     print(f"eco_diff: {len(changed) - len(added)} registers changed, {len(added)} added, "
           f"{len(new_cells)} cells and {len(new_nets)} nets to bring in, {len(boundary)} nets of the layout used")
     kinds = defaultdict(int)

@@ -111,24 +111,38 @@ a line `ci: N passed, N failed`. Every check must pass.
 
 Other targets: `make place`, `make cts`, `make route`, `make repair`,
 `make final` and `make gds` run the flow to that stage (`repair` is the
-repair of the routed layout). `make handoff-base` writes the base revision's
-hand-off views into `build/handoff/base/` (GDS, DEF, abstract LEF, netlist,
-Liberty and SPEF at the slow and fast corners, SDC of both modes and the
-sign-off reports, `doc/handoff.rst`), and `make handoff` also the ECO
-revision's, which fails until its layout exists. `make signoff` rebuilds the
-base revision from a clean build, runs the project's own checks on it
-(`make project-checks`) and then the sign-off command. `make eco-src` writes
-the ECO revision's patched copy (`eco/README.rst`). `make eco` builds the
-ECO revision's layout from the base revision's routed database
-(`build/eco/hts_top/`), `make eco-checks` counts its changed cells against
-the 400 allowed and compares the clock nets' wiring, `make eco-scan` and
-`make eco-equiv` run the scan shift simulation and the equivalence proof on
-it, and `make eco-check-cases` shows both layout checks fail on a bad case.
-CI runs only `make eco-check-cases` of these: the ECO stage, its checks and
-the ECO revision's sign-off are not in CI, and `make signoff` does not yet
-run them. `make equiv`,
-`make scan-sim` and `make xcheck` run the project's own checks, and
-`scripts/run_bench.sh` runs the bench in the simulators.
+repair of the routed layout). `make equiv`, `make scan-sim` and
+`make xcheck` run the project's own checks, and `scripts/run_bench.sh` runs
+the bench in the simulators.
+
+The ECO revision: `make eco-src` writes its patched copy of the RTL and
+bench (`eco/README.rst`). `make eco` builds its layout from the base
+revision's routed database into `build/eco/hts_top/` (`eco/eco.mk`:
+`scripts/eco_diff.py` draws the edit list, `flow/eco.tcl` applies it,
+places, repairs and routes it, `flow/eco_restore.tcl` puts back any clock
+wiring that the router moved), and `make eco-gds` its GDS. `make eco-checks`
+counts its changed cells against the 400 allowed and compares the clock
+nets' wiring with the base revision's, `make eco-check-cases` shows both
+checks fail on a bad case, and `make eco-project-checks` runs those checks,
+the clock report, the floorplan check, the scan shift simulation through
+the ECO netlist's chains, the four-state reset check on the patched RTL and
+the equivalence proof of the routed netlist against it (`make eco-equiv`).
+CI runs the ECO stage, its checks, the scan shift simulation and the proof,
+and the sign-off command's function checks of both revisions; it leaves out
+the ECO clock report, the reset check on the patched RTL and both
+revisions' whole sign-off runs, which `make signoff` runs.
+
+`make signoff` rebuilds both revisions from a clean build, runs the
+project's own checks on each (`make project-checks`, `make
+eco-project-checks`) and then the sign-off command on each configuration
+(`signoff/hts_top.toml`, `signoff/hts_top_eco.toml`); `SIGNOFF_ARGS` passes
+options to it, such as `--record` or `--release`. `make handoff` writes each
+revision's hand-off views into `build/handoff/base/` and
+`build/handoff/eco/` (GDS, DEF, abstract LEF, netlist, Liberty and SPEF at
+the slow and fast corners, SDC of both modes and the sign-off timing and IR
+reports, and for the ECO revision the ECO script, its report and the
+equivalence proof; `doc/handoff.rst`), from the layouts and the sign-off
+runs that `make signoff` leaves. None of these is committed.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD, Yosys, Verilator, KLayout, Python 3 and Tcl, the IHP SG13G2 kit in
