@@ -459,3 +459,14 @@ run 37 are sign-off's.
      - 125,686 and 259 added
      - 2.43 routed
      - ``015_eco.rst``
+   * - 40
+     - c6c6175, ECO stage on run 37's layout
+     - ECO edit routed, flow timing, ECO checks and proof passed
+     - 0.197
+     - 0.000
+     - 0.072
+     - incremental
+     - 0
+     - 125,686 and 326 added
+     - 2.43 routed
+     - ``016_eco.rst``

@@ -8,24 +8,24 @@ register file on a request/acknowledge register port, and each holds its
 next-row errors in three 512x64 SRAMs. The block is hardened flat as
 `hts_top`.
 
-**Status: base revision signed off; ECO revision not signed off.** The base
-revision's layout of run 37 (commit f36f794) gives SIGNOFF PASS in both modes
-at every corner (`runs/014_signoff.rst`, figures in `runs/signoff.csv`), and
-the project's own checks pass on it: clock report, scan shift simulation,
-four-state reset check, equivalence, floorplan, slack and supply points.
-`make signoff` from a clean clone of commit 369d566 (run 38) rebuilt the
-same layout, passed those checks and gave SIGNOFF PASS with every figure
-within 2% of the recorded ones. The ECO revision's RTL patch, model and bench pass sign-off's function
-checks (`signoff/hts_top_eco.toml`). Its layout, the scripted edit of the
-base revision's routed database (`make eco`: `eco/eco.mk`,
-`scripts/eco_diff.py`, `flow/eco.tcl`), is not closed (run 39, commit
-6cc0dbb, `runs/015_eco.rst`): it adds 259 cells and moves 15 (within the 400
-allowed, `make eco-checks`), routes with no violation, is proved
-equivalent to the patched RTL (`make eco-equiv`) and passes the scan shift
-simulation (`make eco-scan`), but its new paths miss setup by 0.478 ns and
-the router moves the wiring of 8 clock nets (`signoff/pending`). So the
-ECO revision has no sign-off run or hand-off views, and release 1.0 is not
-tagged.
+**Status: base revision signed off; ECO revision closed in the flow, its
+sign-off run and release 1.0 not yet recorded.** The base revision's layout
+of run 37 (commit f36f794) gives SIGNOFF PASS in both modes at every corner
+(`runs/014_signoff.rst`, figures in `runs/signoff.csv`), and the project's
+own checks pass on it: clock report, scan shift simulation, four-state
+reset check, equivalence, floorplan, slack and supply points. `make signoff`
+from a clean clone of commit 369d566 (run 38) rebuilt the same layout,
+passed those checks and gave SIGNOFF PASS with every figure within 2% of
+the recorded ones. The ECO revision (the control bit `CTRL.SATURATE`) is
+the scripted edit of that routed layout (`make eco`, `eco/eco.mk`): at run
+40 (commit c6c6175, `runs/016_eco.rst`) it adds 326 cells and moves 49
+(375 of the 400 allowed), routes with no violation, leaves every clock
+net's wiring as it was, meets setup by 0.197 ns and hold by 0.072 ns in the
+flow's extracted timing, is proved equivalent to the patched RTL, and
+passes the clock report, scan shift simulation and reset check. Sign-off's
+function checks and its frozen, electrical and slack checks passed on the
+ECO revision in partial runs; no whole sign-off run of it is recorded yet,
+so release 1.0 is not tagged.
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
@@ -69,6 +69,22 @@ the project's checks on it.
 | Coverage, lines and branches | at least 90% | 100% lines, 99.58% branches | run 37, f36f794 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | run 37, f36f794 |
 | DRC and LVS | no marker, every pin on its net | passed (kit's extra and density rules not run) | run 37, f36f794 |
+
+The ECO revision's own targets against its results, from the ECO stage and
+its checks at run 40 (commit c6c6175, `runs/016_eco.rst`), are listed
+below. Its pins, outline, port budgets, clock tree and supply grid are the
+base revision's.
+
+| Target (ECO revision) | Limit | Result | Run |
+|---|---|---|---|
+| Cells added and moved | at most 400 | 326 added, 49 moved (92 resized, 0 removed): 375 | run 40, c6c6175 |
+| Clock tree | frozen but for the new flop | no clock net's wiring changed; new flop on the control register's leaf (7 of 8 sinks) | run 40, c6c6175 |
+| Setup slack, routed, extracted | at least 0 | +0.197 ns flow | run 40, c6c6175 |
+| Hold slack, routed, extracted | at least 0 | +0.072 ns flow | run 40, c6c6175 |
+| Routing | no violation | 0 router markers, 0 antenna | run 40, c6c6175 |
+| Scan chains | every chain at its new length | 18 chains, 132 to 942 flops, shift simulation passed | run 40, c6c6175 |
+| Equivalence, ECO netlist to patched RTL | proved | EQUIVALENT in 123 s | run 40, c6c6175 |
+| Bench, coverage, mutants, faults (sign-off) | pass | passed on the patched RTL | partial sign-off run, c6c6175 |
 
 Sign-off's `rtl` check passes with 1,084 of its compare points resting on
 random runs, since its own proof does not settle the next states of four
