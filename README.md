@@ -23,9 +23,12 @@ the scripted edit of that routed layout (`make eco`, `eco/eco.mk`): at run
 net's wiring as it was, meets setup by 0.197 ns and hold by 0.072 ns in the
 flow's extracted timing, is proved equivalent to the patched RTL, and
 passes the clock report, scan shift simulation and reset check. Sign-off's
-function checks and its frozen, electrical and slack checks passed on the
-ECO revision in partial runs; no whole sign-off run of it is recorded yet,
-so release 1.0 is not tagged.
+function checks (lock, design, bench, coverage, mutants and faults) passed
+on the ECO revision's patch of that commit in a partial run; no whole
+sign-off run of it is recorded yet, so release 1.0 is not tagged. CI on a
+clean clone of commit e84df32 with an empty HOME gave `ci: 24 passed, 0
+failed` in 22 minutes, the ECO stage, its checks, scan shift simulation and
+proof among them.
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
@@ -152,7 +155,9 @@ revisions' whole sign-off runs, which `make signoff` runs.
 project's own checks on each (`make project-checks`, `make
 eco-project-checks`) and then the sign-off command on each configuration
 (`signoff/hts_top.toml`, `signoff/hts_top_eco.toml`); `SIGNOFF_ARGS` passes
-options to it, such as `--record` or `--release`. `make handoff` writes each
+options to it, such as `--record` or `--release`; the command takes one of
+the two in a run, since a release run compares its figures with the record
+of an earlier run. `make handoff` writes each
 revision's hand-off views into `build/handoff/base/` and
 `build/handoff/eco/` (GDS, DEF, abstract LEF, netlist, Liberty and SPEF at
 the slow and fast corners, SDC of both modes and the sign-off timing and IR
