@@ -161,3 +161,14 @@ eco-project-checks:
 	$(MAKE) eco-scan
 	$(MAKE) eco-xcheck
 	$(MAKE) eco-equiv
+
+# The picture of the ECO layout, with the cells that it adds or changes
+# marked (run=NN names the run, commit= the commit that made the layout).
+.PHONY: eco-picture
+eco-picture: $(eco_results)/final.odb scripts/layout_picture.py scripts/layout_reader.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(eco_results)/final.def --base $(results)/final.def \
+	    --lef $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/$(sram).lef \
+	    $(if $(run),--run $(run)) --commit $(commit) \
+	    --output doc/images/layout_eco.png > build/eco/logs/layout_eco.png.log 2>&1 \
+	    || { tail -20 build/eco/logs/layout_eco.png.log; exit 1; }
+	cat build/eco/logs/layout_eco.png.log

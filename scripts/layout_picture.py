@@ -30,6 +30,10 @@ CLASSES = [
     ("other logic", 0xb0b0b0),
 ]
 SRAM_FILL = 0xe8e8e8
+# cells that an ECO added or changed, drawn as squares of this side over
+# the rest, since most are a few microns wide
+ECO_COLOUR = 0xff00ff
+ECO_MARK_UM = 14.0
 BLACK = 0x000000
 STRIP_LINE = 0x000000
 
@@ -62,6 +66,7 @@ def main():
     parser.add_argument("--commit", required=True, help="commit of the flow that made the layout")
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=WIDTH, help="picture width in pixels")
+    parser.add_argument("--base", help="routed DEF of the base revision: mark the cells that the layout adds or changes")
     arguments = parser.parse_args()
 
     masters = reader.read_lefs(arguments.lef)
@@ -95,6 +100,25 @@ def main():
         label = cell_class(unit, name in clock)
         counts[label] += 1
         top.shapes(layers[label]).insert(db.Box(*design.box(design.components[name], masters)))
+
+    # cells added, resized or moved against the base revision, fill aside
+    eco_layer = layout.layer(104, 0)
+    marked = 0
+    if arguments.base:
+        base = reader.read_def(arguments.base, masters, nets=False)
+        half = round(ECO_MARK_UM * um / 2)
+        for name, component in design.components.items():
+            if "fill" in component.master.lower():
+                continue
+            old = base.components.get(name)
+            if old is not None and (old.master, old.x, old.y) == (component.master, component.x, component.y):
+                continue
+            box = db.Box(*design.box(component, masters))
+            centre = box.center()
+            top.shapes(eco_layer).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+            marked += 1
+        if marked == 0:
+            reader.fail("layout_picture", f"{arguments.layout} changes no cell of {arguments.base}")
 
     # SRAMs, outlined and labelled by lane and bank
     srams = 0
@@ -137,6 +161,8 @@ def main():
     # legend under the die, caption above it
     step_x = round((die.width() + COLUMN_UM * um) / LEGEND_COLUMNS)
     entries = [(label, layers[label]) for label, colour in CLASSES] + [("SRAM", sram_layer)]
+    if arguments.base:
+        entries.append(("added or changed by the ECO", eco_layer))
     for place, (label, layer) in enumerate(entries):
         x = die.left + (place % LEGEND_COLUMNS) * step_x
         y = die.bottom - round((2.0 + 1.8 * (place // LEGEND_COLUMNS)) * TEXT_UM * um)
@@ -151,6 +177,8 @@ def main():
         caption = f"hts_top, routed layout of run {arguments.run} (commit {arguments.commit})"
     else:
         caption = f"hts_top, routed layout of commit {arguments.commit}"
+    if arguments.base:
+        caption = caption.replace("routed layout", "ECO revision's routed layout")
     caption += f", die {die.width() / um:,.0f} x {die.height() / um:,.0f} um, supply wiring not drawn"
     top.shapes(text_layer).insert(text(caption, die.left, die.top + round(0.8 * TEXT_UM * um)))
 
@@ -175,6 +203,7 @@ def main():
     for label, colour in CLASSES:
         show(layers[label], colour, colour)
     show(strip_layer, STRIP_LINE, STRIP_LINE)
+    show(eco_layer, ECO_COLOUR, ECO_COLOUR)
     show(outline_layer, BLACK, BLACK)
     show(text_layer, BLACK, BLACK)
     view.max_hier()
@@ -191,6 +220,8 @@ def main():
     print(f"wrote {arguments.output}: {arguments.width} x {height} pixels, {size} bytes")
     for label, colour in CLASSES:
         print(f"  {label:14s} {counts[label]:7d} cells")
+    if arguments.base:
+        print(f"  {'ECO marks':14s} {marked:7d} cells added or changed")
     if size > MAX_BYTES:
         print(f"FAIL  picture of {size} bytes, over {MAX_BYTES}")
         os.remove(arguments.output)

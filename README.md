@@ -78,6 +78,15 @@ its checks at run 40 (commit c6c6175, `runs/016_eco.rst`), are listed
 below. Its pins, outline, port budgets, clock tree and supply grid are the
 base revision's.
 
+![Routed layout of the ECO revision](doc/images/layout_eco.png)
+
+The picture is the ECO revision's routed layout of run 40 (commit c6c6175),
+drawn by `scripts/layout_picture.py` (`make eco-picture run=NN`), with the
+413 cells that it adds, resizes or moves against the base revision marked
+in magenta at a larger size than their own. They gather in the line
+buffers' pin channels beside the `stored_q` registers of each lane, and in
+the register file.
+
 | Target (ECO revision) | Limit | Result | Run |
 |---|---|---|---|
 | Cells added and moved | at most 400 | 326 added, 49 moved (92 resized, 0 removed): 375 | run 40, c6c6175 |
