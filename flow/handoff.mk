@@ -145,7 +145,7 @@ endef
 $(eval $(call handoff,base,$(handoff_layout_base),$(handoff_signoff_base)))
 $(eval $(call handoff,eco,$(handoff_layout_eco),$(handoff_signoff_eco),$(handoff_eco_files),\
     --proof $(handoff_root)/eco/eco/$(notdir $(ECO_PROOF)) --proof-verdict '$(ECO_PROOF_PASS)' \
-    --base $(handoff_root)/base))
+    --base $(handoff_root)/base --start $(results)/final.def))
 
 # The ECO keeps the base revision's outline, pins and port budgets.
 $(handoff_root)/eco/manifest.tsv: $(addprefix $(handoff_root)/base/,$(top).lef $(foreach mode,$(handoff_modes),$(top)_$(mode).sdc))

@@ -393,7 +393,7 @@ def check_read_logs(folder, signals, figures):
 # Sign-off run
 # ------------------------------------------------------------------
 
-def check_signoff(folder, digests):
+def check_signoff(folder, digests, starts=()):
     path = os.path.join(folder, "signoff", "report.json")
     try:
         report = json.load(open(path))
@@ -402,7 +402,8 @@ def check_signoff(folder, digests):
         return {}
     inputs = report.get("inputs", {})
     for suffix, view in ((".gds", f"{TOP}.gds"), (".def", f"{TOP}.def")):
-        names = [name for name in inputs if name.endswith(suffix)]
+        # The run of an ECO also reads the layout that it started from.
+        names = [name for name in inputs if name.endswith(suffix) and name not in starts]
         if len(names) != 1:
             fail(f"{path}: inputs name {len(names)} {suffix} files, not one")
         elif inputs[names[0]] != digests[view]:
@@ -440,6 +441,8 @@ def main():
     parser.add_argument("--proof", help="hand-off file of the equivalence proof")
     parser.add_argument("--proof-verdict", default="EQUIV PASS")
     parser.add_argument("--base", help="hand-off folder whose pins and port budgets must be kept")
+    parser.add_argument("--start", action="append", default=[],
+                        help="a layout that the sign-off run reads as its frozen start, besides the revision's own")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
     folder = arguments.folder
@@ -481,7 +484,7 @@ def main():
         fail("the slow and fast SPEF files are the same")
     for mode in MODES:
         check_sdc(view(f"{TOP}_{mode}.sdc"), mode)
-    figures = check_signoff(folder, digests)
+    figures = check_signoff(folder, digests, arguments.start)
     check_read_logs(arguments.logs, signals, figures)
     if arguments.proof:
         check_proof(arguments.proof, arguments.proof_verdict)
