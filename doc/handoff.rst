@@ -128,7 +128,8 @@ Read-back                    netlist, SPEF and SDC read together in one session 
                              and corner with no warning, and ``check_setup`` finding nothing
                              but the unread inputs ``reg_wdata[30]`` and ``reg_wdata[31]``
 Sign-off run                 the run's ``report.json`` gives the checksums of this GDS and DEF
-                             among its inputs
+                             among its inputs (for the ECO revision, besides its frozen start,
+                             the base revision's DEF, which ``--start`` names)
 ECO proof                    the proof holds the line ``EQUIV PASS``
 ECO pins and budgets         the ECO revision's outline, every pin's direction, layer and shape,
                              and every port budget of both modes equal the base revision's
@@ -172,3 +173,24 @@ From empty hand-off folders, ``make handoff`` took 3 min 15 s for both
 revisions, about 1 min 40 s each, on two threads, and no session held more
 than 1.37 GB. The two folders, built from the same files, had the same
 checksum for every file, views included.
+
+5. Hand-off of release 1.0
+==========================
+
+``make handoff`` ran on the layouts of the clean clone of the release
+(commit d886a4a, with the hand-off check of commit ff80202), from the base
+revision's release run 42 and the ECO revision's sign-off run 41
+(``runs/017_signoff_eco.rst``). Both folders passed, as listed below.
+
+=========  =======  ===================================  ======================================
+Revision   Files    Sign-off run, slack                  ``clk`` insertion of the timing views
+=========  =======  ===================================  ======================================
+base       45       PASS, setup +0.162 ns, hold +0.059   slow 1.593 to 1.931 ns,
+                                                         fast 0.748 to 0.933 ns
+ECO        48       PASS, setup +0.237 ns, hold +0.059   slow 1.593 to 1.934 ns,
+                                                         fast 0.748 to 0.934 ns
+=========  =======  ===================================  ======================================
+
+The ECO folder also holds ``eco/eco.tcl``, the ECO stage's report
+``eco/eco.rpt`` and the equivalence proof ``eco/eco_equiv.log``, and its
+outline, pins and 686 port budgets of each mode equal the base folder's.

@@ -470,3 +470,36 @@ run 37 are sign-off's.
      - 125,686 and 326 added
      - 2.43 routed
      - ``016_eco.rst``
+   * - 41
+     - e84df32, make signoff and the ECO record, clean clone
+     - both revisions rebuilt; ECO sign-off PASS (record run)
+     - 0.237
+     - 0.000
+     - 0.059
+     - 0
+     - 0
+     - 124,531 and 12 SRAMs (ECO)
+     - 2.44 routed
+     - ``017_signoff_eco.rst``
+   * - 42
+     - d886a4a, base release run
+     - SIGNOFF PASS with the release bars
+     - 0.162
+     - 0.000
+     - 0.059
+     - 0
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.43 routed
+     - ``017_signoff_eco.rst``
+   * - 43
+     - d886a4a, ECO release run
+     - SIGNOFF PASS with the release bars
+     - 0.237
+     - 0.000
+     - 0.059
+     - 0
+     - 0
+     - 124,531 and 12 SRAMs
+     - 2.44 routed
+     - ``017_signoff_eco.rst``

@@ -8,27 +8,24 @@ register file on a request/acknowledge register port, and each holds its
 next-row errors in three 512x64 SRAMs. The block is hardened flat as
 `hts_top`.
 
-**Status: base revision signed off; ECO revision closed in the flow, its
-sign-off run and release 1.0 not yet recorded.** The base revision's layout
-of run 37 (commit f36f794) gives SIGNOFF PASS in both modes at every corner
-(`runs/014_signoff.rst`, figures in `runs/signoff.csv`), and the project's
-own checks pass on it: clock report, scan shift simulation, four-state
-reset check, equivalence, floorplan, slack and supply points. `make signoff`
-from a clean clone of commit 369d566 (run 38) rebuilt the same layout,
-passed those checks and gave SIGNOFF PASS with every figure within 2% of
-the recorded ones. The ECO revision (the control bit `CTRL.SATURATE`) is
-the scripted edit of that routed layout (`make eco`, `eco/eco.mk`): at run
-40 (commit c6c6175, `runs/016_eco.rst`) it adds 326 cells and moves 49
-(375 of the 400 allowed), routes with no violation, leaves every clock
-net's wiring as it was, meets setup by 0.197 ns and hold by 0.072 ns in the
-flow's extracted timing, is proved equivalent to the patched RTL, and
-passes the clock report, scan shift simulation and reset check. Sign-off's
-function checks (lock, design, bench, coverage, mutants and faults) passed
-on the ECO revision's patch of that commit in a partial run; no whole
-sign-off run of it is recorded yet, so release 1.0 is not tagged. CI on a
-clean clone of commit e84df32 with an empty HOME gave `ci: 24 passed, 0
-failed` in 22 minutes, the ECO stage, its checks, scan shift simulation and
-proof among them.
+**Status: release 1.0 is signed off, tag `v1.0` at commit d886a4a.** Both
+revisions give SIGNOFF PASS with the release bars, in both modes at every
+corner, with nothing open (`signoff/pending` is empty): run 42 for the base
+revision and run 43 for the ECO revision, at commit d886a4a
+(`runs/017_signoff_eco.rst`, figures in `runs/signoff.csv`). In a clean
+clone of commit e84df32, `make signoff` rebuilt the base revision's layout
+byte for byte as run 37 made it and passed the project's checks on it
+(clock report, floorplan, slack, scan shift simulation, four-state reset
+check, supply points, equivalence); the ECO stage then rebuilt run 40's
+ECO layout byte for byte, which passed the same checks and its own count
+and clock-wiring checks, and its first sign-off run (run 41) wrote its
+record. The ECO revision adds the control bit `CTRL.SATURATE` by a scripted
+edit of the base revision's routed database (`make eco`, `eco/eco.mk`): 326
+cells added and 49 moved of the 400 allowed, no clock wire moved, proved
+equivalent to the patched RTL. `make handoff` gives HANDOFF PASS for both
+revisions from the layouts and sign-off runs of that clone, with the
+hand-off check of commit ff80202. The tools that each step runs are named
+in `tools/README.rst`.
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
@@ -52,7 +49,9 @@ The targets of the specification against the measured results of the base
 revision are listed below. Each figure names its run and commit (see
 `runs/runs.rst`). Run 37 is the flow at commit f36f794 with its whole
 sign-off run. CI at that commit repeats the flow's layout exactly and runs
-the project's checks on it.
+the project's checks on it. Release run 42 (commit d886a4a) judged the same
+layout, rebuilt byte for byte, with the release bars and gave the same
+sign-off figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -73,10 +72,11 @@ the project's checks on it.
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | run 37, f36f794 |
 | DRC and LVS | no marker, every pin on its net | passed (kit's extra and density rules not run) | run 37, f36f794 |
 
-The ECO revision's own targets against its results, from the ECO stage and
-its checks at run 40 (commit c6c6175, `runs/016_eco.rst`), are listed
-below. Its pins, outline, port budgets, clock tree and supply grid are the
-base revision's.
+The ECO revision's own targets against its results are listed below, from
+its sign-off run 41 (commit e84df32, repeated by release run 43 at d886a4a)
+and from the ECO stage and its checks at run 40 (commit c6c6175, whose
+layout run 41 rebuilt byte for byte; `runs/016_eco.rst`). Its pins,
+outline, port budgets, clock tree and supply grid are the base revision's.
 
 ![Routed layout of the ECO revision](doc/images/layout_eco.png)
 
@@ -89,14 +89,16 @@ the register file.
 
 | Target (ECO revision) | Limit | Result | Run |
 |---|---|---|---|
-| Cells added and moved | at most 400 | 326 added, 49 moved (92 resized, 0 removed): 375 | run 40, c6c6175 |
-| Clock tree | frozen but for the new flop | no clock net's wiring changed; new flop on the control register's leaf (7 of 8 sinks) | run 40, c6c6175 |
-| Setup slack, routed, extracted | at least 0 | +0.197 ns flow | run 40, c6c6175 |
-| Hold slack, routed, extracted | at least 0 | +0.072 ns flow | run 40, c6c6175 |
-| Routing | no violation | 0 router markers, 0 antenna | run 40, c6c6175 |
+| Cells added and moved | at most 400 | 326 added, 49 moved (87 resized, 0 removed): 375 | run 41, e84df32 |
+| Clock tree | frozen but for the new flop | sign-off's frozen check passed; no clock net's wiring changed; new flop on the control register's leaf (7 of 8 sinks) | run 41, e84df32; run 40, c6c6175 |
+| Setup slack, routed, extracted | at least 0 | +0.197 ns flow, +0.237 ns sign-off | run 40, c6c6175; run 41, e84df32 |
+| Hold slack, routed, extracted | at least 0 | +0.072 ns flow, +0.059 ns sign-off | run 40, c6c6175; run 41, e84df32 |
+| Clock insertion delay, slew, port skew | 3.0 ns, 150 ps, 0.5 ns | mean arrival 1.990 ns, 126.8 ps, 0.185 ns | run 41, e84df32 |
+| Static IR drop | at most 3% a rail | 0.131% (1.57 mV) | run 41, e84df32 |
+| Routing, DRC and LVS | no violation | 0 router markers, DRC and LVS passed (kit's extra rules not run) | run 41, e84df32 |
 | Scan chains | every chain at its new length | 18 chains, 132 to 942 flops, shift simulation passed | run 40, c6c6175 |
 | Equivalence, ECO netlist to patched RTL | proved | EQUIVALENT in 123 s | run 40, c6c6175 |
-| Bench, coverage, mutants, faults (sign-off) | pass | passed on the patched RTL | partial sign-off run, c6c6175 |
+| Bench, coverage, mutants, faults | pass, 90% | passed; 100% lines, 99.59% branches | run 41, e84df32 |
 
 Sign-off's `rtl` check passes with 1,084 of its compare points resting on
 random runs, since its own proof does not settle the next states of four
