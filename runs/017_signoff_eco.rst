@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 =================================================================
-Runs 41 to 43: sign-off of both revisions for release 1.0
+Runs 41 to 45: sign-off of both revisions for release 1.0
 =================================================================
 
 1. Run 41: make signoff from a clean clone, and the ECO revision's record
@@ -88,11 +88,28 @@ The ECO folder's read-backs give setup +0.197 ns and hold +0.072 ns
 to 1.934 ns at the slow corner, and its outline, pins and 686 port budgets
 of both modes equal the base revision's.
 
-4. What was not run
+4. Runs 44 and 45: the release runs at the tagged commit
+========================================================
+
+Since the hand-off check changed after d886a4a, both release runs were
+made again in the same clone at commit 644d4ba, which holds that change
+and the records above (its layouts, RTL, constraints and sign-off
+configurations are those of d886a4a): run 44 ``signoff run
+signoff/hts_top.toml --release -j 10`` and run 45 the same on
+``signoff/hts_top_eco.toml``, each with its own ``--out``. Their verdicts::
+
+    SIGNOFF PASS hts_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hts_top_eco: 32 passed; not applicable: rebuilt, levels
+
+with the same figures as runs 42 and 43. CI on a clean clone of 644d4ba
+with an empty HOME gave ``ci: 24 passed, 0 failed``. The commit is tagged
+``v1.0``.
+
+5. What was not run
 ===================
 
-``make signoff`` did not run to its end at one go (section 1), and no run
-of it or of the release runs was made at ff80202 or later. The commits
-after d886a4a change the hand-off check, the hand-off make file, the
-picture script, the README and these records; the sign-off command reads
-none of them.
+``make signoff`` did not run to its end at one go (section 1): its
+rebuild and the project's checks ran at e84df32, and the sign-off runs
+were started by hand in the same clone. The hand-off folders were built
+from the sign-off runs of section 1 and run 42, not from runs 44 and 45,
+whose layouts are the same files.

@@ -503,3 +503,25 @@ run 37 are sign-off's.
      - 124,531 and 12 SRAMs
      - 2.44 routed
      - ``017_signoff_eco.rst``
+   * - 44
+     - 644d4ba, base release run
+     - SIGNOFF PASS with the release bars, tag v1.0
+     - 0.162
+     - 0.000
+     - 0.059
+     - 0
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.43 routed
+     - ``017_signoff_eco.rst``
+   * - 45
+     - 644d4ba, ECO release run
+     - SIGNOFF PASS with the release bars, tag v1.0
+     - 0.237
+     - 0.000
+     - 0.059
+     - 0
+     - 0
+     - 124,531 and 12 SRAMs
+     - 2.44 routed
+     - ``017_signoff_eco.rst``

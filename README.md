@@ -8,11 +8,12 @@ register file on a request/acknowledge register port, and each holds its
 next-row errors in three 512x64 SRAMs. The block is hardened flat as
 `hts_top`.
 
-**Status: release 1.0 is signed off, tag `v1.0` at commit d886a4a.** Both
+**Status: release 1.0 is signed off, tag `v1.0` at commit 644d4ba.** Both
 revisions give SIGNOFF PASS with the release bars, in both modes at every
-corner, with nothing open (`signoff/pending` is empty): run 42 for the base
-revision and run 43 for the ECO revision, at commit d886a4a
-(`runs/017_signoff_eco.rst`, figures in `runs/signoff.csv`). In a clean
+corner, with nothing open (`signoff/pending` is empty): runs 44 (base) and
+45 (ECO) at commit 644d4ba, as runs 42 and 43 did at commit d886a4a
+(`runs/017_signoff_eco.rst`, figures in `runs/signoff.csv`). CI on a clean
+clone of 644d4ba with an empty HOME gave `ci: 24 passed, 0 failed`. In a clean
 clone of commit e84df32, `make signoff` rebuilt the base revision's layout
 byte for byte as run 37 made it and passed the project's checks on it
 (clock report, floorplan, slack, scan shift simulation, four-state reset
