@@ -48,7 +48,7 @@ def read_floors(entries):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--floor", action="append", default=[], help="STAGE:KIND=NS, the least slack allowed there")
     parser.add_argument("reports", nargs="+", help="STAGE:MODE=REPORT")
     arguments = parser.parse_args()

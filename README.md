@@ -10,7 +10,7 @@ next-row errors in three 512x64 SRAMs. The block is hardened flat as
 
 **Status: release 1.0 is signed off, tag `v1.0` at commit 644d4ba.** Both
 revisions give SIGNOFF PASS with the release bars, in both modes at every
-corner, with nothing open (`signoff/pending` is empty): runs 44 (base) and
+corner, with nothing open (the open list `tb/pending` is empty): runs 44 (base) and
 45 (ECO) at commit 644d4ba, as runs 42 and 43 did at commit d886a4a
 (`runs/017_signoff_eco.rst`, figures in `runs/signoff.csv`). CI on a clean
 clone of 644d4ba with an empty HOME gave `ci: 24 passed, 0 failed`. In a clean
