@@ -23,6 +23,10 @@ proc hook::settings {} {
     # buffers in a row on the core reset's tree, and its recovery at the
     # falling-edge line-buffer flops missed by 0.99 ns.
     set_signoff_parts -noise_cures 0
+
+    # The flow gives constants a tie cell for each small group of loads
+    # (flow/clusters.tcl), which repair keeps apart.
+    set_opt_config -keep_tie_cells 1
 }
 
 # ------------------------------------------------------------------
