@@ -24,7 +24,7 @@ views     += $(rules)
 
 # Every stage also reads the libraries and the constraints. Settings count
 # by the namespaces of flow/config.tcl that each stage names.
-common  := flow/open.tcl flow/extract.tcl flow/stamp.tcl $(LAYOUT_HOOKS) constraints/$(top)_common.sdc constraints/$(top)_func.sdc $(views)
+common  := flow/open.tcl flow/clusters.tcl flow/extract.tcl flow/stamp.tcl $(LAYOUT_HOOKS) constraints/$(top)_common.sdc constraints/$(top)_func.sdc $(views)
 spaces  := flow kit layout
 
 stamp    = tclsh flow/stamp.tcl

@@ -163,6 +163,7 @@ namespace eval grid {
 
 namespace eval place {
     variable density          0.60
+    variable tie_group        8
     variable loop_density     0.70
     variable overflow         0.10
     variable adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -181,7 +182,6 @@ namespace eval cts {
     variable inverter         sg13g2_inv_4
     variable balance_samples  40
     variable delay_step       0.17
-    variable weak_span        500.0
     variable gate_buffer      sg13g2_buf_4
     variable gate_diameter    200.0
     variable cluster_size     8

@@ -4,6 +4,7 @@
 
 set ::corners {slow fast}
 source flow/open.tcl
+source flow/clusters.tcl
 
 proc instances_of {master} {
     lmap inst [$::block getInsts] {
@@ -52,15 +53,6 @@ proc clock_source {net} {
     }
 }
 
-proc location {iterm} {
-    set bounds [$iterm getBBox]
-    list [expr {([$bounds xMin] + [$bounds xMax]) / 2}] [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
-}
-
-proc distance {from to} {
-    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
-}
-
 # ------------------------------------------------------------------
 # Fences
 # ------------------------------------------------------------------
@@ -104,35 +96,6 @@ set corridor_x [list [expr {([lindex $banks 0] + $macro_width + [lindex $banks 1
 # ------------------------------------------------------------------
 # Clock gate copies
 # ------------------------------------------------------------------
-
-# Splits sinks into groups of at most size pins and at most diameter in
-# either direction, halving along the wider side each time.
-proc split_sinks {sinks size diameter} {
-    set count [llength $sinks]
-    set points [lmap iterm $sinks {list $iterm {*}[location $iterm]}]
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$count <= $size && ($diameter eq "inf" || max($dx, $dy) <= $diameter * $::dbu)} {
-        return [list $sinks]
-    }
-    set groups [expr {max(2, ($count + $size - 1) / $size)}]
-    set points [lsort -integer -index [expr {$dx > $dy ? 1 : 2}] $points]
-    set first_groups [expr {$groups / 2}]
-    set first [expr {($count * $first_groups + $groups / 2) / $groups}]
-    set first [expr {min($first, $first_groups * $size, $count - 1)}]
-    set first [expr {max($first, $count - ($groups - $first_groups) * $size, 1)}]
-    set low [lmap point [lrange $points 0 [expr {$first - 1}]] {lindex $point 0}]
-    set high [lmap point [lrange $points $first end] {lindex $point 0}]
-    concat [split_sinks $low $size $diameter] [split_sinks $high $size $diameter]
-}
-
-proc centre {iterms} {
-    set xs [lmap iterm $iterms {lindex [location $iterm] 0}]
-    set ys [lmap iterm $iterms {lindex [location $iterm] 1}]
-    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-}
 
 # Copies a clock cell once for each cluster of its sinks, each copy at its
 # cluster's centre and on the original's inputs. Returns the copies made.
@@ -679,29 +642,6 @@ foreach inst $tree {
     $inst setDoNotTouch 0
 }
 
-# The layout tool's timer clips the slew of a weak cell on a long wire far
-# under sign-off's: 0.40 against 3.22 ns for a sg13g2_inv_1 on 1.3 mm of the
-# core reset's tree in run 36. Buffers and inverters of drive 1 and 2 that
-# drive a net spanning more than cts::weak_span take drive 4.
-set db [ord::get_db]
-set resized 0
-set tree_names [dict create]
-foreach inst $tree {
-    dict set tree_names [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-    if {[dict exists $tree_names [$inst getName]]} continue
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(sg13g2_(?:buf|inv))_[12]$} $master -> base]} continue
-    set output [$inst findITerm [expr {[string match *buf* $base] ? "X" : "Y"}]]
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    set bounds [$net getTermBBox]
-    if {[$bounds dx] + [$bounds dy] <= $cts::weak_span * $dbu} continue
-    $inst swapMaster [$db findMaster ${base}_4]
-    incr resized
-}
-puts "weak drivers of long nets: $resized resized to drive 4"
 detailed_placement
 check_placement
 

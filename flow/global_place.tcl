@@ -3,6 +3,11 @@
 # ------------------------------------------------------------------
 
 source flow/open.tcl
+source flow/clusters.tcl
+
+# Constants get a tie cell for each small group of their loads, ahead of
+# placement and its repair (flow/clusters.tcl).
+split_ties [list [lindex $kit::tie_low 0] [lindex $kit::tie_high 0]] $place::tie_group
 
 # The placer reads layer adjustments as room for routes and spreads the
 # cells by them, which also keeps the clock tree within its limits.
