@@ -50,6 +50,7 @@ step eco_function signoff run signoff/hts_top_eco.toml --only lock,design,bench,
 # the ECO layout checks, on their hand-written cases (each must fail on the
 # bad one)
 step eco_check_cases make eco-check-cases
+step report_check_cases make report-check-cases
 
 # ------------------------------------------------------------------
 # Flow at full size

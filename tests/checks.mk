@@ -60,3 +60,19 @@ equiv-netlist:
 
 equiv: $(if $(filter $(equiv)/netlist.v,$(EQUIV_NETLIST)),equiv-netlist)
 	$(EQUIVALENCE) --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) --files rtl/files.f --build $(equiv)/proof
+
+# ------------------------------------------------------------------
+# Power breakdown and timer correlation, on hand-written cases
+# ------------------------------------------------------------------
+
+# Each script fails on its bad case and passes on its good one:
+# power_breakdown.py where sign-off's clock figure is not the table's sum,
+# timer_correlation.py where the flow reads a slew far under sign-off's.
+.PHONY: report-check-cases
+report-check-cases:
+	python3 scripts/power_breakdown.py --def tests/cases/power_case.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    --power tests/cases/power_case.tsv --report tests/cases/power_case_good.json
+	! python3 scripts/power_breakdown.py --def tests/cases/power_case.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    --power tests/cases/power_case.tsv --report tests/cases/power_case_bad.json
+	python3 scripts/timer_correlation.py --flow tests/cases/timer_signoff.tsv --signoff tests/cases/timer_signoff.tsv --check
+	! python3 scripts/timer_correlation.py --flow tests/cases/timer_flow.tsv --signoff tests/cases/timer_signoff.tsv --check
