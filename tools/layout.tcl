@@ -14,9 +14,12 @@ namespace eval hook {}
 
 # The repair after the clock tree of run 10 stopped where 1% of the period
 # was worth 2% of cell area (RSZ-9933), with 88% of the cells' area still
-# free. The core has room, so 1% of the period is worth 10% of area.
+# free. The core has room, so 1% of the period is worth 10% of area. Slack
+# beyond the repair's aim goes back for area and power (spend_slack): with
+# it the layout of runs/018 drew 2.8 mW less and held 0.044 mm2 fewer
+# cells, and kept +0.21 ns of setup slack at sign-off.
 proc hook::settings {} {
-    set_opt_config -area_per_period 10
+    set_opt_config -area_per_period 10 -spend_slack 1
 
     # Repair buffers nets ahead of reset pins against crosstalk, which no
     # limit of the specification asks for. In run 31 that strung 69
