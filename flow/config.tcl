@@ -181,9 +181,15 @@ namespace eval cts {
     variable tree_buffer      sg13g2_buf_16
     variable inverter         sg13g2_inv_4
     variable balance_samples  40
-    variable delay_step       0.17
+    variable delay_buffer     sg13g2_buf_4
+    variable delay_step       0.10
+    variable balance_rounds   8
     variable gate_buffer      sg13g2_buf_4
-    variable gate_diameter    200.0
+    variable gate_diameter    300.0
+    variable tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    variable root_buffer      sg13g2_buf_8
+    variable leaf_buffer      sg13g2_buf_4
+    variable leaf_diameter    150.0
     variable cluster_size     8
     variable cluster_diameter 80.0
     variable max_skew         0.30

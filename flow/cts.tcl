@@ -131,11 +131,37 @@ proc copy_by_cluster {inst output master} {
     return $index
 }
 
-# Each clock gate and each clock inverter is copied so that every copy
-# clocks one cluster of registers at the leaf level of the tree. A gate at
-# the top of a tree of its own starts that tree from the leaf level of the
-# main one, which made the insertion delay of run 18 about 1.3 ns longer.
+# Each clock gate clocks its registers through leaf buffers, one for each
+# cluster of at most eight registers within cts::leaf_diameter, and is
+# then copied once for each group of at most eight of those leaf buffers
+# within cts::gate_diameter, so that the gates sit at the leaf level of the
+# main tree. A gate at the top of a tree of its own starts that tree from
+# the leaf level of the main one, which made the insertion delay of run 18
+# about 1.3 ns longer; a copy for each cluster of registers (release 1.0)
+# gave 2,964 gates and as many buffers behind them, 24 mW of the clock's
+# 49 mW (runs/018).
 set db [ord::get_db]
+set leaf_master [$db findMaster $cts::gate_buffer]
+set leaves 0
+foreach gate [instances_of $cts::gate] {
+    set net [[$gate findITerm GCLK] getNet]
+    foreach group [split_sinks [loads $net] $cts::cluster_size $cts::leaf_diameter] {
+        set leaf [odb::dbInst_create $block $leaf_master gate_leaf_$leaves]
+        set leaf_net [odb::dbNet_create $block gate_leaf_clock_$leaves]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm X] connect $leaf_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        [$leaf findITerm A] connect $net
+        lassign [centre $group] x y
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        incr leaves
+    }
+}
+puts "clock gates: $leaves leaf buffers"
 set copies 0
 foreach gate [instances_of $cts::gate] {
     incr copies [copy_by_cluster $gate GCLK [$gate getMaster]]
@@ -153,7 +179,8 @@ foreach iterm [loads $clock_net] {
 puts "clock inverters: $copies copies"
 
 # The gate has drive 1 and meets the clock-slew limit only up to about
-# 35 fF, so it drives one buffer beside it, and its cluster hangs on that.
+# 35 fF, so it drives one buffer beside it, and its leaf buffers hang on
+# that.
 foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
     insert_buffer -net [$net getName] -buffer_cell $cts::gate_buffer \
@@ -350,6 +377,9 @@ clock_tree_synthesis \
     -sink_clustering_size         $cts::cluster_size \
     -sink_clustering_max_diameter $cts::cluster_diameter \
     -max_skew                     $cts::max_skew \
+    -buf_list                     $cts::tree_buffers \
+    -root_buf                     $cts::root_buffer \
+    -sink_clustering_buffer       $cts::leaf_buffer \
     -no_inverters
 
 # The builder gives the net of a tap as many branches as it likes. Where
@@ -387,9 +417,8 @@ foreach tap $tap_nets {
     limit_fanout [$block findNet $tap]
 }
 
-# The builder's trees differ by up to three levels from tap to tap. A tap
-# whose registers are clocked earlier than those of the latest tap by a
-# buffer's delay or more gets that many buffers at the start of its net.
+# The builder's trees differ by up to three levels from tap to tap, and the
+# taps are balanced against the latest one by delay buffers.
 proc clock_sinks {net} {
     set sinks {}
     set nets [list $net]
@@ -438,24 +467,49 @@ proc mean_arrival {sinks} {
     expr {$total / $count}
 }
 
-estimate_parasitics -placement
 set tap_drivers {}
 foreach quadrant $quadrants {
     foreach iterm [loads [$block findNet clock_$quadrant]] {
         lappend tap_drivers [[$iterm getInst] findITerm X]
     }
 }
-set arrivals {}
-foreach output $tap_drivers {
-    dict set arrivals [[$output getNet] getName] [mean_arrival [clock_sinks [$output getNet]]]
-}
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-dict for {name arrival} $arrivals {
-    set count [expr {int(($latest - $arrival) / $cts::delay_step + 0.5)}]
-    puts [format "tap net %-22s mean arrival %.3f ns, %d buffers ahead" $name $arrival $count]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -net $name -buffer_cell $cts::tree_buffer -buffer_name tap_delay -net_name tap_delay_clock
+
+# Each round times every tap afresh and puts one delay buffer at the start
+# of each tap net whose registers are clocked earlier than those of the
+# latest tap of the first round by more than half a buffer's delay, so that
+# the count follows the delay of the buffers as placed, not an estimate of
+# it. The first buffer of a tap drives the tap's tree, as the tap buffer
+# did, and takes the tap buffer's size; each later one is put ahead of it,
+# drives one buffer alone, and is small.
+set delayed [dict create]
+for {set round 1} {$round <= $cts::balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach output $tap_drivers {
+        dict set arrivals [[$output getNet] getName] [mean_arrival [clock_sinks [$output getNet]]]
     }
+    if {$round == 1} {
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    }
+    set inserted 0
+    foreach output $tap_drivers {
+        set name [[$output getNet] getName]
+        set arrival [dict get $arrivals $name]
+        set early [expr {$latest - $arrival}]
+        set add [expr {$early > $cts::delay_step / 2}]
+        puts [format "round %d: tap %-18s mean arrival %.3f ns, %.3f ns early%s" \
+            $round [[$output getInst] getName] $arrival $early [expr {$add ? ", one buffer ahead" : ""}]]
+        if {!$add} continue
+        set tap [[$output getInst] getName]
+        set master [expr {[dict exists $delayed $tap] ? $cts::delay_buffer : $cts::tree_buffer}]
+        insert_buffer -net $name -buffer_cell $master -buffer_name tap_delay -net_name tap_delay_clock
+        dict incr delayed $tap
+        incr inserted
+    }
+    if {$inserted == 0} break
+}
+if {$inserted > 0} {
+    error "cts: taps not balanced after $cts::balance_rounds rounds"
 }
 
 # Where the tree builder left a small clock without a tree, one buffer
