@@ -459,6 +459,21 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $frozen_clocks] clock nets dont_touch"
 
+# Every cell of the base revision is dont_touch while the new paths are
+# repaired, so repair buffers them in free sites and sizes only new cells:
+# a resized cell is a replaced one, and counts among the cells that the ECO
+# disturbs (scripts/eco_count.py). Release 1.0's ECO resized 87 base cells.
+proc eco::hold_base {hold} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::base_insts [$inst getName]]} continue
+        $inst setDoNotTouch $hold
+        incr count
+    }
+    puts "eco: [expr {$hold ? "held" : "released"}] $count cells of the base revision"
+}
+eco::hold_base 1
+
 hook::call eco_settings
 repair_design
 repair_timing -setup -setup_margin $eco::setup_margin
@@ -624,6 +639,8 @@ for {set round 1} {$round <= $eco::routed_rounds} {incr round} {
     eco::route [eco::changed_nets $snapshot]
     extract_corners $output
 }
+
+eco::hold_base 0
 
 check_antennas -report_file $reports/eco_antennas.rpt
 drt::check_drc -output_file $reports/eco_drc.rpt

@@ -5,7 +5,8 @@
 #
 # Compares the COMPONENTS of the ECO revision's DEF with the base
 # revision's, by instance name, fill cells aside, and fails when the cells
-# added and moved together exceed the limit (400 by default).
+# that the ECO disturbed exceed the limit (400 by default): each cell added,
+# resized (a resized cell is a replaced one) or moved, counted once.
 
 import argparse
 import re
@@ -57,7 +58,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="DEF of the base revision")
     parser.add_argument("--eco", required=True, help="DEF of the ECO revision")
-    parser.add_argument("--limit", type=int, default=400, help="most cells added and moved")
+    parser.add_argument("--limit", type=int, default=400, help="most cells added, resized or moved")
     arguments = parser.parse_args()
 
     base = {k: v for k, v in read(arguments.base).items() if not FILL.match(v[0])}
@@ -68,8 +69,9 @@ def main():
     moved = sorted(n for n in set(base) & set(eco) if base[n][1] != eco[n][1])
     for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         print(f"{label:8s} {len(names):6d}  {' '.join(names[:6])}{' ...' if len(names) > 6 else ''}")
-    total = len(added) + len(moved)
-    print(f"added and moved: {total} of at most {arguments.limit}")
+    total = len(set(added) | set(resized) | set(moved))
+    print(f"added and moved: {len(added) + len(moved)}")
+    print(f"added, resized or moved: {total} of at most {arguments.limit}")
     if total > arguments.limit:
         print("ECO COUNT FAIL")
         sys.exit(1)
