@@ -409,6 +409,10 @@ proc limit_fanout {net} {
         }
         $copy setLocation {*}[centre $group]
         $copy setPlacementStatus PLACED
+        if {[string match clock_buffer_* [$buffer getName]]} {
+            assign_ndr -ndr clock_trunk -net [$copy_net getName]
+            hook::call clock_trunk_layers [list [$copy_net getName]]
+        }
     }
     puts "[$net getName]: [llength $branches] branches, [$buffer getName] copied $index times"
     limit_fanout $input
@@ -467,10 +471,20 @@ proc mean_arrival {sinks} {
     expr {$total / $count}
 }
 
+# Tap buffers hang on the quadrant nets and on those of the quadrant
+# buffers' copies (limit_fanout).
 set tap_drivers {}
 foreach quadrant $quadrants {
-    foreach iterm [loads [$block findNet clock_$quadrant]] {
-        lappend tap_drivers [[$iterm getInst] findITerm X]
+    set nets [list [$block findNet clock_$quadrant]]
+    foreach inst [$block getInsts] {
+        if {[string match clock_buffer_${quadrant}_copy* [$inst getName]]} {
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    foreach net $nets {
+        foreach iterm [loads $net] {
+            lappend tap_drivers [[$iterm getInst] findITerm X]
+        }
     }
 }
 
@@ -572,6 +586,10 @@ set spare_net [$spare_pin getNet]
 set spare_driver [driver $spare_net]
 if {$spare_driver eq "NULL" || ![is_buffer [$spare_driver getInst]]} {
     error "cts: the control register's leaf is not driven by a buffer"
+}
+# Its sinks move only to other leaves of the ungated clock (register_leaves).
+if {[clock_source $spare_net] ne "clk"} {
+    error "cts: the control register's leaf is behind [[clock_source $spare_net] getName], not on the ungated clock"
 }
 while {[llength [loads $spare_net]] >= $cts::cluster_size} {
     set origin [location $spare_driver]
