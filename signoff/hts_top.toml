@@ -12,6 +12,20 @@ def   = "build/hts_top/final.def"
 gds   = "build/hts_top/final.gds"
 
 # ------------------------------------------------------------------
+# Goals of release 1.1
+# ------------------------------------------------------------------
+
+# Power at the locked workload and the cells' area, at most 150 mW and
+# 2.37 mm2 (62% utilization, measured as release 1.0's 63.7% was).
+[[goal]]
+figure = "power_mw"
+max    = 150
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 2370000
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 

@@ -23,18 +23,18 @@ gds   = "build/eco/hts_top/final.gds"
 # The ECO revision is the base revision's routed layout with the change's
 # cells added in free sites. Pins, their order, the outline and the clock
 # tree stay as they are. Cells in place are not kept by place: the ECO's
-# repair resizes some of the cells that drive the new logic, and a larger
-# size may shift a cell to the nearest free site. Those moves count
-# against the 400 below, and make eco-checks lists every cell moved, the
-# SRAMs among them (they are FIXED and have never moved).
+# legalization may shift a cell in place to the nearest free site. Those
+# moves count against the 400 below, and make eco-checks lists every cell
+# moved, the SRAMs among them (they are FIXED and have never moved).
 [frozen]
 start  = "build/hts_top/final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regfile.saturate_q$_DFFE_PP0P_"]
 reason = "u_regfile.saturate_q is the new control flop of CTRL.SATURATE, the one sink that the change adds to the clock tree, on the leaf of its sibling u_regfile.run_q"
 
-# The change's own goals: the cells it adds and the cells in place that it
-# moves, at most 400 in all (counted also by make eco-checks).
+# The change's own goals: the cells it adds, resizes (a resized cell is a
+# replaced one) and moves, at most 400 in all (make eco-checks counts each
+# cell once; the sum below counts a cell both resized and moved twice).
 [[goal]]
 figure = "cells_added"
 max    = 400
@@ -47,6 +47,25 @@ max    = 400
 figure = "eco_cells_added_and_moved"
 value  = "cells_added + cells_moved"
 max    = 400
+
+[[goal]]
+figure = "eco_cells_disturbed"
+value  = "cells_added + cells_resized + cells_moved"
+max    = 400
+
+# ------------------------------------------------------------------
+# Goals of release 1.1
+# ------------------------------------------------------------------
+
+# Power at the locked workload and the cells' area, at most 150 mW and
+# 2.37 mm2 (62% utilization, measured as release 1.0's 63.7% was).
+[[goal]]
+figure = "power_mw"
+max    = 150
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 2370000
 
 # ------------------------------------------------------------------
 # Modes
