@@ -460,9 +460,13 @@ foreach net [$block getNets] {
 puts "eco: [llength $frozen_clocks] clock nets dont_touch"
 
 # Every cell of the base revision is dont_touch while the new paths are
-# repaired, so repair buffers them in free sites and sizes only new cells:
-# a resized cell is a replaced one, and counts among the cells that the ECO
-# disturbs (scripts/eco_count.py). Release 1.0's ECO resized 87 base cells.
+# repaired on estimated wires, so repair buffers them in free sites and
+# sizes only new cells: a resized cell is a replaced one, and counts among
+# the cells that the ECO disturbs (scripts/eco_count.py). Release 1.0's ECO
+# resized 87 base cells there. The routed rounds that follow mend what the
+# extraction shows on a few paths, where sizing a cell in place costs one
+# count and buffering the path costs many (104 buffers for 7 endpoints of
+# run 58 with the base held), so they may size cells in place.
 proc eco::hold_base {hold} {
     set count 0
     foreach inst [$::block getInsts] {
@@ -623,6 +627,7 @@ proc eco::changed_nets {snapshot} {
     }
     return [dict keys $nets]
 }
+eco::hold_base 0
 for {set round 1} {$round <= $eco::routed_rounds} {incr round} {
     set wns [sta::worst_slack_cmd max]
     puts [format "eco: routed round %d, setup %.3f ns" $round [expr {$wns * 1e9}]]
@@ -639,8 +644,6 @@ for {set round 1} {$round <= $eco::routed_rounds} {incr round} {
     eco::route [eco::changed_nets $snapshot]
     extract_corners $output
 }
-
-eco::hold_base 0
 
 check_antennas -report_file $reports/eco_antennas.rpt
 drt::check_drc -output_file $reports/eco_drc.rpt
