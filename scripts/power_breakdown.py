@@ -21,9 +21,11 @@ that the flow gives cells:
   logic              synthesized cells, by the unit of the registers that
                      they feed (lanes, register file, register port, ports)
   repair             rebuffer*, fanout*, load_slew*, max_cap*, remap*, by
-                     what they carry: the register file's broadcast to the
-                     lanes (behind a register-file register), or other
-                     signals; repair cells on constant nets count as ties
+                     what they carry: the scan enable (every pin that they
+                     reach is a scan enable), the resets (every pin a reset
+                     pin), the register file's broadcast to the lanes
+                     (behind a register-file register), or other signals;
+                     repair cells on constant nets count as ties
   hold               hold* and delay cells
   ties and constants tie cells, and buffers on nets that only they drive
   blanket resize     cells named in a list (--resized), which the clock
@@ -52,7 +54,7 @@ ORDER = [
     "registers: lanes", "registers: register file", "registers: other",
     "SRAMs",
     "logic: lanes", "logic: register file", "logic: register port and ports",
-    "repair: register-file broadcast", "repair: other signals",
+    "repair: scan enable", "repair: resets", "repair: register-file broadcast", "repair: other signals",
     "hold", "ties and constant nets", "blanket resize", "ports", "physical",
 ]
 
@@ -231,6 +233,32 @@ def classify(masters, nets, resized):
             current = source
         return None
 
+    # pins that a repair cell's output reaches through repair cells and
+    # buffers
+    end_cache = {}
+
+    def end_pins(inst):
+        if inst in end_cache:
+            return end_cache[inst]
+        found = set()
+        frontier = [inst]
+        seen = set()
+        while frontier and len(found) < 64:
+            current = frontier.pop()
+            net = output_net.get(current)
+            if net is None:
+                continue
+            for load in loads.get(net, []):
+                if load in seen:
+                    continue
+                seen.add(load)
+                if REPAIR.match(load) or BUFFER.match(masters.get(load, "")):
+                    frontier.append(load)
+                else:
+                    found.update(pin for other, pin in nets[net] if other == load)
+        end_cache[inst] = found
+        return found
+
     for inst, master in masters.items():
         if master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")) or inst.startswith(("TAP", "FILLER", "ANTENNA")):
             role[inst] = "physical"
@@ -262,7 +290,12 @@ def classify(masters, nets, resized):
             role[inst] = "hold"
         elif REPAIR.match(inst):
             source = source_of(inst)
-            if source is not None and source in masters and unit_of(source) == "register file" and is_register(source):
+            ends = end_pins(inst)
+            if ends and ends <= {"SCE"}:
+                role[inst] = "repair: scan enable"
+            elif ends and ends <= {"RESET_B"}:
+                role[inst] = "repair: resets"
+            elif source is not None and source in masters and unit_of(source) == "register file" and is_register(source):
                 role[inst] = "repair: register-file broadcast"
             else:
                 role[inst] = "repair: other signals"
