@@ -149,7 +149,8 @@ reason for none, and the test or run that covers it.
      - high
      - Each wire of the upper tree has a buffer of its own (specification
        10.1). The 150 ps limit holds at clock pins. The tree's own inputs
-       are held to 200 ps and reach 187 ps at the quadrant wires' far ends.
+       are held to 200 ps and reach 187 ps at the quadrant wires' far ends
+       (release 1.1: 220 ps and 204 ps, ``scripts/clock_report.tcl``).
      - Clock report of run 34: 126.7 ps at clock pins, 186.6 ps into the
        tree's buffers.
    * - CR-2
@@ -187,6 +188,102 @@ reason for none, and the test or run that covers it.
      - low
      - The trunk starts in the north pin channel.
      - Run 34.
+   * - CR-7
+     - Tap balancing that recomputes the latest tap each round chases its
+       own overshoot: a buffer adds 0.10 to 0.15 ns against a threshold of
+       0.05 ns, and a replay of run 55's steps climbs to 3.0 ns and stops.
+     - high
+     - The form that the review read was an intermediate one (run 54, which
+       did chase, section 3 of ``runs/018_power_area.rst``); run 55 fixes
+       the target at the first round's latest tap, which gets no buffer, so
+       no tap becomes a new target. A tap can still end up to 0.075 ns past
+       the target. Adding a buffer only where it brings the tap nearer, by
+       the step that its last buffer gave, was tried in runs 56 and 57 and
+       left (see CR-9).
+     - Run 55: settled in five rounds, tap means within 0.124 ns of each
+       other on the placement (0.218 ns after routing, section 9).
+   * - CR-8
+     - The tree's skew is neither budgeted nor derived: section 9 keeps
+       0.15 ns and run 34's figures, and run 52 spreads its sinks over
+       0.394 ns, of which an error-loop path loses 0.315 ns.
+     - medium
+     - Section 9 derives the item from the tree as built, from its parts
+       (between the taps' means, within a tap, over all sinks), and cuts
+       the logic budget to match.
+     - Run 55, ``scripts/clock_skew_parts.py`` on sign-off's arrivals.
+   * - CR-9
+     - The load table of 10.1 is a typical case: a route of twice the
+       span bounds nothing, and 8 pins on the edge of a 300 um box need a
+       route of 4 times the side (234 fF, 248 ps behind ``sg13g2_buf_4``).
+     - medium
+     - Section 10.1 gives the loads as built and says that the spans bound
+       nothing; the layout is held by sign-off's clock-pin slew and the
+       clock report's 220 ps at the tree's inputs. Splitting clusters by an
+       estimated load (runs 56 and 57, with CR-7, CR-10, CR-14 and CR-16)
+       gave more gate copies, and the repair that followed kept 4,900 more
+       cells: 2.360 mm2 and 150.24 mW, over the 150 mW aimed at, against
+       2.320 mm2 and 147.63 mW in run 55. Left.
+     - Run 55: clock-pin slew 92.6 ps at typical (limit 150).
+   * - CR-10
+     - An SRAM clock buffer takes the nearest net above a register leaf
+       anywhere, so bank 1's SRAMs hang on band-tap nets that reach the
+       channel through a corridor (1.4 mm) and make their registers the
+       latest of the tap.
+     - medium
+     - Left, and stated in 10.1; the skew item of section 9 is taken from
+       the tree as built and includes it. Parents from the SRAM's own
+       channel were tried in runs 56 and 57 (see CR-9).
+     - Run 55: sign-off's clock checks pass at every SRAM pin.
+   * - CR-11
+     - The level table of the insertion delay is gone, and the cited run
+       record does not exist.
+     - medium
+     - The table is restored with the levels of a path of run 55, and
+       ``runs/018_power_area.rst`` holds the runs.
+     - Specification 10.1, ``runs/018_power_area.rst``.
+   * - CR-12
+     - A gate copy's clock arrives up to 1.0 ns ahead of its registers,
+       not 0.5 ns, so its enable keeps about 5.7 ns.
+     - low
+     - The text gives the measured range and the enable path's time.
+     - Specification 10.1.
+   * - CR-13
+     - The builder's leaves are mostly ``sg13g2_buf_8``, not
+       ``sg13g2_buf_4``: the leaf buffer given to it only seeds them.
+     - low
+     - The text says so.
+     - Specification 10.1.
+   * - CR-14
+     - The clock inverter's copies took the gates' 300 um, and 8 pins in
+       300 um need more than ``sg13g2_inv_4`` drives within 150 ps.
+     - low
+     - Left and stated in 10.1: repair sizes those copies to drive 8 and
+       16, and sign-off's clock-pin slew passes. Tried in runs 56 and 57.
+     - Run 55.
+   * - CR-15
+     - Taps moved to a copy of a quadrant buffer are not balanced, and
+       the copy's net misses the trunk's rule.
+     - low
+     - Tap buffers are read from every quadrant buffer and its copies, and
+       a copy of an upper-tree buffer gets the trunk's rule and layers
+       (commit 3fa5ad2, layout unchanged).
+     - Not triggered in runs 48 to 57 (no quadrant buffer was copied).
+   * - CR-16
+     - The power claims hold, but the text leaves out the new structure's
+       cost (20 mW behind the gates in run 52), and 614 gate copies with
+       eight registers or fewer still have a leaf level.
+     - low
+     - The run record gives each part's power. Dropping the leaf level of
+       gates whose registers fit one leaf was tried in runs 56 and 57 and
+       left with them (see CR-9).
+     - ``runs/018_power_area.rst``.
+   * - CR-17
+     - If the control register were gated, the spare-leaf move would put
+       a gated register on an ungated leaf.
+     - low
+     - The stage stops if the control register's leaf is behind a gate
+       (commit 3fa5ad2).
+     - ``flow/cts.tcl`` (not triggered: the leaf is ungated).
 
 2. Coverage of the findings
 ===========================
@@ -201,5 +298,8 @@ routed netlist of run 10, from random and all-ones starts (run 15). Sign-off
 ``clocks`` of DR-11 has run on the base revision alone.
 
 The findings CR-1 to CR-6 come from a reading of the first form of the
-clock tree (run 28) against the requirements and the plan, and the present
-form of specification 10.1 holds their fixes.
+clock tree (run 28) against the requirements and the plan. CR-7 to CR-17
+come from an independent reading of the tree of release 1.1 (the
+derivation of specification 10.1 and the code of run 55, with the sign-off
+reports of run 52) before its layout, which ran no flow, timer or proof of
+its own. The present form of specification 10.1 holds the fixes of both.

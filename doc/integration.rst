@@ -57,7 +57,7 @@ Pins                                            Edge                   Place
 
 Signal pins are on Metal2 (north) and Metal3 (west and east), 0.2 um wide
 and 0.72 um deep at the die edge. The positions in the abstract of the base
-revision's layout, unchanged from run 18 to run 37, are listed below in block coordinates, with the origin at the die's
+revision's layout, unchanged from run 18 to run 58, are listed below in block coordinates, with the origin at the die's
 south-west corner.
 
 ==============================================  ==========  ========================================
@@ -115,19 +115,21 @@ clock pin at the slow corner, and that is the figure they may count on.
 The ECO leaves the clock tree as it is, so the figure holds for both
 revisions.
 
-The figures of the base revision's layout of run 37 are listed below.
+The figures of the base revision's layout of release 1.1 (run 55, judged
+by sign-off run 58) are listed below, with release 1.0's (run 37) beside
+them; release 1.1's tree is later by about 0.43 ns, within the same limit.
 
-=================================================  ==================  ==================
-Figure of run 37's layout (commit f36f794)         Slow corner (ns)    Fast corner (ns)
-=================================================  ==================  ==================
-Mean arrival at the registers, sign-off run 37     1.988               0.966
-Insertion delay with 5% OCV, flow's clock report   1.814 to 2.170      not reported
-Clock-tree arcs of the hand-off timing views       1.593 to 1.931      0.748 to 0.933
-=================================================  ==================  ==================
+=================================================  ==================  ==================  ==================
+Figure                                             Slow corner (ns)    Fast corner (ns)    Release 1.0, slow
+=================================================  ==================  ==================  ==================
+Mean arrival at the registers, sign-off            2.416               1.136               1.988
+Insertion delay with 5% OCV, flow's clock report   2.300 to 2.696      not reported        1.814 to 2.170
+Clock-tree arcs of the hand-off timing views       VIEWSLOW            VIEWFAST            1.593 to 1.931
+=================================================  ==================  ==================  ==================
 
 The timing views give the insertion delay for an ideal edge at the ``clk``
-pin. ``reg_clk`` reaches its registers in 0.539 to 0.550 ns at the slow corner in
-the same views.
+pin. ``reg_clk`` reaches its registers at a mean of 0.671 ns at the slow
+corner in sign-off run 58.
 
 5. Power
 ========
@@ -146,16 +148,17 @@ limit of the specification is shared between them. The block's share is
 3% of the supply on each rail, measured from the crossings to every cell
 and SRAM supply pin. The chip's TopMetal2 network from its bumps to the
 crossings must keep its own drop within the chip's total limit less that
-3%. Sign-off run 37 measured the block's share on the base revision's layout
-at the workload's 164.7 mW, as listed below. The ECO revision is measured by its
-own sign-off run, whose ``ir/`` reports are handed over with it.
+3%. Sign-off run 58 measured the block's share on the base revision's layout
+of release 1.1 at the workload's 147.6 mW (release 1.0: run 37, 164.7 mW),
+as listed below. The ECO revision is measured by its own sign-off run,
+whose ``ir/`` reports are handed over with it.
 
-=========  ==================  ===============  ===========
-Rail       Worst drop (mV)     Share of 1.2 V   Limit
-=========  ==================  ===============  ===========
-``VDD``    1.04                0.087%           3%
-``VSS``    1.57                0.131%           3%
-=========  ==================  ===============  ===========
+=========  ==================  ===============  ===========  ==================
+Rail       Worst drop (mV)     Share of 1.2 V   Limit        Release 1.0
+=========  ==================  ===============  ===========  ==================
+``VDD``    0.91                0.076%           3%           1.04 mV, 0.087%
+``VSS``    1.18                0.098%           3%           1.57 mV, 0.131%
+=========  ==================  ===============  ===========  ==================
 
 6. Test
 =======
@@ -205,8 +208,8 @@ displacement of the cells in place, and the edit is proved equivalent to
 the RTL with the change applied. The SRAMs, the pins, the outline and the
 clock tree stay as they are: every clock net keeps its wiring, and the
 control register's leaf gains only the branch to the new flop. The layout
-differs from the base revision as listed below (run 40, commit given in
-``runs/runs.rst``).
+differs from the base revision as listed below (release 1.1: run 59, commit
+given in ``runs/runs.rst``; release 1.0: run 40).
 
 =========================================  ==============================================================
 Place                                      Change
@@ -214,11 +217,12 @@ Place                                      Change
 register file                              the new control flop ``u_regfile.saturate_q`` and the gates of
                                            the read-back of ``CTRL`` bit 2
 control register's clock leaf              one more sink, the new flop, on the leaf of ``u_regfile.run_q``
-                                           (seven sinks with it, of the eight allowed)
+                                           (three sinks with it, of the eight allowed)
 each lane's line buffer                    the saturation select on bits 9 and 8 of the stored error of
                                            each colour, ahead of ``stored_q``, and the select's buffers
-cells in place                             cells that drive the new logic resized, some of them shifted
-                                           to the nearest free site
+cells in place                             seven cells on the new paths resized by the routed repair, two
+                                           of them shifted to the nearest free site (326 added, 333
+                                           disturbed in all)
 scan                                       the new flop stands ahead of ``u_regfile.run_q`` in its chain,
                                            which is one flop longer
 =========================================  ==============================================================

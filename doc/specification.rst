@@ -457,9 +457,13 @@ Largest core within 7 mm2             2,977 x 2,281   at most 2.41 mm2 of placed
 
 Snapped to whole rows and sites, the core is 2,940.00 x 2,260.44 um and the
 die 2,980.32 x 2,305.80 um (6,872,022 um2), which the locked limits hold as
-the outline. The clock gates copied to the leaf level (section 10.1) bring
-the routed cells of run 35 (commit 7bbfad4) to 2.41 mm2, 63% of the core
-with the SRAMs, against 2.35 mm2 in run 18.
+the outline. Release 1.0's routed cells (run 37) held 2.43 mm2, 63.7% of the
+core with the SRAMs, with a copy of each clock gate for each cluster of
+eight registers. Release 1.1's (run 55) hold 2.32 mm2, 62.0%: a tie cell
+for each group of eight constant loads in place of buffered constant nets,
+no blanket resize, the gates copied for each group of eight leaf buffers
+(section 10.1), and slack beyond the repair's aim spent on area
+(``runs/018_power_area.rst``).
 
 8.2 Macro rows
 --------------
@@ -686,8 +690,8 @@ Period                                      7.8125
 Setup uncertainty                           0.25
 Clock-to-output and setup of the scan flop  0.80
 Data derate (5% of the stage)               0.35
-Clock derate and skew                       0.15
-Logic                                       6.26
+Clock derate and skew, derived below        0.59
+Logic                                       5.82
 ==========================================  =========
 
 The main paths are budgeted below. Port budgets count from the mean clock
@@ -696,24 +700,45 @@ arrival at the port registers.
 =========================================  ==========================================
 Path                                       Budget
 =========================================  ==========================================
-Error loop                                 two stages, each at most 6.2 ns of logic
+Error loop                                 two stages, each at most 5.8 ns of logic
 SRAM read                                  6.6 ns clock-to-output, captured two cycles later
 SRAM inputs                                falling-edge launch, half a period for setup and hold
 Pixel input pin to register                7.81 - 3.1 - 0.25 ns, less setup and derate, about 4.1 ns
 Register to drop-code pin                  7.81 - 3.5 - 0.25 ns, less clock-to-output, about 3.6 ns
 Register port                              20 - 9 - 0.25 ns each way on ``reg_clk``
 Table read and line-buffer transport       one registered stage a read, or a hop of up to 900 um
-Clock insertion delay                      at most 3.0 ns at the slow corner, 2.2 ns as built
+Clock insertion delay                      at most 3.0 ns at the slow corner, 2.26 to 2.64 ns as built
 =========================================  ==========================================
 
 Placed timing at the slow corner, with scan flops, clock gates, on-chip
 variation and uncertainty, must be within 5% of the period (no worse than
 -0.39 ns) before routing is judged.
 
-The clock tree of section 10.1 spreads the insertion delay of its sinks over
-0.36 ns in run 34, more than the 0.15 ns above. Registers joined by a path
-see part of that spread, and the logic budget takes the rest. The routed
-layout of run 34 keeps +0.31 ns of setup slack at the slow corner.
+The clock item is derived from the tree of section 10.1 as built (run 55,
+sign-off's arrivals at the slow corner without derate, read by
+``scripts/clock_skew_parts.py``):
+
+====================================================  =====
+Part                                                  ns
+====================================================  =====
+Between the 24 taps' mean arrivals, after balancing   0.22
+on the placement to within 0.124 ns
+Within one tap (builder's tree, the levels behind     0.21
+the gates, SRAM parents), largest; median 0.13
+Over all 15,994 sinks of the core clock (sign-off's   0.39
+clock skew)
+Derate of the clock paths below the centre, 5% late   0.20
+at launch and 5% early at capture over about 2.0 ns
+Item: all sinks and derate                            0.59
+====================================================  =====
+
+The 0.15 ns that the first plan took is not met by this tree, nor was it by
+release 1.0's (0.34 ns). A path within one tap sees at most 0.21 ns of
+spread with its share of the derate; the error loops of section 4.3 keep to
+their region, whose registers lie under one or two taps. The routed layout
+of run 55 keeps +0.30 ns of setup slack at the slow corner, and its worst
+path, an error loop, has its launch clock 0.36 ns later than its capture
+clock, derate included.
 
 10. Clock tree, scan and power grid
 ===================================
@@ -722,14 +747,18 @@ layout of run 34 keeps +0.31 ns of setup slack at the slow corner.
 ---------------
 
 The core clock has about 16,000 sinks, and 95% of them sit behind 291 clock
-gates of synthesis. The tree is built in three parts. A trunk and an H-tree
+gates of synthesis. The tree is built in four parts. A trunk and an H-tree
 of ``sg13g2_buf_16`` are placed by the flow at points derived from the
-floorplan. The tree builder makes only the trees below the 24 taps. Every
-clock gate, and the inverter of the falling-edge flops, is copied once for
-each cluster of at most eight of its sinks within 200 um, and each copy
-stands beside its cluster, so the gates sit at the leaf level of the tree. A
-gate at the top of a tree of its own starts that tree from the leaf level of
-the main tree, which made the insertion delay of run 18 about 1.3 ns too long.
+floorplan. The tree builder makes only the trees below the 24 taps. Below
+each clock gate the flow builds two levels of its own, so that the gates sit
+at the leaf level of the builder's trees: a leaf buffer for each cluster of
+at most eight of the gate's registers, and a copy of the gate for each group
+of at most eight of those leaf buffers. A gate at the top of a tree of its
+own starts that tree from the leaf level of the main tree, which made the
+insertion delay of run 18 about 1.3 ns too long. Release 1.0 copied the gate
+once for each cluster of at most eight registers instead, which gave 2,964
+gates, each with a buffer behind it, and cost 24 mW of the clock's 49 mW
+(``runs/018_power_area.rst``).
 
 The nodes of the upper tree are listed below in core coordinates. The core
 is 2,940 um wide and the middle band runs from y = 535 um to y = 1,725 um.
@@ -756,57 +785,110 @@ row vertically outside the corridors and the ends. Each sink goes to the tap
 of its tile or of its channel quarter. The wires of the upper tree have twice
 the width and spacing of the layer and keep to Metal4 and Metal5.
 
-The builder's trees below the taps differ by up to three levels. After the
-builder, a tap whose registers are clocked earlier than those of the latest
-tap by a buffer's delay (0.17 ns) or more gets that many buffers at the start
-of its wire. Where the builder gives a tap more than eight branches, the tap
-buffer is copied, so every clock net keeps to the library's fanout limit of 8.
+The builder's trees take ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8``, with ``sg13g2_buf_8`` at their roots; the
+``sg13g2_buf_4`` given for their leaves only seeds them, and the builder
+sizes most leaves up to ``sg13g2_buf_8``. Release 1.0 let it choose
+``sg13g2_buf_16`` too, and its 433 such buffers drew 13 mW. Where the
+builder gives a tap more than eight branches, the tap buffer is copied, and
+so on up the tree, so every clock net keeps to the library's fanout limit
+of 8; a copy of an upper-tree buffer keeps the trunk's rule and layers, and
+the taps on it are balanced with the rest.
 
-The delay of each level on the latest path of run 34 is listed below, routed
-and extracted at the slow corner with 5% of on-chip variation and the LEF's
-20 ohm a cut. A buffer of the upper tree costs about 0.17 ns and a millimetre
-of its wire about 0.1 ns, so the tree has few levels and long wires.
+The trees below the taps still differ from tap to tap. After the builder,
+the flow times every tap on the placement and balances the taps against
+the latest one of the first round, which gets no buffer. In each round a
+tap that is earlier than that target by more than 0.05 ns, half the delay
+of a delay buffer as estimated, gets one more buffer at the start of its
+net: the first takes the tap buffer's size, since it drives the tap's
+tree, and each later one is an ``sg13g2_buf_4`` put ahead of it, which
+drives one buffer alone; the stage stops with an error if a tap is still
+early after 8 rounds. A buffer adds 0.10 to 0.15 ns as timed, so a tap may
+end up to about 0.075 ns past the target; in run 55 the taps settled in
+five rounds within 0.124 ns of each other on the placement, and within
+0.218 ns after routing (section 9). Release 1.0 added ``sg13g2_buf_16``
+by an estimate of 0.17 ns a buffer, where each added about 0.11 ns, so the
+early taps stayed early.
 
-=====================================  ==========================  =====
-Level                                  Wire                        ns
-=====================================  ==========================  =====
-Clock pin to the trunk buffer          290 um                      0.07
-Trunk buffer                           1,350 um to the centre      0.19
-Quadrant buffer, with the trunk        1,030 um to the quadrant    0.29
-Tap buffer, with the quadrant wire     520 um band, up to          0.26
-                                       1,400 um channel
-Balancing buffers, none to three       at the quadrant node        0.11
-Builder's tree, four levels            clusters of at most 8       0.72
-Clock gate copy (``sg13g2_slgcp_1``)   one buffer beside it        0.14
-Gate buffer (``sg13g2_buf_4``)         at most 8 sinks, 200 um     0.21
-Sum on this path (run 34)                                          1.99
-Range over all sinks (run 34)                                      1.83
-                                                                   to 2.19
-Limit, section 9                                                   3.0
-=====================================  ==========================  =====
+Below each gate, a leaf buffer (``sg13g2_buf_4``) stands at the centre of
+each cluster of at most eight of its registers within 150 um, and a copy
+of the gate at the centre of each group of at most eight leaf buffers
+within 300 um. ``sg13g2_slgcp_1`` has drive 1 and passes the 150 ps
+clock-slew limit only up to about 35 fF, so every gate copy drives one
+``sg13g2_buf_4`` beside it (the gate buffer), and its leaf buffers hang on
+that buffer. The copies of the clock inverter of the falling-edge
+registers drive their registers themselves, in clusters of at most eight
+within 300 um. The clusters are bounded by count and span only; their
+loads as built in run 55 (sign-off's extraction at the typical corner,
+0.166 to 0.176 fF an um of wire, with the pins) and the typical tables
+give:
 
-``sg13g2_slgcp_1`` has drive 1 and passes the 150 ps clock-slew limit only up
-to about 35 fF, so every gate copy drives one ``sg13g2_buf_4`` beside it, and
-its cluster hangs on that buffer. The builder counts the delay behind the
-gates, so it delays the leaves of ungated registers and of the inverter
-copies to match. The enables and scan enables of the copies are buffered like
-any other net. The enable of a gate copy is timed to the copy's own clock
-pin, which the clock reaches about 0.35 ns before the registers that the copy
-clocks, so the enable path keeps about 6.4 ns.
+=======================  ===============================  ============  ==============
+Driver                   Load                             Largest (fF)  Typical slew
+=======================  ===============================  ============  ==============
+Gate copy                the gate buffer beside it        16            about 75 ps
+Gate buffer              at most 8 leaf buffers, 300 um   159           about 170 ps
+Leaf buffer              at most 8 registers, 150 um      74            about 95 ps
+Clock inverter copy      at most 8 registers, 300 um      75            repair sized
+                                                                        them to drive
+                                                                        8 and 16
+=======================  ===============================  ============  ==============
+
+Eight pins spread round the edge of a square of side L need a route of
+about 4L, so the spans alone bound nothing: a 300 um group could need
+about 234 fF, 248 ps behind ``sg13g2_buf_4`` (``sg13g2_buf_4``: 169 ps at
+156 fF, 273 ps at 259 fF, typical). The layout is therefore held by its
+checks: sign-off's 150 ps limit at every register, SRAM and gate clock pin
+(92.6 ps in run 55), and the clock report's 220 ps at the inputs of the
+tree's own buffers (200 ps in release 1.0; the quadrant wires of run 55 end
+at 204 ps in the flow's extraction, from the same buffers on the same
+wires as release 1.0's, whose trunk ended faster). The builder counts the levels behind each gate, so it
+delays the leaves of ungated registers and of the inverter copies to
+match. The enables and scan enables of the copies are buffered like any
+other net. The enable of a gate copy is timed to the copy's own clock pin,
+which the clock reaches 0.5 to 1.0 ns before the registers that the copy
+clocks, so the enable path keeps about 5.7 ns.
 
 The twelve SRAM clock pins leave the net before the builder runs. Each then
-gets a ``sg13g2_buf_8`` beside its pin, driven from a net one level above the
-register leaves of its channel, so that the SRAM is clocked as the registers
-beside its pins are. The control register's leaf is buffer-driven and keeps
-room for one more sink.
+gets a ``sg13g2_buf_8`` beside its pin, driven from the nearest net one
+level above the register leaves that has room, so that the SRAM is clocked
+as nearby registers are. The nearest such net can be one of a band tap that
+reaches the pin channel only through a corridor (about 1.4 mm of wire for
+the SRAMs of bank 1 in run 52), which makes the registers beside it the
+latest of their tap; this is left as it is and counted in the skew of
+section 9. The control register's leaf is buffer-driven, on the ungated
+clock (the stage stops otherwise), and keeps room for one more sink.
 
-The limit of 150 ps at the typical corner holds at every register, SRAM and
-gate clock pin. The inputs of the tree's own buffers see up to 187 ps at the
-far ends of the quadrant wires, and the clock report holds them to 200 ps so
-that each buffer keeps near the delay derived above. The insertion delay at
-every sink, SRAM pins included, stays within 3.0 ns at the slow corner, with
-about 2.8 ns aimed at in the flow's report after extraction, so that sign-off
-keeps margin.
+The delay of each level on one of the latest paths of run 55 (launch of
+``gen_lane[3].u_lane.u_decision.feedback_color[0]``) is listed below, from
+sign-off's timing at the slow corner with 5% of on-chip variation. A
+buffer of the upper tree costs about 0.17 ns and a millimetre of its wire
+about 0.1 ns, so the upper tree has few levels and long wires.
+
+=====================================  ============================  =====
+Level                                  Wire or load                  ns
+=====================================  ============================  =====
+Clock pin to the trunk buffer          290 um                        0.09
+Trunk buffer                           1,350 um to the centre        0.17
+Quadrant buffer, with the trunk        1,030 um to the quadrant      0.38
+Tap buffer, with the quadrant wire     520 um band                   0.35
+Tap delays, two ``sg13g2_buf_4`` and   short wires                   0.41
+one ``sg13g2_buf_16``
+Builder's tree, three levels           clusters of at most 8         0.55
+Clock gate copy (``sg13g2_slgcp_1``)   the gate buffer               0.19
+Gate buffer (``sg13g2_buf_4``)         seven leaf buffers            0.26
+Leaf buffer (``sg13g2_buf_4``)         eight registers               0.30
+Sum on this path (run 55)                                            2.70
+Range over all sinks (run 55, sign-                                  2.26
+off's arrivals without derate)                                       to 2.64
+Limit, section 9                                                     3.0
+=====================================  ============================  =====
+
+The insertion delay at every sink, SRAM pins included, stays within 3.0 ns
+at the slow corner, with about 2.8 ns aimed at in the flow's report after
+extraction, so that sign-off keeps margin. The spread of the sinks and the
+power of each part as built are given in ``runs/018_power_area.rst``; the
+tree's skew as built is derived in section 9.
 
 10.2 Power grid
 ---------------

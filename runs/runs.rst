@@ -13,8 +13,9 @@ clock tree. Area is the standard-cell area without the SRAMs. Overflow is
 in tracks up to run 10 and in gcell edges from run 12 on. From run 14 on,
 routed layouts are extracted at the slow corner's maximum RC for setup and
 the fast corner's minimum RC for hold. ``runs/signoff.csv`` holds the main
-figures of run 37, written by ``signoff run --record``. The WNS and hold of
-run 37 are sign-off's.
+figures of runs 58 (base) and 60 (ECO), written by ``signoff run
+--record``. The WNS and hold of runs 37, 46 to 49, 51 to 53, 55, 57 and 58
+are sign-off's; runs 50 and 56 give the flow's.
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +526,157 @@ run 37 are sign-off's.
      - 124,531 and 12 SRAMs
      - 2.44 routed
      - ``017_signoff_eco.rst``
+   * - 46
+     - c02f7aa, release 1.0 rebuilt
+     - sign-off power, slack, electrical, clocks; role table
+     - 0.162
+     - 0.000
+     - 0.059
+     - 254
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.43 routed
+     - ``018_power_area.rst``
+   * - 47
+     - c02f7aa with the blanket resize removed
+     - sign-off: slew fails on 23 reset pins
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 125,674 and 12 SRAMs
+     - 2.40 routed
+     - ``018_power_area.rst``
+   * - 48
+     - 1c9619e, ties by group
+     - sign-off power, slack, electrical, clocks pass, 162.23 mW
+     - 0.612
+     - 0.000
+     - 0.093
+     - -
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.38 routed
+     - ``018_power_area.rst``
+   * - 49
+     - 1c9619e with gate leaves, builder to drive 8
+     - as run 48, 153.17 mW
+     - 0.575
+     - 0.000
+     - 0.096
+     - -
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.39 routed
+     - ``018_power_area.rst``
+   * - 50
+     - 1c9619e with repair price 3
+     - flow only, rejected
+     - 0.266 flow
+     - 0.000
+     - 0.059 flow
+     - -
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.41 routed
+     - ``018_power_area.rst``
+   * - 51
+     - run 49 with slack spent on area
+     - as run 48, 150.38 mW
+     - 0.211
+     - 0.000
+     - 0.041
+     - -
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.34 routed
+     - ``018_power_area.rst``
+   * - 52
+     - run 49 with leaf clusters of 150 um
+     - as run 48, 150.21 mW
+     - 0.590
+     - 0.000
+     - 0.102
+     - -
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.34 routed
+     - ``018_power_area.rst``
+   * - 53
+     - runs 51 and 52
+     - as run 48, 147.88 mW
+     - 0.082
+     - 0.000
+     - 0.028
+     - -
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.32 routed
+     - ``018_power_area.rst``
+   * - 54
+     - run 53 with taps balanced against each round's latest
+     - tree stage stopped: taps not balanced
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 125,674 and 12 SRAMs
+     - -
+     - ``018_power_area.rst``
+   * - 55
+     - fcb865e, release 1.1 layout
+     - as run 48, 147.63 mW
+     - 0.302
+     - 0.000
+     - 0.043
+     - 169
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.32 routed
+     - ``018_power_area.rst``
+   * - 56
+     - run 55 with the review's tree fixes, loads 90 and 120 fF
+     - flow only, rejected
+     - 0.108 flow
+     - 0.000
+     - 0.094 flow
+     - 157
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.38 routed
+     - ``018_power_area.rst``
+   * - 57
+     - run 56 with loads 110 and 170 fF
+     - as run 48, 150.24 mW, rejected
+     - 0.127
+     - 0.000
+     - 0.081
+     - -
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.36 routed
+     - ``018_power_area.rst``
+   * - 58
+     - 44bf86f, base sign-off with ``--record``
+     - SIGNOFF PASS, 147.63 mW, 2.320 mm2
+     - 0.302
+     - 0.000
+     - 0.043
+     - 169
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.32 routed
+     - ``018_power_area.rst``
+   * - 59
+     - 4c416a2, ECO stage on run 55's layout
+     - routed, 333 cells disturbed, EQUIVALENT
+     - 0.054
+     - 0.000
+     - 0.057
+     - -
+     - 0
+     - 124,531 and 12 SRAMs
+     - 2.32 routed
+     - ``019_eco.rst``

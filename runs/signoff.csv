@@ -2,20 +2,20 @@ name,figure,value
 hts_top,bench_lane_pixels_per_cycle,0.9993
 hts_top,bench_traffic_end_ns,150962
 hts_top,bench_traffic_start_ns,53921.7
-hts_top,cell_area_um2,2.43218e+06
+hts_top,cell_area_um2,2.31995e+06
 hts_top,core_area_um2,6.64569e+06
 hts_top,die_area_um2,6.87202e+06
-hts_top,excepted_endpoints,13026
+hts_top,excepted_endpoints,13030
 hts_top,exceptions,13
-hts_top,hold_slack_ns,0.058664
+hts_top,hold_slack_ns,0.043446
 hts_top,max_delays_ns,67.8125
 hts_top,multicycles,3
 hts_top,period_ns,7.8125
-hts_top,power_mw,164.73
-hts_top,setup_slack_ns,0.162346
+hts_top,power_mw,147.63
+hts_top,setup_slack_ns,0.302228
 hts_top,synth_cells,125674
-hts_top,timed_endpoints,82116
-hts_top,wire_length_um,1.23361e+07
+hts_top,timed_endpoints,78100
+hts_top,wire_length_um,1.15827e+07
 hts_top_eco,bench_lane_pixels_per_cycle,0.9993
 hts_top_eco,bench_traffic_end_ns,150962
 hts_top_eco,bench_traffic_start_ns,53921.7
