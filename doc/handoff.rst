@@ -194,3 +194,24 @@ ECO        48       PASS, setup +0.237 ns, hold +0.059   slow 1.593 to 1.934 ns,
 The ECO folder also holds ``eco/eco.tcl``, the ECO stage's report
 ``eco/eco.rpt`` and the equivalence proof ``eco/eco_equiv.log``, and its
 outline, pins and 686 port budgets of each mode equal the base folder's.
+
+6. Hand-off of release 1.1
+==========================
+
+``make handoff`` ran on release 1.1's layouts in the working tree (base
+run 55's layout with sign-off run 58, ECO run 59's layout with sign-off
+run 60), at commit 801d382. Both folders passed, as listed below; the
+clean clone of the release builds the same layouts byte for byte.
+
+=========  =======  ===================================  ======================================
+Revision   Files    Sign-off run, slack                  ``clk`` insertion of the timing views
+=========  =======  ===================================  ======================================
+base       45       PASS, setup +0.302 ns, hold +0.043   slow 2.059 to 2.436 ns,
+                                                         fast 0.949 to 1.110 ns
+ECO        48       PASS, setup +0.155 ns, hold +0.043   slow 2.059 to 2.436 ns,
+                                                         fast 0.949 to 1.110 ns
+=========  =======  ===================================  ======================================
+
+The read-back sessions found setup and hold slack within 0.05 ns of the
+sign-off runs at each mode and corner. ``make handoff-base`` took 1 min.
+

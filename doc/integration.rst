@@ -124,7 +124,7 @@ Figure                                             Slow corner (ns)    Fast corn
 =================================================  ==================  ==================  ==================
 Mean arrival at the registers, sign-off            2.416               1.136               1.988
 Insertion delay with 5% OCV, flow's clock report   2.300 to 2.696      not reported        1.814 to 2.170
-Clock-tree arcs of the hand-off timing views       VIEWSLOW            VIEWFAST            1.593 to 1.931
+Clock-tree arcs of the hand-off timing views       2.059 to 2.436      0.949 to 1.110      1.593 to 1.931
 =================================================  ==================  ==================  ==================
 
 The timing views give the insertion delay for an ideal edge at the ``clk``

@@ -680,3 +680,14 @@ are sign-off's; runs 50 and 56 give the flow's.
      - 124,531 and 12 SRAMs
      - 2.32 routed
      - ``019_eco.rst``
+   * - 60
+     - 801d382, ECO sign-off with ``--record``
+     - SIGNOFF PASS, 147.78 mW, 2.323 mm2, 333 cells disturbed
+     - 0.155
+     - 0.000
+     - 0.043
+     - -
+     - 0
+     - 124,531 and 12 SRAMs
+     - 2.32 routed
+     - ``019_eco.rst``
