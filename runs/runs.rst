@@ -691,3 +691,25 @@ are sign-off's; runs 50 and 56 give the flow's.
      - 124,531 and 12 SRAMs
      - 2.32 routed
      - ``019_eco.rst``
+   * - 61
+     - dd186d5, base release run
+     - SIGNOFF PASS with the release bars, tag v1.1
+     - 0.302
+     - 0.000
+     - 0.043
+     - 169
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.32 routed
+     - ``020_release_1_1.rst``
+   * - 62
+     - dd186d5, ECO release run
+     - SIGNOFF PASS with the release bars, tag v1.1
+     - 0.155
+     - 0.000
+     - 0.043
+     - -
+     - 0
+     - 124,531 and 12 SRAMs
+     - 2.32 routed
+     - ``020_release_1_1.rst``

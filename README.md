@@ -8,15 +8,18 @@ register file on a request/acknowledge register port, and each holds its
 next-row errors in three 512x64 SRAMs. The block is hardened flat as
 `hts_top`.
 
-**Status: release 1.1.** Both revisions give SIGNOFF PASS in both modes at
-every corner, with nothing open (the open list `tb/pending` holds no row),
-and meet the targets of release 1.1: base sign-off run 58 (commit 44bf86f)
-and ECO sign-off run 60 (commit 801d382), each with `--record`
-(`runs/018_power_area.rst`, `runs/019_eco.rst`, figures in
-`runs/signoff.csv`). `make handoff` gives HANDOFF PASS for both revisions
-(45 and 48 files). The release check is `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of the release commit, tagged
-`v1.1`; its runs are recorded after the tag.
+**Status: release 1.1 is signed off, tag `v1.1` at commit dd186d5.** In a
+clean clone of that commit, `make signoff SIGNOFF_ARGS="--release -j 12"`
+rebuilt both revisions byte for byte, passed every project check on each,
+and gave SIGNOFF PASS with the release bars for both, in both modes at every
+corner, with nothing open (the open list `tb/pending` holds no row): runs 61
+(base, 30 passed) and 62 (ECO, 32 passed), in 69 minutes
+(`runs/020_release_1_1.rst`); `make handoff` then gave HANDOFF PASS for
+both revisions (45 and 48 files). Their figures equal those of the record
+runs 58 (base, commit 44bf86f) and 60 (ECO, commit 801d382)
+(`runs/018_power_area.rst`, `runs/019_eco.rst`, `runs/signoff.csv`). CI of
+commit 801d382, whose flow, scripts and configurations are the release's,
+gave `ci: 25 passed, 0 failed` in a clean clone with an empty HOME.
 
 Release 1.1 recovers power and area from release 1.0 (tag `v1.0`, commit
 644d4ba) in the same outline, pins, SRAM places and port budgets, and keeps
