@@ -196,9 +196,9 @@ the 3.0 ns limit.
 3.1 Review
 ----------
 
-The derivation of specification 10.1 and the code of run 55 were read by
-a reviewer who had not written them, before the release layout. The
-findings are CR-7 to CR-17 in ``doc/design_review.rst``, with what was
+The derivation of specification 10.1 and the code of run 55 had an
+independent reading, apart from their writing, before the release layout.
+The findings are CR-7 to CR-17 in ``doc/design_review.rst``, with what was
 done for each. Runs 56 and 57 took the review's fixes that change the tree
 (clusters split by an estimated load, the SRAM parents taken from their own
 channel and placed before the balancing, each tap balanced by its own

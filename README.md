@@ -170,8 +170,9 @@ at full size through detailed routing and the routed repair, with the router's m
 reports, the early sign-off on the placed layout, the
 floorplan check, the size check, a check of the flow's slack against the open
 items, the scan shift simulation and the equivalence proof on the routed
-netlist, the four-state reset check and the supply feed points, and ends with
-a line `ci: N passed, N failed`. Every check must pass.
+netlist, the four-state reset check and the supply feed points, the
+hand-written cases of the ECO checks and of the power and timer reports,
+and ends with a line `ci: N passed, N failed`. Every check must pass.
 
 Other targets: `make place`, `make cts`, `make route`, `make repair`,
 `make final` and `make gds` run the flow to that stage (`repair` is the
