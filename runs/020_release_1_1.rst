@@ -20,7 +20,8 @@ whole took 69 min; ``make handoff`` then gave HANDOFF PASS for both revisions in
 configurations are those of dd186d5 (the commits between change records
 and documents alone), ran in a clean clone with an empty HOME: ``ci: 25
 passed, 0 failed`` in 29 min, with both final DEFs identical to the
-working tree's.
+working tree's; CI of commit 52ab2ca, which adds this record, gave the same
+in 21 min.
 
 2. Results
 ==========

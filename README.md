@@ -17,9 +17,10 @@ corner, with nothing open (the open list `tb/pending` holds no row): runs 61
 (`runs/020_release_1_1.rst`); `make handoff` then gave HANDOFF PASS for
 both revisions (45 and 48 files). Their figures equal those of the record
 runs 58 (base, commit 44bf86f) and 60 (ECO, commit 801d382)
-(`runs/018_power_area.rst`, `runs/019_eco.rst`, `runs/signoff.csv`). CI of
-commit 801d382, whose flow, scripts and configurations are the release's,
-gave `ci: 25 passed, 0 failed` in a clean clone with an empty HOME.
+(`runs/018_power_area.rst`, `runs/019_eco.rst`, `runs/signoff.csv`). CI
+in a clean clone with an empty HOME gave `ci: 25 passed, 0 failed` at
+commit 801d382 (29 min) and again at commit 52ab2ca (21 min); the flow,
+scripts and configurations of both are the release's.
 
 Release 1.1 recovers power and area from release 1.0 (tag `v1.0`, commit
 644d4ba) in the same outline, pins, SRAM places and port budgets, and keeps
