@@ -5,8 +5,33 @@
 include tools/tools.mk
 
 top     := hts_top
-results ?= build/$(top)
-work    ?= build/flow
+
+# ------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------
+
+# The core clock's period is the one thing that differs between grades.
+# GRADE picks it (make GRADE=144), and each grade builds into folders of
+# its own, so both build side by side from one checkout. The 128 MHz grade
+# keeps the folders of earlier releases.
+period_128 := 7.8125
+period_144 := 6.944
+
+# Placed setup may miss by 5% of the period before routing is judged.
+floor_128  := -0.390
+floor_144  := -0.347
+
+GRADE ?= 128
+ifeq ($(period_$(GRADE)),)
+$(error GRADE=$(GRADE) is no speed grade, use 128 or 144)
+endif
+export CORE_CLOCK_PERIOD := $(period_$(GRADE))
+place_floor := $(floor_$(GRADE))
+grade       := $(if $(filter 128,$(GRADE)),,_$(GRADE))
+config      := $(top)$(grade)
+
+results ?= build/$(config)
+work    ?= build/flow$(grade)
 stamps  := $(work)/stamps
 logs    := $(work)/logs
 
@@ -262,19 +287,19 @@ $(eval $(call hold_paths,after,$(results)/final.odb,$(results)/final_fast.spef))
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean-flow
-	rm -rf build/eco
+	rm -rf $(eco_root)
 	$(MAKE) place cts final gds
 	$(MAKE) project-checks
 	$(MAKE) eco eco-gds
 	$(MAKE) eco-project-checks
-	signoff run signoff/$(top).toml $(SIGNOFF_ARGS)
-	signoff run signoff/$(top)_eco.toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(config).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(config)_eco.toml $(SIGNOFF_ARGS)
 
 # the checks that sign-off does not make, on the routed layout
 .PHONY: project-checks
 project-checks:
 	python3 scripts/check_floorplan.py $(results)/3_3_place.def
-	python3 scripts/check_slack.py --floor place:setup=-0.390 \
+	python3 scripts/check_slack.py --floor place:setup=$(place_floor) \
 	    place:func=$(results)/reports/3_3_place_func.rpt place:shift=$(results)/reports/3_3_place_shift.rpt \
 	    cts:func=$(results)/reports/4_cts_func.rpt cts:shift=$(results)/reports/4_cts_shift.rpt \
 	    final:func=$(results)/reports/final_func.rpt final:shift=$(results)/reports/final_shift.rpt
@@ -321,3 +346,19 @@ power-sources: $(results)/2_3_grid.odb
 # ------------------------------------------------------------------
 
 include flow/handoff.mk
+
+# ------------------------------------------------------------------
+# Speed grades' design files
+# ------------------------------------------------------------------
+
+# Each grade's design file is design.json with the grade's clock period,
+# written by make grade-files. make grade-check also holds every sign-off
+# configuration's functional period to the grade's.
+grade_list := $(foreach name,128 144,--grade $(name)=$(period_$(name)))
+
+.PHONY: grade-files grade-check
+grade-files:
+	python3 scripts/grade_files.py $(grade_list)
+
+grade-check:
+	python3 scripts/grade_files.py $(grade_list) --check

@@ -6,7 +6,9 @@
 # Mode settings
 # ------------------------------------------------------------------
 
-set clk_period         7.8125
+# The core clock's period is the speed grade's, which make and each
+# sign-off configuration set.
+set clk_period         $::env(CORE_CLOCK_PERIOD)
 set reg_clk_period     20.0
 set test_value         0
 

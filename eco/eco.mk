@@ -5,6 +5,10 @@
 eco_patch  := eco/hts_top_eco.patch
 eco_src    := build/eco/src
 eco_stage  := build/eco/stage
+
+# The patched copy serves both speed grades, and each grade's ECO layout
+# has a folder of its own.
+eco_root   := build/eco$(grade)
 eco_inputs := $(eco_patch) $(sort $(shell find rtl tb -type f))
 
 .PHONY: eco-src
@@ -37,51 +41,51 @@ $(eco_src)/files.f: build/eco/src.sum
 # scripts/eco_diff.py writes the edit list (the changed registers' cones,
 # matched by register names), and flow/eco.tcl applies it to the base
 # revision's routed database. make eco builds the base layout first.
-eco_results := build/eco/hts_top
+eco_results := $(eco_root)/hts_top
 eco_lib     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: eco
 eco: $(eco_results)/final.odb
 
 $(eco_results)/1_synth.v: $(eco_src)/files.f tools/synth.tcl flow/config.tcl | $(views)
-	@mkdir -p $(@D) build/eco/logs
-	SYNTH_FILES=$(eco_src)/files.f FLOW_OUTPUT=$@ $(SYNTHESIS) > build/eco/logs/synth.log 2>&1 \
-	    || { tail -20 build/eco/logs/synth.log; exit 1; }
+	@mkdir -p $(@D) $(eco_root)/logs
+	SYNTH_FILES=$(eco_src)/files.f FLOW_OUTPUT=$@ $(SYNTHESIS) > $(eco_root)/logs/synth.log 2>&1 \
+	    || { tail -20 $(eco_root)/logs/synth.log; exit 1; }
 
-build/eco/edit.tcl: $(eco_results)/1_synth.v $(results)/final.odb scripts/eco_diff.py
+$(eco_root)/edit.tcl: $(eco_results)/1_synth.v $(results)/final.odb scripts/eco_diff.py
 	python3 scripts/eco_diff.py --liberty $(eco_lib) --base $(results)/1_synth.v \
 	    --eco $(eco_results)/1_synth.v --layout $(results)/final.v --output $@
 
 # The base layout's clock wiring on Metal1 and Metal2, which new cells keep
 # off while they are legalized.
-build/eco/clock_keepout.txt: $(results)/final.odb scripts/clock_keepout.py scripts/clock_wiring.py
+$(eco_root)/clock_keepout.txt: $(results)/final.odb scripts/clock_keepout.py scripts/clock_wiring.py
 	@mkdir -p $(@D)
 	python3 scripts/clock_keepout.py --def $(results)/final.def --output $@
 
-$(eco_results)/routed.odb: build/eco/edit.tcl flow/eco.tcl build/eco/clock_keepout.txt $(results)/final.odb
-	FLOW_INPUT=$(results)/final.odb ECO_EDIT=build/eco/edit.tcl ECO_KEEPOUT=build/eco/clock_keepout.txt \
-	    FLOW_OUTPUT=$@ $(PLACE_ROUTE) flow/eco.tcl > build/eco/logs/eco.log 2>&1 \
-	    || { tail -20 build/eco/logs/eco.log; exit 1; }
+$(eco_results)/routed.odb: $(eco_root)/edit.tcl flow/eco.tcl $(eco_root)/clock_keepout.txt $(results)/final.odb
+	FLOW_INPUT=$(results)/final.odb ECO_EDIT=$(eco_root)/edit.tcl ECO_KEEPOUT=$(eco_root)/clock_keepout.txt \
+	    FLOW_OUTPUT=$@ $(PLACE_ROUTE) flow/eco.tcl > $(eco_root)/logs/eco.log 2>&1 \
+	    || { tail -20 $(eco_root)/logs/eco.log; exit 1; }
 
 # Clock nets whose wiring the router moved get the base revision's wiring
 # again, and the signal nets that touch it are routed round it.
 $(eco_results)/final.odb: $(eco_results)/routed.odb flow/eco_restore.tcl scripts/restore_clock_wiring.py
 	python3 scripts/restore_clock_wiring.py --base $(results)/final.def --eco $(eco_results)/routed.def \
-	    --output build/eco/restored.def --list build/eco/restored.txt \
+	    --output $(eco_root)/restored.def --list $(eco_root)/restored.txt \
 	    --grows $$(cat $(eco_results)/reports/eco_leaf.txt)
-	FLOW_INPUT=build/eco/restored.def ECO_RESTORED=build/eco/restored.txt \
+	FLOW_INPUT=$(eco_root)/restored.def ECO_RESTORED=$(eco_root)/restored.txt \
 	    ECO_SCAN_REPORT=$(logs)/scan_stitch.log FLOW_OUTPUT=$@ \
-	    $(PLACE_ROUTE) flow/eco_restore.tcl > build/eco/logs/eco_restore.log 2>&1 \
-	    || { tail -20 build/eco/logs/eco_restore.log; exit 1; }
-	cat build/eco/logs/eco.log build/eco/logs/eco_restore.log > $(eco_results)/reports/eco.rpt
+	    $(PLACE_ROUTE) flow/eco_restore.tcl > $(eco_root)/logs/eco_restore.log 2>&1 \
+	    || { tail -20 $(eco_root)/logs/eco_restore.log; exit 1; }
+	cat $(eco_root)/logs/eco.log $(eco_root)/logs/eco_restore.log > $(eco_results)/reports/eco.rpt
 
 # GDS and the SPEF of each corner, as for the base revision
 $(eco_results)/final.gds: $(eco_results)/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(eco_results)/final.def \
 	    --lef $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/$(sram).lef \
 	    --gds $(kit_gds)/sg13g2_stdcell.gds $(kit_gds)/$(sram).gds \
-	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --output $@ > build/eco/logs/gds.log 2>&1 \
-	    || { tail -20 build/eco/logs/gds.log; exit 1; }
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --output $@ > $(eco_root)/logs/gds.log 2>&1 \
+	    || { tail -20 $(eco_root)/logs/gds.log; exit 1; }
 $(eco_results)/final.def $(foreach corner,slow fast,$(eco_results)/final_$(corner).spef): $(eco_results)/final.odb
 
 .PHONY: eco-gds
@@ -110,17 +114,17 @@ eco-check-cases:
 .PHONY: eco-scan eco-equiv
 eco-scan: $(eco_results)/final.odb
 	$(MAKE) scan-sim SCAN_LAYOUT=$(eco_results)/final.odb \
-	    SCAN_REPORT=$(eco_results)/reports/eco_scan_chains.rpt dft=build/eco/dft
+	    SCAN_REPORT=$(eco_results)/reports/eco_scan_chains.rpt dft=$(eco_root)/dft
 
 # The ECO revision's routed netlist against its RTL, the patched copy.
 eco-equiv: $(eco_results)/final.odb
-	@mkdir -p build/eco/equiv
-	FLOW_INPUT=$(eco_results)/final.odb FLOW_OUTPUT=build/eco/equiv/netlist.v $(PLACE_ROUTE) \
-	    tests/scan/write_netlist.tcl > build/eco/equiv/netlist.log 2>&1 \
-	    || { tail -20 build/eco/equiv/netlist.log; echo "EQUIV FAIL"; exit 1; }
+	@mkdir -p $(eco_root)/equiv
+	FLOW_INPUT=$(eco_results)/final.odb FLOW_OUTPUT=$(eco_root)/equiv/netlist.v $(PLACE_ROUTE) \
+	    tests/scan/write_netlist.tcl > $(eco_root)/equiv/netlist.log 2>&1 \
+	    || { tail -20 $(eco_root)/equiv/netlist.log; echo "EQUIV FAIL"; exit 1; }
 	@mkdir -p $(eco_results)/reports
-	$(EQUIVALENCE) --netlist build/eco/equiv/netlist.v --stages $(eco_results)/1_synth_stages \
-	    --files $(eco_src)/files.f --build build/eco/equiv/proof > $(eco_results)/reports/eco_equiv.log 2>&1; \
+	$(EQUIVALENCE) --netlist $(eco_root)/equiv/netlist.v --stages $(eco_results)/1_synth_stages \
+	    --files $(eco_src)/files.f --build $(eco_root)/equiv/proof > $(eco_results)/reports/eco_equiv.log 2>&1; \
 	    status=$$?; cat $(eco_results)/reports/eco_equiv.log; exit $$status
 
 # The proof's log, for the hand-off, is made by make eco-equiv.
@@ -143,7 +147,7 @@ $(eco_results)/reports/final_clock.rpt: $(eco_results)/final.odb scripts/clock_r
 
 # The four-state reset check on the patched RTL
 eco-xcheck: $(eco_src)/files.f
-	$(MAKE) xcheck XCHECK_FILES=$(eco_src)/files.f dft=build/eco/dft
+	$(MAKE) xcheck XCHECK_FILES=$(eco_src)/files.f dft=$(eco_root)/dft
 
 # The ECO revision keeps the base revision's floorplan (outline, pins and
 # SRAMs, which sign-off's frozen check and make eco-checks compare), and the
@@ -169,6 +173,6 @@ eco-picture: $(eco_results)/final.odb scripts/layout_picture.py scripts/layout_r
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(eco_results)/final.def --base $(results)/final.def \
 	    --lef $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/$(sram).lef \
 	    $(if $(run),--run $(run)) --commit $(commit) \
-	    --output doc/images/layout_eco.png > build/eco/logs/layout_eco.png.log 2>&1 \
-	    || { tail -20 build/eco/logs/layout_eco.png.log; exit 1; }
-	cat build/eco/logs/layout_eco.png.log
+	    --output doc/images/layout_eco.png > $(eco_root)/logs/layout_eco.png.log 2>&1 \
+	    || { tail -20 $(eco_root)/logs/layout_eco.png.log; exit 1; }
+	cat $(eco_root)/logs/layout_eco.png.log

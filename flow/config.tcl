@@ -11,6 +11,9 @@ namespace eval flow {
     variable threads          8
     variable seed             1
     variable main_mode        func
+
+    # core clock period of the speed grade, which make sets
+    variable clock_period     $::env(CORE_CLOCK_PERIOD)
 }
 
 namespace eval kit {

@@ -6,7 +6,7 @@
 # run into build/handoff/REVISION/. Every file is a target, so a missing
 # layout file or sign-off report stops the hand-off.
 
-handoff_root := build/handoff
+handoff_root := build/handoff$(grade)
 handoff_work := $(work)/handoff
 
 # ------------------------------------------------------------------
@@ -15,9 +15,9 @@ handoff_work := $(work)/handoff
 
 # revision: layout folder, sign-off output folder
 handoff_layout_base  := $(results)
-handoff_signoff_base := build/signoff/$(top)
-handoff_layout_eco   := build/eco/$(top)
-handoff_signoff_eco  := build/signoff/$(top)_eco
+handoff_signoff_base := build/signoff/$(config)
+handoff_layout_eco   := $(eco_root)/$(top)
+handoff_signoff_eco  := build/signoff/$(config)_eco
 
 # The final stage writes the DEF and each corner's SPEF beside its database.
 $(results)/final.def $(foreach corner,slow fast,$(results)/final_$(corner).spef): $(results)/final.odb

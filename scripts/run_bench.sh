@@ -26,7 +26,7 @@ runs=(
     "+test=resets +part=flight"
 )
 
-period_ns=7.8125
+period_ns=${CORE_CLOCK_PERIOD:-7.8125}
 threads=4
 simulator=verilator
 design=rtl/files.f

@@ -32,6 +32,7 @@ max    = 2370000
 [[mode]]
 name = "func"
 sdc  = ["constraints/hts_top_func.sdc"]
+vars = { CORE_CLOCK_PERIOD = "7.8125" }
 
 [[mode]]
 name = "shift"

@@ -2,7 +2,7 @@
 # checks.mk: scan shift, four-state reset and equivalence checks
 # ------------------------------------------------------------------
 
-dft          := build/dft
+dft          := build/dft$(grade)
 
 SCAN_LAYOUT  ?= $(results)/3_3_place.odb
 SCAN_REPORT  ?= $(logs)/scan_stitch.log
@@ -40,7 +40,7 @@ xcheck:
 # Equivalence
 # ------------------------------------------------------------------
 
-equiv         := build/equiv
+equiv         := build/equiv$(grade)
 
 EQUIV_LAYOUT  ?= $(results)/3_3_place.odb
 EQUIV_STAGES  ?= $(results)/1_synth_stages

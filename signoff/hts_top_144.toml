@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------
+# hts_top_144.toml: base revision at the 144 MHz grade
+# ------------------------------------------------------------------
+
+include = ["signoff/hts_top_144.limits.toml", "signoff/hts_top.power.toml"]
+design  = "design_144.json"
+patience = 4
+
+[files]
+synth = "build/hts_top_144/1_synth.v"
+def   = "build/hts_top_144/final.def"
+gds   = "build/hts_top_144/final.gds"
+
+# ------------------------------------------------------------------
+# Goals of the 144 MHz grade
+# ------------------------------------------------------------------
+
+# Power at the locked workload, at the energy per pixel of the 128 MHz
+# grade's 150 mW (150 x 144 / 128), and the cells' area, 2.37 mm2 (62.8%
+# of the core with the SRAMs).
+[[goal]]
+figure = "power_mw"
+max    = 168.75
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 2370000
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hts_top_func.sdc"]
+vars = { CORE_CLOCK_PERIOD = "6.944" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hts_top_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's extra rules run on one core each and took over two hours on
+# this die, beside 30 for the main rules. They are left out, as a release
+# of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The kit's views give A_DOUT a capacitance limit of 6.4e-14 pF, which no
+# cell input meets. The constraints hold these pins to the 64 fF meant.
+[[timing.macro_pin]]
+name   = ["gen_lane*.u_lane.u_linebuf.gen_bank*.u_sram.u_macro/A_DOUT*"]
+reason = "the SRAM view states A_DOUT max_capacitance 6.4e-14 pF, below any load; held to 64 fF by set_max_capacitance"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.port_request_q", "u_regport.core_ack_q", "u_regport.core_alive_q"]
+reason = "request, acknowledge and core-alive levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.port_held_*"]
+reason = "held write, address and data, stable while the synchronized request is 1"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.read_data_q"]
+reason = "read data held by the core until the synchronized acknowledge loads them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test mode hands both resets to the tester, which holds them during shift"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field in write-data bits 30 and 31, which the interface defines as ignored on writes"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
