@@ -26,6 +26,7 @@ ifeq ($(period_$(GRADE)),)
 $(error GRADE=$(GRADE) is no speed grade, use 128 or 144)
 endif
 export CORE_CLOCK_PERIOD := $(period_$(GRADE))
+export FLOW_GRADE := $(GRADE)
 place_floor := $(floor_$(GRADE))
 grade       := $(if $(filter 128,$(GRADE)),,_$(GRADE))
 config      := $(top)$(grade)

@@ -12,7 +12,8 @@ namespace eval flow {
     variable seed             1
     variable main_mode        func
 
-    # core clock period of the speed grade, which make sets
+    # speed grade and its core clock period, which make sets
+    variable grade            $::env(FLOW_GRADE)
     variable clock_period     $::env(CORE_CLOCK_PERIOD)
 }
 
@@ -129,6 +130,12 @@ namespace eval repair {
     variable setup_margin     0.05
     variable hold_margin      0.03
     variable rounds           3
+
+    # Setup slack that every stage holds at the line-buffer store registers
+    # beyond the constraints, by grade, so that the ECO's saturator fits
+    # ahead of them. Repair and area recovery see it as uncertainty.
+    variable store_registers  {gen_lane*.u_lane.u_linebuf.stored_q*}
+    variable store_margin     [dict get {128 0.0 144 0.45} $flow::grade]
 }
 
 # ------------------------------------------------------------------

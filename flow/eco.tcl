@@ -11,6 +11,7 @@
 
 set ::corners {slow fast}
 set ::clock_tree_built 1
+set ::store_margin 0.0
 source flow/open.tcl
 source flow/scan_chains.tcl
 

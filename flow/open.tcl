@@ -75,6 +75,19 @@ proc read_constraints {} {
     # paths that the functional mode times, into the synchronizers, in
     # place of a path through the whole reset tree within one period.
     set_case_analysis 0 [get_ports test_mode]
+
+    # The grade's margin at the line-buffer store registers. The ECO stage
+    # sets ::store_margin to 0, since its own paths need only be met.
+    if {$::store_margin > 0} {
+        set store_clocks [get_pins -hierarchical "$repair::store_registers/CLK"]
+        if {[llength $store_clocks] == 0} {
+            error "open: no register matches $repair::store_registers"
+        }
+        set_clock_uncertainty -setup [expr {0.25 + $::store_margin}] $store_clocks
+    }
+}
+if {![info exists ::store_margin]} {
+    set ::store_margin $repair::store_margin
 }
 read_constraints
 hook::call settings
