@@ -21,6 +21,9 @@ period_144 := 6.944
 floor_128  := -0.390
 floor_144  := -0.347
 
+# Both grades ship the layouts closed at 144 MHz.
+ship_grade := 144
+
 GRADE ?= 128
 ifeq ($(period_$(GRADE)),)
 $(error GRADE=$(GRADE) is no speed grade, use 128 or 144)
@@ -30,6 +33,9 @@ export FLOW_GRADE := $(GRADE)
 place_floor := $(floor_$(GRADE))
 grade       := $(if $(filter 128,$(GRADE)),,_$(GRADE))
 config      := $(top)$(grade)
+
+# The README's picture is that of the shipped layout.
+readme_picture := $(if $(filter $(ship_grade),$(GRADE)),doc/images/layout.png,build/$(config)/layout.png)
 
 results ?= build/$(config)
 work    ?= build/flow$(grade)
@@ -73,7 +79,7 @@ route:     $(results)/5_2_route.odb $(results)/congestion.png $(results)/reports
 repair:    $(results)/5_3_repair.odb $(results)/reports/5_3_markers.rpt
 final:     $(results)/final.odb $(results)/reports/final_clock.rpt \
            $(results)/reports/final_func.rpt $(results)/reports/final_shift.rpt
-gds:       $(results)/final.gds doc/images/layout.png
+gds:       $(results)/final.gds $(readme_picture)
 
 # stage: name, settings, input, output, script
 # A stage is redone when the stamp of its settings and inputs changes. Its
@@ -225,7 +231,7 @@ $(results)/final.gds: $(results)/final.odb scripts/merge_gds.py
 run    ?=
 commit ?= $(shell git rev-parse --short HEAD)
 
-doc/images/layout.png: $(results)/final.odb scripts/layout_picture.py scripts/layout_reader.py
+$(readme_picture): $(results)/final.odb scripts/layout_picture.py scripts/layout_reader.py
 	@mkdir -p $(@D) $(logs)
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(results)/final.def \
 	    --lef $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/$(sram).lef \
@@ -282,19 +288,21 @@ $(eval $(call hold_paths,after,$(results)/final.odb,$(results)/final_fast.spef))
 
 # Both revisions from a clean build: every stage of the base revision and
 # the project's own checks on it, the ECO stage on its routed layout and the
-# same checks on the ECO revision, then the sign-off command on each.
-# SIGNOFF_ARGS takes its options (--record, --release, -j N). A failing
-# check stops the run, and so does a failing sign-off.
+# same checks on the ECO revision, then the sign-off command on each
+# configuration of both grades. Both grades ship the layouts closed at
+# 144 MHz, so the build is that grade's whatever GRADE says. SIGNOFF_ARGS
+# takes the command's options (--record, --release, -j N). A failing check
+# stops the run, and so does a failing sign-off.
+configs      := $(top) $(top)_eco $(top)_144 $(top)_144_eco
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) clean-flow
-	rm -rf $(eco_root)
-	$(MAKE) place cts final gds
-	$(MAKE) project-checks
-	$(MAKE) eco eco-gds
-	$(MAKE) eco-project-checks
-	signoff run signoff/$(config).toml $(SIGNOFF_ARGS)
-	signoff run signoff/$(config)_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) GRADE=$(ship_grade) clean-flow
+	rm -rf build/eco_$(ship_grade)
+	$(MAKE) GRADE=$(ship_grade) place cts final gds
+	$(MAKE) GRADE=$(ship_grade) project-checks
+	$(MAKE) GRADE=$(ship_grade) eco eco-gds
+	$(MAKE) GRADE=$(ship_grade) eco-project-checks
+	$(foreach name,$(configs),signoff run signoff/$(name).toml $(SIGNOFF_ARGS) &&) true
 
 # the checks that sign-off does not make, on the routed layout
 .PHONY: project-checks
@@ -308,6 +316,7 @@ project-checks:
 	$(MAKE) xcheck
 	$(MAKE) power-sources
 	$(MAKE) equiv EQUIV_LAYOUT=$(results)/final.odb
+	$(if $(filter 144,$(GRADE)),$(MAKE) store-slack)
 
 check-floorplan: $(results)/3_3_place.odb
 	python3 scripts/check_floorplan.py $(results)/3_3_place.def

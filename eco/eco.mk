@@ -173,6 +173,6 @@ eco-picture: $(eco_results)/final.odb scripts/layout_picture.py scripts/layout_r
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(eco_results)/final.def --base $(results)/final.def \
 	    --lef $(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(kit_lef)/$(sram).lef \
 	    $(if $(run),--run $(run)) --commit $(commit) \
-	    --output doc/images/layout_eco.png > $(eco_root)/logs/layout_eco.png.log 2>&1 \
+	    --output $(if $(filter $(ship_grade),$(GRADE)),doc/images/layout_eco.png,$(eco_root)/layout_eco.png) > $(eco_root)/logs/layout_eco.png.log 2>&1 \
 	    || { tail -20 $(eco_root)/logs/layout_eco.png.log; exit 1; }
 	cat $(eco_root)/logs/layout_eco.png.log

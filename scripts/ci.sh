@@ -36,18 +36,32 @@ for case in tests/cases/*/; do
 done
 
 # ------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------
+
+# Each grade's design files and sign-off configurations carry its period.
+step grades make grade-check
+
+# ------------------------------------------------------------------
 # RTL, bench and mutants
 # ------------------------------------------------------------------
 
+# Both revisions at the 128 MHz grade with coverage and mutants, which do
+# not depend on the period, and at the 144 MHz grade with the bench alone,
+# which measures the throughput at that clock.
 step signoff_function signoff run signoff/hts_top.toml --only lock,design,bench,coverage,mutants \
     -j "$threads" --out build/signoff/ci
+step signoff_function_144 signoff run signoff/hts_top_144.toml --only lock,design,bench \
+    -j "$threads" --out build/signoff/ci_144
 
 # ECO revision, on its patched copy
 step eco_src make eco-src
 step eco_function signoff run signoff/hts_top_eco.toml --only lock,design,bench,coverage,mutants \
     -j "$threads" --out build/signoff/ci_eco
+step eco_function_144 signoff run signoff/hts_top_144_eco.toml --only lock,design,bench \
+    -j "$threads" --out build/signoff/ci_eco_144
 
-# the ECO layout checks, on their hand-written cases (each must fail on the
+# the project's checks on their hand-written cases (each must fail on the
 # bad one)
 step eco_check_cases make eco-check-cases
 step report_check_cases make report-check-cases
@@ -56,38 +70,44 @@ step report_check_cases make report-check-cases
 # Flow at full size
 # ------------------------------------------------------------------
 
-stages="build/hts_top/4_cts.odb build/hts_top/reports/4_cts_func.rpt build/hts_top/reports/4_cts_shift.rpt
-        build/hts_top/5_2_route.odb build/hts_top/reports/5_2_sram_pins.rpt
-        build/hts_top/5_3_repair.odb build/hts_top/reports/5_3_markers.rpt
-        build/hts_top/final.odb build/hts_top/reports/final_func.rpt build/hts_top/reports/final_shift.rpt"
-step flow make place $stages
-step flow_clock make -k build/hts_top/reports/4_cts_clock.rpt build/hts_top/reports/final_clock.rpt
-step early signoff run signoff/hts_top.toml --early build/hts_top/3_3_place.def \
+# Both grades ship the layout closed at 144 MHz (make GRADE=144).
+grade=144
+results=build/hts_top_$grade
+stages="$results/4_cts.odb $results/reports/4_cts_func.rpt $results/reports/4_cts_shift.rpt
+        $results/5_2_route.odb $results/reports/5_2_sram_pins.rpt
+        $results/5_3_repair.odb $results/reports/5_3_markers.rpt
+        $results/final.odb $results/reports/final_func.rpt $results/reports/final_shift.rpt"
+step flow make GRADE=$grade place $stages
+step flow_clock make GRADE=$grade -k $results/reports/4_cts_clock.rpt $results/reports/final_clock.rpt
+step early signoff run signoff/hts_top_144.toml --early $results/3_3_place.def \
+    -j "$threads" --out build/signoff/early_144
+step early_128 signoff run signoff/hts_top.toml --early $results/3_3_place.def \
     -j "$threads" --out build/signoff/early
-step floorplan python3 scripts/check_floorplan.py build/hts_top/3_3_place.def
+step floorplan python3 scripts/check_floorplan.py $results/3_3_place.def
 # Placed timing may miss by 5% of the period before routing is judged.
-step slack python3 scripts/check_slack.py --floor place:setup=-0.390 \
-    place:func=build/hts_top/reports/3_3_place_func.rpt place:shift=build/hts_top/reports/3_3_place_shift.rpt \
-    cts:func=build/hts_top/reports/4_cts_func.rpt cts:shift=build/hts_top/reports/4_cts_shift.rpt \
-    final:func=build/hts_top/reports/final_func.rpt final:shift=build/hts_top/reports/final_shift.rpt
-step size signoff run signoff/hts_top.toml --only size -j "$threads" --out build/signoff/size
+step slack python3 scripts/check_slack.py --floor place:setup=-0.347 \
+    place:func=$results/reports/3_3_place_func.rpt place:shift=$results/reports/3_3_place_shift.rpt \
+    cts:func=$results/reports/4_cts_func.rpt cts:shift=$results/reports/4_cts_shift.rpt \
+    final:func=$results/reports/final_func.rpt final:shift=$results/reports/final_shift.rpt
+step store_slack make GRADE=$grade store-slack
+step size signoff run signoff/hts_top_144.toml --only size -j "$threads" --out build/signoff/size
 
 # ------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------
 
-step scan_sim make scan-sim SCAN_LAYOUT=build/hts_top/final.odb
+step scan_sim make GRADE=$grade scan-sim SCAN_LAYOUT=$results/final.odb
 step xcheck make xcheck
-step power_sources make power-sources
-step equiv make equiv EQUIV_LAYOUT=build/hts_top/final.odb
+step power_sources make GRADE=$grade power-sources
+step equiv make GRADE=$grade equiv EQUIV_LAYOUT=$results/final.odb
 
 # The ECO stage on the routed layout, its count of changed cells and its
 # clock-wiring comparison, and the scan shift simulation and equivalence
 # proof on its routed netlist
-step eco make eco
-step eco_checks make eco-checks
-step eco_scan make eco-scan
-step eco_equiv make eco-equiv
+step eco make GRADE=$grade eco
+step eco_checks make GRADE=$grade eco-checks
+step eco_scan make GRADE=$grade eco-scan
+step eco_equiv make GRADE=$grade eco-equiv
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -22,7 +22,8 @@ CLASSES = [
     ("clock-gate enables", lambda start, end: end.endswith("/GATE")),
     ("loop stage 1", lambda start, end: ".u_decision.feedback_color" in start and ".u_weight." in end),
     ("loop stage 2", lambda start, end: ".u_weight." in start and ".u_decision." in end),
-    ("half-cycle into line buffer", lambda start, end: ".u_linebuf." in end and FALLING.search(end)),
+    ("line-buffer store (stored_q)", lambda start, end: ".u_linebuf.stored_q" in end),
+    ("half-cycle, falling-edge line buffer", lambda start, end: ".u_linebuf." in start + end and FALLING.search(start + end)),
     ("line buffer and SRAM", lambda start, end: ".u_linebuf." in start or ".u_linebuf." in end),
     ("register file read and broadcast", lambda start, end: start.startswith("u_regfile.")),
     ("other", lambda start, end: True),
@@ -53,6 +54,8 @@ def main():
     parser.add_argument("--paths", required=True, help="table of scripts/path_paths.tcl")
     parser.add_argument("--def", dest="def_path", help="layout with its clock tree, for the loop's tap pairs")
     parser.add_argument("--label", default="")
+    parser.add_argument("--least", action="append", default=[], metavar="CLASS=NS",
+                        help="fail where a class's worst slack is below NS, or the class has no endpoint")
     arguments = parser.parse_args()
 
     rows = []
@@ -83,14 +86,24 @@ def main():
 
     title = f" ({arguments.label})" if arguments.label else ""
     print(f"setup endpoints by class{title}")
-    print(f"{'class':34s} {'endpoints':>9s} {'failing':>8s} {'worst':>8s}")
+    print(f"{'class':38s} {'endpoints':>9s} {'failing':>8s} {'worst':>8s}")
     for name, _ in CLASSES:
         if name not in groups:
             continue
         values = groups[name]
         failing = sum(1 for value in values if value < 0)
-        print(f"{name:34s} {len(values):9d} {failing:8d} {min(values):8.3f}")
-    print(f"{'all':34s} {len(rows):9d} {sum(1 for row in rows if row[0] < 0):8d} {min(row[0] for row in rows):8.3f}")
+        print(f"{name:38s} {len(values):9d} {failing:8d} {min(values):8.3f}")
+    print(f"{'all':38s} {len(rows):9d} {sum(1 for row in rows if row[0] < 0):8d} {min(row[0] for row in rows):8.3f}")
+
+    failures = []
+    for item in arguments.least:
+        name, _, bound = item.rpartition("=")
+        if name not in dict(CLASSES):
+            sys.exit(f"path_classes: no class {name!r}")
+        if name not in groups:
+            failures.append(f"{name}: no endpoint within the table's slack bound")
+        elif min(groups[name]) < float(bound):
+            failures.append(f"{name}: worst slack {min(groups[name]):.3f} ns is below {float(bound):.3f} ns")
 
     if pairs:
         print()
@@ -100,6 +113,14 @@ def main():
             worst = min(values)
             failing = sum(1 for value in values if value[0] < 0)
             print(f"{name[5:]:14s} {kind:9s} {len(values):9d} {failing:8d} {worst[0]:8.3f}  {worst[1]} to {worst[2]}")
+
+    if arguments.least:
+        print()
+        for failure in failures:
+            print(f"path_classes: {failure}")
+        print("PATH CLASSES FAIL" if failures else "PATH CLASSES PASS")
+        if failures:
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -6,10 +6,16 @@ include = ["signoff/hts_top.limits.toml", "signoff/hts_top.power.toml"]
 design  = "design.json"
 patience = 4
 
+# Both grades ship the layout closed at 144 MHz (make GRADE=144), which
+# this configuration signs off at 128 MHz. -D layout=hts_top signs off the
+# layout that make GRADE=128 builds instead.
+[vars]
+layout = "hts_top_144"
+
 [files]
-synth = "build/hts_top/1_synth.v"
-def   = "build/hts_top/final.def"
-gds   = "build/hts_top/final.gds"
+synth = "build/$layout/1_synth.v"
+def   = "build/$layout/final.def"
+gds   = "build/$layout/final.gds"
 
 # ------------------------------------------------------------------
 # Goals of release 1.1

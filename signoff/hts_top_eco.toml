@@ -11,10 +11,17 @@ patience = 4
 # edit of the base revision's routed layout (make eco, eco/eco.mk), and the
 # synthesized netlist is that of the patched copy, from which the edit list
 # is drawn.
+# Both grades ship the ECO layout made on the base closed at 144 MHz (make
+# GRADE=144), which this configuration signs off at 128 MHz. -D eco=eco
+# -D layout=hts_top signs off those that make GRADE=128 builds instead.
+[vars]
+layout = "hts_top_144"
+eco    = "eco_144"
+
 [files]
-synth = "build/eco/hts_top/1_synth.v"
-def   = "build/eco/hts_top/final.def"
-gds   = "build/eco/hts_top/final.gds"
+synth = "build/$eco/hts_top/1_synth.v"
+def   = "build/$eco/hts_top/final.def"
+gds   = "build/$eco/hts_top/final.gds"
 
 # ------------------------------------------------------------------
 # Frozen: the base revision's routed layout
@@ -27,7 +34,7 @@ gds   = "build/eco/hts_top/final.gds"
 # moves count against the 400 below, and make eco-checks lists every cell
 # moved, the SRAMs among them (they are FIXED and have never moved).
 [frozen]
-start  = "build/hts_top/final.def"
+start  = "build/$layout/final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regfile.saturate_q$_DFFE_PP0P_"]
 reason = "u_regfile.saturate_q is the new control flop of CTRL.SATURATE, the one sink that the change adds to the clock tree, on the leaf of its sibling u_regfile.run_q"

@@ -76,3 +76,32 @@ report-check-cases:
 	    --power tests/cases/power_case.tsv --report tests/cases/power_case_bad.json
 	python3 scripts/timer_correlation.py --flow tests/cases/timer_signoff.tsv --signoff tests/cases/timer_signoff.tsv --check
 	! python3 scripts/timer_correlation.py --flow tests/cases/timer_flow.tsv --signoff tests/cases/timer_signoff.tsv --check
+	python3 scripts/path_classes.py --paths tests/cases/path_classes_good.tsv --least "$(store_class)=0.45"
+	! python3 scripts/path_classes.py --paths tests/cases/path_classes_bad.tsv --least "$(store_class)=0.45"
+
+# ------------------------------------------------------------------
+# Setup paths by class
+# ------------------------------------------------------------------
+
+# Every endpoint's worst setup path within PATHS_SLACK of failing, grouped
+# by class and the error loop's by clock tap pair, on the placed layout, the
+# tree or the routed layout (PATHS_STAGE=3_3_place, 4_cts or final).
+PATHS_STAGE ?= final
+PATHS_SLACK ?= 0.87
+store_class := line-buffer store (stored_q)
+paths_table := $(results)/reports/$(PATHS_STAGE)_paths.tsv
+
+.PHONY: path-classes store-slack
+path-classes: $(results)/$(PATHS_STAGE).odb scripts/path_paths.tcl scripts/path_classes.py
+	@mkdir -p $(results)/reports
+	FLOW_INPUT=$(results)/$(PATHS_STAGE).odb PATHS_SLACK=$(PATHS_SLACK) PATHS_OUTPUT=$(paths_table) \
+	    PATHS_TREE=$(if $(filter 3_3_place,$(PATHS_STAGE)),0,1) \
+	    PATHS_PARASITICS=$(if $(filter final,$(PATHS_STAGE)),$(results)/final_slow.spef,placement) \
+	    $(PLACE_ROUTE) scripts/path_paths.tcl > $(paths_table).log 2>&1 || { tail -20 $(paths_table).log; exit 1; }
+	python3 scripts/path_classes.py --paths $(paths_table) $(if $(filter 3_3_place,$(PATHS_STAGE)),,--def $(results)/$(PATHS_STAGE).def) \
+	    --label "$(config), $(PATHS_STAGE)" $(PATHS_CHECK)
+
+# The routed base of the 144 MHz grade keeps 0.45 ns of setup slack at every
+# line-buffer store register, where the ECO puts its saturator.
+store-slack:
+	$(MAKE) path-classes PATHS_STAGE=final PATHS_SLACK=2.0 PATHS_CHECK='--least "$(store_class)=0.45"'
