@@ -133,9 +133,12 @@ namespace eval repair {
 
     # Setup slack that every stage holds at the line-buffer store registers
     # beyond the constraints, by grade, so that the ECO's saturator fits
-    # ahead of them. Repair and area recovery see it as uncertainty.
+    # ahead of them with the base cells held. Repair and area recovery see
+    # it as uncertainty. As mapped, the saturator and its loads on the
+    # clamp's nets cost up to 1.4 ns there, so 0.45 ns left the ECO's
+    # first repair 0.79 ns short.
     variable store_registers  {gen_lane*.u_lane.u_linebuf.stored_q*}
-    variable store_margin     [dict get {128 0.0 144 0.45} $flow::grade]
+    variable store_margin     [dict get {128 0.0 144 1.2} $flow::grade]
 }
 
 # ------------------------------------------------------------------
@@ -208,6 +211,11 @@ namespace eval cts {
     variable sram_clock       A_CLK
     variable sram_buffer      sg13g2_buf_8
     variable sram_gap         4.0
+
+    # SRAM clock buffers hang on the nearest net above the register leaves,
+    # or with the channel rule on the nearest whose driver is in the SRAM's
+    # own pin channel.
+    variable sram_parents     [dict get {128 nearest 144 channel} $flow::grade]
     variable spare_leaf       {u_regfile.run_q*}
     variable hold_margin      0.10
     variable setup_margin     0.30

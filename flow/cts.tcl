@@ -623,13 +623,33 @@ dict for {name leaf} [register_leaves] {
 set db [ord::get_db]
 set sram_master [$db findMaster $cts::sram_buffer]
 set offset [expr {round($cts::sram_gap * $dbu)}]
+# With the channel rule, the parent's driver must stand in the SRAM's own
+# pin channel: a net of a band tap reaches the channel only through a
+# corridor, on a wire far longer than the distance between its ends, and
+# made its SRAMs the latest sinks of the tree.
+proc in_channel {point bounds} {
+    lassign $point x y
+    set channels [list [list [expr {[lindex $::rows 0] + $::macro_height}] [lindex $::rows 1]] \
+                       [list [expr {[lindex $::rows 2] + $::macro_height}] [lindex $::rows 3]]]
+    set centre_y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    foreach span $channels {
+        lassign $span y0 y1
+        if {abs($centre_y - $y0) < $::macro_height || abs($centre_y - $y1) < $::macro_height} {
+            return [expr {$y >= $y0 && $y <= $y1}]
+        }
+    }
+    return 0
+}
+
 set count 0
 foreach {iterm name} $sram_pins {
     set point [location $iterm]
     set parent NULL
     dict for {name net} $parents {
         if {[llength [loads $net]] >= $cts::cluster_size} continue
-        set here [distance $point [location [driver $net]]]
+        set from [location [driver $net]]
+        if {$cts::sram_parents eq "channel" && ![in_channel $from [[$iterm getInst] getBBox]]} continue
+        set here [distance $point $from]
         if {$parent eq "NULL" || $here < $best} {
             set parent $net
             set best $here

@@ -101,7 +101,9 @@ path-classes: $(results)/$(PATHS_STAGE).odb scripts/path_paths.tcl scripts/path_
 	python3 scripts/path_classes.py --paths $(paths_table) $(if $(filter 3_3_place,$(PATHS_STAGE)),,--def $(results)/$(PATHS_STAGE).def) \
 	    --label "$(config), $(PATHS_STAGE)" $(PATHS_CHECK)
 
-# The routed base of the 144 MHz grade keeps 0.45 ns of setup slack at every
-# line-buffer store register, where the ECO puts its saturator.
+# The routed base of the 144 MHz grade keeps the setup slack that the flow
+# holds at every line-buffer store register (repair::store_margin of
+# flow/config.tcl), where the ECO puts its saturator.
+store_reserve := 1.2
 store-slack:
-	$(MAKE) path-classes PATHS_STAGE=final PATHS_SLACK=2.0 PATHS_CHECK='--least "$(store_class)=0.45"'
+	$(MAKE) path-classes PATHS_STAGE=final PATHS_SLACK=2.5 PATHS_CHECK='--least "$(store_class)=$(store_reserve)"'
