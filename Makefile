@@ -182,6 +182,13 @@ $(foreach mode,func shift,$(eval $(call report,final,$(mode),1,extracted)))
 # skew, and the leaves of every clock gate. CLOCK_LIMIT=2.0 shows it fail.
 CLOCK_LIMIT ?= 3.0
 
+# The tree's own buffers take their inputs at up to 200 ps (specification
+# 10.1). Release 1.1's layout, which the 128 MHz grade rebuilds, reads
+# 204 ps at the ends of its quadrant wires and is held to 220 ps.
+tree_slew_128 := 0.220
+tree_slew_144 := 0.200
+export CLOCK_TREE_SLEW := $(tree_slew_$(GRADE))
+
 # clock report: checkpoint, parasitics
 define clock_report
 $(results)/reports/$(1)_clock.rpt: $(results)/$(1).odb scripts/clock_report.tcl

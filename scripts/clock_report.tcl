@@ -33,7 +33,8 @@ set failures 0
 set slew_limit 0.150
 set fanout_limit 8
 
-# The tree's own buffers take their inputs at up to 220 ps, so that each
+# The tree's own buffers take their inputs at up to CLOCK_TREE_SLEW (200 ps,
+# 220 ps for release 1.1's layout at the 128 MHz grade), so that each
 # keeps near the delay of the derivation in specification 10.1, whose level
 # table is measured with these slews. Release 1.0 held them to 200 ps,
 # with 187 ps at the far ends of the quadrant wires; release 1.1's tree
@@ -44,7 +45,7 @@ set fanout_limit 8
 # Placement estimates give the upper tree's wires the layer's own width,
 # not the doubled width they are routed at, and read twice the slew there,
 # so the limit holds on extracted wires alone.
-set tree_slew_limit 0.220
+set tree_slew_limit $::env(CLOCK_TREE_SLEW)
 set tree_slew_judged [expr {$::env(CLOCK_PARASITICS) eq "extracted"}]
 
 proc fail {text} {
