@@ -10,8 +10,14 @@ hts_top hand-off views
 ========
 
 ``hts_top`` is handed to chip integration in two revisions, the base
-revision and the ECO revision (``integration.rst``, section 2). Each has a
-folder of its own under ``build/handoff/``, and each folder holds the files
+revision and the ECO revision (``integration.rst``, section 2), and in two
+speed grades, with a core clock of 128 MHz (7.8125 ns) and of 144 MHz
+(6.944 ns). Both grades ship the one layout of each revision that is built
+at 144 MHz, so each revision has a single folder under
+``build/handoff_144/`` that serves both grades. The files that do not
+depend on the grade keep the names of earlier releases, and so do the
+128 MHz grade's constraints, timing views and sign-off reports. The
+144 MHz grade's carry ``144`` in their names. Each folder holds the files
 listed below.
 
 =====================================  ============================================================
@@ -22,32 +28,49 @@ File                                   Contents
 ``hts_top.lef``                        abstract: outline, pins, and an obstruction on every layer
                                        from Metal1 to TopMetal1 over the whole die
 ``hts_top.v``                          netlist of the layout, without fill cells
-``hts_top_slow.lib``                   timing view at the slow corner (1.08 V, 125 C), library
-                                       ``hts_top_slow``
-``hts_top_fast.lib``                   timing view at the fast corner (1.32 V, -40 C), library
-                                       ``hts_top_fast``
 ``hts_top_slow.spef``                  parasitics of the layout at the slow corner's maximum RC
 ``hts_top_fast.spef``                  parasitics of the layout at the fast corner's minimum RC
-``hts_top_func.sdc``                   constraints of the functional mode
-``hts_top_shift.sdc``                  constraints of the scan-shift mode
+``hts_top_shift.sdc``                  constraints of the scan-shift mode, for both grades
+``hts_top_func.sdc``                   constraints of the functional mode at 128 MHz
+``hts_top_slow.lib``                   timing view at 128 MHz and the slow corner (1.08 V, 125 C),
+                                       library ``hts_top_slow``
+``hts_top_fast.lib``                   timing view at 128 MHz and the fast corner (1.32 V, -40 C),
+                                       library ``hts_top_fast``
+``hts_top_144_func.sdc``               constraints of the functional mode at 144 MHz
+``hts_top_144_slow.lib``               timing view at 144 MHz and the slow corner, library
+                                       ``hts_top_slow``
+``hts_top_144_fast.lib``               timing view at 144 MHz and the fast corner, library
+                                       ``hts_top_fast``
 ``signoff/report.json``                verdict, figures and input checksums of the sign-off run
+                                       at 128 MHz
 ``signoff/timing/MODE/CORNER/``        setup, hold, slew, capacitance and fanout reports of each
                                        mode at the slow, typical and fast corners
 ``signoff/ir/``                        static drop of ``VDD`` and ``VSS``, with the voltage at
                                        every cell and SRAM supply pin
+``signoff_144/``                       the same reports of the sign-off run at 144 MHz
 ``eco/``                               ECO revision only: the ECO script, its report and the
                                        equivalence proof of the edit
 ``manifest.tsv``                       size and SHA-256 checksum of every file above
 =====================================  ============================================================
+
+The two grades differ in the core clock's period alone. The functional
+SDC of each grade bounds the crossings between ``clk`` and ``reg_clk`` and
+the ``rst_n`` input by one core period, so the two SDC files differ in
+those lines and in the clock's definition. The timing views of both grades
+carry the same library and cell names, since the chip is timed at one
+grade and loads that grade's views alone.
 
 The timing views are models of the functional mode. Each holds the arcs
 from the clock pins to the outputs, the setup and hold checks of the
 inputs, the least period and pulse width of each clock, and the insertion
 delay of each clock tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``), which the chip's clock tree must allow for. Each
-view is written in a session that holds its corner alone. The views leave
-the input drivers out, since a driver would be counted into every arc that
-the chip then times again. The timing-model writer leaves out the
+view is written in a session that holds its corner alone, under its
+grade's constraints. The models hold delays and checks, not slack, so the
+period changes nothing in them, and every 144 MHz view written so far has
+been equal to its 128 MHz counterpart byte for byte. The views leave the
+input drivers out, since a driver would be counted into every arc that the
+chip then times again. The timing-model writer leaves out the
 exceptions that name an end point. In these constraints those are the
 bounds of the crossings between ``clk`` and ``reg_clk``, and no port path
 crosses between the clocks.
@@ -65,17 +88,28 @@ section 3.
 2. Building the views
 =====================
 
-``make handoff`` builds both revisions, and ``make handoff-base`` or
-``make handoff-eco`` one of them. Each revision is handed off from its
-routed layout and from its own sign-off run, as listed below.
+``make GRADE=144 handoff`` builds both revisions of the shipped layouts,
+and ``make GRADE=144 handoff-base`` or ``make GRADE=144 handoff-eco`` one
+of them. Each revision is handed off from its routed layout and from the
+sign-off run of each grade's configuration, as listed below. ``make
+signoff`` makes all of them.
 
-=========  ======================  ==================================  ============================
-Revision   Layout                  Sign-off run                        Made by
-=========  ======================  ==================================  ============================
-base       ``build/hts_top/``      ``build/signoff/hts_top/``          ``make signoff``
-ECO        ``build/eco/hts_top/``  ``build/signoff/hts_top_eco/``      ``make signoff`` (the ECO
-                                                                       stage and its sign-off run)
-=========  ======================  ==================================  ============================
+=========  ==========================  ===================================  ===================================
+Revision   Layout                      Sign-off run at 128 MHz              Sign-off run at 144 MHz
+=========  ==========================  ===================================  ===================================
+base       ``build/hts_top_144/``      ``build/signoff/hts_top/``           ``build/signoff/hts_top_144/``
+ECO        ``build/eco_144/hts_top/``  ``build/signoff/hts_top_eco/``       ``build/signoff/hts_top_144_eco/``
+=========  ==========================  ===================================  ===================================
+
+The 128 MHz configurations sign off these layouts through their
+``[vars]``. ``make handoff`` without the grade hands off the layouts that
+the 128 MHz grade builds for itself into ``build/handoff/``, and its check
+fails unless both grades' runs were made on those layouts.
+
+The functional SDC and the timing views of a grade are written in
+sessions run with ``CORE_CLOCK_PERIOD`` set to the grade's period
+(``period_128`` and ``period_144`` of the Makefile), which the functional
+constraints read. The shift SDC reads no grade's period.
 
 The layout folder holds ``final.odb``, ``final.def``, ``final.gds`` and
 the SPEF of each corner as ``final_slow.spef`` and ``final_fast.spef``.
@@ -91,9 +125,9 @@ or sign-off report stops the hand-off with the name of that file. The
 sign-off run is never started from here, because it takes most of an
 hour. ``make handoff`` builds the base layout through the flow's stages
 wherever its settings or sources have changed since the last build. A
-layout built in another folder and copied to ``build/hts_top/`` is handed
-off as it is with ``make handoff-base -o build/hts_top/final.odb -o
-build/hts_top/final.gds``.
+layout built in another folder and copied to ``build/hts_top_144/`` is
+handed off as it is with ``make GRADE=144 handoff-base -o
+build/hts_top_144/final.odb -o build/hts_top_144/final.gds``.
 
 Each view is written in a layout session of its own, on two threads and
 under 2 GB, and the sessions run one at a time.
@@ -115,31 +149,45 @@ GDS                          one top cell ``hts_top`` whose extent is the abstra
                              with a label for every signal pin
 DEF                          design ``hts_top`` with the abstract's die, and every pin
 Netlist                      module ``hts_top`` with the abstract's pins and directions
-Timing views                 read by the timer, one cell ``hts_top`` with the abstract's pins
-                             and directions, the corner's nominal voltage, clock pins with
-                             their insertion delay and least period, and no pin with arcs from
-                             two clocks
-Corners apart                the fast view's clock-to-output and least periods are below the
-                             slow view's, and the two SPEF files differ
-View constraints             each view was written from constraints without a driver
-SDC                          both clocks, and ``scan_en`` and ``test_mode`` held at 0 (func)
-                             or 1 (shift)
-Read-back                    netlist, SPEF and SDC read together in one session for each mode
+Timing views                 each grade's views read by the timer, one cell ``hts_top`` with
+                             the abstract's pins and directions, the corner's nominal voltage,
+                             clock pins with their insertion delay and least period, and no
+                             pin with arcs from two clocks
+Corners apart                for each grade, the fast view's clock-to-output and least periods
+                             are below the slow view's, and the two SPEF files differ
+View constraints             each view was written from constraints without a driver, with
+                             ``clk`` at its grade's period and ``reg_clk`` at 20 ns
+SDC                          both clocks, ``clk`` at its grade's period and ``reg_clk`` at
+                             20 ns (func) or both at 40 ns (shift), and ``scan_en`` and
+                             ``test_mode`` held at 0 (func) or 1 (shift)
+Grades apart                 the 144 MHz functional SDC equals the 128 MHz one line for line,
+                             once each file's own period is set aside
+Read-back                    netlist, SPEF and SDC read together in one session for each SDC
                              and corner with no warning, and ``check_setup`` finding nothing
-                             but the unread inputs ``reg_wdata[30]`` and ``reg_wdata[31]``
-Sign-off run                 the run's ``report.json`` gives the checksums of this GDS and DEF
-                             among its inputs (for the ECO revision, besides its frozen start,
-                             the base revision's DEF, which ``--start`` names)
+                             but the unread inputs ``reg_wdata[30]`` and ``reg_wdata[31]``,
+                             and the abstract read with each grade's timing views
+Sign-off runs                each grade's ``report.json`` times ``clk`` at the grade's period
+                             and gives the checksums of this GDS and DEF among its inputs (for
+                             the ECO revision, besides its frozen start, the base revision's
+                             DEF, which ``--start`` names)
 ECO proof                    the proof holds the line ``EQUIV PASS``
 ECO pins and budgets         the ECO revision's outline, every pin's direction, layer and shape,
-                             and every port budget of both modes equal the base revision's
+                             and every port budget of its three SDC files equal the base
+                             revision's
 ===========================  ==================================================================
 
-The check prints the sign-off verdict and main figures, the slack that each
-read-back session finds beside the sign-off run's, and the insertion delay
-of both clocks in each timing view. The sign-off verdict itself does not
-stop the hand-off, so that a revision that is not signed off can still be
-handed over from its best routed layout.
+A folder whose ``hts_top_144_func.sdc`` holds the 128 MHz constraints fails
+the SDC check and the comparison of the grades. A ``signoff_144/`` that
+holds the 128 MHz run, or a 144 MHz view written at 7.8125 ns, fails the
+sign-off or the view-constraints check.
+
+The check prints each sign-off run's verdict and main figures, the slack
+that each read-back session finds beside the sign-off runs', the insertion
+delay of both clocks in each timing view, the least ``clk`` period of each
+grade's slow view against the grade's period, and whether the two grades'
+views are equal. The sign-off verdict itself does not stop the hand-off,
+so that a revision that is not signed off can still be handed over from
+its best routed layout.
 
 4. Hand-off of run 18's layout
 ==============================

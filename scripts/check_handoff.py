@@ -16,6 +16,11 @@ NOMINAL_VOLTAGE = {"slow": 1.08, "fast": 1.32}
 MODES = {"func": "0", "shift": "1"}
 CLOCKS = ("clk", "reg_clk")
 
+# Clock periods in ns that no grade changes: reg_clk in the functional
+# mode, both clocks in scan shift.
+REGISTER_PERIOD = 20.0
+SHIFT_PERIODS = {"clk": 40.0, "reg_clk": 40.0}
+
 # No register has a field in write-data bits 30 and 31, which the interface
 # defines as ignored on writes, so these inputs have no load and check_setup
 # lists them as unconstrained.
@@ -137,14 +142,14 @@ def budgets(path):
     return found, unread
 
 
-def check_same_budgets(path, base, mode):
+def check_same_budgets(path, base):
     (ours, unread), (theirs, base_unread) = budgets(path), budgets(base)
     if unread or base_unread:
         fail(f"{path}: {unread} and {base_unread} budget lines of an unknown form in it and in {base}")
     elif not ours or ours != theirs:
         fail(f"{path}: {len(ours ^ theirs)} port budgets differ from {base}")
     else:
-        passed(f"SDC {mode}: {len(ours)} port budgets equal to {base}, reference pins aside")
+        passed(f"SDC {os.path.basename(path)}: {len(ours)} port budgets equal to {base}, reference pins aside")
 
 
 # ------------------------------------------------------------------
@@ -232,6 +237,7 @@ def check_netlist(path, signals):
 # ------------------------------------------------------------------
 
 def check_timing_view(path, corner, signals):
+    label = os.path.basename(path)
     text = read(path)
     library = re.search(r"^library\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M)
     voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+)", text)
@@ -289,7 +295,7 @@ def check_timing_view(path, corner, signals):
     if figures["arcs"] == 0:
         fail(f"{path}: no timing arc")
     if all(clock in figures for clock in CLOCKS):
-        passed(f"timing view {corner}: library {TOP}_{corner} at {voltage.group(1)} V, {len(groups)} pins, "
+        passed(f"timing view {label}: library {TOP}_{corner} at {voltage.group(1)} V, {len(groups)} pins, "
                f"{figures['arcs']} arcs, clk insertion {figures['clk'][0]:.3f} to {figures['clk'][1]:.3f} ns "
                f"and least period {figures['clk_period']:.3f} ns, reg_clk insertion {figures['reg_clk'][0]:.3f} "
                f"to {figures['reg_clk'][1]:.3f} ns and least period {figures['reg_clk_period']:.3f} ns, "
@@ -297,14 +303,18 @@ def check_timing_view(path, corner, signals):
     return figures
 
 
-def check_view_constraints(path, corner):
+def check_view_constraints(path, label, periods):
     text = read(path)
     drivers = len(re.findall(r"^\s*set_driving_cell\b", text, re.M))
     clocks = re.findall(r"^\s*create_clock\s+-name\s+(\S+)", text, re.M)
+    wrong = wrong_periods(text, periods)
     if drivers or sorted(clocks) != sorted(CLOCKS):
-        fail(f"{path}: the {corner} view was written with {drivers} set_driving_cell lines and clocks {clocks}")
+        fail(f"{path}: the {label} view was written with {drivers} set_driving_cell lines and clocks {clocks}")
+    elif wrong:
+        fail(f"{path}: the {label} view was written with {wrong}")
     else:
-        passed(f"timing view {corner}: written from constraints without set_driving_cell, clocks {', '.join(clocks)}")
+        passed(f"timing view {label}: written from constraints without set_driving_cell, "
+               f"{clock_text(periods)}")
 
 
 # ------------------------------------------------------------------
@@ -321,21 +331,58 @@ def check_spef(path, corner):
         passed(f"SPEF {corner}: design {TOP}, capacitance in {unit.group(1)}")
 
 
-def check_sdc(path, mode):
+def clock_periods(text):
+    found = re.findall(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)", text, re.M)
+    return {name: float(period) for name, period in found}
+
+
+def wrong_periods(text, periods):
+    clocks = clock_periods(text)
+    return ", ".join(f"{name} at {clocks.get(name)} ns, not {period} ns" for name, period in sorted(periods.items())
+                     if clocks.get(name) is None or abs(clocks[name] - period) > 1e-6)
+
+
+def clock_text(periods):
+    return ", ".join(f"{name} {period:g} ns" for name, period in sorted(periods.items()))
+
+
+def check_sdc(path, mode, periods):
     text = read(path)
-    clocks = dict(re.findall(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)", text, re.M))
+    clocks = clock_periods(text)
     held = dict((port, value) for value, port in
                 re.findall(r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^}\]\s]+)\}?\]", text, re.M))
     budgets = len(re.findall(r"^\s*set_(?:input|output)_delay\b", text, re.M))
+    wrong = wrong_periods(text, periods)
+    name = os.path.basename(path)
     if sorted(clocks) != sorted(CLOCKS):
         fail(f"{path}: clocks {sorted(clocks)}, not {', '.join(CLOCKS)}")
+    elif wrong:
+        fail(f"{path}: {wrong}")
     elif held != {"scan_en": MODES[mode], "test_mode": MODES[mode]}:
         fail(f"{path}: case analysis {held}, not scan_en and test_mode at {MODES[mode]}")
     elif budgets == 0:
         fail(f"{path}: no port budget")
     else:
-        periods = ", ".join(f"{name} {period} ns" for name, period in sorted(clocks.items()))
-        passed(f"SDC {mode}: {periods}, scan_en and test_mode at {MODES[mode]}, {budgets} port budgets")
+        passed(f"SDC {name}: {clock_text(periods)}, scan_en and test_mode at {MODES[mode]}, {budgets} port budgets")
+
+
+def check_same_but_period(path, base, period, base_period):
+    # The grades differ in the core period alone, so with each file's own
+    # period written as one token the two must be the same line for line.
+    def lines(name, value):
+        token = re.compile(rf"(?<![0-9.]){re.escape(f'{value:.4f}')}(?![0-9])")
+        return [token.sub("PERIOD", line) for line in read(name).splitlines()]
+
+    ours, theirs = lines(path, period), lines(base, base_period)
+    differ = [index + 1 for index, (line, other) in enumerate(zip(ours, theirs)) if line != other]
+    if len(ours) != len(theirs):
+        fail(f"{path}: {len(ours)} lines against {len(theirs)} in {base}")
+    elif differ:
+        fail(f"{path}: {len(differ)} lines differ from {base} beyond the core period, the first line {differ[0]}")
+    else:
+        uses = sum(line.count("PERIOD") for line in ours)
+        passed(f"SDC {os.path.basename(path)}: equal to {os.path.basename(base)} but for the core period, "
+               f"{period:g} ns in place of {base_period:g} ns at {uses} places")
 
 
 # ------------------------------------------------------------------
@@ -357,10 +404,11 @@ def problems_of(text):
     return problems
 
 
-def check_read_logs(folder, signals, figures):
-    for mode in MODES:
+def check_read_logs(folder, signals, reads, tags):
+    # reads: SDC name after the top's, its mode, and the sign-off figures by grade
+    for name, mode, runs in reads:
         for corner in CORNERS:
-            path = os.path.join(folder, f"read_{mode}_{corner}.log")
+            path = os.path.join(folder, f"read_{name}_{corner}.log")
             text = read(path)
             problems = problems_of(text)
             slack = dict(re.findall(r"^worst slack (max|min) (\S+)", text, re.M))
@@ -372,34 +420,45 @@ def check_read_logs(folder, signals, figures):
             elif int(ports.group(1)) != len(signals):
                 fail(f"{path}: {ports.group(1)} ports, not the abstract's {len(signals)}")
             else:
-                name = CORNERS[corner]
-                signed = (figures.get(f"setup_slack_{mode}_{name}_ns"), figures.get(f"hold_slack_{mode}_{name}_ns"))
-                signed_text = ", ".join("none" if value is None else f"{value:+.3f}" for value in signed)
-                passed(f"read-back {mode} {corner}: netlist, SPEF and SDC with no warning, check_setup finding nothing "
+                signed_texts = []
+                for run, figures in runs:
+                    signed = [figures.get(f"{kind}_slack_{mode}_{CORNERS[corner]}_ns") for kind in ("setup", "hold")]
+                    values = ", ".join("none" if value is None else f"{value:+.3f}" for value in signed)
+                    signed_texts.append(f"{run} {values}")
+                passed(f"read-back {name} {corner}: netlist, SPEF and SDC with no warning, check_setup finding nothing "
                        f"but the unread inputs {', '.join(sorted(UNREAD_INPUTS))}, "
                        f"setup {float(slack['max']):+.3f} ns, hold {float(slack['min']):+.3f} ns "
-                       f"(sign-off {signed_text})")
+                       f"(sign-off {'; '.join(signed_texts)})")
 
-    path = os.path.join(folder, "read_cell.log")
-    text = read(path)
-    problems = problems_of(text)
-    if problems or not re.search(r"^views agree$", text, re.M):
-        fail(f"{path}: abstract and timing views disagree or warn, {problems[:1]}")
-    else:
-        passed("read-back of the abstract and both timing views: pins agree by name and direction")
+    for prefix, tag in tags:
+        path = os.path.join(folder, f"read_cell{tag}.log")
+        text = read(path)
+        problems = problems_of(text)
+        if problems or not re.search(r"^views agree$", text, re.M):
+            fail(f"{path}: abstract and timing views {prefix}_slow.lib and {prefix}_fast.lib disagree or warn, "
+                 f"{problems[:1]}")
+        else:
+            passed(f"read-back of the abstract and the timing views {prefix}_slow.lib and {prefix}_fast.lib: "
+                   f"pins agree by name and direction")
 
 
 # ------------------------------------------------------------------
 # Sign-off run
 # ------------------------------------------------------------------
 
-def check_signoff(folder, digests, starts=()):
-    path = os.path.join(folder, "signoff", "report.json")
+def check_signoff(folder, runs, period, digests, starts=()):
+    path = os.path.join(folder, runs, "report.json")
     try:
         report = json.load(open(path))
     except (OSError, ValueError) as error:
         fail(f"{path}: {error}")
         return {}
+    figures = report.get("figures", {})
+    clock = figures.get("period_clk_ns")
+    if not isinstance(clock, (int, float)) or abs(clock - period) > 1e-6:
+        fail(f"{path}: run {report.get('name')} timed clk at {clock} ns, not {period} ns")
+    else:
+        passed(f"sign-off run {report.get('name')} in {runs}/: clk at {period:g} ns")
     inputs = report.get("inputs", {})
     for suffix, view in ((".gds", f"{TOP}.gds"), (".def", f"{TOP}.def")):
         # The run of an ECO also reads the layout that it started from.
@@ -410,11 +469,10 @@ def check_signoff(folder, digests, starts=()):
             fail(f"{path}: the run read {names[0]} with another checksum than {view}")
         else:
             passed(f"sign-off run {report.get('name')} read this {view} (as {names[0]})")
-    figures = report.get("figures", {})
     summary = ", ".join(f"{label} {figures[key]:.3f}{unit}" for label, key, unit in
                         (("setup", "setup_slack_ns", " ns"), ("hold", "hold_slack_ns", " ns"),
                          ("IR drop", "ir_drop_pct", "%")) if isinstance(figures.get(key), (int, float)))
-    print(f"NOTE  sign-off verdict {report.get('verdict')}, {summary}")
+    print(f"NOTE  sign-off run {report.get('name')}: verdict {report.get('verdict')}, {summary}")
     if report.get("verdict") is None:
         fail(f"{path}: no verdict")
     return figures
@@ -443,6 +501,9 @@ def main():
     parser.add_argument("--base", help="hand-off folder whose pins and port budgets must be kept")
     parser.add_argument("--start", action="append", default=[],
                         help="a layout that the sign-off run reads as its frozen start, besides the revision's own")
+    parser.add_argument("--grade", nargs=3, action="append", required=True, metavar=("PREFIX", "PERIOD", "RUNS"),
+                        help="a speed grade: prefix of its SDC and timing views, clk period in ns, and the "
+                             "subfolder of its sign-off reports")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
     folder = arguments.folder
@@ -462,36 +523,73 @@ def main():
     passed(f"{len(sizes)} files present and non-empty, {sum(sizes.values()) / 1e6:.0f} MB")
     digests = {os.path.relpath(path, folder): digest(path) for path in arguments.files}
 
+    grades = []
+    for prefix, period, runs in arguments.grade:
+        if prefix != TOP and not prefix.startswith(f"{TOP}_"):
+            parser.error(f"grade prefix {prefix} does not start with {TOP}")
+        grades.append((prefix, prefix[len(TOP):], float(period), runs))
+
     die, signals = check_abstract(view(f"{TOP}.lef"))
     check_gds(view(f"{TOP}.gds"), die, signals)
     check_def(view(f"{TOP}.def"), die, signals)
     check_netlist(view(f"{TOP}.v"), signals)
-    timing = {}
     for corner in CORNERS:
-        timing[corner] = check_timing_view(view(f"{TOP}_{corner}.lib"), corner, signals)
-        check_view_constraints(os.path.join(arguments.logs, f"view_{corner}.sdc"), corner)
         check_spef(view(f"{TOP}_{corner}.spef"), corner)
-    # With several corners in one session, a view can take another corner's
-    # figures, so each of these must be below the slow view's in the fast one.
-    if timing["slow"] and timing["fast"]:
-        kept = [key for key in ("clock_to_output", "clk_period", "reg_clk_period")
-                if timing["fast"].get(key, 0) >= timing["slow"].get(key, 0)]
-        if kept:
-            fail(f"the fast view's {', '.join(kept)} is not below the slow view's")
-        else:
-            passed("the fast view's clock to output and least periods are below the slow view's")
     if digests[f"{TOP}_slow.spef"] == digests[f"{TOP}_fast.spef"]:
         fail("the slow and fast SPEF files are the same")
-    for mode in MODES:
-        check_sdc(view(f"{TOP}_{mode}.sdc"), mode)
-    figures = check_signoff(folder, digests, arguments.start)
-    check_read_logs(arguments.logs, signals, figures)
+
+    # ------------------------------------------------------------------
+    # Each grade's views and sign-off run
+    # ------------------------------------------------------------------
+
+    # Read-backs are named by the SDC after the top's name (shift, func,
+    # 144_func). Shift is read back against every grade's run.
+    check_sdc(view(f"{TOP}_shift.sdc"), "shift", SHIFT_PERIODS)
+    sdcs = [f"{TOP}_shift.sdc"]
+    runs = []
+    reads = []
+    for prefix, tag, period, folder_name in grades:
+        periods = {"clk": period, "reg_clk": REGISTER_PERIOD}
+        timing = {}
+        for corner in CORNERS:
+            timing[corner] = check_timing_view(view(f"{prefix}_{corner}.lib"), corner, signals)
+            check_view_constraints(os.path.join(arguments.logs, f"view{tag}_{corner}.sdc"),
+                                   f"{prefix}_{corner}.lib", periods)
+        # With several corners in one session, a view can take another
+        # corner's figures, so each of these must be below the slow view's
+        # in the fast one.
+        if timing["slow"] and timing["fast"]:
+            kept = [key for key in ("clock_to_output", "clk_period", "reg_clk_period")
+                    if timing["fast"].get(key, 0) >= timing["slow"].get(key, 0)]
+            if kept:
+                fail(f"the fast view {prefix}_fast.lib's {', '.join(kept)} is not below the slow view's")
+            else:
+                passed(f"the fast view {prefix}_fast.lib's clock to output and least periods are below the slow view's")
+            if "clk_period" in timing["slow"]:
+                print(f"NOTE  {prefix}_slow.lib: least clk period {timing['slow']['clk_period']:.3f} ns "
+                      f"against the grade's {period:g} ns")
+        check_sdc(view(f"{prefix}_func.sdc"), "func", periods)
+        sdcs.append(f"{prefix}_func.sdc")
+        runs.append((prefix, check_signoff(folder, folder_name, period, digests, arguments.start)))
+        reads.append((f"{prefix}_func"[len(TOP) + 1:], "func", runs[-1:]))
+    reads.append(("shift", "shift", runs))
+
+    # The grades' functional SDCs differ in the core period alone. The
+    # timing views hold delays and checks, not slack, so they can be equal.
+    base_prefix, _, base_period, _ = grades[0]
+    for prefix, _, period, _ in grades[1:]:
+        check_same_but_period(view(f"{prefix}_func.sdc"), view(f"{base_prefix}_func.sdc"), period, base_period)
+        for corner in CORNERS:
+            same = digests[f"{prefix}_{corner}.lib"] == digests[f"{base_prefix}_{corner}.lib"]
+            print(f"NOTE  {prefix}_{corner}.lib {'equals' if same else 'differs from'} {base_prefix}_{corner}.lib")
+
+    check_read_logs(arguments.logs, signals, reads, [(prefix, tag) for prefix, tag, _, _ in grades])
     if arguments.proof:
         check_proof(arguments.proof, arguments.proof_verdict)
     if arguments.base:
         check_same_pins(view(f"{TOP}.lef"), os.path.join(arguments.base, f"{TOP}.lef"))
-        for mode in MODES:
-            check_same_budgets(view(f"{TOP}_{mode}.sdc"), os.path.join(arguments.base, f"{TOP}_{mode}.sdc"), mode)
+        for name in sdcs:
+            check_same_budgets(view(name), os.path.join(arguments.base, name))
 
     if failures:
         print(f"HANDOFF FAIL {arguments.revision}: {len(failures)} failures")
