@@ -285,6 +285,46 @@ reason for none, and the test or run that covers it.
        (commit 3fa5ad2).
      - ``flow/cts.tcl`` (not triggered: the leaf is ungated).
 
+   * - SG-1
+     - The 144 MHz stage budget used the retired 0.15 ns clock item:
+       release 1.1's worst loop path, launched 0.36 ns after its capture
+       clock, cut to 5.4 ns of logic, misses 6.944 ns by 0.20 ns.
+     - high
+     - Specification 9.1 derives 5.02 ns a stage across taps, 5.15 ns
+       under one tap and 10.73 ns for the loop's two stages from the
+       clock items as built. No RTL change: at 6.944 ns the repair sizes
+       the loop's paths to 5.41 ns at most.
+     - Run 64 (first look, paths by class and tap pair) and run 67 in
+       ``runs/021_grade_144.rst``; sign-off slack of ``hts_top_144``.
+   * - SG-2
+     - Release 1.1 scaled to 144 MHz draws 166.1 mW, 2.7 mW under the
+       goal, so about 400 added lane registers would exceed it.
+     - medium
+     - Goal 168.75 mW, cell area 2.37 mm2 stated as 62.8%. The grade adds
+       no register, and the budget table of specification 9.1 holds the
+       repair's cost.
+     - Sign-off power and cell area of ``hts_top_144`` and
+       ``hts_top_144_eco`` against the table.
+   * - SG-3
+     - The saturator's gates left ``stored_q`` at -0.078 ns after the
+       ECO's first repair in release 1.1, and closing it without sizing
+       took 430 cells.
+     - medium
+     - The 144 MHz base holds extra slack at every ``stored_q`` register
+       outside area recovery. 0.45 ns was not enough (run 65: first
+       repair -0.79 ns, 3,854 cells disturbed), since the saturator as
+       mapped costs up to 1.4 ns; 1.2 ns is held from run 66 on.
+     - ``make GRADE=144 store-slack`` (fails on
+       ``tests/cases/path_classes_bad.tsv``); the ECO trials of runs 65
+       and 66 and the ECO stage of run 67.
+   * - SG-4
+     - The locked 144 MHz limits hold no power or area goal, so a
+       configuration without them passes at any power.
+     - low
+     - Both 144 MHz configurations list ``power_mw`` and
+       ``cell_area_um2`` as goals.
+     - Sign-off ``goals`` of ``hts_top_144`` and ``hts_top_144_eco``.
+
 2. Coverage of the findings
 ===========================
 
@@ -303,3 +343,7 @@ come from an independent reading of the tree of release 1.1 (the
 derivation of specification 10.1 and the code of run 55, with the sign-off
 reports of run 52) before its layout, which ran no flow, timer or proof of
 its own. The present form of specification 10.1 holds the fixes of both.
+
+The findings SG-1 to SG-4 come from a reading of the 144 MHz grade's plan
+against its budgets before its runs. The grade changes no RTL, so its
+microarchitecture had no further review.

@@ -382,14 +382,18 @@ either way.
 7.1 Clocks
 ----------
 
+The block comes in two speed grades, which differ only in the period of
+``clk`` in the functional mode: 7.8125 ns (128 MHz, a 40 kHz row rate) and
+6.944 ns (144 MHz, a 45 kHz row rate), each 3,200 cycles a strip row. Both
+grades have one RTL and one layout of each revision, closed at 144 MHz.
 The clocks of each mode are listed below.
 
-======  ===========  ===========  ====================================
-Mode    ``clk``      ``reg_clk``  Case analysis
-======  ===========  ===========  ====================================
-func    7.8125 ns    20 ns        ``scan_en`` = 0, ``test_mode`` = 0
-shift   40 ns        40 ns        ``scan_en`` = 1, ``test_mode`` = 1
-======  ===========  ===========  ====================================
+======  ======================  ===========  ====================================
+Mode    ``clk``                 ``reg_clk``  Case analysis
+======  ======================  ===========  ====================================
+func    7.8125 ns or 6.944 ns   20 ns        ``scan_en`` = 0, ``test_mode`` = 0
+shift   40 ns                   40 ns        ``scan_en`` = 1, ``test_mode`` = 1
+======  ======================  ===========  ====================================
 
 ``reg_clk`` is asynchronous to ``clk``. The register port crosses between
 them with two-flop synchronizers for the request, the acknowledge and each
@@ -740,6 +744,67 @@ of run 55 keeps +0.30 ns of setup slack at the slow corner, and its worst
 path, an error loop, has its launch clock 0.36 ns later than its capture
 clock, derate included.
 
+9.1 The 144 MHz grade
+---------------------
+
+At 6.944 ns the stage budget is derived again with the clock items of the
+layout as built for both grades (run 67, sign-off's arrivals at the slow
+corner without derate, read by ``scripts/clock_skew_parts.py``). Skew
+cancels around the error loop's two registers, so the loop as a whole
+keeps the budget of its last row, and each stage's share follows from its
+own clock pair.
+
+==========================================  ===========  ===========  ===========
+Item (ns)                                   Across taps  One tap      Loop, two
+                                                                      stages
+==========================================  ===========  ===========  ===========
+Period                                      6.944        6.944        13.888
+Setup uncertainty                           0.25         0.25         0.50
+Clock-to-output and setup                   0.80         0.80         1.60
+Data derate (5% of the stage)               0.33         0.33         0.66
+Clock spread (all sinks, widest band tap)   0.34         0.21         none
+Clock derate (5% each way over 2.0 ns)      0.20         0.20         0.40
+Logic                                       5.02         5.15         10.73
+==========================================  ===========  ===========  ===========
+
+The loop's paths as built use at most 5.37 ns (stage 1) and 5.41 ns (stage
+2) of data delay, clock-to-output included, and keep +0.33 and +0.38 ns of
+setup slack in the flow's extraction. Release 1.1 gave all setup slack
+beyond the flow's aim back to area, so its loop paths took up to 6.35 ns;
+at 6.944 ns the same repair sizes them faster, and no path of any class
+needed a change of the RTL (``runs/021_grade_144.rst``).
+
+The grade's additions are budgeted against the power and area goals of the
+144 MHz configurations, 168.75 mW (150 mW at the energy per pixel of the
+128 MHz grade) and 2.37 mm2 (62.8% of the core with the SRAMs). At 144 MHz
+release 1.1's layout scales to about 166.1 mW, and a lane register costs
+about 6.6 uW and 65 um2 before its leaf buffer. The budget and its use as
+built are listed below.
+
+=============================================  ===========  ===========  =========================
+Addition                                       Budget       As built     Run
+=============================================  ===========  ===========  =========================
+Registers added to the RTL                     none         none         one RTL for both grades
+Repair at the faster clock (sizing, buffers)   2.7 mW,      included     run 67, sign-off
+                                               0.05 mm2     below
+Store reserve at ``stored_q`` (below)          in the       area 0.002   runs 65 and 66
+                                               repair       mm2 less
+Power at the workload                          168.75 mW    165.34 mW    run 67, sign-off
+Cell area                                      2.37 mm2     2.338 mm2    run 67, sign-off
+=============================================  ===========  ===========  =========================
+
+The same layout signed off at 7.8125 ns draws the power of the 128 MHz
+grade, at the same energy per pixel less the leakage.
+
+Every register of the line buffers' store (``stored_q``) keeps at least
+1.2 ns of setup slack at the slow corner in the base revision, where the
+ECO revision (section 2.5) puts its saturator. The flow holds it at every stage as
+extra clock uncertainty at those registers, which repair and area recovery
+see and the ECO stage does not. The saturator as mapped costs up to 1.4 ns
+there with the base cells held, and 0.45 ns, the first figure, left the
+ECO's first repair 0.79 ns short. Run 67 keeps +1.62 ns at the worst of
+the 120 registers.
+
 10. Clock tree, scan and power grid
 ===================================
 
@@ -839,10 +904,13 @@ about 4L, so the spans alone bound nothing: a 300 um group could need
 about 234 fF, 248 ps behind ``sg13g2_buf_4`` (``sg13g2_buf_4``: 169 ps at
 156 fF, 273 ps at 259 fF, typical). The layout is therefore held by its
 checks: sign-off's 150 ps limit at every register, SRAM and gate clock pin
-(92.6 ps in run 55), and the clock report's 220 ps at the inputs of the
-tree's own buffers (200 ps in release 1.0; the quadrant wires of run 55 end
-at 204 ps in the flow's extraction, from the same buffers on the same
-wires as release 1.0's, whose trunk ended faster). The builder counts the levels behind each gate, so it
+(92.6 ps in run 55, 106.1 ps in run 67), and the clock report's limit at
+the inputs of the tree's own buffers, 200 ps, so that each buffer keeps
+near the delays of the level table below (a buffer of the upper tree
+loses about 15 ps of delay to 50 ps more input slew). The layout of both
+grades meets it, with 163.8 ps at the worst input in the flow's extraction
+(run 67). Release 1.1's layout read 204 ps at the ends of its quadrant
+wires, and the 128 MHz grade's own build of it is held to 220 ps. The builder counts the levels behind each gate, so it
 delays the leaves of ungated registers and of the inverter copies to
 match. The enables and scan enables of the copies are buffered like any
 other net. The enable of a gate copy is timed to the copy's own clock pin,
@@ -855,8 +923,12 @@ level above the register leaves that has room, so that the SRAM is clocked
 as nearby registers are. The nearest such net can be one of a band tap that
 reaches the pin channel only through a corridor (about 1.4 mm of wire for
 the SRAMs of bank 1 in run 52), which makes the registers beside it the
-latest of their tap; this is left as it is and counted in the skew of
-section 9. The control register's leaf is buffer-driven, on the ungated
+latest of their tap. Release 1.1's layout, which the 128 MHz grade
+rebuilds, keeps that rule. The layout of both grades takes an SRAM's
+parent only from nets driven from its own pin channel: in run 66 the two
+SRAMs of bank 1 in the north channel hung on a band tap through corridor
+A and read 3.11 ns on estimates, and from run 67 on they hang on nets of
+the channel's own taps. The control register's leaf is buffer-driven, on the ungated
 clock (the stage stops otherwise), and keeps room for one more sink.
 
 The delay of each level on one of the latest paths of run 55 (launch of

@@ -15,7 +15,10 @@ routed layouts are extracted at the slow corner's maximum RC for setup and
 the fast corner's minimum RC for hold. ``runs/signoff.csv`` holds the main
 figures of runs 58 (base) and 60 (ECO), written by ``signoff run
 --record``. The WNS and hold of runs 37, 46 to 49, 51 to 53, 55, 57 and 58
-are sign-off's; runs 50 and 56 give the flow's.
+are sign-off's; runs 50 and 56 give the flow's. From run 63 on, runs at
+144 MHz are timed at 6.944 ns; the WNS and hold of runs 65 and 67 are
+sign-off's and the others the flow's, and the area of runs 64 and 66 is the
+flow's design area with the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -713,3 +716,58 @@ are sign-off's; runs 50 and 56 give the flow's.
      - 124,531 and 12 SRAMs
      - 2.32 routed
      - ``020_release_1_1.rst``
+   * - 63
+     - 2c7a793, 128 MHz, clean clone
+     - GDS, byte for byte run 55
+     - 0.242
+     - 0.000
+     - 0.057
+     - 169
+     - 0
+     - 125,674 and 12 SRAMs
+     - 2.32 routed
+     - ``021_grade_144.rst``
+   * - 64
+     - 2c7a793, 144 MHz, release 1.1's flow
+     - GDS (first look)
+     - 0.310
+     - 0.000
+     - 0.055
+     - 21
+     - 0
+     - 123,368 and 12 SRAMs
+     - 4.13 design
+     - ``021_grade_144.rst``
+   * - 65
+     - b67a1af, 144 MHz, store margin 0.45 ns
+     - GDS, ECO trial failed
+     - 0.108
+     - 0.000
+     - 0.098
+     - 84
+     - 0
+     - 123,368 and 12 SRAMs
+     - 2.337 routed
+     - ``021_grade_144.rst``
+   * - 66
+     - ee6ab83 with the store margin at 1.2 ns
+     - GDS, ECO trial passed
+     - 0.228
+     - 0.000
+     - 0.051
+     - 7
+     - 0
+     - 123,368 and 12 SRAMs
+     - 4.136 design
+     - ``021_grade_144.rst``
+   * - 67
+     - bd46b92, 144 MHz
+     - GDS, ECO, SIGNOFF PASS (hts_top_144)
+     - 0.089
+     - 0.000
+     - 0.100
+     - 9
+     - 0
+     - 123,368 and 12 SRAMs
+     - 2.338 routed
+     - ``021_grade_144.rst``

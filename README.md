@@ -150,48 +150,67 @@ layout has them (`runs/019_eco.rst`).
 | `tests/cases/` | generated cases (tables, pixels and expected drop codes; the workload case is locked) and hand-written cases of the project's checks |
 | `tests/unit/` | unit tests of the loop, the lane and the register port |
 | `tests/scan/`, `tests/xcheck/` | scan shift simulation, four-state reset check |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode (`func`, `shift`); the functional period comes from the grade |
 | `flow/` | one Tcl script per layout stage, settings in `flow/config.tcl` |
 | `scripts/` | floorplan, clock, slack, SRAM-pin and supply checks, CI |
 | `tools/` | tool-specific scripts and the tools' versions (`tools/README.rst`) |
-| `signoff/` | sign-off configurations and the locked limits (the open list is `tb/pending`) |
+| `signoff/` | sign-off configurations of both grades and the locked limits (the open list is `tb/pending`) |
 | `eco/` | patch of the ECO revision on `rtl/` and `tb/`, with its make include, design file and faults |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the flow runs |
 
 ## Use
 
+The speed grade is a make setting: `GRADE=128` (the default, 7.8125 ns) or
+`GRADE=144` (6.944 ns). It sets the core clock's period, which the
+functional constraints, the flow and the bench script read, and each grade
+builds into folders of its own (`build/hts_top` and `build/hts_top_144`),
+so both build side by side from one checkout. Both grades ship the layouts
+that `GRADE=144` builds; `GRADE=128` rebuilds release 1.1's layout byte for
+byte (run 63). `make grade-files` writes each grade's design files
+(`design_144.json`, `eco/design_144.json`, generated from `design.json` and
+`eco/design.json`) and `make grade-check` holds them and every sign-off
+configuration to the grade's period.
+
 The test command, which continuous integration runs, is
 
     make ci
 
-It runs the model's self-test and cases, the sign-off command's lock, design,
-bench, coverage and mutant checks of the base and the ECO revision, the flow
-at full size through detailed routing and the routed repair, with the router's markers checked, the clock
-reports, the early sign-off on the placed layout, the
-floorplan check, the size check, a check of the flow's slack against the open
-items, the scan shift simulation and the equivalence proof on the routed
-netlist, the four-state reset check and the supply feed points, the
-hand-written cases of the ECO checks and of the power and timer reports,
-and ends with a line `ci: N passed, N failed`. Every check must pass.
+It runs the model's self-test and cases, the grade check, the sign-off
+command's lock, design and bench checks of all four configurations with
+coverage and mutants at 128 MHz (they do not depend on the period), the
+144 MHz flow at full size through detailed routing and the routed repair,
+with the router's markers checked, the clock reports, the early sign-off of
+both grades on the placed layout, the floorplan check, the size check, a
+check of the flow's slack against the open items, the reserve at the
+line-buffer store registers (`make GRADE=144 store-slack`), the scan shift
+simulation and the equivalence proof on the routed netlist, the four-state
+reset check and the supply feed points, the ECO stage with its checks, scan
+simulation and proof, and the hand-written cases of the ECO checks and of
+the power, timer and path reports, and ends with a line
+`ci: N passed, N failed`. Every check must pass. It leaves out the 128 MHz
+grade's own layout, which no grade ships.
 
 Other targets: `make place`, `make cts`, `make route`, `make repair`,
 `make final` and `make gds` run the flow to that stage (`repair` is the
 repair of the routed layout). `make equiv`, `make scan-sim` and
 `make xcheck` run the project's own checks, and `scripts/run_bench.sh` runs
-the bench in the simulators. `scripts/power_breakdown.py` sums sign-off's
+the bench in the simulators. `make path-classes PATHS_STAGE=final` lists
+every endpoint's worst setup path near the period by class and the error
+loop's by clock tap pair (`scripts/path_paths.tcl`,
+`scripts/path_classes.py`). `scripts/power_breakdown.py` sums sign-off's
 power of each instance (`power/instances.tsv` of a sign-off run) by the
 role that the flow gave it and checks the sums against the command's own
 clock, sequential, combinational, macro and leakage figures;
 `scripts/timer_compare.tcl` reads the slew and wire delay of the longest
 nets in either timer, `scripts/timer_correlation.py` sets the layout tool's
 reading beside sign-off's, and `scripts/clock_skew_parts.py` splits the
-clock's spread into its parts; `make report-check-cases` shows the first
-two fail on hand-written bad cases.
+clock's spread into its parts; `make report-check-cases` shows the power,
+timer and path checks fail on hand-written bad cases.
 
 The ECO revision: `make eco-src` writes its patched copy of the RTL and
 bench (`eco/README.rst`). `make eco` builds its layout from the base
-revision's routed database into `build/eco/hts_top/` (`eco/eco.mk`:
+revision's routed database into `build/eco/hts_top/`, or `build/eco_144/hts_top/` at 144 MHz (`eco/eco.mk`:
 `scripts/eco_diff.py` draws the edit list, `flow/eco.tcl` applies it,
 places, repairs and routes it, `flow/eco_restore.tcl` puts back any clock
 wiring that the router moved), and `make eco-gds` its GDS. `make eco-checks`
@@ -201,22 +220,23 @@ checks fail on a bad case, and `make eco-project-checks` runs those checks,
 the clock report, the floorplan check, the scan shift simulation through
 the ECO netlist's chains, the four-state reset check on the patched RTL and
 the equivalence proof of the routed netlist against it (`make eco-equiv`).
-CI runs the ECO stage, its checks, the scan shift simulation and the proof,
-and the sign-off command's function checks of both revisions; it leaves out
-the ECO clock report, the reset check on the patched RTL and both
-revisions' whole sign-off runs, which `make signoff` runs.
+CI leaves out the ECO clock report, the reset check on the patched RTL and
+the whole sign-off runs, which `make signoff` runs.
 
-`make signoff` rebuilds both revisions from a clean build, runs the
-project's own checks on each (`make project-checks`, `make
-eco-project-checks`) and then the sign-off command on each configuration
-(`signoff/hts_top.toml`, `signoff/hts_top_eco.toml`); `SIGNOFF_ARGS` passes
-options to it, such as `--record` or `--release`; the command takes one of
-the two in a run, since a release run compares its figures with the record
-of an earlier run. `make handoff` writes each
-revision's hand-off views into `build/handoff/base/` and
-`build/handoff/eco/` (GDS, DEF, abstract LEF, netlist, Liberty and SPEF at
-the slow and fast corners, SDC of both modes and the sign-off timing and IR
-reports, and for the ECO revision the ECO script, its report and the
+`make signoff` rebuilds both revisions of the shipped grade from a clean
+build, runs the project's own checks on each (`make project-checks`, `make
+eco-project-checks`) and then the sign-off command on all four
+configurations (`signoff/hts_top.toml` and `signoff/hts_top_eco.toml` at
+128 MHz, `signoff/hts_top_144.toml` and `signoff/hts_top_144_eco.toml` at
+144 MHz); the 128 MHz configurations sign off the 144 MHz layouts through
+their `[vars]`. `SIGNOFF_ARGS` passes options to the command, such as
+`--record` or `--release`; it takes one of the two in a run, since a
+release run compares its figures with the record of an earlier run.
+`make GRADE=144 handoff` writes each shipped layout's hand-off views into
+`build/handoff_144/base/` and `build/handoff_144/eco/` (GDS, DEF, abstract
+LEF, netlist and SPEF at the slow and fast corners, the functional SDC and
+Liberty views of each grade, the shift SDC, both grades' sign-off timing
+and IR reports, and for the ECO revision the ECO script, its report and the
 equivalence proof; `doc/handoff.rst`), from the layouts and the sign-off
 runs that `make signoff` leaves. None of these is committed.
 
