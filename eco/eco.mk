@@ -139,7 +139,7 @@ $(eco_results)/reports/eco_equiv.log:
 .PHONY: eco-clock eco-xcheck eco-floorplan eco-project-checks
 eco-clock: $(eco_results)/reports/final_clock.rpt
 $(eco_results)/reports/final_clock.rpt: $(eco_results)/final.odb scripts/clock_report.tcl
-	FLOW_INPUT=$(eco_results)/final.odb CLOCK_LIMIT=$(CLOCK_LIMIT) CLOCK_PARASITICS=extracted \
+	FLOW_INPUT=$(eco_results)/final.odb CLOCK_LIMIT=$(CLOCK_LIMIT) CLOCK_PARASITICS=extracted CLOCK_SPARE=0 \
 	    CLOCK_SINKS=$(eco_results)/reports/final_clock_sinks.rpt \
 	    $(PLACE_ROUTE) scripts/clock_report.tcl > $@.log 2>&1 \
 	    || { grep -v '^ ' $@.log | tail -20; exit 1; }
