@@ -55,19 +55,19 @@ hts_top_144_eco,wire_length_um,1.11952e+07
 hts_top_eco,bench_lane_pixels_per_cycle,0.9993
 hts_top_eco,bench_traffic_end_ns,150962
 hts_top_eco,bench_traffic_start_ns,53921.7
-hts_top_eco,cell_area_um2,2.32294e+06
+hts_top_eco,cell_area_um2,2.34101e+06
 hts_top_eco,core_area_um2,6.64569e+06
 hts_top_eco,die_area_um2,6.87202e+06
-hts_top_eco,eco_cells_added_and_moved,328
-hts_top_eco,eco_cells_disturbed,335
-hts_top_eco,excepted_endpoints,13032
+hts_top_eco,eco_cells_added_and_moved,309
+hts_top_eco,eco_cells_disturbed,309
+hts_top_eco,excepted_endpoints,13028
 hts_top_eco,exceptions,13
-hts_top_eco,hold_slack_ns,0.043422
+hts_top_eco,hold_slack_ns,0.099742
 hts_top_eco,max_delays_ns,67.8125
 hts_top_eco,multicycles,3
 hts_top_eco,period_ns,7.8125
-hts_top_eco,power_mw,147.784
-hts_top_eco,setup_slack_ns,0.154849
-hts_top_eco,synth_cells,124531
-hts_top_eco,timed_endpoints,78106
-hts_top_eco,wire_length_um,1.16065e+07
+hts_top_eco,power_mw,147.145
+hts_top_eco,setup_slack_ns,0.523961
+hts_top_eco,synth_cells,123803
+hts_top_eco,timed_endpoints,78126
+hts_top_eco,wire_length_um,1.11952e+07
