@@ -18,7 +18,8 @@ figures of runs 58 (base) and 60 (ECO), written by ``signoff run
 are sign-off's; runs 50 and 56 give the flow's. From run 63 on, runs at
 144 MHz are timed at 6.944 ns; the WNS and hold of runs 65 and 67 are
 sign-off's and the others the flow's, and the area of runs 64 and 66 is the
-flow's design area with the SRAMs.
+flow's design area with the SRAMs. Runs 68 to 71 are whole sign-off runs
+of run 67's layouts, each in its configuration's grade.
 
 .. list-table::
    :header-rows: 1
@@ -771,3 +772,47 @@ flow's design area with the SRAMs.
      - 123,368 and 12 SRAMs
      - 2.338 routed
      - ``021_grade_144.rst``
+   * - 68
+     - bd46b92, hts_top_144 --record
+     - SIGNOFF PASS, 29 passed
+     - 0.089
+     - 0.000
+     - 0.100
+     - 9
+     - 0
+     - 123,368 and 12 SRAMs
+     - 2.338 routed
+     - ``022_release_1_2.rst``
+   * - 69
+     - bd46b92, hts_top_144_eco --record
+     - SIGNOFF PASS, 31 passed
+     - 0.090
+     - 0.000
+     - 0.099
+     - -
+     - 0
+     - 123,803 and 12 SRAMs
+     - 2.341 routed
+     - ``022_release_1_2.rst``
+   * - 70
+     - bd46b92, hts_top (128 MHz) --record
+     - SIGNOFF PASS, 29 passed
+     - 0.523
+     - 0.000
+     - 0.100
+     - 9
+     - 0
+     - 123,368 and 12 SRAMs
+     - 2.338 routed
+     - ``022_release_1_2.rst``
+   * - 71
+     - bd46b92, hts_top_eco (128 MHz) --record
+     - SIGNOFF PASS, 31 passed
+     - 0.524
+     - 0.000
+     - 0.100
+     - -
+     - 0
+     - 123,803 and 12 SRAMs
+     - 2.341 routed
+     - ``022_release_1_2.rst``

@@ -1,144 +1,138 @@
 # remora-hts
 
 remora-hts is the vector error-diffusion halftone separator of a page-wide
-printer ASIC, in IHP SG13G2 at 128 MHz. Each of its four lanes turns one
-3,072-pixel strip of three 12-bit channels into 16-bit drop codes for eight
-inks, two rows at a time, at one pixel a cycle. The lanes share one table
-register file on a request/acknowledge register port, and each holds its
-next-row errors in three 512x64 SRAMs. The block is hardened flat as
-`hts_top`.
+printer ASIC, in IHP SG13G2. Each of its four lanes turns one 3,072-pixel
+strip of three 12-bit channels into 16-bit drop codes for eight inks, two
+rows at a time, at one pixel a cycle. The lanes share one table register
+file on a request/acknowledge register port, and each holds its next-row
+errors in three 512x64 SRAMs. The block is hardened flat as `hts_top`, in
+two speed grades: 128 MHz (7.8125 ns, a 40 kHz row rate) and 144 MHz
+(6.944 ns, a 45 kHz row rate), each in a base and an ECO revision.
 
-**Status: release 1.1 is signed off, tag `v1.1` at commit dd186d5.** In a
-clean clone of that commit, `make signoff SIGNOFF_ARGS="--release -j 12"`
-rebuilt both revisions byte for byte, passed every project check on each,
-and gave SIGNOFF PASS with the release bars for both, in both modes at every
-corner, with nothing open (the open list `tb/pending` holds no row): runs 61
-(base, 30 passed) and 62 (ECO, 32 passed), in 69 minutes
-(`runs/020_release_1_1.rst`); `make handoff` then gave HANDOFF PASS for
-both revisions (45 and 48 files). Their figures equal those of the record
-runs 58 (base, commit 44bf86f) and 60 (ECO, commit 801d382)
-(`runs/018_power_area.rst`, `runs/019_eco.rst`, `runs/signoff.csv`). CI
-in a clean clone with an empty HOME gave `ci: 25 passed, 0 failed` at
-commit 801d382 (29 min) and again at commit 52ab2ca (21 min); the flow,
-scripts and configurations of both are the release's.
+**Status: release 1.2.** All four configurations (`hts_top` and `hts_top_eco` at 128 MHz,
+`hts_top_144` and `hts_top_144_eco` at 144 MHz) give SIGNOFF PASS on the
+layouts of run 67 (record runs 68 to 71, `runs/022_release_1_2.rst`), at
+commit 194eee3 (the layouts rebuild byte for byte from it; CI of commit
+9af60fa, with the same flow, gave `ci: 30 passed, 0 failed`). The release
+run, `make signoff SIGNOFF_ARGS="--release -j 14"` in a clean clone of
+194eee3, has not finished, so release 1.2 is not tagged yet; release 1.1
+(tag `v1.1`) stays the signed-off release of record.
 
-Release 1.1 recovers power and area from release 1.0 (tag `v1.0`, commit
-644d4ba) in the same outline, pins, SRAM places and port budgets, and keeps
-every target of release 1.0. What changed, and why (`runs/018_power_area.rst`
-holds the runs, with the breakdown of release 1.0's power and area by role):
+Release 1.2 adds the 144 MHz grade in release 1.1's outline, pins and pin
+order, SRAM places, supply grid, signal layers, scan structure and port
+budgets, and keeps every target of release 1.1 at 128 MHz. Both grades
+ship one layout of each revision, closed at 144 MHz and signed off by both
+grades' configurations. What changed, and why (`runs/021_grade_144.rst`):
 
-- **Constants.** Synthesis gave the 11,224 reset pins of registers without
-  a reset one tie cell; the layout tool reads a net behind a tie cell as a
-  constant with no slew, so its repair strung 2,842 buffers on it, which
-  sign-off timed at up to 3.1 ns of slew. Release 1.0 hid that with a
-  blanket resize of 2,904 weak drivers on long nets. Each constant now gets
-  a tie cell for each group of eight loads ahead of placement
-  (`flow/clusters.tcl`), and the blanket resize is gone. On the 80 longest
-  nets the flow's timer and sign-off's now read slews within 0.048 ns of
-  each other, where 19 of them differed by up to 2.8 ns.
-- **Clock tree.** Each clock gate clocks its registers through a leaf buffer
-  for each cluster of eight and is copied for each group of eight leaf
-  buffers (955 gates, against 2,964 copies each with a buffer behind it);
-  the tree builder takes buffers up to drive 8, where its 433
-  `sg13g2_buf_16` drew 13 mW; the taps are balanced in rounds timed on the
-  placement. Clock power fell from 49.5 to 35.7 mW. The derivation is in
-  `doc/specification.rst` section 10.1, its independent review in
-  `doc/design_review.rst` (CR-7 to CR-17), and the skew item of section 9
-  is derived again from the tree as built (0.39 ns over all sinks).
-- **Repair.** Timed placement and setup repair give slack beyond their aim
-  back for area and power.
-- **ECO.** The ECO's first repair keeps the base revision's cells as they
-  are and buffers the new paths in free sites; its count is the distinct
-  cells added, resized or moved.
+- **One setting.** make's `GRADE` sets the core clock's period, which the
+  constraints, the flow, the bench script, the grade's design files and
+  the sign-off configurations take; each grade builds into folders of its
+  own. `make` with `GRADE=128` rebuilds release 1.1's layout byte for byte
+  (final DEF md5 1cf07e34, run 63 and again at commit 9af60fa).
+- **No RTL change.** At 6.944 ns release 1.1's RTL and flow met timing at
+  placement (+0.136 ns), after the tree (+0.151 ns) and routed (+0.310 ns):
+  release 1.1 had given all slack beyond its aim back to area, and at the
+  faster clock the same repair sizes the loop's paths to 5.4 ns. The loop's
+  derivation at 6.944 ns is in specification 9.1, with the power and area
+  budget of the grade.
+- **Reserve for the ECO.** The base holds 1.2 ns of extra setup slack at
+  every line-buffer store register (`stored_q`), where the ECO puts its
+  saturator. The planned 0.45 ns left the ECO's first repair 0.79 ns short
+  and the ECO disturbed 3,854 cells and moved 9 clock nets; with 1.2 ns it
+  adds 309 cells, resizes and moves none, and moves no clock wire.
+- **Clock tree.** SRAM clock buffers hang only on nets of their own pin
+  channel (a band tap through a corridor had put two SRAMs at 3.11 ns on
+  estimates). Skew over all sinks is 0.337 ns against 0.385 ns, and the
+  tree's buffer inputs read 163.8 ps, within the 200 ps of its derivation,
+  which the flow's clock report holds again at this grade.
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
-The picture is the routed layout of release 1.1 (run 55, commit fcb865e;
-the release commit builds it byte for byte), drawn from its final DEF by
-`scripts/layout_picture.py` (`make gds run=NN` redraws it), with the cells
-coloured by unit and the planned strips of the middle band dashed. The
-twelve SRAMs stand in four rows against the south and north edges, with
-the line buffers in the pin channels between each pair of rows. Each lane
-keeps to its half of the band beside its line buffers, but not to its own
-strip (`doc/specification.rst`, section 8.3).
+The picture is the routed layout of both grades, run 67 (commit bd46b92),
+drawn from its final DEF by `scripts/layout_picture.py` (`make GRADE=144
+gds run=NN` redraws it), with the cells coloured by unit and the planned
+strips of the middle band dashed. The twelve SRAMs stand in four rows
+against the south and north edges, with the line buffers in the pin
+channels between each pair of rows. Each lane keeps to its half of the
+band beside its line buffers, but not to its own strip (`doc/specification.rst`,
+section 8.3); no path class needed the lanes held to their strips.
 
 The outline was fixed at RTL freeze (commit 1ad45d2): a core of 2,940.00 x
 2,260.44 um in a die of 2,980.32 x 2,305.80 um (6.87 mm2). The RTL changed
-once after freeze, at commit 399d615, so that every register of the lane's
-loop pairs by name in sign-off's RTL check and the 58 register bits that
-nothing read are gone (`runs/011_register_names.rst`). Release 1.1 changes
-no RTL.
+once after freeze, at commit 399d615 (`runs/011_register_names.rst`);
+releases 1.1 and 1.2 change no RTL.
 
-Release 1.0 is built from its tag: `git checkout v1.0` (or a clean clone at
-644d4ba), then `make gds` and `make eco` as its README says; its layouts are
-those of runs 37 and 40 byte for byte (final DEF md5 641c2bd6 and
-28a91292).
+Earlier releases build from their tags: `git checkout v1.1` (commit
+dd186d5) or `v1.0` (commit 644d4ba), then `make gds` and `make eco` as
+their README says; their layouts are those of runs 55 and 59 (final DEF
+md5 1cf07e34 and 8bd982f6) and of runs 37 and 40 (641c2bd6 and 28a91292).
 
 ## Targets and results
 
-The targets of the specification and of release 1.1 against the measured
-results of the base revision, beside release 1.0's. Each figure names its
-run and commit (`runs/runs.rst`). Run 55 is the flow at commit fcb865e, rebuilt byte for byte at every later commit (final DEF md5 1cf07e34); run 58 is its whole sign-off run at commit 44bf86f (SIGNOFF PASS, 29 passed, `runs/018_power_area.rst`).
+The targets of the specification and of release 1.2 against the measured
+results of the base revision's layout of both grades, with release 1.1's
+beside them. Each figure names its run and commit (`runs/runs.rst`). Run
+67 is the flow at commit bd46b92 (final DEF md5 efb4105e), rebuilt byte
+for byte in a clean clone by CI of commit 9af60fa; runs 68 and 70
+are its whole sign-off runs at 144 and 128 MHz at commit bd46b92 (configurations and constraints unchanged since)
+(`runs/022_release_1_2.rst`).
 
-| Target | Limit | Release 1.1 | Release 1.0 (run 37, f36f794) | Run (1.1) |
+| Target | Limit | 144 MHz (run 68) | 128 MHz (run 70) | Release 1.1, 128 MHz (run 58) |
 |---|---|---|---|---|
-| Power at the workload (sign-off) | at most 150 mW | 147.63 mW | 164.73 mW | run 58, 44bf86f |
-| Cell area (sign-off) | at most 2.37 mm2 (62%) | 2.320 mm2, 62.0% | 2.432 mm2, 63.7% | run 58, 44bf86f |
-| Setup slack, func and shift, every corner | at least 0 | +0.302 ns (sign-off), +0.242 ns flow | +0.162 ns, +0.132 ns flow | run 58, 44bf86f |
-| Hold slack, every corner | at least 0 | +0.043 ns (sign-off), +0.057 ns flow | +0.059 ns, +0.072 ns flow | run 58, 44bf86f |
-| Clock insertion delay, slow corner | at most 3.0 ns at every sink | 2.26 to 2.64 ns, mean 2.416 ns (sign-off) | mean 1.988 ns (1.814 to 2.170 flow) | run 58, 44bf86f |
-| Clock skew, all sinks (sign-off) | derived in specification 9 (0.59 ns with derate) | 0.385 ns | 0.342 ns | run 58, 44bf86f |
-| Clock slew and port skew (sign-off) | 150 ps, 0.5 ns | 92.6 ps, 0.160 ns | 126.8 ps, 0.185 ns | run 58, 44bf86f |
-| Throughput, lowest lane | at least 0.99 pixel a cycle | 0.9993 | 0.9993 | run 58, 44bf86f |
-| Cells at four lanes | about 115,000, at most 230,000 | 125,674 synthesized, with 12 SRAMs | 125,674 | run 58, 44bf86f |
-| Die area | at most 6,872,022 um2 (locked), about 1.3:1 | 6,872,022 um2, 1.29:1 | same | run 58, 44bf86f |
-| Placed WNS, func, slow corner | no worse than -0.39 ns | -0.082 ns (slack beyond the aim is spent on area) | +0.425 ns | run 58, 44bf86f |
-| Routing | no violation, none at SRAM pins | 0 router markers, 0 antenna | 0, 0 | run 58, 44bf86f |
-| Static IR drop | at most 3% a rail | 0.076% VDD (0.91 mV), 0.098% VSS (1.18 mV) | 0.087% VDD, 0.131% VSS | run 58, 44bf86f |
-| Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | same | project checks, f49963e |
-| Equivalence, layout netlist to RTL | proved | EQUIVALENT in 129 s, the 664 gate copies folded into their 291 gates | proved | project checks, f49963e |
-| Coverage, lines and branches | at least 90% | 100% lines, 99.58% branches | 100%, 99.58% | run 58, 44bf86f |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30, 20 of 20 | run 58, 44bf86f |
-| DRC and LVS | no marker, every pin on its net | passed (kit's extra and density rules not run) | passed | run 58, 44bf86f |
+| Power at the workload (sign-off) | at most 168.75 mW at 144 MHz, 150 mW at 128 MHz | 165.34 mW | 146.99 mW | 147.63 mW |
+| Cell area (sign-off) | at most 2.37 mm2 (62.8% with the SRAMs) | 2.338 mm2 | same layout | 2.320 mm2 |
+| Setup slack, func and shift, every corner | at least 0 | +0.089 ns (sign-off), +0.110 ns flow | +0.523 ns | +0.302 ns |
+| Hold slack, every corner | at least 0 | +0.100 ns (sign-off), +0.053 ns flow | +0.100 ns | +0.043 ns |
+| Clock insertion delay, slow corner | at most 3.0 ns at every sink | 2.26 to 2.60 ns, mean 2.444 ns (sign-off); at most 2.663 ns with OCV (flow) | same layout | 2.26 to 2.64 ns, mean 2.416 ns |
+| Clock skew, all sinks (sign-off) | derived in specification 9 and 9.1 | 0.337 ns | same layout | 0.385 ns |
+| Clock slew and port skew (sign-off) | 150 ps, 0.5 ns | 106.1 ps, 0.164 ns | 106.1 ps, 0.163 ns | 92.6 ps, 0.160 ns |
+| Tree buffer input slew (flow's extraction) | 200 ps (220 ps in release 1.1) | 163.8 ps | same layout | 204 ps |
+| Throughput, lowest lane | at least 0.99 pixel a cycle | 0.9993 | 0.9993 | 0.9993 |
+| Cells at four lanes | about 115,000, at most 230,000 | 123,368 synthesized, with 12 SRAMs | same netlist | 125,674 |
+| Die area | at most 6,872,022 um2 (locked), about 1.3:1 | 6,872,022 um2, 1.29:1 | same | same |
+| Placed WNS, func, slow corner | within 5% of the period | +0.166 ns (limit -0.347 ns) | same layout | -0.082 ns (limit -0.39 ns) |
+| `stored_q` setup slack (flow) | at least 0.45 ns, 1.2 ns held | +1.618 ns | same layout | +0.964 ns |
+| Routing | no violation, none at SRAM pins | 0 router markers, 0 antenna; 9 global-route edges over, cleared by detailed routing | same layout | 0, 0 (169 edges) |
+| Static IR drop | at most 3% a rail | 0.100% VDD (1.20 mV), 0.101% VSS (1.21 mV) | 0.088% VDD (1.06 mV), 0.089% VSS (1.07 mV) | 0.076%, 0.098% |
+| Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | same layout | same |
+| Equivalence, layout netlist to RTL | proved | EQUIVALENT in 125 s (CI of 9af60fa) | same netlist | EQUIVALENT in 129 s |
+| Coverage, lines and branches | at least 90% | 100% lines, 99.58% branches | same | same |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | same | same |
+| DRC and LVS | no marker, every pin on its net | passed (kit's extra and density rules not run) | passed | passed |
 
-The ECO revision's own targets against its results, beside release 1.0's.
-Its pins, outline, port budgets, clock tree and supply grid are the base
-revision's.
+The ECO revision's own targets against its results. Its pins, outline,
+port budgets, clock tree and supply grid are the base revision's.
 
 ![Routed layout of the ECO revision](doc/images/layout_eco.png)
 
-The picture is the ECO revision's routed layout of run 59 (commit 4c416a2),
-drawn by `scripts/layout_picture.py` (`make eco-picture run=NN`), with the
-333 cells that it adds, resizes or moves against the base revision marked
-in magenta at a larger size than their own. They gather in the line
-buffers' pin channels beside the `stored_q` registers of each lane, and in
-the register file.
+The picture is the ECO revision's routed layout on run 67's base (commit
+bd46b92), drawn by `scripts/layout_picture.py` (`make GRADE=144
+eco-picture run=NN`), with the 309 cells that it adds marked in magenta at
+a larger size than their own. They gather in the line buffers' pin
+channels beside the `stored_q` registers of each lane, and in the register
+file.
 
-| Target (ECO revision) | Limit | Release 1.1 | Release 1.0 | Run (1.1) |
+| Target (ECO revision) | Limit | 144 MHz (run 69) | 128 MHz (run 71) | Release 1.1 (run 60) |
 |---|---|---|---|---|
-| Cells disturbed | at most 400 added, resized or moved, each once | 326 added, 7 resized, 2 moved: 333 (328 added and moved; sign-off's sum 335 counts the 2 moved resized cells twice) | 326 added, 87 resized, 49 moved: 413 (375 added and moved) | run 59, 4c416a2 and f49963e |
-| Clock tree | frozen but for the new flop | sign-off's frozen check passed; no clock net's wiring changed; new flop on the control register's leaf (3 of 8 sinks) | same (7 of 8 sinks) | run 60, 801d382; run 59 |
-| Power, cell area | at most 150 mW, 2.37 mm2 | 147.78 mW, 2.323 mm2 | 164.9 mW, 2.436 mm2 | run 60, 801d382 |
-| Setup and hold slack, every corner | at least 0 | +0.155 ns and +0.043 ns (sign-off), +0.054 ns and +0.057 ns flow | +0.237 ns, +0.059 ns | run 60, 801d382 |
-| Routing, DRC and LVS | no violation | 0 router markers, DRC and LVS passed (kit's extra rules not run); 573 nets routed again | passed | run 60, 801d382 |
-| Scan chains | every chain at its new length | 18 chains, 16,127 flops, 132 to 941 a chain, shift simulation passed | 18 chains, 132 to 942 | run 59, 4c416a2 and f49963e |
-| Equivalence, ECO netlist to patched RTL | proved | EQUIVALENT in 124 s | EQUIVALENT in 123 s | run 59, 4c416a2 and f49963e |
+| Cells disturbed | at most 400 added, resized or moved, each once | 309 added, 0 resized, 0 moved | same layout | 333 |
+| Clock tree | frozen but for the new flop | sign-off's frozen check passed; no clock net's wiring changed (6,481 compared); new flop on the control register's leaf | same layout | same |
+| Power, cell area | at most 168.75 mW (144 MHz), 150 mW (128 MHz), 2.37 mm2 | 165.52 mW, 2.341 mm2 | 147.14 mW | 147.78 mW, 2.323 mm2 |
+| Setup and hold slack, every corner | at least 0 | +0.090 ns and +0.099 ns (sign-off), +0.111 ns and +0.101 ns flow | +0.524 ns and +0.100 ns (sign-off) | +0.155 ns, +0.043 ns |
+| Routing, DRC and LVS | no violation | 0 router markers, DRC and LVS passed (kit's extra rules not run) | same layout | passed |
+| Scan chains | every chain at its new length | 18 chains, shift simulation passed (CI of 9af60fa) | same layout | passed |
+| Equivalence, ECO netlist to patched RTL | proved | EQUIVALENT (CI of 9af60fa) | same netlist | EQUIVALENT |
 
 Sign-off's `rtl` check rests some compare points on random runs, since its
 own proof does not settle the next states of four registers of the loop
 that it pairs by name (`runs/011_register_names.rst`); `make equiv` and
 `make eco-equiv` prove the routed netlists in full.
 
-The patched RTL synthesizes to 124,531 cells against the base's 125,674.
-Synthesis maps the flat design in one pass, and with the new control
-register and its select the whole mapping comes out differently: the base
-netlist has 2,042 more `sg13g2_inv_1`, 1,515 more `sg13g2_nand2b_1` and
-1,093 more `sg13g2_xor2_1`, the ECO netlist 1,151 more `sg13g2_buf_2`, 901
-more `sg13g2_o21ai_1` and 896 more `sg13g2_xnor2_1`, and the registers are
-the same but for the new flop. The edit list is drawn from that netlist by
-matching registers by name and comparing each register's fan-in cone by
-its function, so cones that differ only in their mapping stay as the base
-layout has them (`runs/019_eco.rst`).
+At 144 MHz the patched RTL synthesizes to 123,803 cells against the base's
+123,368, since synthesis maps the flat design in one pass and the new
+control register and its select change the whole mapping. The edit list is
+drawn from that netlist by matching registers by name and comparing each
+register's fan-in cone by its function, so cones that differ only in their
+mapping stay as the base layout has them (`runs/019_eco.rst`).
 
 ## Layout of the repository
 
