@@ -59,6 +59,9 @@ views     += $(rules)
 common  := flow/open.tcl flow/clusters.tcl flow/extract.tcl flow/stamp.tcl $(LAYOUT_HOOKS) constraints/$(top)_common.sdc constraints/$(top)_func.sdc $(views)
 spaces  := flow kit layout
 
+# The 144 MHz grade places its pins from release 1.1's table.
+common  += $(if $(filter 144,$(GRADE)),flow/pin_places.tsv)
+
 stamp    = tclsh flow/stamp.tcl
 
 .PHONY: all synth floorplan place cts route repair final gds signoff congestion check-floorplan floorplan-reports clean-flow FORCE
@@ -324,6 +327,17 @@ project-checks:
 	$(MAKE) power-sources
 	$(MAKE) equiv EQUIV_LAYOUT=$(results)/final.odb
 	$(if $(filter 144,$(GRADE)),$(MAKE) store-slack)
+	$(if $(filter 144,$(GRADE)),$(MAKE) pin-check)
+
+# Release 1.1's pin places, which every grade keeps: make pin-table writes
+# the table from the 128 MHz grade's layout, which is release 1.1's, and
+# make pin-check holds a layout of the 144 MHz grade to it.
+.PHONY: pin-table pin-check
+pin-table: build/hts_top/final.odb
+	python3 scripts/pin_places.py --def build/hts_top/final.def --table flow/pin_places.tsv --write
+
+pin-check: $(results)/final.odb
+	python3 scripts/pin_places.py --def $(results)/final.def --table flow/pin_places.tsv
 
 check-floorplan: $(results)/3_3_place.odb
 	python3 scripts/check_floorplan.py $(results)/3_3_place.def

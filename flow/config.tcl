@@ -83,6 +83,9 @@ namespace eval floorplan {
     variable pin_h_layer      Metal3
     variable pin_v_layer      Metal2
     variable pin_margin       10.0
+
+    # pin places of release 1.1, which every grade but its own keeps
+    variable pin_places       [dict get {128 {} 144 flow/pin_places.tsv} $flow::grade]
 }
 
 # ------------------------------------------------------------------

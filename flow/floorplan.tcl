@@ -264,7 +264,36 @@ foreach chain $north_chains {
         -region top:[microns [expr {[lindex $corridor_a 0] + $pin_margin}]]-[microns [expr {[lindex $corridor_a 1] - $pin_margin}]]
 }
 
-place_pins -hor_layers $floorplan::pin_h_layer -ver_layers $floorplan::pin_v_layer
+# Every grade keeps the pin places of release 1.1. A grade with a pin
+# table takes each signal pin's layer, centre and size from it, since the
+# pin placer follows the netlist, which synthesis maps afresh at each
+# period.
+if {$floorplan::pin_places eq ""} {
+    place_pins -hor_layers $floorplan::pin_h_layer -ver_layers $floorplan::pin_v_layer
+} else {
+    set channel [open $floorplan::pin_places]
+    set placed 0
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string index $line 0] eq "#" || [string match pin\t* $line]} continue
+        lassign [split $line \t] name layer x y width height
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: the pin table names $name, which the design lacks"
+        }
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+        incr placed
+    }
+    close $channel
+    set signals [llength [lmap bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set bterm
+    }]]
+    if {$placed != $signals} {
+        error "floorplan: the pin table places $placed of $signals signal pins"
+    }
+    puts "floorplan: $placed pins placed from $floorplan::pin_places"
+}
 
 # ------------------------------------------------------------------
 # Checkpoint

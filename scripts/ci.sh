@@ -90,6 +90,7 @@ step slack python3 scripts/check_slack.py --floor place:setup=-0.347 \
     cts:func=$results/reports/4_cts_func.rpt cts:shift=$results/reports/4_cts_shift.rpt \
     final:func=$results/reports/final_func.rpt final:shift=$results/reports/final_shift.rpt
 step store_slack make GRADE=$grade store-slack
+step pin_places make GRADE=$grade pin-check
 step size signoff run signoff/hts_top_144.toml --only size -j "$threads" --out build/signoff/size
 
 # ------------------------------------------------------------------
