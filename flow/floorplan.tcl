@@ -276,11 +276,12 @@ if {$floorplan::pin_places eq ""} {
     foreach line [split [read $channel] \n] {
         if {$line eq "" || [string index $line 0] eq "#" || [string match pin\t* $line]} continue
         lassign [split $line \t] name layer x y width height
+        # the supply pins come with the grid
+        if {$name in {VDD VSS}} continue
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} {
             error "floorplan: the pin table names $name, which the design lacks"
         }
-        if {[$bterm getSigType] in {POWER GROUND}} continue
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
         incr placed
     }
