@@ -16,28 +16,49 @@ carries four instances, each of four lanes, so sixteen lanes cover the
 registers are given in ``interface.rst``. The views that are handed over,
 and how they are built and checked, are given in ``handoff.rst``.
 
-2. Revisions
-============
+The block comes in two speed grades, with ``clk`` at 7.8125 ns (128 MHz)
+or at 6.944 ns (144 MHz) in the functional mode. The grades differ in
+nothing else. Both ship one layout of each revision, which the flow closes
+at 144 MHz (``make GRADE=144``), and the chip picks its grade by the
+constraints and timing views that it loads (section 2).
+
+2. Revisions and grades
+=======================
 
 The block is delivered in two revisions with the same outline, pins, port
 budgets, macros and clock tree. The base revision ships first. The ECO
 revision adds the saturation select of section 7, which awaits the
-customer's approval of a coated-media profile. The revisions are listed
-below.
+customer's approval of a coated-media profile. Each revision has one
+layout, which serves both grades and is signed off at each grade's period
+by a configuration of its own. The revisions are listed below.
 
-=========  ==============================  ===============================  ==========================
-Revision   Layout                          Sign-off configuration           Hand-off folder
-=========  ==============================  ===============================  ==========================
-base       routed by the flow              ``signoff/hts_top.toml``         ``build/handoff/base/``
-ECO        the base layout, edited by      the ECO's own configuration,     ``build/handoff/eco/``
-           the ECO script (section 8)      with the same limits
-=========  ==============================  ===============================  ==========================
+=========  ===================================  ===========================================  ============================
+Revision   Layout                               Sign-off configurations                      Hand-off folder
+=========  ===================================  ===========================================  ============================
+base       routed by the flow at 144 MHz        ``signoff/hts_top.toml`` (128 MHz) and       ``build/handoff_144/base/``
+           (run 67, ``build/hts_top_144/``)     ``signoff/hts_top_144.toml`` (144 MHz)
+ECO        the base layout, edited by the ECO   ``signoff/hts_top_eco.toml`` (128 MHz) and   ``build/handoff_144/eco/``
+           script (section 8), in               ``signoff/hts_top_144_eco.toml`` (144 MHz),
+           ``build/eco_144/hts_top/``           with the base revision's limits
+=========  ===================================  ===========================================  ============================
 
-Each revision has its own GDS, abstract, netlist, timing views, SPEF and
-SDC. The chip takes all of them from one folder. The hand-off check of the
-ECO revision compares its outline, every pin's direction, layer and shape,
-and every port budget of both modes with the base revision's, and fails on
-any difference, so the chip's floorplan and constraints serve both.
+Each revision's folder holds one GDS, abstract, netlist, SPEF of each
+corner and SDC of the shift mode, which serve both grades. The files that
+belong to one grade are listed below.
+
+=======  ===========  ==========================  ======================================================  ===================
+Grade    ``clk``      Functional SDC              Timing views (slow and fast corner)                     Sign-off reports
+=======  ===========  ==========================  ======================================================  ===================
+128 MHz  7.8125 ns    ``hts_top_func.sdc``        ``hts_top_slow.lib``, ``hts_top_fast.lib``              ``signoff/``
+144 MHz  6.944 ns     ``hts_top_144_func.sdc``    ``hts_top_144_slow.lib``, ``hts_top_144_fast.lib``      ``signoff_144/``
+=======  ===========  ==========================  ======================================================  ===================
+
+The timing views of both grades carry the same library and cell names, so
+the chip loads the views of one grade only. It takes every view from one
+revision's folder. The hand-off check of the ECO revision compares its
+outline, every pin's direction, layer and shape, and every port budget of
+both modes with the base revision's, and fails on any difference, so the
+chip's floorplan and constraints serve both.
 
 3. Pins
 =======
@@ -56,24 +77,32 @@ Pins                                            Edge                   Place
 ==============================================  =====================  ============================================
 
 Signal pins are on Metal2 (north) and Metal3 (west and east), 0.2 um wide
-and 0.72 um deep at the die edge. The positions in the abstract of the base
-revision's layout, unchanged from run 18 to run 58, are listed below in block coordinates, with the origin at the die's
-south-west corner.
+and 0.72 um deep at the die edge. Every grade and revision keeps the pin
+places of release 1.1's layout (run 55), which the flow takes from
+``flow/pin_places.tsv`` and ``make pin-check`` compares with every
+layout. The pin centres are listed below in block coordinates, with the
+origin at the die's south-west corner.
 
 ==============================================  ==========  ========================================
 Pins                                            Edge        Position (um)
 ==============================================  ==========  ========================================
-lane 0 ``pix_*``                                west        y = 611.10 to 642.18
+lane 0 ``pix_*``                                west        y = 568.26 to 599.34
 lane 1 ``pix_*``                                west        y = 805.98 to 837.06
 lane 2 ``pix_*``                                west        y = 1,468.74 to 1,499.82
-lane 3 ``pix_*``                                west        y = 1,706.46 to 1,737.54
-lane 0 ``drop_*``                               east        y = 581.70 to 595.98
+lane 3 ``pix_*``                                west        y = 1,687.98 to 1,719.06
+lane 0 ``drop_*``                               east        y = 578.34 to 592.62
 lane 1 ``drop_*``                               east        y = 805.98 to 820.26
 lane 2 ``drop_*``                               east        y = 1,282.26 to 1,296.54
-lane 3 ``drop_*``                               east        y = 1,711.50 to 1,725.78
-``reg_*``, ``reg_clk``, ``reg_rst_n``           north       x = 916.32 to 1,087.20
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``  north       x = 1,892.64 to 1,906.08
+lane 3 ``drop_*``                               east        y = 1,519.98 to 1,534.26
+``reg_*``, ``reg_clk``, ``reg_rst_n``           north       x = 916.32 to 1,082.40
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``  north       x = 1,892.64 to 1,905.12
 ==============================================  ==========  ========================================
+
+The layout of run 67, which the figures below come from, did not keep
+them: its pin placer followed the 144 MHz netlist and moved 208 of the 345
+signal pins within their regions, by up to 113.4 um, and reordered the 81
+pins of the register port. The flow places the pins from the table from
+commit 685c5a8 on.
 
 Signals of the block route on Metal1 to Metal5 only, and TopMetal1 holds
 only the block's supply straps. The abstract nevertheless closes every
@@ -87,9 +116,11 @@ outside the die.
 4.1 Port budgets
 ----------------
 
-``clk`` is the 128 MHz core clock and ``reg_clk`` the 50 MHz register-port
-clock, asynchronous to it. Port budgets count from the mean clock arrival at
-the port registers, as listed below. They are the same in both revisions.
+``clk`` is the core clock, at 128 MHz (7.8125 ns) or 144 MHz (6.944 ns)
+by grade, and ``reg_clk`` the 50 MHz register-port clock, asynchronous to
+it. Port budgets count from the mean clock arrival at the port registers,
+as listed below. They are the same in both revisions and, in ns, in both
+grades.
 
 =========================  ===========  ===========  =============
 Ports                      Clock        Input (ns)   Output (ns)
@@ -115,21 +146,28 @@ clock pin at the slow corner, and that is the figure they may count on.
 The ECO leaves the clock tree as it is, so the figure holds for both
 revisions.
 
-The figures of the base revision's layout of release 1.1 (run 55, judged
-by sign-off run 58) are listed below, with release 1.0's (run 37) beside
-them; release 1.1's tree is later by about 0.43 ns, within the same limit.
+The figures of the base revision's layout of release 1.2 are listed
+below, each with its run, and release 1.1's beside them (run 55, judged by
+sign-off run 58). Each figure of run 67 lies within 0.04 ns of release
+1.1's.
 
-=================================================  ==================  ==================  ==================
-Figure                                             Slow corner (ns)    Fast corner (ns)    Release 1.0, slow
-=================================================  ==================  ==================  ==================
-Mean arrival at the registers, sign-off            2.416               1.136               1.988
-Insertion delay with 5% OCV, flow's clock report   2.300 to 2.696      not reported        1.814 to 2.170
-Clock-tree arcs of the hand-off timing views       2.059 to 2.436      0.949 to 1.110      1.593 to 1.931
-=================================================  ==================  ==================  ==================
+===================================  ================  ================  =================  ======================================================
+Figure                               Slow corner (ns)  Fast corner (ns)  Release 1.1, slow  Run
+===================================  ================  ================  =================  ======================================================
+Mean arrival at the registers        2.444             1.129             2.416              sign-off of ``hts_top_144`` and of ``hts_top`` on run 67
+Insertion delay with 5% OCV          2.287 to 2.663    not reported      2.300 to 2.696     flow's clock report of run 67
+Clock-tree arcs of the timing views  2.040 to 2.398    0.939 to 1.077    2.059 to 2.436     hand-off views of run 67's layout, both grades
+===================================  ================  ================  =================  ======================================================
 
 The timing views give the insertion delay for an ideal edge at the ``clk``
-pin. ``reg_clk`` reaches its registers at a mean of 0.671 ns at the slow
-corner in sign-off run 58.
+pin, and both grades' views give the same arcs. ``reg_clk`` reaches its
+registers at a mean of 0.649 ns at the slow corner in the sign-off of
+``hts_top_144`` and of ``hts_top`` on run 67 (0.671 ns in release 1.1,
+sign-off run 58). On the ECO revision of run 67, the sign-off of
+``hts_top_144_eco`` and of ``hts_top_eco`` both read a mean arrival at the
+registers of 2.445 ns at the slow corner and 1.130 ns at the fast corner,
+and the ECO revision's timing views give the base revision's arcs to the
+nearest picosecond.
 
 5. Power
 ========
@@ -148,17 +186,25 @@ limit of the specification is shared between them. The block's share is
 3% of the supply on each rail, measured from the crossings to every cell
 and SRAM supply pin. The chip's TopMetal2 network from its bumps to the
 crossings must keep its own drop within the chip's total limit less that
-3%. Sign-off run 58 measured the block's share on the base revision's layout
-of release 1.1 at the workload's 147.6 mW (release 1.0: run 37, 164.7 mW),
-as listed below. The ECO revision is measured by its own sign-off run,
-whose ``ir/`` reports are handed over with it.
+3%. Sign-off measured the block's share on the base revision's layout of
+release 1.2 at each grade's workload power, 165.3 mW at 144 MHz in the
+sign-off of ``hts_top_144`` on run 67 and 147.0 mW at 128 MHz in the
+sign-off of ``hts_top`` on run 67. The drops are listed below, with
+release 1.1's (sign-off run 58, 147.6 mW at 128 MHz) beside them.
 
-=========  ==================  ===============  ===========  ==================
-Rail       Worst drop (mV)     Share of 1.2 V   Limit        Release 1.0
-=========  ==================  ===============  ===========  ==================
-``VDD``    0.91                0.076%           3%           1.04 mV, 0.087%
-``VSS``    1.18                0.098%           3%           1.57 mV, 0.131%
-=========  ==================  ===============  ===========  ==================
+=========  =====================  =====================  ===========  ===================
+Rail       144 MHz, worst drop    128 MHz, worst drop    Limit        Release 1.1
+=========  =====================  =====================  ===========  ===================
+``VDD``    1.198 mV, 0.100%       1.065 mV, 0.089%       3%           0.91 mV, 0.076%
+``VSS``    1.205 mV, 0.100%       1.071 mV, 0.089%       3%           1.18 mV, 0.098%
+=========  =====================  =====================  ===========  ===================
+
+The ECO revision is measured by its own sign-off runs, whose ``ir/``
+reports are handed over with it. On the ECO revision of run 67, the
+sign-off of ``hts_top_144_eco`` measured worst drops of 1.198 mV on
+``VDD`` and 1.206 mV on ``VSS`` at 165.5 mW, and the sign-off of
+``hts_top_eco`` 1.065 mV and 1.072 mV at 147.1 mW, each about 0.10% of
+the supply or less.
 
 6. Test
 =======
@@ -208,8 +254,8 @@ displacement of the cells in place, and the edit is proved equivalent to
 the RTL with the change applied. The SRAMs, the pins, the outline and the
 clock tree stay as they are: every clock net keeps its wiring, and the
 control register's leaf gains only the branch to the new flop. The layout
-differs from the base revision as listed below (release 1.1: run 59, commit
-given in ``runs/runs.rst``; release 1.0: run 40).
+of release 1.2, the ECO revision of run 67, differs from the base revision
+as listed below.
 
 =========================================  ==============================================================
 Place                                      Change
@@ -217,19 +263,27 @@ Place                                      Change
 register file                              the new control flop ``u_regfile.saturate_q`` and the gates of
                                            the read-back of ``CTRL`` bit 2
 control register's clock leaf              one more sink, the new flop, on the leaf of ``u_regfile.run_q``
-                                           (three sinks with it, of the eight allowed)
+                                           (eight sinks with it, of the eight allowed)
 each lane's line buffer                    the saturation select on bits 9 and 8 of the stored error of
                                            each colour, ahead of ``stored_q``, and the select's buffers
-cells in place                             seven cells on the new paths resized by the routed repair, two
-                                           of them shifted to the nearest free site (326 added, 333
-                                           disturbed in all)
+cells in place                             none resized or moved (309 cells added in all, 300 by the edit
+                                           and 9 buffers by its repair)
 scan                                       the new flop stands ahead of ``u_regfile.run_q`` in its chain,
                                            which is one flop longer
 =========================================  ==============================================================
 
+Release 1.1's ECO (run 59) resized seven cells of the base revision on the
+new paths and shifted two of them, and disturbed 333 cells with its 326
+added. The base revision of release 1.2 keeps at least 1.2 ns of setup
+slack at the line buffers' store registers, where the select goes
+(specification section 9.1), so the ECO's repair leaves the base
+revision's cells as they are.
+
 The ECO run's report, handed over in ``eco/`` with the script and the
 equivalence proof, gives the counts of cells added, resized and moved and
-of nets routed again. Pins, port budgets, the clock insertion delay of
-section 4.2 and the supply figures of section 5 are those of the base
-revision; the ECO revision's timing views, SPEF and sign-off reports are
-its own, since the edited nets change the timing inside the block.
+of nets routed again. The sign-off of ``hts_top_144_eco`` and of
+``hts_top_eco`` on the ECO revision of run 67 both count 309 cells added,
+none resized or moved, and 555 nets routed again (573 in release 1.1,
+sign-off run 60). Pins, port budgets and the clock tree are those of the
+base revision. The ECO revision's timing views, SPEF and sign-off reports
+are its own, since the edited nets change the timing inside the block.

@@ -17,7 +17,7 @@ slice ``[36l+35:36l]`` of ``pix_data`` and ``[16l+15:16l]`` of
 ================  =====  =====  =========  ==========================================
 Port              Dir    Width  Clock      Function
 ================  =====  =====  =========  ==========================================
-``clk``           in     1      -          core clock, 128 MHz
+``clk``           in     1      -          core clock, 128 or 144 MHz by grade
 ``rst_n``         in     1      async      core reset, active low
 ``pix_valid``     in     4      clk        pixel valid, per lane
 ``pix_data``      in     144    clk        pixel color, 36 bits a lane
@@ -41,6 +41,11 @@ Port              Dir    Width  Clock      Function
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0, and
 ``scan_out`` is 0 in the RTL, where the chains are not yet stitched.
+
+The block comes in two speed grades, with ``clk`` at 7.8125 ns (128 MHz)
+or at 6.944 ns (144 MHz) in the functional mode. The ports, transfers and
+registers below are the same in both grades, and so is every count of
+``clk`` cycles.
 
 2. Pixel and drop-code streams
 ==============================
