@@ -26,8 +26,12 @@ namespace eval eco {
     # Nets of more pins than this do not pull a new cell's start: the new
     # select reaches all four lanes.
     variable spread_fanout    8
-    # Setup slack in ns that the repair of the new paths aims at.
+    # Setup slack in ns that the repair of the new paths aims at. At the
+    # 144 MHz grade it stays under the base revision's worst slack, so
+    # that the repair takes on only the new paths: aiming at 0.3 ns, it
+    # strung 357 buffers on loop paths of a base at +0.116 ns (run 73).
     variable setup_margin     0.3
+    variable below_base       [dict get {128 0 144 1} $flow::grade]
     # Rounds of repair on the routed, extracted layout, and the setup slack
     # in ns that they aim at: under the base revision's worst (0.132 ns in
     # run 37), so that they take on only the new paths.
@@ -88,6 +92,7 @@ proc eco::net {reference} {
 extract_corners ${output}_base
 puts "base revision:"
 report_worst_slack -max -digits 3
+set base_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 report_worst_slack -min -digits 3
 
 # ------------------------------------------------------------------
@@ -481,7 +486,12 @@ eco::hold_base 1
 
 hook::call eco_settings
 repair_design
-repair_timing -setup -setup_margin $eco::setup_margin
+set first_margin $eco::setup_margin
+if {$eco::below_base} {
+    set first_margin [expr {max(0.0, min($first_margin, $base_setup - 0.01))}]
+}
+puts [format "eco: the first repair aims at %.3f ns" $first_margin]
+repair_timing -setup -setup_margin $first_margin
 report_checks -path_delay max -digits 3 -fields {slew cap fanout}
 if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin 0
