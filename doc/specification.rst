@@ -545,7 +545,12 @@ strip, and the register port and both clocks enter on the north edge over
 corridors A and B. The flow uses the strips for the pin ranges and, during
 placement, for a density limit of 40% on the register file's strip, which
 ends ahead of the clock tree like the channels' limits. It uses them for
-nothing else: no region holds a lane's cells to its strip.
+nothing else: no region holds a lane's cells to its strip. The 128 MHz
+grade's own build places the pins within those ranges by the pin placer,
+which follows the netlist. Every other grade keeps the places that gave
+(``flow/pin_places.tsv``, written from that build), since synthesis maps
+the netlist afresh at each period and the placer then moves them (208 of
+345 pins in run 67).
 
 The lanes do not keep to their strips, but each pair of lanes keeps to its
 half of the band. Where each unit's cells sit on the routed layout of run 35

@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------
-.. 022_release_1_2.rst: runs 68 to 75, sign-off of release 1.2
+.. 022_release_1_2.rst: runs 68 to 71, sign-off of run 67's layouts
 .. ------------------------------------------------------------------
 
 =====================================================================
-Runs 68 to 75: sign-off of both grades, release 1.2
+Runs 68 to 71: sign-off of both grades on run 67's layouts
 =====================================================================
 
 1. Record runs (runs 68 to 71)
@@ -44,7 +44,9 @@ The verdict counts the checks passed; the ECO revision adds ``frozen`` and
 as in release 1.1, and the routed netlists are proved in full by ``make
 equiv`` and ``make eco-equiv`` (EQUIVALENT in 125 and 134 s).
 
-2. Release runs (runs 72 to 75)
-===============================
+2. Release run
+==============
 
-@RELEASE@
+The release run on these layouts (run 72) passed its build, the project
+checks and ``hts_top``, and was stopped when run 67's pin places were found
+moved from release 1.1's; ``runs/023_pins.rst`` holds it and what followed.

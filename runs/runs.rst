@@ -816,3 +816,47 @@ of run 67's layouts, each in its configuration's grade.
      - 123,803 and 12 SRAMs
      - 2.341 routed
      - ``022_release_1_2.rst``
+   * - 72
+     - 194eee3, make signoff --release, clean clone
+     - hts_top SIGNOFF PASS; stopped in hts_top_eco
+     - 0.523
+     - 0.000
+     - 0.100
+     - 9
+     - 0
+     - 123,368 and 12 SRAMs
+     - 2.338 routed
+     - ``023_pins.rst``
+   * - 73
+     - 7fe207b, 144 MHz, pins of release 1.1
+     - GDS, ECO count failed (666)
+     - 0.116
+     - 0.000
+     - 0.101
+     - 22
+     - 0
+     - 123,368 and 12 SRAMs
+     - 4.143 design
+     - ``023_pins.rst``
+   * - 74
+     - e870ac1, ECO on run 73
+     - ECO, 308 cells
+     - 0.116
+     - 0.000
+     - 0.101
+     - -
+     - 0
+     - 123,803 and 12 SRAMs
+     - -
+     - ``023_pins.rst``
+   * - 75
+     - e870ac1, hts_top_144 --record on run 73
+     - SIGNOFF PASS, 29 passed
+     - 0.154
+     - 0.000
+     - 0.089
+     - 22
+     - 0
+     - 123,368 and 12 SRAMs
+     - 2.342 routed
+     - ``023_pins.rst``

@@ -19,20 +19,20 @@ hts_top,wire_length_um,1.11668e+07
 hts_top_144,bench_lane_pixels_per_cycle,0.9993
 hts_top_144,bench_traffic_end_ns,134342
 hts_top_144,bench_traffic_start_ns,48081.7
-hts_top_144,cell_area_um2,2.33823e+06
+hts_top_144,cell_area_um2,2.34179e+06
 hts_top_144,core_area_um2,6.64569e+06
 hts_top_144,die_area_um2,6.87202e+06
 hts_top_144,excepted_endpoints,13026
 hts_top_144,exceptions,13
-hts_top_144,hold_slack_ns,0.099736
+hts_top_144,hold_slack_ns,0.088614
 hts_top_144,max_delays_ns,66.944
 hts_top_144,multicycles,3
 hts_top_144,period_ns,6.944
-hts_top_144,power_mw,165.339
-hts_top_144,setup_slack_ns,0.088987
+hts_top_144,power_mw,166.327
+hts_top_144,setup_slack_ns,0.154351
 hts_top_144,synth_cells,123368
-hts_top_144,timed_endpoints,78120
-hts_top_144,wire_length_um,1.11668e+07
+hts_top_144,timed_endpoints,78198
+hts_top_144,wire_length_um,1.14533e+07
 hts_top_144_eco,bench_lane_pixels_per_cycle,0.9993
 hts_top_144_eco,bench_traffic_end_ns,134342
 hts_top_144_eco,bench_traffic_start_ns,48081.7

@@ -9,14 +9,20 @@ errors in three 512x64 SRAMs. The block is hardened flat as `hts_top`, in
 two speed grades: 128 MHz (7.8125 ns, a 40 kHz row rate) and 144 MHz
 (6.944 ns, a 45 kHz row rate), each in a base and an ECO revision.
 
-**Status: release 1.2.** All four configurations (`hts_top` and `hts_top_eco` at 128 MHz,
-`hts_top_144` and `hts_top_144_eco` at 144 MHz) give SIGNOFF PASS on the
-layouts of run 67 (record runs 68 to 71, `runs/022_release_1_2.rst`), at
-commit 194eee3 (the layouts rebuild byte for byte from it; CI of commit
-9af60fa, with the same flow, gave `ci: 30 passed, 0 failed`). The release
-run, `make signoff SIGNOFF_ARGS="--release -j 14"` in a clean clone of
-194eee3, has not finished, so release 1.2 is not tagged yet; release 1.1
-(tag `v1.1`) stays the signed-off release of record.
+**Status: release 1.2 is not signed off and not tagged.** All four
+configurations (`hts_top` and `hts_top_eco` at 128 MHz, `hts_top_144` and
+`hts_top_144_eco` at 144 MHz) gave SIGNOFF PASS on the layouts of run 67
+(record runs 68 to 71, `runs/022_release_1_2.rst`), and the release run in
+a clean clone passed its build, every project check and `hts_top` (run
+72). But run 67's pin placer had moved 208 of the 345 pins from release
+1.1's places, which the grade must keep, so the flow now places the pins
+from release 1.1's table: run 73 (base) and run 74 (ECO), at commit
+e870ac1 (`runs/023_pins.rst`). Run 73's sign-off at 144 MHz (run 75)
+gives SIGNOFF PASS with 166.33 mW, 2.342 mm2 of cells, setup +0.154 ns
+and hold +0.089 ns. The other sign-off runs of the new layouts, the
+release run and the hand-off are open (`tb/pending`). Release 1.1 (tag
+`v1.1`) stays the signed-off release of record. The tables below give run
+67's sign-off figures; `runs/023_pins.rst` gives run 73's beside them.
 
 Release 1.2 adds the 144 MHz grade in release 1.1's outline, pins and pin
 order, SRAM places, supply grid, signal layers, scan structure and port
@@ -40,6 +46,12 @@ grades' configurations. What changed, and why (`runs/021_grade_144.rst`):
   saturator. The planned 0.45 ns left the ECO's first repair 0.79 ns short
   and the ECO disturbed 3,854 cells and moved 9 clock nets; with 1.2 ns it
   adds 309 cells, resizes and moves none, and moves no clock wire.
+- **Pins.** The floorplan places every signal pin from release 1.1's table
+  (`flow/pin_places.tsv`), since the pin placer follows the netlist, which
+  synthesis maps afresh at each period; `make pin-check` holds every layout
+  to it. The ECO's first repair aims under the base's worst slack at this
+  grade, where 0.3 ns had it buffer base loop paths (666 cells on run 73,
+  308 with the fix).
 - **Clock tree.** SRAM clock buffers hang only on nets of their own pin
   channel (a band tap through a corridor had put two SRAMs at 3.11 ns on
   estimates). Skew over all sinks is 0.337 ns against 0.385 ns, and the
@@ -48,7 +60,7 @@ grades' configurations. What changed, and why (`runs/021_grade_144.rst`):
 
 ![Routed layout of hts_top](doc/images/layout.png)
 
-The picture is the routed layout of both grades, run 67 (commit bd46b92),
+The picture is the routed layout of both grades, run 73 (commit 7fe207b),
 drawn from its final DEF by `scripts/layout_picture.py` (`make GRADE=144
 gds run=NN` redraws it), with the cells coloured by unit and the planned
 strips of the middle band dashed. The twelve SRAMs stand in four rows
@@ -92,7 +104,8 @@ are its whole sign-off runs at 144 and 128 MHz at commit bd46b92 (configurations
 | Die area | at most 6,872,022 um2 (locked), about 1.3:1 | 6,872,022 um2, 1.29:1 | same | same |
 | Placed WNS, func, slow corner | within 5% of the period | +0.166 ns (limit -0.347 ns) | same layout | -0.082 ns (limit -0.39 ns) |
 | `stored_q` setup slack (flow) | at least 0.45 ns, 1.2 ns held | +1.618 ns | same layout | +0.964 ns |
-| Routing | no violation, none at SRAM pins | 0 router markers, 0 antenna; 9 global-route edges over, cleared by detailed routing | same layout | 0, 0 (169 edges) |
+| Routing | no violation, none at SRAM pins | 0 router markers, 0 antenna; 9 global-route edges over, cleared by detailed routing (run 73: 22) | same layout | 0, 0 (169 edges) |
+| Pins and pin order | release 1.1's | run 67: 208 of 345 pins moved within their regions (PIN PLACES FAIL); run 73: release 1.1's (PIN PLACES PASS) | same layout | kept |
 | Static IR drop | at most 3% a rail | 0.100% VDD (1.20 mV), 0.101% VSS (1.21 mV) | 0.088% VDD (1.06 mV), 0.089% VSS (1.07 mV) | 0.076%, 0.098% |
 | Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | same layout | same |
 | Equivalence, layout netlist to RTL | proved | EQUIVALENT in 125 s (CI of 9af60fa) | same netlist | EQUIVALENT in 129 s |
@@ -105,16 +118,16 @@ port budgets, clock tree and supply grid are the base revision's.
 
 ![Routed layout of the ECO revision](doc/images/layout_eco.png)
 
-The picture is the ECO revision's routed layout on run 67's base (commit
-bd46b92), drawn by `scripts/layout_picture.py` (`make GRADE=144
-eco-picture run=NN`), with the 309 cells that it adds marked in magenta at
+The picture is the ECO revision's routed layout of run 74 on run 73's base
+(commit e870ac1), drawn by `scripts/layout_picture.py` (`make GRADE=144
+eco-picture run=NN`), with the 308 cells that it adds marked in magenta at
 a larger size than their own. They gather in the line buffers' pin
 channels beside the `stored_q` registers of each lane, and in the register
 file.
 
 | Target (ECO revision) | Limit | 144 MHz (run 69) | 128 MHz (run 71) | Release 1.1 (run 60) |
 |---|---|---|---|---|
-| Cells disturbed | at most 400 added, resized or moved, each once | 309 added, 0 resized, 0 moved | same layout | 333 |
+| Cells disturbed | at most 400 added, resized or moved, each once | 309 added, 0 resized, 0 moved (run 74: 308, 0, 0) | same layout | 333 |
 | Clock tree | frozen but for the new flop | sign-off's frozen check passed; no clock net's wiring changed (6,481 compared); new flop on the control register's leaf | same layout | same |
 | Power, cell area | at most 168.75 mW (144 MHz), 150 mW (128 MHz), 2.37 mm2 | 165.52 mW, 2.341 mm2 | 147.14 mW | 147.78 mW, 2.323 mm2 |
 | Setup and hold slack, every corner | at least 0 | +0.090 ns and +0.099 ns (sign-off), +0.111 ns and +0.101 ns flow | +0.524 ns and +0.100 ns (sign-off) | +0.155 ns, +0.043 ns |
