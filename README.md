@@ -34,7 +34,7 @@ grades' configurations. What changed, and why (`runs/021_grade_144.rst`):
   constraints, the flow, the bench script, the grade's design files and
   the sign-off configurations take; each grade builds into folders of its
   own. `make` with `GRADE=128` rebuilds release 1.1's layout byte for byte
-  (final DEF md5 1cf07e34, run 63 and again at commit 9af60fa).
+  (final DEF md5 1cf07e34, run 63, and again at commits 9af60fa and 0d0ab77).
 - **No RTL change.** At 6.944 ns release 1.1's RTL and flow met timing at
   placement (+0.136 ns), after the tree (+0.151 ns) and routed (+0.310 ns):
   release 1.1 had given all slack beyond its aim back to area, and at the
