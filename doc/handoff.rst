@@ -263,3 +263,32 @@ ECO        48       PASS, setup +0.155 ns, hold +0.043   slow 2.059 to 2.436 ns,
 The read-back sessions found setup and hold slack within 0.05 ns of the
 sign-off runs at each mode and corner. ``make handoff-base`` took 1 min.
 
+
+7. Hand-off of release 1.2
+==========================
+
+``make GRADE=144 handoff`` ran in the clean clone of the release on the
+layouts of runs 73 (base) and 74 (ECO), which ``make signoff``'s build
+rebuilt there at commit 001abe4, with the sign-off reports of release runs
+79 to 82 (``runs/024_release_1_2.rst``) at commit 403826c. Both folders
+passed, as listed below. Each grade's views are written from the same
+layout, and the 144 MHz views equal the 128 MHz views byte for byte.
+
+=========  =======  =========================================  ======================================
+Revision   Files    Sign-off runs, slack                       ``clk`` insertion of the timing views
+=========  =======  =========================================  ======================================
+base       83       PASS at 128 MHz, setup +0.635 ns, hold     slow 2.147 to 2.459 ns,
+                    +0.089; PASS at 144 MHz, setup +0.154 ns,  fast 0.966 to 1.103 ns
+                    hold +0.089
+ECO        86       PASS at 128 MHz, setup +0.639 ns, hold     slow 2.146 to 2.464 ns,
+                    +0.089; PASS at 144 MHz, setup +0.153 ns,  fast 0.966 to 1.106 ns
+                    hold +0.089
+=========  =======  =========================================  ======================================
+
+The read-back sessions found setup and hold slack within 0.04 ns of the
+sign-off runs at each grade, mode and corner; the largest difference is
+the 144 MHz setup at the slow corner, +0.116 ns against sign-off's
++0.154 ns. Each folder holds 1.1 GB. The views and read-backs were
+written while the record runs went on beside them, and the last step,
+which copies the release runs' reports and checks both folders, took
+13 s.

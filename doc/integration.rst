@@ -36,10 +36,10 @@ by a configuration of its own. The revisions are listed below.
 Revision   Layout                               Sign-off configurations                      Hand-off folder
 =========  ===================================  ===========================================  ============================
 base       routed by the flow at 144 MHz        ``signoff/hts_top.toml`` (128 MHz) and       ``build/handoff_144/base/``
-           (run 67, ``build/hts_top_144/``)     ``signoff/hts_top_144.toml`` (144 MHz)
+           (run 73, ``build/hts_top_144/``)     ``signoff/hts_top_144.toml`` (144 MHz)
 ECO        the base layout, edited by the ECO   ``signoff/hts_top_eco.toml`` (128 MHz) and   ``build/handoff_144/eco/``
            script (section 8), in               ``signoff/hts_top_144_eco.toml`` (144 MHz),
-           ``build/eco_144/hts_top/``           with the base revision's limits
+           ``build/eco_144/hts_top/`` (run 74)  with the base revision's limits
 =========  ===================================  ===========================================  ============================
 
 Each revision's folder holds one GDS, abstract, netlist, SPEF of each
@@ -98,11 +98,11 @@ lane 3 ``drop_*``                               east        y = 1,519.98 to 1,53
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode``  north       x = 1,892.64 to 1,905.12
 ==============================================  ==========  ========================================
 
-The layout of run 67, which the figures below come from, did not keep
-them: its pin placer followed the 144 MHz netlist and moved 208 of the 345
-signal pins within their regions, by up to 113.4 um, and reordered the 81
-pins of the register port. The flow places the pins from the table from
-commit 685c5a8 on.
+The layouts of release 1.2 (runs 73 and 74) keep them (PIN PLACES PASS).
+An earlier layout of the 144 MHz grade, run 67, did not: its pin placer
+followed the 144 MHz netlist and moved 208 of the 345 signal pins within
+their regions, by up to 113.4 um, and reordered the 81 pins of the register
+port. The flow places the pins from the table from commit 685c5a8 on.
 
 Signals of the block route on Metal1 to Metal5 only, and TopMetal1 holds
 only the block's supply straps. The abstract nevertheless closes every
@@ -148,26 +148,28 @@ revisions.
 
 The figures of the base revision's layout of release 1.2 are listed
 below, each with its run, and release 1.1's beside them (run 55, judged by
-sign-off run 58). Each figure of run 67 lies within 0.04 ns of release
-1.1's.
+sign-off run 58). Each figure of release 1.2 lies within 0.1 ns of
+release 1.1's, and the latest sink with OCV keeps 0.28 ns of the 3.0 ns.
 
 ===================================  ================  ================  =================  ======================================================
 Figure                               Slow corner (ns)  Fast corner (ns)  Release 1.1, slow  Run
 ===================================  ================  ================  =================  ======================================================
-Mean arrival at the registers        2.444             1.129             2.416              sign-off of ``hts_top_144`` and of ``hts_top`` on run 67
-Insertion delay with 5% OCV          2.287 to 2.663    not reported      2.300 to 2.696     flow's clock report of run 67
-Clock-tree arcs of the timing views  2.040 to 2.398    0.939 to 1.077    2.059 to 2.436     hand-off views of run 67's layout, both grades
+Mean arrival at the port registers   2.515             1.162             2.416              sign-off of ``hts_top_144`` and of ``hts_top`` on run 73 (runs 75, 77)
+Arrival at the register sinks        2.338 to 2.657    not reported      2.26 to 2.64       sign-off's sink arrivals of run 75 (``scripts/clock_skew_parts.py``)
+Insertion delay with 5% OCV          2.390 to 2.718    not reported      2.300 to 2.696     flow's clock report of run 73
+Clock-tree arcs of the timing views  2.147 to 2.459    0.966 to 1.103    2.059 to 2.436     hand-off views of run 73's layout, both grades
 ===================================  ================  ================  =================  ======================================================
 
 The timing views give the insertion delay for an ideal edge at the ``clk``
 pin, and both grades' views give the same arcs. ``reg_clk`` reaches its
-registers at a mean of 0.649 ns at the slow corner in the sign-off of
-``hts_top_144`` and of ``hts_top`` on run 67 (0.671 ns in release 1.1,
-sign-off run 58). On the ECO revision of run 67, the sign-off of
-``hts_top_144_eco`` and of ``hts_top_eco`` both read a mean arrival at the
-registers of 2.445 ns at the slow corner and 1.130 ns at the fast corner,
-and the ECO revision's timing views give the base revision's arcs to the
-nearest picosecond.
+port registers at a mean of 0.714 ns at the slow corner in the sign-off of
+``hts_top_144`` and of ``hts_top`` on run 73 (0.671 ns in release 1.1,
+sign-off run 58). On the ECO revision (run 74), the sign-off of
+``hts_top_144_eco`` and of ``hts_top_eco`` (runs 76 and 78) both read a
+mean arrival at the port registers of 2.516 ns at the slow corner and
+1.162 ns at the fast corner, and the ECO revision's timing views give
+arcs of 2.146 to 2.464 ns at the slow corner and 0.966 to 1.106 ns at the
+fast corner, within 5 ps of the base revision's.
 
 5. Power
 ========
@@ -187,24 +189,25 @@ limit of the specification is shared between them. The block's share is
 and SRAM supply pin. The chip's TopMetal2 network from its bumps to the
 crossings must keep its own drop within the chip's total limit less that
 3%. Sign-off measured the block's share on the base revision's layout of
-release 1.2 at each grade's workload power, 165.3 mW at 144 MHz in the
-sign-off of ``hts_top_144`` on run 67 and 147.0 mW at 128 MHz in the
-sign-off of ``hts_top`` on run 67. The drops are listed below, with
-release 1.1's (sign-off run 58, 147.6 mW at 128 MHz) beside them.
+release 1.2 at each grade's workload power, 166.3 mW at 144 MHz in the
+sign-off of ``hts_top_144`` on run 73 (run 75) and 147.8 mW at 128 MHz in
+the sign-off of ``hts_top`` on run 73 (run 77). The drops are listed
+below, with release 1.1's (sign-off run 58, 147.6 mW at 128 MHz) beside
+them.
 
 =========  =====================  =====================  ===========  ===================
 Rail       144 MHz, worst drop    128 MHz, worst drop    Limit        Release 1.1
 =========  =====================  =====================  ===========  ===================
-``VDD``    1.198 mV, 0.100%       1.065 mV, 0.089%       3%           0.91 mV, 0.076%
-``VSS``    1.205 mV, 0.100%       1.071 mV, 0.089%       3%           1.18 mV, 0.098%
+``VDD``    1.458 mV, 0.122%       1.296 mV, 0.108%       3%           0.91 mV, 0.076%
+``VSS``    0.964 mV, 0.080%       0.841 mV, 0.070%       3%           1.18 mV, 0.098%
 =========  =====================  =====================  ===========  ===================
 
 The ECO revision is measured by its own sign-off runs, whose ``ir/``
-reports are handed over with it. On the ECO revision of run 67, the
-sign-off of ``hts_top_144_eco`` measured worst drops of 1.198 mV on
-``VDD`` and 1.206 mV on ``VSS`` at 165.5 mW, and the sign-off of
-``hts_top_eco`` 1.065 mV and 1.072 mV at 147.1 mW, each about 0.10% of
-the supply or less.
+reports are handed over with it. On the ECO revision (run 74), the
+sign-off of ``hts_top_144_eco`` (run 76) measured worst drops of 1.458 mV
+on ``VDD`` and 0.964 mV on ``VSS`` at 166.5 mW, and the sign-off of
+``hts_top_eco`` (run 78) 1.296 mV and 0.841 mV at 148.0 mW, each 0.122%
+of the supply or less.
 
 6. Test
 =======
@@ -254,7 +257,7 @@ displacement of the cells in place, and the edit is proved equivalent to
 the RTL with the change applied. The SRAMs, the pins, the outline and the
 clock tree stay as they are: every clock net keeps its wiring, and the
 control register's leaf gains only the branch to the new flop. The layout
-of release 1.2, the ECO revision of run 67, differs from the base revision
+of release 1.2, the ECO revision of run 74, differs from the base revision
 as listed below.
 
 =========================================  ==============================================================
@@ -266,8 +269,8 @@ control register's clock leaf              one more sink, the new flop, on the l
                                            (eight sinks with it, of the eight allowed)
 each lane's line buffer                    the saturation select on bits 9 and 8 of the stored error of
                                            each colour, ahead of ``stored_q``, and the select's buffers
-cells in place                             none resized or moved (309 cells added in all, 300 by the edit
-                                           and 9 buffers by its repair)
+cells in place                             none resized or moved (308 cells added in all, 300 by the edit
+                                           and 8 buffers by its repair)
 scan                                       the new flop stands ahead of ``u_regfile.run_q`` in its chain,
                                            which is one flop longer
 =========================================  ==============================================================
@@ -282,8 +285,8 @@ revision's cells as they are.
 The ECO run's report, handed over in ``eco/`` with the script and the
 equivalence proof, gives the counts of cells added, resized and moved and
 of nets routed again. The sign-off of ``hts_top_144_eco`` and of
-``hts_top_eco`` on the ECO revision of run 67 both count 309 cells added,
-none resized or moved, and 555 nets routed again (573 in release 1.1,
-sign-off run 60). Pins, port budgets and the clock tree are those of the
+``hts_top_eco`` on the ECO revision of run 74 (runs 76 and 78) both count
+308 cells added, none resized or moved, and 522 nets routed again (573 in
+release 1.1, sign-off run 60). Pins, port budgets and the clock tree are those of the
 base revision. The ECO revision's timing views, SPEF and sign-off reports
 are its own, since the edited nets change the timing inside the block.

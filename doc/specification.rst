@@ -716,7 +716,7 @@ Pixel input pin to register                7.81 - 3.1 - 0.25 ns, less setup and 
 Register to drop-code pin                  7.81 - 3.5 - 0.25 ns, less clock-to-output, about 3.6 ns
 Register port                              20 - 9 - 0.25 ns each way on ``reg_clk``
 Table read and line-buffer transport       one registered stage a read, or a hop of up to 900 um
-Clock insertion delay                      at most 3.0 ns at the slow corner, 2.26 to 2.64 ns as built
+Clock insertion delay                      at most 3.0 ns at the slow corner, 2.26 to 2.64 ns in run 55
 =========================================  ==========================================
 
 Placed timing at the slow corner, with scan flops, clock gates, on-chip
@@ -753,8 +753,11 @@ clock, derate included.
 ---------------------
 
 At 6.944 ns the stage budget is derived again with the clock items of the
-layout as built for both grades (run 67, sign-off's arrivals at the slow
-corner without derate, read by ``scripts/clock_skew_parts.py``). Skew
+first layout of both grades that met every class (run 67, sign-off's
+arrivals at the slow corner without derate, read by
+``scripts/clock_skew_parts.py``). The layout of release 1.2 (run 73)
+spreads less: 0.319 ns over all sinks and at most 0.178 ns under one band
+tap, in its sign-off at 144 MHz (run 75), so the budget below holds for it. Skew
 cancels around the error loop's two registers, so the loop as a whole
 keeps the budget of its last row, and each stage's share follows from its
 own clock pair.
@@ -772,9 +775,11 @@ Clock derate (5% each way over 2.0 ns)      0.20         0.20         0.40
 Logic                                       5.02         5.15         10.73
 ==========================================  ===========  ===========  ===========
 
-The loop's paths as built use at most 5.37 ns (stage 1) and 5.41 ns (stage
-2) of data delay, clock-to-output included, and keep +0.33 and +0.38 ns of
-setup slack in the flow's extraction. Release 1.1 gave all setup slack
+The loop's paths of run 67 use at most 5.37 ns (stage 1) and 5.41 ns
+(stage 2) of data delay, clock-to-output included, and keep +0.33 and
++0.38 ns of setup slack in the flow's extraction; those of run 73, the
+layout of release 1.2, keep +0.116 and +0.300 ns (``make path-classes
+PATHS_STAGE=final``). Release 1.1 gave all setup slack
 beyond the flow's aim back to area, so its loop paths took up to 6.35 ns;
 at 6.944 ns the same repair sizes them faster, and no path of any class
 needed a change of the RTL (``runs/021_grade_144.rst``).
@@ -790,12 +795,12 @@ built are listed below.
 Addition                                       Budget       As built     Run
 =============================================  ===========  ===========  =========================
 Registers added to the RTL                     none         none         one RTL for both grades
-Repair at the faster clock (sizing, buffers)   2.7 mW,      included     run 67, sign-off
+Repair at the faster clock (sizing, buffers)   2.7 mW,      included     run 75, sign-off
                                                0.05 mm2     below
 Store reserve at ``stored_q`` (below)          in the       area 0.002   runs 65 and 66
                                                repair       mm2 less
-Power at the workload                          168.75 mW    165.34 mW    run 67, sign-off
-Cell area                                      2.37 mm2     2.338 mm2    run 67, sign-off
+Power at the workload                          168.75 mW    166.33 mW    run 75 (layout of run 73)
+Cell area                                      2.37 mm2     2.342 mm2    run 75 (layout of run 73)
 =============================================  ===========  ===========  =========================
 
 The same layout signed off at 7.8125 ns draws the power of the 128 MHz
@@ -807,8 +812,8 @@ ECO revision (section 2.5) puts its saturator. The flow holds it at every stage 
 extra clock uncertainty at those registers, which repair and area recovery
 see and the ECO stage does not. The saturator as mapped costs up to 1.4 ns
 there with the base cells held, and 0.45 ns, the first figure, left the
-ECO's first repair 0.79 ns short. Run 67 keeps +1.62 ns at the worst of
-the 120 registers.
+ECO's first repair 0.79 ns short. Run 73, the layout of release 1.2,
+keeps +1.657 ns at the worst of the 120 registers (run 67: +1.62 ns).
 
 10. Clock tree, scan and power grid
 ===================================
@@ -909,12 +914,12 @@ about 4L, so the spans alone bound nothing: a 300 um group could need
 about 234 fF, 248 ps behind ``sg13g2_buf_4`` (``sg13g2_buf_4``: 169 ps at
 156 fF, 273 ps at 259 fF, typical). The layout is therefore held by its
 checks: sign-off's 150 ps limit at every register, SRAM and gate clock pin
-(92.6 ps in run 55, 106.1 ps in run 67), and the clock report's limit at
+(92.6 ps in run 55, 102.97 ps in run 73), and the clock report's limit at
 the inputs of the tree's own buffers, 200 ps, so that each buffer keeps
 near the delays of the level table below (a buffer of the upper tree
 loses about 15 ps of delay to 50 ps more input slew). The layout of both
-grades meets it, with 163.8 ps at the worst input in the flow's extraction
-(run 67). Release 1.1's layout read 204 ps at the ends of its quadrant
+grades meets it, with 171.6 ps at the worst input in the flow's extraction
+(run 73; 163.8 ps in run 67). Release 1.1's layout read 204 ps at the ends of its quadrant
 wires, and the 128 MHz grade's own build of it is held to 220 ps. The builder counts the levels behind each gate, so it
 delays the leaves of ungated registers and of the inverter copies to
 match. The enables and scan enables of the copies are buffered like any

@@ -89,7 +89,8 @@ Run 75 is the whole sign-off of ``hts_top_144`` on run 73 with
 It gives 166.33 mW, 2.342 mm2 of cells, setup +0.154 ns, hold +0.089 ns
 and 0.9993 pixels a cycle at the lowest lane. The ECO revision of run 74
 and both layouts at 128 MHz have no sign-off run yet, and neither has the
-release run nor the hand-off on these layouts; ``tb/pending`` lists them.
+release run nor the hand-off on these layouts; ``tb/pending`` listed them
+at that commit, and runs 76 to 82 made them (``runs/024_release_1_2.rst``).
 The scan shift simulation and the equivalence proofs of runs 73 and 74 ran
-on the working tree before the landing (``make scan-sim``, ``make equiv``,
+in the working tree at commit e870ac1 (``make scan-sim``, ``make equiv``,
 ``make eco-scan``, ``make eco-equiv``).

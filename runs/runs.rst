@@ -13,13 +13,15 @@ clock tree. Area is the standard-cell area without the SRAMs. Overflow is
 in tracks up to run 10 and in gcell edges from run 12 on. From run 14 on,
 routed layouts are extracted at the slow corner's maximum RC for setup and
 the fast corner's minimum RC for hold. ``runs/signoff.csv`` holds the main
-figures of runs 58 (base) and 60 (ECO), written by ``signoff run
---record``. The WNS and hold of runs 37, 46 to 49, 51 to 53, 55, 57 and 58
+figures written by ``signoff run --record``, of runs 58 (base) and 60 (ECO)
+in release 1.1. The WNS and hold of runs 37, 46 to 49, 51 to 53, 55, 57 and 58
 are sign-off's; runs 50 and 56 give the flow's. From run 63 on, runs at
 144 MHz are timed at 6.944 ns; the WNS and hold of runs 65 and 67 are
 sign-off's and the others the flow's, and the area of runs 64 and 66 is the
 flow's design area with the SRAMs. Runs 68 to 71 are whole sign-off runs
-of run 67's layouts, each in its configuration's grade.
+of run 67's layouts, and runs 75 to 78 of those of runs 73 and 74, the
+layouts of release 1.2, each in its configuration's grade;
+``runs/signoff.csv`` holds the figures of runs 75 to 78.
 
 .. list-table::
    :header-rows: 1
@@ -860,3 +862,80 @@ of run 67's layouts, each in its configuration's grade.
      - 123,368 and 12 SRAMs
      - 2.342 routed
      - ``023_pins.rst``
+   * - 76
+     - 001abe4, hts_top_144_eco --record on run 74, clean clone
+     - SIGNOFF PASS, 30 passed (lock N/A)
+     - 0.153
+     - 0.000
+     - 0.089
+     - -
+     - 0
+     - 123,803 and 12 SRAMs
+     - 2.345 routed
+     - ``024_release_1_2.rst``
+   * - 77
+     - 001abe4, hts_top (128 MHz) --record on run 73, clean clone
+     - SIGNOFF PASS, 28 passed (lock N/A)
+     - 0.636
+     - 0.000
+     - 0.089
+     - 22
+     - 0
+     - 123,368 and 12 SRAMs
+     - 2.342 routed
+     - ``024_release_1_2.rst``
+   * - 78
+     - 001abe4, hts_top_eco (128 MHz) --record on run 74, clean clone
+     - SIGNOFF PASS, 31 passed
+     - 0.639
+     - 0.000
+     - 0.089
+     - -
+     - 0
+     - 123,803 and 12 SRAMs
+     - 2.345 routed
+     - ``024_release_1_2.rst``
+   * - 79
+     - 403826c, hts_top (128 MHz) --release on run 73, clean clone
+     - SIGNOFF PASS with the release bars, tag v1.2
+     - 0.636
+     - 0.000
+     - 0.089
+     - 22
+     - 0
+     - 123,368 and 12 SRAMs
+     - 2.342 routed
+     - ``024_release_1_2.rst``
+   * - 80
+     - 403826c, hts_top_eco (128 MHz) --release on run 74, clean clone
+     - SIGNOFF PASS with the release bars, tag v1.2
+     - 0.639
+     - 0.000
+     - 0.089
+     - -
+     - 0
+     - 123,803 and 12 SRAMs
+     - 2.345 routed
+     - ``024_release_1_2.rst``
+   * - 81
+     - 403826c, hts_top_144 --release on run 73, clean clone
+     - SIGNOFF PASS with the release bars, tag v1.2
+     - 0.154
+     - 0.000
+     - 0.089
+     - 22
+     - 0
+     - 123,368 and 12 SRAMs
+     - 2.342 routed
+     - ``024_release_1_2.rst``
+   * - 82
+     - 403826c, hts_top_144_eco --release on run 74, clean clone
+     - SIGNOFF PASS with the release bars, tag v1.2
+     - 0.153
+     - 0.000
+     - 0.089
+     - -
+     - 0
+     - 123,803 and 12 SRAMs
+     - 2.345 routed
+     - ``024_release_1_2.rst``

@@ -9,20 +9,19 @@ errors in three 512x64 SRAMs. The block is hardened flat as `hts_top`, in
 two speed grades: 128 MHz (7.8125 ns, a 40 kHz row rate) and 144 MHz
 (6.944 ns, a 45 kHz row rate), each in a base and an ECO revision.
 
-**Status: release 1.2 is not signed off and not tagged.** All four
-configurations (`hts_top` and `hts_top_eco` at 128 MHz, `hts_top_144` and
-`hts_top_144_eco` at 144 MHz) gave SIGNOFF PASS on the layouts of run 67
-(record runs 68 to 71, `runs/022_release_1_2.rst`), and the release run in
-a clean clone passed its build, every project check and `hts_top` (run
-72). But run 67's pin placer had moved 208 of the 345 pins from release
-1.1's places, which the grade must keep, so the flow now places the pins
-from release 1.1's table: run 73 (base) and run 74 (ECO), at commit
-e870ac1 (`runs/023_pins.rst`). Run 73's sign-off at 144 MHz (run 75)
-gives SIGNOFF PASS with 166.33 mW, 2.342 mm2 of cells, setup +0.154 ns
-and hold +0.089 ns. The other sign-off runs of the new layouts, the
-release run and the hand-off are open (`tb/pending`). Release 1.1 (tag
-`v1.1`) stays the signed-off release of record. The tables below give run
-67's sign-off figures; `runs/023_pins.rst` gives run 73's beside them.
+**Status: release 1.2 is signed off at both grades (tag `v1.2`).** Each
+revision ships one layout, closed at 144 MHz with release 1.1's pins: the
+base of run 73 and its ECO, run 74 (commit e870ac1, final DEF md5
+f8142e73 and 0e8f30cd). In a clean clone, `make signoff`'s build at commit
+001abe4 rebuilt both byte for byte and passed every project check, and
+all four configurations (`hts_top` and `hts_top_eco` at 128 MHz,
+`hts_top_144` and `hts_top_144_eco` at 144 MHz) gave SIGNOFF PASS with
+the release bars at commit 403826c (runs 79 to 82), after their record
+runs (75 to 78, `runs/024_release_1_2.rst`). `make GRADE=144 handoff`
+passed for both revisions on those runs (`doc/handoff.rst`, section 7).
+The tag `v1.2` stands on the commit that records these runs, which
+changes no input of the build. `GRADE=128` still rebuilds release 1.1's
+layout byte for byte (run 63), and release 1.1 builds from its tag.
 
 Release 1.2 adds the 144 MHz grade in release 1.1's outline, pins and pin
 order, SRAM places, supply grid, signal layers, scan structure and port
@@ -45,7 +44,7 @@ grades' configurations. What changed, and why (`runs/021_grade_144.rst`):
   every line-buffer store register (`stored_q`), where the ECO puts its
   saturator. The planned 0.45 ns left the ECO's first repair 0.79 ns short
   and the ECO disturbed 3,854 cells and moved 9 clock nets; with 1.2 ns it
-  adds 309 cells, resizes and moves none, and moves no clock wire.
+  adds 308 cells (run 74), resizes and moves none, and moves no clock wire.
 - **Pins.** The floorplan places every signal pin from release 1.1's table
   (`flow/pin_places.tsv`), since the pin placer follows the netlist, which
   synthesis maps afresh at each period; `make pin-check` holds every layout
@@ -54,8 +53,8 @@ grades' configurations. What changed, and why (`runs/021_grade_144.rst`):
   308 with the fix).
 - **Clock tree.** SRAM clock buffers hang only on nets of their own pin
   channel (a band tap through a corridor had put two SRAMs at 3.11 ns on
-  estimates). Skew over all sinks is 0.337 ns against 0.385 ns, and the
-  tree's buffer inputs read 163.8 ps, within the 200 ps of its derivation,
+  estimates). Skew over all sinks is 0.319 ns against 0.385 ns (run 75),
+  and the tree's buffer inputs read 171.6 ps (run 73), within the 200 ps of its derivation,
   which the flow's clock report holds again at this grade.
 
 ![Routed layout of hts_top](doc/images/layout.png)
@@ -84,31 +83,34 @@ md5 1cf07e34 and 8bd982f6) and of runs 37 and 40 (641c2bd6 and 28a91292).
 The targets of the specification and of release 1.2 against the measured
 results of the base revision's layout of both grades, with release 1.1's
 beside them. Each figure names its run and commit (`runs/runs.rst`). Run
-67 is the flow at commit bd46b92 (final DEF md5 efb4105e), rebuilt byte
-for byte in a clean clone by CI of commit 9af60fa; runs 68 and 70
-are its whole sign-off runs at 144 and 128 MHz at commit bd46b92 (configurations and constraints unchanged since)
-(`runs/022_release_1_2.rst`).
+73 is the flow at commit 7fe207b (final DEF md5 f8142e73), rebuilt byte
+for byte in a clean clone at commit 001abe4; runs 75 and 77 are its whole
+sign-off runs at 144 and 128 MHz with `--record` (commits e870ac1 and
+001abe4, configurations and constraints the same), and runs 81 and 79 the
+release runs that repeat them (`runs/023_pins.rst`,
+`runs/024_release_1_2.rst`). Flow figures are run 73's, from the clean
+clone's build.
 
-| Target | Limit | 144 MHz (run 68) | 128 MHz (run 70) | Release 1.1, 128 MHz (run 58) |
+| Target | Limit | 144 MHz (run 75) | 128 MHz (run 77) | Release 1.1, 128 MHz (run 58) |
 |---|---|---|---|---|
-| Power at the workload (sign-off) | at most 168.75 mW at 144 MHz, 150 mW at 128 MHz | 165.34 mW | 146.99 mW | 147.63 mW |
-| Cell area (sign-off) | at most 2.37 mm2 (62.8% with the SRAMs) | 2.338 mm2 | same layout | 2.320 mm2 |
-| Setup slack, func and shift, every corner | at least 0 | +0.089 ns (sign-off), +0.110 ns flow | +0.523 ns | +0.302 ns |
-| Hold slack, every corner | at least 0 | +0.100 ns (sign-off), +0.053 ns flow | +0.100 ns | +0.043 ns |
-| Clock insertion delay, slow corner | at most 3.0 ns at every sink | 2.26 to 2.60 ns, mean 2.444 ns (sign-off); at most 2.663 ns with OCV (flow) | same layout | 2.26 to 2.64 ns, mean 2.416 ns |
-| Clock skew, all sinks (sign-off) | derived in specification 9 and 9.1 | 0.337 ns | same layout | 0.385 ns |
-| Clock slew and port skew (sign-off) | 150 ps, 0.5 ns | 106.1 ps, 0.164 ns | 106.1 ps, 0.163 ns | 92.6 ps, 0.160 ns |
-| Tree buffer input slew (flow's extraction) | 200 ps (220 ps in release 1.1) | 163.8 ps | same layout | 204 ps |
+| Power at the workload (sign-off) | at most 168.75 mW at 144 MHz, 150 mW at 128 MHz | 166.33 mW | 147.85 mW | 147.63 mW |
+| Cell area (sign-off) | at most 2.37 mm2 (62.8% with the SRAMs) | 2.342 mm2 | same layout | 2.320 mm2 |
+| Setup slack, func and shift, every corner | at least 0 | +0.154 ns (sign-off), +0.116 ns flow | +0.636 ns | +0.302 ns |
+| Hold slack, every corner | at least 0 | +0.089 ns (sign-off), +0.101 ns flow | +0.089 ns | +0.043 ns |
+| Clock insertion delay, slow corner | at most 3.0 ns at every sink | 2.34 to 2.66 ns over the register sinks, mean 2.515 ns at the port registers (sign-off); at most 2.718 ns with OCV (flow) | same layout | 2.26 to 2.64 ns, mean 2.416 ns |
+| Clock skew, all sinks (sign-off) | derived in specification 9 and 9.1 | 0.319 ns | same layout | 0.385 ns |
+| Clock slew and port skew (sign-off) | 150 ps, 0.5 ns | 103.0 ps, 0.177 ns | 103.0 ps, 0.177 ns | 92.6 ps, 0.160 ns |
+| Tree buffer input slew (flow's extraction) | 200 ps (220 ps in release 1.1) | 171.6 ps | same layout | 204 ps |
 | Throughput, lowest lane | at least 0.99 pixel a cycle | 0.9993 | 0.9993 | 0.9993 |
 | Cells at four lanes | about 115,000, at most 230,000 | 123,368 synthesized, with 12 SRAMs | same netlist | 125,674 |
 | Die area | at most 6,872,022 um2 (locked), about 1.3:1 | 6,872,022 um2, 1.29:1 | same | same |
-| Placed WNS, func, slow corner | within 5% of the period | +0.166 ns (limit -0.347 ns) | same layout | -0.082 ns (limit -0.39 ns) |
-| `stored_q` setup slack (flow) | at least 0.45 ns, 1.2 ns held | +1.618 ns | same layout | +0.964 ns |
-| Routing | no violation, none at SRAM pins | 0 router markers, 0 antenna; 9 global-route edges over, cleared by detailed routing (run 73: 22) | same layout | 0, 0 (169 edges) |
-| Pins and pin order | release 1.1's | run 67: 208 of 345 pins moved within their regions (PIN PLACES FAIL); run 73: release 1.1's (PIN PLACES PASS) | same layout | kept |
-| Static IR drop | at most 3% a rail | 0.100% VDD (1.20 mV), 0.101% VSS (1.21 mV) | 0.088% VDD (1.06 mV), 0.089% VSS (1.07 mV) | 0.076%, 0.098% |
-| Scan chains | at most about 1,000 flops | 18 chains, at most 941, shift simulation passed | same layout | same |
-| Equivalence, layout netlist to RTL | proved | EQUIVALENT in 125 s (CI of 9af60fa) | same netlist | EQUIVALENT in 129 s |
+| Placed WNS, func, slow corner | within 5% of the period | +0.183 ns (limit -0.347 ns) | same layout | -0.082 ns (limit -0.39 ns) |
+| `stored_q` setup slack (flow) | at least 0.45 ns, 1.2 ns held | +1.657 ns | same layout | +0.964 ns |
+| Routing | no violation, none at SRAM pins | 0 router markers, 0 antenna; 22 global-route edges over, cleared by detailed routing | same layout | 0, 0 (169 edges) |
+| Pins and pin order | release 1.1's | release 1.1's (PIN PLACES PASS; run 67 had moved 208 of 345) | same layout | kept |
+| Static IR drop | at most 3% a rail | 0.122% VDD (1.46 mV), 0.080% VSS (0.96 mV) | 0.108% VDD (1.30 mV), 0.070% VSS (0.84 mV) | 0.076%, 0.098% |
+| Scan chains | at most about 1,000 flops | 18 chains, 132 to 941 flops, shift simulation passed (clean clone, 001abe4) | same layout | same |
+| Equivalence, layout netlist to RTL | proved | EQUIVALENT in 89 s (clean clone, 001abe4) | same netlist | EQUIVALENT in 129 s |
 | Coverage, lines and branches | at least 90% | 100% lines, 99.58% branches | same | same |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | same | same |
 | DRC and LVS | no marker, every pin on its net | passed (kit's extra and density rules not run) | passed | passed |
@@ -125,15 +127,15 @@ a larger size than their own. They gather in the line buffers' pin
 channels beside the `stored_q` registers of each lane, and in the register
 file.
 
-| Target (ECO revision) | Limit | 144 MHz (run 69) | 128 MHz (run 71) | Release 1.1 (run 60) |
+| Target (ECO revision) | Limit | 144 MHz (run 76) | 128 MHz (run 78) | Release 1.1 (run 60) |
 |---|---|---|---|---|
-| Cells disturbed | at most 400 added, resized or moved, each once | 309 added, 0 resized, 0 moved (run 74: 308, 0, 0) | same layout | 333 |
-| Clock tree | frozen but for the new flop | sign-off's frozen check passed; no clock net's wiring changed (6,481 compared); new flop on the control register's leaf | same layout | same |
-| Power, cell area | at most 168.75 mW (144 MHz), 150 mW (128 MHz), 2.37 mm2 | 165.52 mW, 2.341 mm2 | 147.14 mW | 147.78 mW, 2.323 mm2 |
-| Setup and hold slack, every corner | at least 0 | +0.090 ns and +0.099 ns (sign-off), +0.111 ns and +0.101 ns flow | +0.524 ns and +0.100 ns (sign-off) | +0.155 ns, +0.043 ns |
+| Cells disturbed | at most 400 added, resized or moved, each once | 308 added, 0 resized, 0 moved; 522 nets routed again | same layout | 333 |
+| Clock tree | frozen but for the new flop | sign-off's frozen check passed; no clock net's wiring changed (6,408 compared); new flop on the control register's leaf | same layout | same |
+| Power, cell area | at most 168.75 mW (144 MHz), 150 mW (128 MHz), 2.37 mm2 | 166.51 mW, 2.345 mm2 | 148.01 mW | 147.78 mW, 2.323 mm2 |
+| Setup and hold slack, every corner | at least 0 | +0.153 ns and +0.089 ns (sign-off), +0.116 ns and +0.101 ns flow | +0.639 ns and +0.089 ns (sign-off) | +0.155 ns, +0.043 ns |
 | Routing, DRC and LVS | no violation | 0 router markers, DRC and LVS passed (kit's extra rules not run) | same layout | passed |
-| Scan chains | every chain at its new length | 18 chains, shift simulation passed (CI of 9af60fa) | same layout | passed |
-| Equivalence, ECO netlist to patched RTL | proved | EQUIVALENT (CI of 9af60fa) | same netlist | EQUIVALENT |
+| Scan chains | every chain at its new length | 18 chains, 132 to 942 flops, shift simulation passed (clean clone, 001abe4) | same layout | passed |
+| Equivalence, ECO netlist to patched RTL | proved | EQUIVALENT in 90 s (clean clone, 001abe4) | same netlist | EQUIVALENT |
 
 Sign-off's `rtl` check rests some compare points on random runs, since its
 own proof does not settle the next states of four registers of the loop
