@@ -66,7 +66,9 @@ channel 2 in bits 35 to 24, each an unsigned 12-bit code. A lane takes the
 two rows of a pair interleaved, row A first, as ``A0 B0 A1 B1 ... A3071
 B3071``, then the next pair in the same order. The drop codes leave in the
 same order as the pixels arrive. The port carries no row marker, so source,
-lane and sink count the same order from the page start.
+lane and sink count the same order from the page start. A page holds a whole
+number of pairs. The source pads a page of an odd number of rows with one
+row.
 
 2.3 Flow of a pair
 ------------------
@@ -103,13 +105,19 @@ The register port uses a four-phase request/acknowledge handshake on
 2. The block raises ``reg_ack``. For a read, ``reg_rdata`` holds the word and
    stays stable while ``reg_ack`` is 1. For a write ``reg_rdata`` is 0.
 3. The controller lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The next request may be raised from the
-   following cycle.
+4. The block lowers ``reg_ack`` within 16 cycles of ``reg_clk``, also while
+   the core is in reset. The next request may be raised from the following
+   cycle.
 
 A transfer takes about fourteen ``reg_clk`` cycles with both domains running. The
 acknowledge comes within 64 cycles of ``reg_clk`` unless the core is held in
-reset. The port handles one transfer at a time, so requests from the port
-never meet inside the block.
+reset. A request that waits for a core reset is acknowledged within 64 cycles
+of ``reg_clk`` after ``rst_n`` rises. The port handles one transfer at a time,
+so requests from the port never meet inside the block.
+
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are 0. A core reset
+that is under way when ``reg_clk`` restarts counts, for section 3.2, as
+beginning at the restart.
 
 3.2 Resets and transfers
 ------------------------
@@ -131,7 +139,11 @@ transfer that it has not acknowledged      word. A write so aborted may or may n
                                            without an acknowledge. A write has taken effect
                                            whole or not at all, never in part
 request in the first cycle after either    Carried out normally, after the port's internal
-reset ends                                 handshake has returned to idle
+reset ends                                 handshake has returned to idle. After a port
+                                           reset it is passed on to the core at most 12
+                                           cycles of ``reg_clk`` after ``reg_rst_n`` rises,
+                                           and counts as raised then for the rule on core
+                                           resets below the table
 =========================================  =================================================
 
 Every request gets exactly one acknowledge unless ``reg_rst_n`` cuts it, and

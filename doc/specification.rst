@@ -355,9 +355,12 @@ as the macro's datasheet asks. Address, write data, write and read
 are launched from falling-edge registers that the three banks share, and each
 bank's enable from a falling-edge register of its own. That gives half a period for setup
 and for hold at the macro, whose address hold is up to 1.38 ns at the slow
-corner. The clock-to-output of 6.4 to 6.6 ns at the slow corner is longer than
-a period, so read data are captured two cycles after the read, through a bank
-select, straight into the read queue entry. An assertion in ``hts_linebuf`` proves that a queue
+corner. The slow Liberty view of the macro in the PDK (1.08 V, 125 C) gives
+a clock-to-output of 6.31 to 6.73 ns, shorter than either period, but with 5%
+derate, the bank select, the capture register's setup and 0.25 ns of
+uncertainty the read path does not fit in one period. Read data therefore
+pass the bank select straight into the read queue entry and are captured on
+the second rising edge after the read. An assertion in ``hts_linebuf`` proves that a queue
 entry loads only in that cycle and that no access falls between the read
 and the capture. The constraints give this path a multicycle of 2 for setup
 and 1 for hold.
