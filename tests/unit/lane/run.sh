@@ -63,11 +63,17 @@ else
     tail -20 "$log"
     failed=$((failed + 1))
 fi
-while read -r name gaps seed; do
+while read -r name gaps seed pass; do
+    options=(+case="tests/cases/$name" +gaps="$gaps" +seed="$seed" +verilator+seed+"$seed")
     log="$work/run_${name}_${gaps}_${seed}.log"
-    "$work/tb_lane" +case="tests/cases/$name" +gaps="$gaps" +seed="$seed" +verilator+seed+"$seed" > "$log" 2>&1 || true
+    if [ -n "$pass" ]; then
+        options+=(+"$pass")
+        log="$work/run_${name}_${gaps}_${seed}_${pass/=/_}.log"
+    fi
+    "$work/tb_lane" "${options[@]}" > "$log" 2>&1 || true
+    grep -E "^drain [a-c], k [0-9]+: (passed|failed)," "$log" || true
     grep "^lane: " "$log" | tail -2
-    if grep -q "^lane: [0-9]* passed, 0 failed$" "$log"; then
+    if grep -q "^lane: [1-9][0-9]* passed, 0 failed$" "$log"; then
         passed=$((passed + 1))
     else
         grep -v "^lane: [0-9]* passed" "$log" | tail -20
@@ -80,6 +86,9 @@ lag 0 3
 workload 30 4
 tables 30 5
 lag 50 6
+workload 0 7 drain=a
+workload 0 8 drain=b
+workload 0 9 drain=c
 RUNS
 
 echo "runs: $passed passed, $failed failed"

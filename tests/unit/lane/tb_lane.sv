@@ -6,10 +6,13 @@
 
 module tb_lane;
 
-    localparam int  LANES       = 4;
-    localparam int  MAX_PIXELS  = 4 * 6144;
-    localparam int  PAIR_PIXELS = 6144;
-    localparam real PERIOD_NS   = 7.8125;
+    localparam int  LANES        = 4;
+    localparam int  MAX_PIXELS   = 4 * 6144;
+    localparam int  PAIR_PIXELS  = 6144;
+    localparam real PERIOD_NS    = 7.8125;
+    localparam int  DRAIN_CYCLES = 40;
+    localparam int  STALL_CYCLES = 100;
+    localparam int  WATCH_CYCLES = 1000;
 
     // ==================================================================
     // Clock, reset and options
@@ -28,6 +31,7 @@ module tb_lane;
     int    checks;
     int    failures;
     string pass_name;
+    string drain_variants;
 
     // ==================================================================
     // Tables from the case's register writes
@@ -115,8 +119,11 @@ module tb_lane;
     int           total    [LANES];
     int           sent     [LANES];
     int           received [LANES];
-    int           first_code_cycle [LANES];
-    int           last_code_cycle  [LANES];
+    int           source_limit          [LANES];
+    int           first_code_cycle      [LANES];
+    int           last_code_cycle       [LANES];
+    int           pair_last_pixel_cycle [LANES];
+    int           pair_last_code_cycle  [LANES];
     int           cycle;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
@@ -192,6 +199,9 @@ module tb_lane;
 
         always @(posedge clk) begin
             if (transfer) begin
+                if (sent[lane] == PAIR_PIXELS - 1) begin
+                    pair_last_pixel_cycle[lane] <= cycle;
+                end
                 sent[lane] <= sent[lane] + 1;
             end
             if (drop_valid[lane] && drop_ready[lane] && streaming) begin
@@ -209,6 +219,9 @@ module tb_lane;
                 if (received[lane] == 0) begin
                     first_code_cycle[lane] <= cycle;
                 end
+                if (received[lane] == PAIR_PIXELS - 1) begin
+                    pair_last_code_cycle[lane] <= cycle;
+                end
                 last_code_cycle[lane] <= cycle;
                 received[lane] <= received[lane] + 1;
             end
@@ -222,7 +235,7 @@ module tb_lane;
             if (!streaming) begin
                 pix_valid[lane] <= 1'b0;
             end else if (!(pix_valid[lane] && !pix_ready[lane])) begin
-                pix_valid[lane] <= next < total[lane] && !source_hold && $urandom_range(99) >= gap_pct;
+                pix_valid[lane] <= next < source_limit[lane] && !source_hold && $urandom_range(99) >= gap_pct;
                 pix_data[lane]  <= pixels[lane][1 + next];
             end
             drop_ready[lane] <= !sink_hold && $urandom_range(99) >= gap_pct;
@@ -251,8 +264,9 @@ module tb_lane;
 
     task automatic restart_stream();
         for (int lane = 0; lane < LANES; lane++) begin
-            sent[lane]     = 0;
-            received[lane] = 0;
+            sent[lane]         = 0;
+            received[lane]     = 0;
+            source_limit[lane] = total[lane];
         end
     endtask
 
@@ -301,6 +315,156 @@ module tb_lane;
         end
     endtask
 
+    // ==================================================================
+    // Drain of a pair whose successor has begun
+    // ==================================================================
+
+    task automatic wait_sent(input int count, output logic reached);
+        int timeout;
+        timeout = 0;
+        reached = 1'b0;
+        while (timeout < 4 * PAIR_PIXELS) begin
+            reached = 1'b1;
+            for (int lane = 0; lane < LANES; lane++) begin
+                reached &= sent[lane] >= count;
+            end
+            if (reached) begin
+                break;
+            end
+            @(negedge clk);
+            timeout++;
+        end
+        if (!reached) begin
+            checks++;
+            failures++;
+            $display("%s: lanes took fewer than %0d pixels in %0d cycles", pass_name, count, timeout);
+        end
+    endtask
+
+    // Pair 0 is sent whole and pair 1 up to pixel k, then the source stops
+    // (a), RUN falls too (b) or the sink stalls first (c). Pair 0 must still
+    // leave within DRAIN_CYCLES of its last pixel or of the sink release.
+    task automatic drain_run(input string variant, input int k);
+        logic  reached;
+        int    reference [LANES];
+        int    counts    [LANES];
+        logic  late      [LANES];
+        logic  any_late;
+        int    start;
+        int    elapsed;
+        int    fewest;
+        int    worst;
+        int    failures_before;
+        string outcome;
+        string origin;
+        string latency;
+
+        failures_before = failures;
+        pass_name = $sformatf("drain %s, k %0d", variant, k);
+        if (variant != "a" && variant != "b" && variant != "c") begin
+            checks++;
+            failures++;
+            $display("%s: no such variant", pass_name);
+            return;
+        end
+
+        // Restart with page start
+        run = 1'b0;
+        repeat (20) @(negedge clk);
+        restart_stream();
+        for (int lane = 0; lane < LANES; lane++) begin
+            source_limit[lane]          = PAIR_PIXELS + k;
+            pair_last_pixel_cycle[lane] = -1;
+            pair_last_code_cycle[lane]  = -1;
+        end
+        give_page_start();
+
+        // Pair 0 and k pixels of pair 1
+        wait_sent(PAIR_PIXELS, reached);
+        if (!reached) begin
+            return;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            reference[lane] = pair_last_pixel_cycle[lane];
+        end
+        if (variant == "b") begin
+            wait_sent(PAIR_PIXELS + k, reached);
+            if (!reached) begin
+                return;
+            end
+            run = 1'b0;
+        end
+        if (variant == "c") begin
+            sink_hold = 1'b1;
+            repeat (STALL_CYCLES) @(negedge clk);
+            sink_hold = 1'b0;
+            for (int lane = 0; lane < LANES; lane++) begin
+                reference[lane] = cycle + 1;
+            end
+        end
+
+        // Codes of pair 0 within the bound
+        start = reference[0];
+        for (int lane = 1; lane < LANES; lane++) begin
+            start = reference[lane] > start ? reference[lane] : start;
+        end
+        while (cycle - 1 < start + DRAIN_CYCLES) begin
+            @(negedge clk);
+        end
+        any_late = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            counts[lane] = received[lane] < PAIR_PIXELS ? received[lane] : PAIR_PIXELS;
+            late[lane]   = counts[lane] < PAIR_PIXELS || pair_last_code_cycle[lane] - reference[lane] > DRAIN_CYCLES;
+            any_late    |= late[lane];
+        end
+
+        // Codes still inside later
+        if (any_late) begin
+            repeat (WATCH_CYCLES) @(negedge clk);
+        end
+        elapsed = cycle - 1 - start;
+        fewest  = PAIR_PIXELS;
+        worst   = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            checks++;
+            fewest = counts[lane] < fewest ? counts[lane] : fewest;
+            if (received[lane] < PAIR_PIXELS) begin
+                worst = -1;
+            end else if (worst >= 0 && pair_last_code_cycle[lane] - reference[lane] > worst) begin
+                worst = pair_last_code_cycle[lane] - reference[lane];
+            end
+            if (late[lane]) begin
+                failures++;
+                $display("%s: lane %0d gave %0d of %0d codes of pair 0 within %0d cycles, %0d within %0d, with %0d pixels of pair 1 taken",
+                         pass_name, lane, counts[lane], PAIR_PIXELS, DRAIN_CYCLES,
+                         received[lane] < PAIR_PIXELS ? received[lane] : PAIR_PIXELS,
+                         cycle - 1 - reference[lane], sent[lane] - PAIR_PIXELS);
+            end
+        end
+
+        // Rest of pair 1
+        run = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+            source_limit[lane] = total[lane];
+        end
+        wait_drained(pass_name, total[0]);
+
+        outcome = "passed";
+        if (failures != failures_before) begin
+            outcome = "failed";
+        end
+        origin = "last pixel";
+        if (variant == "c") begin
+            origin = "sink release";
+        end
+        latency = $sformatf("%0d cycles", worst);
+        if (worst < 0) begin
+            latency = $sformatf("over %0d cycles", elapsed);
+        end
+        $display("%s: %s, pair 0 gave %0d of %0d codes within %0d cycles of the %s, worst latency %s",
+                 pass_name, outcome, fewest, PAIR_PIXELS, DRAIN_CYCLES, origin, latency);
+    endtask
+
     initial begin
         int rest_cycles;
         if (!$value$plusargs("case=%s", case_dir)) begin
@@ -331,60 +495,88 @@ module tb_lane;
         end
         restart_stream();
 
-        // Pass 1, from reset
-        pass_name = "reset start";
+        // Reset
         repeat (5) @(negedge clk);
         rst_n = 1'b1;
         repeat (40) @(negedge clk);
-        give_page_start();
-        streaming = 1'b1;
-        wait_drained("reset start", total[0]);
-        report_rate("reset start");
 
-        // Pass 2, after a page start over a written line buffer
-        pass_name = "page start";
-        run = 1'b0;
-        repeat (20) @(negedge clk);
-        restart_stream();
-        give_page_start();
-
-        // Long source and sink pauses
-        repeat (4000 + $urandom_range(2000)) @(negedge clk);
-        source_hold = 1'b1;
-        repeat (5000) @(negedge clk);
-        source_hold = 1'b0;
-        repeat (3000 + $urandom_range(2000)) @(negedge clk);
-        sink_hold = 1'b1;
-        repeat (5000) @(negedge clk);
-        sink_hold = 1'b0;
-        wait_drained("page start", total[0]);
-
-        // Pass 3, a core reset in mid-row and a restart
-        pass_name = "core reset";
-        run = 1'b0;
-        repeat (20) @(negedge clk);
-        restart_stream();
-        give_page_start();
-        rest_cycles = 3000 + $urandom_range(3000);
-        repeat (rest_cycles) @(negedge clk);
-        streaming = 1'b0;
-        rst_n = 1'b0;
-        run = 1'b0;
-        repeat (3) @(negedge clk);
-        for (int lane = 0; lane < LANES; lane++) begin
-            if (pix_ready[lane] || drop_valid[lane]) begin
+        // Drain passes, without gaps
+        if ($value$plusargs("drain=%s", drain_variants)) begin
+            gap_pct = 0;
+            if (drain_variants.len() == 0) begin
+                checks++;
                 failures++;
-                $display("lane %0d: port active in reset", lane);
+                $display("lane: no drain variant given");
             end
-        end
-        rst_n = 1'b1;
-        repeat (10) @(negedge clk);
-        restart_stream();
-        run = 1'b1;
-        streaming = 1'b1;
-        wait_drained("core reset", total[0]);
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (total[lane] < 2 * PAIR_PIXELS) begin
+                    checks++;
+                    failures++;
+                    $display("lane: case %s lane %0d has fewer than two pairs", case_dir, lane);
+                end
+            end
+            streaming = 1'b1;
+            if (failures == 0) begin
+                for (int i = 0; i < drain_variants.len(); i++) begin
+                    for (int k = 0; k <= 10; k++) begin
+                        drain_run(drain_variants.substr(i, i), k);
+                    end
+                end
+            end
+            $display("lane: case %s, drain %s", case_dir, drain_variants);
+        end else begin
+            // Pass 1, from reset
+            pass_name = "reset start";
+            give_page_start();
+            streaming = 1'b1;
+            wait_drained("reset start", total[0]);
+            report_rate("reset start");
 
-        $display("lane: case %s, gaps %0d%%, seed %0d", case_dir, gap_pct, seed);
+            // Pass 2, after a page start over a written line buffer
+            pass_name = "page start";
+            run = 1'b0;
+            repeat (20) @(negedge clk);
+            restart_stream();
+            give_page_start();
+
+            // Long source and sink pauses
+            repeat (4000 + $urandom_range(2000)) @(negedge clk);
+            source_hold = 1'b1;
+            repeat (5000) @(negedge clk);
+            source_hold = 1'b0;
+            repeat (3000 + $urandom_range(2000)) @(negedge clk);
+            sink_hold = 1'b1;
+            repeat (5000) @(negedge clk);
+            sink_hold = 1'b0;
+            wait_drained("page start", total[0]);
+
+            // Pass 3, a core reset in mid-row and a restart
+            pass_name = "core reset";
+            run = 1'b0;
+            repeat (20) @(negedge clk);
+            restart_stream();
+            give_page_start();
+            rest_cycles = 3000 + $urandom_range(3000);
+            repeat (rest_cycles) @(negedge clk);
+            streaming = 1'b0;
+            rst_n = 1'b0;
+            run = 1'b0;
+            repeat (3) @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (pix_ready[lane] || drop_valid[lane]) begin
+                    failures++;
+                    $display("lane %0d: port active in reset", lane);
+                end
+            end
+            rst_n = 1'b1;
+            repeat (10) @(negedge clk);
+            restart_stream();
+            run = 1'b1;
+            streaming = 1'b1;
+            wait_drained("core reset", total[0]);
+
+            $display("lane: case %s, gaps %0d%%, seed %0d", case_dir, gap_pct, seed);
+        end
         $display("lane: %0d passed, %0d failed", checks - failures, failures);
         $finish;
     end
