@@ -6,27 +6,27 @@
      input  logic         page_start,
 +    input  logic         saturate,
      output logic         busy,
-     output logic         advance,
-     output logic [2:0]   plane_region,
-@@ -319,6 +320,7 @@ module hts_lane (
-         .rst_n       (rst_n),
-         .scan_en     (scan_en),
-         .advance     (advance),
-+        .saturate    (saturate),
-         .read_slot   (base_valid & !base_row_b),
-         .read_odd    (base_odd),
-         .read_ready  (read_ready),
+     output logic         plane_load,
+     output logic         select_load,
+@@ -350,6 +351,7 @@ module hts_lane (
+         .advance       (advance),
+         .store_advance (stage_load[11]),
+         .store_flush   (flush_q),
++        .saturate      (saturate),
+         .read_slot     (base_valid & !base_row_b),
+         .read_odd      (base_odd),
+         .read_ready    (read_ready),
 --- a/rtl/hts_linebuf.sv
 +++ b/rtl/hts_linebuf.sv
-@@ -7,6 +7,7 @@ module hts_linebuf (
-     input  logic               rst_n,
-     input  logic               scan_en,
+@@ -9,6 +9,7 @@ module hts_linebuf (
      input  logic               advance,
+     input  logic               store_advance,
+     input  logic               store_flush,
 +    input  logic               saturate,
  
      input  logic               read_slot,
      input  logic               read_odd,
-@@ -45,7 +46,9 @@ module hts_linebuf (
+@@ -47,7 +48,9 @@ module hts_linebuf (
      logic               done_valid_q;
      logic               done_before_q;
      logic signed [11:0] quotient [3];
@@ -36,7 +36,7 @@
      logic [29:0]        stored_q;
      logic               quotient_first_q;
      logic               quotient_new_q;
-@@ -78,6 +81,42 @@ module hts_linebuf (
+@@ -85,6 +88,42 @@ module hts_linebuf (
          end
      end
  
@@ -79,7 +79,7 @@
      hts_clock_gate u_sum_gate (
          .clk         (clk),
          .enable      (sum_take),
-@@ -92,7 +131,7 @@ module hts_linebuf (
+@@ -99,7 +138,7 @@ module hts_linebuf (
              last_s1_q[j]  <= take_s1[j];
              carry_q[j]    <= done_valid_q ? total[j][1:0] : 2'd0;
          end
@@ -98,7 +98,7 @@
      input  logic [NUM_LANES-1:0]        lane_busy,
  
      // Lane read ports
-@@ -77,6 +78,7 @@ module hts_regfile #(
+@@ -79,6 +80,7 @@ module hts_regfile #(
      logic       table_write;
      logic       control_write;
      logic       run_q;
@@ -106,22 +106,22 @@
      logic       page_start_q;
  
      assign group  = access_address[11:8];
-@@ -163,6 +165,14 @@ module hts_regfile #(
-         end
-     end
+@@ -167,6 +169,14 @@ module hts_regfile #(
  
-+    always_ff @(posedge clk or negedge rst_n) begin
-+        if (!rst_n) begin
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
 +            saturate_q <= 1'b0;
 +        end else if (control_write) begin
 +            saturate_q <= access_write_data[2];
 +        end
 +    end
 +
-     always_ff @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
              page_start_q <= 1'b0;
-@@ -176,6 +186,7 @@ module hts_regfile #(
+         end else begin
+             page_start_q <= control_write & access_write_data[1] & !access_write_data[0] & !any_busy;
+@@ -178,6 +188,7 @@ module hts_regfile #(
      // ignored as for a busy lane.
      assign run        = run_q;
      assign page_start = page_start_q & !any_busy;
@@ -129,7 +129,7 @@
  
      // ------------------------------------------------------------------
      // Table words
-@@ -438,7 +449,9 @@ module hts_regfile #(
+@@ -440,7 +451,9 @@ module hts_regfile #(
      logic [29:0] matrix_value_q;
      logic [27:0] vertex_value_q;
      logic [31:0] control_value;
@@ -139,7 +139,7 @@
      logic [31:0] read_data_q;
  
      // Word within each group
-@@ -505,6 +518,10 @@ module hts_regfile #(
+@@ -507,6 +520,10 @@ module hts_regfile #(
          endcase
      end
  
@@ -150,7 +150,7 @@
      hts_clock_gate u_merge_gate (
          .clk         (clk),
          .enable      (read_merge_q),
-@@ -515,7 +532,7 @@ module hts_regfile #(
+@@ -517,7 +534,7 @@ module hts_regfile #(
      // The read data carry no reset and stay as they are until the next read,
      // so the register port takes them as held data.
      always_ff @(posedge merge_clock) begin
@@ -167,24 +167,24 @@
      logic                        page_start;
 +    logic                        saturate;
      logic [NUM_LANES-1:0]        lane_busy;
-     logic [NUM_LANES-1:0]        lane_advance;
-     logic [NUM_LANES-1:0][2:0]   lane_plane_region;
-@@ -108,6 +109,7 @@ module hts_top #(
+     logic [NUM_LANES-1:0]        lane_plane_load;
+     logic [NUM_LANES-1:0]        lane_select_load;
+@@ -110,6 +111,7 @@ module hts_top #(
          .access_read_data  (access_read_data),
          .run               (run),
          .page_start        (page_start),
 +        .saturate          (saturate),
          .lane_busy         (lane_busy),
-         .lane_advance      (lane_advance),
-         .lane_plane_region (lane_plane_region),
-@@ -135,6 +137,7 @@ module hts_top #(
+         .lane_plane_load   (lane_plane_load),
+         .lane_select_load  (lane_select_load),
+@@ -139,6 +141,7 @@ module hts_top #(
              .drop_ready   (drop_ready[lane]),
              .run          (run),
              .page_start   (page_start),
 +            .saturate     (saturate),
              .busy         (lane_busy[lane]),
-             .advance      (lane_advance[lane]),
-             .plane_region (lane_plane_region[lane]),
+             .plane_load   (lane_plane_load[lane]),
+             .select_load  (lane_select_load[lane]),
 --- a/tb/hts_tb.sv
 +++ b/tb/hts_tb.sv
 @@ -29,6 +29,8 @@ module hts_tb;
@@ -229,11 +229,10 @@
  
      // table writes are ignored while RUN is set
      for (int index = 0; index < TABLE_WORDS; index++) begin
-@@ -1581,6 +1584,105 @@ module hts_tb;
-     reg_expect(ADDR_STATUS, 32'h0, "STATUS after the restarted case");
+@@ -1582,6 +1585,105 @@ module hts_tb;
    endtask
  
-+  // ------------------------------------------------------------------
+   // ------------------------------------------------------------------
 +  // Saturation runs
 +  // ------------------------------------------------------------------
 +
@@ -332,9 +331,10 @@
 +               "CTRL after the mid-row writes");
 +  endtask
 +
-   // ------------------------------------------------------------------
++  // ------------------------------------------------------------------
    // Run selection
    // ------------------------------------------------------------------
+ 
 @@ -1677,6 +1779,12 @@ module hts_tb;
        "regport": begin
          run_regport();

@@ -6,9 +6,13 @@ module hts_decision (
     input  logic                clk,
     input  logic                rst_n,
     input  logic                scan_en,
-    input  logic                advance,
+    input  logic                result_load,
+    input  logic                result_move,
+    input  logic                share_load,
+    input  logic                share_move,
 
     input  logic                s1_valid,
+    input  logic                s1_next_valid,
     input  logic                s1_first_next,
     input  logic [25:0]         s1_weight_sum [3],
     input  logic [25:0]         s1_weight_carry [3],
@@ -96,33 +100,59 @@ module hts_decision (
     // one name and one bit order in every reader of the text.
     logic [1:0]  feedback_vertex;
     logic [44:0] residual_q;
-    logic        data_clk;
+    logic        result_clk;
+    logic        feedback_clk;
+    logic        share_clk;
 
     assign feedback_vertex = s1_first_next ? 2'd0 : vertex;
 
     hts_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (advance),
+        .enable      (result_load),
         .test_enable (scan_en),
-        .gated_clk   (data_clk)
+        .gated_clk   (result_clk)
+    );
+
+    // The feedback loads only for a slot whose next pixel of the row is in
+    // the pipeline, so it survives the empty slots that a drain puts ahead
+    // of a row's first pixel.
+    hts_clock_gate u_feedback_gate (
+        .clk         (clk),
+        .enable      (result_move & s1_next_valid),
+        .test_enable (scan_en),
+        .gated_clk   (feedback_clk)
+    );
+
+    hts_clock_gate u_share_gate (
+        .clk         (clk),
+        .enable      (share_load),
+        .test_enable (scan_en),
+        .gated_clk   (share_clk)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
             share_valid  <= 1'b0;
-        end else if (advance) begin
-            result_valid <= s1_valid;
-            share_valid  <= result_valid;
+        end else begin
+            if (result_load) begin
+                result_valid <= s1_valid & result_move;
+            end
+            if (share_load) begin
+                share_valid <= result_valid & share_move;
+            end
         end
     end
 
-    always_ff @(posedge data_clk) begin
-        result_code    <= s1_vertex_code[vertex];
-        feedback_color <= s1_next_color[feedback_vertex];
+    always_ff @(posedge result_clk) begin
+        result_code <= s1_vertex_code[vertex];
         for (int j = 0; j < 3; j++) begin
             residual_q[15*j +: 15] <= s1_residual[vertex][j];
         end
+    end
+
+    always_ff @(posedge feedback_clk) begin
+        feedback_color <= s1_next_color[feedback_vertex];
     end
 
     // ------------------------------------------------------------------
@@ -162,7 +192,7 @@ module hts_decision (
     logic [38:0] share5_q;
     logic [32:0] share1_q;
 
-    always_ff @(posedge data_clk) begin
+    always_ff @(posedge share_clk) begin
         share3_q <= share3;
         share5_q <= share5;
         share1_q <= share1;

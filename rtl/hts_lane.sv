@@ -15,7 +15,9 @@ module hts_lane (
     input  logic         run,
     input  logic         page_start,
     output logic         busy,
-    output logic         advance,
+    output logic         plane_load,
+    output logic         select_load,
+    output logic         tetra_load,
     output logic [2:0]   plane_region,
     input  logic [137:0] plane_coef,
     output logic [5:0]   tetra_select,
@@ -27,15 +29,25 @@ module hts_lane (
     // Stages are counted in advances from the slot register (stage 0):
     // the locator holds stages 1 to 4, the base is formed from stage 4
     // into stage 5, stage 7 is the loop's input register, and the loop
-    // registers its results at stage 9 and its shares at stage 10. Every
-    // advance loads a slot of the other row into stage 0, so a stage holds
-    // the slot row of stage 0 when its number is even.
+    // registers its results at stage 9 and its shares at stage 10. The
+    // share sums and the drop-code output load from stage 10 and 9 as
+    // stage 11 and 10. Every advance loads a slot of the other row into
+    // stage 0, so a stage holds the slot row of stage 0 when its number is
+    // even, except between the two advances of a drain step.
+
+    logic        advance;
+    logic        drain;
+    logic        drain_half_q;
+    logic [3:0]  bound_q;
+    logic [11:1] stage_load;
+    logic [11:1] stage_move;
 
     // ==================================================================
     // Pixel input and slot order
     // ==================================================================
 
     logic        slot_ready;
+    logic        slot_last;
     logic        accept;
     logic        slot_valid;
     logic        slot_row_b;
@@ -55,6 +67,7 @@ module hts_lane (
         .page_start       (page_start),
         .advance          (advance),
         .slot_ready       (slot_ready),
+        .slot_last        (slot_last),
         .accept           (accept),
         .slot_valid       (slot_valid),
         .slot_row_b       (slot_row_b),
@@ -81,7 +94,8 @@ module hts_lane (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .advance      (advance),
+        .stage_load   (stage_load[4:1]),
+        .stage_move   (stage_move[4:1]),
         .in_valid     (slot_valid),
         .in_color     (slot_color),
         .in_side      ({slot_first, slot_odd, slot_above_clear}),
@@ -93,7 +107,7 @@ module hts_lane (
         .out_side     ({base_first, base_odd, base_above_clear})
     );
 
-    assign base_row_b = slot_row_b;
+    assign base_row_b = slot_row_b ^ (drain_half_q & (bound_q <= 4'd4));
 
     // ==================================================================
     // Row A shares for row B
@@ -115,11 +129,11 @@ module hts_lane (
     logic signed [12:0] take_s5 [3];
     logic signed [10:0] take_s1 [3];
 
-    assign share_row_b = slot_row_b;
+    assign share_row_b = slot_row_b ^ drain_half_q;
 
     hts_clock_gate u_below_gate (
         .clk         (clk),
-        .enable      (advance & !share_row_b),
+        .enable      (stage_load[11] & !share_row_b),
         .test_enable (scan_en),
         .gated_clk   (below_clk)
     );
@@ -176,7 +190,7 @@ module hts_lane (
 
     hts_clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (advance),
+        .enable      (stage_load[5]),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
     );
@@ -185,9 +199,13 @@ module hts_lane (
         if (!rst_n) begin
             valid_q5 <= 1'b0;
             valid_q6 <= 1'b0;
-        end else if (advance) begin
-            valid_q5 <= base_valid;
-            valid_q6 <= valid_q5;
+        end else begin
+            if (stage_load[5]) begin
+                valid_q5 <= base_valid & stage_move[5];
+            end
+            if (stage_load[6]) begin
+                valid_q6 <= valid_q5 & stage_move[6];
+            end
         end
     end
 
@@ -208,7 +226,7 @@ module hts_lane (
 
     hts_clock_gate u_loop_gate (
         .clk         (clk),
-        .enable      (advance),
+        .enable      (stage_load[7]),
         .test_enable (scan_en),
         .gated_clk   (loop_clk)
     );
@@ -216,8 +234,8 @@ module hts_lane (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_q7 <= 1'b0;
-        end else if (advance) begin
-            valid_q7 <= valid_q6;
+        end else if (stage_load[7]) begin
+            valid_q7 <= valid_q6 & stage_move[7];
         end
     end
 
@@ -252,6 +270,7 @@ module hts_lane (
     end
 
     logic               s1_valid;
+    logic               s1_next_valid;
     logic               s1_first_next;
     logic [25:0]        s1_weight_sum   [3];
     logic [25:0]        s1_weight_carry [3];
@@ -266,8 +285,10 @@ module hts_lane (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
-        .advance         (advance),
+        .stage_load      (stage_load[8]),
+        .stage_move      (stage_move[8]),
         .in_valid        (valid_q7),
+        .in_next_valid   (valid_q5),
         .in_first_next   (first_q5),
         .in_base_next    (base_q5),
         .in_vertex_color (weight_color),
@@ -275,6 +296,7 @@ module hts_lane (
         .in_matrix       (weight_matrix),
         .feedback_color  (feedback_color),
         .s1_valid        (s1_valid),
+        .s1_next_valid   (s1_next_valid),
         .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
@@ -291,8 +313,12 @@ module hts_lane (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
-        .advance         (advance),
+        .result_load     (stage_load[9]),
+        .result_move     (stage_move[9]),
+        .share_load      (stage_load[10]),
+        .share_move      (stage_move[10]),
         .s1_valid        (s1_valid),
+        .s1_next_valid   (s1_next_valid),
         .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
@@ -308,26 +334,31 @@ module hts_lane (
         .share_s1        (share_s1)
     );
 
-    assign result_row_b = !slot_row_b;
+    assign result_row_b = !slot_row_b ^ drain_half_q;
 
     // ==================================================================
     // Line buffer
     // ==================================================================
 
+    logic flush_wait_q;
+    logic flush_q;
+
     hts_linebuf u_linebuf (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .advance     (advance),
-        .read_slot   (base_valid & !base_row_b),
-        .read_odd    (base_odd),
-        .read_ready  (read_ready),
-        .read_errors (read_errors),
-        .share_slot  (share_row_b),
-        .share_valid (share_valid),
-        .share_s3    (share_s3),
-        .share_s5    (share_s5),
-        .share_s1    (share_s1)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .advance       (advance),
+        .store_advance (stage_load[11]),
+        .store_flush   (flush_q),
+        .read_slot     (base_valid & !base_row_b),
+        .read_odd      (base_odd),
+        .read_ready    (read_ready),
+        .read_errors   (read_errors),
+        .share_slot    (share_row_b),
+        .share_valid   (share_valid),
+        .share_s3      (share_s3),
+        .share_s5      (share_s5),
+        .share_s1      (share_s1)
     );
 
     // ==================================================================
@@ -341,9 +372,9 @@ module hts_lane (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
-        .advance    (advance),
+        .advance    (stage_load[10]),
         .code_row_b (result_row_b),
-        .code_valid (result_valid),
+        .code_valid (result_valid & stage_move[10]),
         .code       (result_code),
         .full       (drop_full),
         .pair_open  (pair_open),
@@ -353,14 +384,64 @@ module hts_lane (
     );
 
     // ==================================================================
-    // Advance and busy
+    // Advance, drain and busy
     // ==================================================================
 
+    // A pair's last row B pixel needs TAIL advances to leave the output
+    // and to reach the share sums. While the slot entering stage 0 waits
+    // for a pixel, the stages from bound_q on hold only the previous pair.
+    // They advance alone in drain steps of two advances, and stage bound_q
+    // loads empty slots, so the next pair's slots stay together.
+    localparam int TAIL = 11;
+
+    logic       blocked;
+    logic [3:0] tail_q;
     logic [5:0] pending_q;
     logic       leave;
 
-    assign advance = !drop_full & slot_ready & (!(base_valid & !base_row_b) | read_ready);
+    assign blocked = !slot_ready | (base_valid & !base_row_b & !read_ready);
+    assign advance = !drop_full & !blocked & !drain_half_q;
+    assign drain   = !drop_full & (drain_half_q | (blocked & tail_q != 4'd0 & bound_q != 4'd0));
     assign leave   = drop_valid & drop_ready;
+
+    always_comb begin
+        for (int k = 1; k <= 11; k++) begin
+            stage_load[k] = advance | (drain & (4'(k) >= bound_q));
+            stage_move[k] = advance | (drain & (4'(k) > bound_q));
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_half_q <= 1'b0;
+            flush_wait_q <= 1'b0;
+            flush_q      <= 1'b0;
+            tail_q       <= 4'd0;
+            bound_q      <= 4'd0;
+        end else begin
+            drain_half_q <= drain_half_q ^ drain;
+            // The last pixel's error is flushed two cycles after its shares
+            // are taken, which keeps word pushes four cycles apart.
+            flush_wait_q <= stage_load[11] & (tail_q == 4'd1);
+            flush_q      <= flush_wait_q;
+            if (advance && slot_last) begin
+                tail_q  <= 4'(TAIL);
+                bound_q <= 4'd0;
+            end else begin
+                if (stage_load[11] && tail_q != 4'd0) begin
+                    tail_q <= tail_q - 4'd1;
+                end
+                if (advance && bound_q != 4'(TAIL)) begin
+                    bound_q <= bound_q + 4'd1;
+                end
+            end
+        end
+    end
+
+    // Read port loads of the register file
+    assign plane_load  = stage_load[2];
+    assign select_load = stage_load[5];
+    assign tetra_load  = stage_load[6];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -381,6 +462,10 @@ module hts_lane (
     // Held pixel count in range
     assert property (@(posedge clk) disable iff (!rst_n)
         pending_q < 6'd32);
+
+    // A drain leaves stage 10 and the share sums to the previous pair
+    assert property (@(posedge clk) disable iff (!rst_n)
+        drain |-> bound_q <= 4'd10);
 
 `endif
 

@@ -8,7 +8,8 @@ module hts_locator #(
     input  logic              clk,
     input  logic              rst_n,
     input  logic              scan_en,
-    input  logic              advance,
+    input  logic [3:0]        stage_load,
+    input  logic [3:0]        stage_move,
 
     input  logic              in_valid,
     input  logic [35:0]       in_color,
@@ -23,26 +24,37 @@ module hts_locator #(
     output logic [SIDE_W-1:0] out_side
 );
 
-    logic data_clk;
+    // Stage k + 1 loads on stage_load[k], and takes the slot of the stage
+    // before it only on stage_move[k]. Otherwise it loads an empty slot.
+    logic [3:0] stage_clk;
 
-    hts_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (advance),
-        .test_enable (scan_en),
-        .gated_clk   (data_clk)
-    );
+    for (genvar k = 0; k < 4; k++) begin : gen_gate
+        hts_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (stage_load[k]),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk[k])
+        );
+    end
 
     // ------------------------------------------------------------------
     // Valid bits
     // ------------------------------------------------------------------
 
     logic [3:0] valid_q;
+    logic [3:0] valid_in;
+
+    assign valid_in = {valid_q[2:0], in_valid} & stage_move;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_q <= 4'd0;
-        end else if (advance) begin
-            valid_q <= {valid_q[2:0], in_valid};
+        end else begin
+            for (int k = 0; k < 4; k++) begin
+                if (stage_load[k]) begin
+                    valid_q[k] <= valid_in[k];
+                end
+            end
         end
     end
 
@@ -84,7 +96,7 @@ module hts_locator #(
         end
     end
 
-    always_ff @(posedge data_clk) begin
+    always_ff @(posedge stage_clk[0]) begin
         region_q1 <= region;
         color_q1  <= in_color;
         side_q1   <= in_side;
@@ -100,7 +112,7 @@ module hts_locator #(
     logic [35:0]       color_q2;
     logic [SIDE_W-1:0] side_q2;
 
-    always_ff @(posedge data_clk) begin
+    always_ff @(posedge stage_clk[1]) begin
         region_q2 <= region_q1;
         color_q2  <= color_q1;
         side_q2   <= side_q1;
@@ -223,7 +235,7 @@ module hts_locator #(
         end
     end
 
-    always_ff @(posedge data_clk) begin
+    always_ff @(posedge stage_clk[2]) begin
         for (int i = 0; i < 3; i++) begin
             sum_q3[i]       <= tree[i][LEVELS][0][WIDTH-1:LOW];
             carry_q3[i]     <= tree[i][LEVELS][1][WIDTH-1:LOW];
@@ -250,7 +262,7 @@ module hts_locator #(
         end
     end
 
-    always_ff @(posedge data_clk) begin
+    always_ff @(posedge stage_clk[3]) begin
         outcome_q4 <= outcome;
         region_q4  <= region_q3;
         out_color  <= color_q3;

@@ -15,6 +15,7 @@ module hts_pixel_in (
     input  logic        page_start,
     input  logic        advance,
     output logic        slot_ready,
+    output logic        slot_last,
     output logic        accept,
 
     output logic        slot_valid,
@@ -122,6 +123,7 @@ module hts_pixel_in (
     assign take       = load_a ? take_a : take_b;
     assign need       = load_a ? (step_pixels & !step_zero) : take_b;
     assign slot_ready = !need | head_valid_q;
+    assign slot_last  = !load_a & !idle_q & step_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

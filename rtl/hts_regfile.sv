@@ -22,7 +22,9 @@ module hts_regfile #(
     input  logic [NUM_LANES-1:0]        lane_busy,
 
     // Lane read ports
-    input  logic [NUM_LANES-1:0]        lane_advance,
+    input  logic [NUM_LANES-1:0]        lane_plane_load,
+    input  logic [NUM_LANES-1:0]        lane_select_load,
+    input  logic [NUM_LANES-1:0]        lane_tetra_load,
     input  logic [NUM_LANES-1:0][2:0]   lane_plane_region,
     output logic [NUM_LANES-1:0][137:0] lane_plane_coef,
     input  logic [NUM_LANES-1:0][5:0]   lane_tetra_select,
@@ -467,7 +469,7 @@ module hts_regfile #(
         end
     end
 
-    hts_clock_gate u_select_gate (
+    hts_clock_gate u_index_gate (
         .clk         (clk),
         .enable      (read_select_q),
         .test_enable (scan_en),
@@ -527,7 +529,9 @@ module hts_regfile #(
     // The vertex indices of the tetrahedron are read in stage 1 with its
     // index, so stage 2 holds only the wide vertex and matrix reads.
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_port
-        logic         port_clock;
+        logic         plane_clock;
+        logic         index_clock;
+        logic         tetra_clock;
         logic [137:0] plane_coef_q;
         logic [4:0]   map_entry;
         logic [4:0]   index_q;
@@ -536,28 +540,42 @@ module hts_regfile #(
         logic [143:0] tetra_color_q;
         logic [63:0]  tetra_code_q;
 
-        hts_clock_gate u_gate (
+        hts_clock_gate u_plane_gate (
             .clk         (clk),
-            .enable      (lane_advance[lane]),
+            .enable      (lane_plane_load[lane]),
             .test_enable (scan_en),
-            .gated_clk   (port_clock)
+            .gated_clk   (plane_clock)
+        );
+
+        hts_clock_gate u_index_gate (
+            .clk         (clk),
+            .enable      (lane_select_load[lane]),
+            .test_enable (scan_en),
+            .gated_clk   (index_clock)
+        );
+
+        hts_clock_gate u_tetra_gate (
+            .clk         (clk),
+            .enable      (lane_tetra_load[lane]),
+            .test_enable (scan_en),
+            .gated_clk   (tetra_clock)
         );
 
         // Planes of the region
-        always_ff @(posedge port_clock) begin
+        always_ff @(posedge plane_clock) begin
             plane_coef_q <= region_planes[lane_plane_region[lane]];
         end
 
         // Stage 1, tetrahedron index and vertices
         assign map_entry = map_entries[lane_tetra_select[lane]];
 
-        always_ff @(posedge port_clock) begin
+        always_ff @(posedge index_clock) begin
             index_q    <= map_entry;
             vertices_q <= tetra_vertices[map_entry];
         end
 
         // Stage 2, matrix and vertex data
-        always_ff @(posedge port_clock) begin
+        always_ff @(posedge tetra_clock) begin
             tetra_matrix_q <= tetra_matrices[index_q];
             for (int k = 0; k < TETRA_VERTICES; k++) begin
                 tetra_color_q[36*k +: 36] <= vertex_colors[vertices_q[4*k +: 4]];

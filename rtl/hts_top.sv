@@ -69,7 +69,9 @@ module hts_top #(
     logic                        run;
     logic                        page_start;
     logic [NUM_LANES-1:0]        lane_busy;
-    logic [NUM_LANES-1:0]        lane_advance;
+    logic [NUM_LANES-1:0]        lane_plane_load;
+    logic [NUM_LANES-1:0]        lane_select_load;
+    logic [NUM_LANES-1:0]        lane_tetra_load;
     logic [NUM_LANES-1:0][2:0]   lane_plane_region;
     logic [NUM_LANES-1:0][137:0] lane_plane_coef;
     logic [NUM_LANES-1:0][5:0]   lane_tetra_select;
@@ -109,7 +111,9 @@ module hts_top #(
         .run               (run),
         .page_start        (page_start),
         .lane_busy         (lane_busy),
-        .lane_advance      (lane_advance),
+        .lane_plane_load   (lane_plane_load),
+        .lane_select_load  (lane_select_load),
+        .lane_tetra_load   (lane_tetra_load),
         .lane_plane_region (lane_plane_region),
         .lane_plane_coef   (lane_plane_coef),
         .lane_tetra_select (lane_tetra_select),
@@ -136,7 +140,9 @@ module hts_top #(
             .run          (run),
             .page_start   (page_start),
             .busy         (lane_busy[lane]),
-            .advance      (lane_advance[lane]),
+            .plane_load   (lane_plane_load[lane]),
+            .select_load  (lane_select_load[lane]),
+            .tetra_load   (lane_tetra_load[lane]),
             .plane_region (lane_plane_region[lane]),
             .plane_coef   (lane_plane_coef[lane]),
             .tetra_select (lane_tetra_select[lane]),

@@ -6,9 +6,11 @@ module hts_weight (
     input  logic                clk,
     input  logic                rst_n,
     input  logic                scan_en,
-    input  logic                advance,
+    input  logic                stage_load,
+    input  logic                stage_move,
 
     input  logic                in_valid,
+    input  logic                in_next_valid,
     input  logic                in_first_next,
     input  logic signed [14:0]  in_base_next [3],
     input  logic [11:0]         in_vertex_color [4][3],
@@ -17,6 +19,7 @@ module hts_weight (
     input  logic signed [13:0]  feedback_color [3],
 
     output logic                s1_valid,
+    output logic                s1_next_valid,
     output logic                s1_first_next,
     output logic [25:0]         s1_weight_sum [3],
     output logic [25:0]         s1_weight_carry [3],
@@ -183,16 +186,18 @@ module hts_weight (
 
     hts_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (advance),
+        .enable      (stage_load),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s1_valid <= 1'b0;
-        end else if (advance) begin
-            s1_valid <= in_valid;
+            s1_valid      <= 1'b0;
+            s1_next_valid <= 1'b0;
+        end else if (stage_load) begin
+            s1_valid      <= in_valid & stage_move;
+            s1_next_valid <= in_next_valid & stage_move;
         end
     end
 

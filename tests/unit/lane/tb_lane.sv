@@ -110,7 +110,9 @@ module tb_lane;
     logic [15:0]  drop_code  [LANES];
     logic         drop_ready [LANES];
     logic         busy       [LANES];
-    logic         advance    [LANES];
+    logic         plane_load  [LANES];
+    logic         select_load [LANES];
+    logic         tetra_load  [LANES];
 
     logic [35:0]  pixel_file [1 + MAX_PIXELS];
     logic [15:0]  code_file  [1 + MAX_PIXELS];
@@ -148,7 +150,9 @@ module tb_lane;
             .run          (run),
             .page_start   (page_start),
             .busy         (busy[lane]),
-            .advance      (advance[lane]),
+            .plane_load   (plane_load[lane]),
+            .select_load  (select_load[lane]),
+            .tetra_load   (tetra_load[lane]),
             .plane_region (plane_region),
             .plane_coef   (plane_coef),
             .tetra_select (tetra_select),
@@ -157,14 +161,17 @@ module tb_lane;
             .tetra_code   (tetra_code)
         );
 
-        // The read port returns planes one advance after the region and
-        // tetrahedron data two advances after the select.
+        // The read port loads each stage when the lane loads that stage.
         always_ff @(posedge clk) begin
-            if (advance[lane]) begin
+            if (plane_load[lane]) begin
                 for (int i = 0; i < 3; i++) begin
                     plane_coef[46*i +: 46] <= {plane_d[3*plane_region + i], plane_a[3*plane_region + i]};
                 end
-                index_q      <= map[tetra_select];
+            end
+            if (select_load[lane]) begin
+                index_q <= map[tetra_select];
+            end
+            if (tetra_load[lane]) begin
                 tetra_matrix <= {matrix[index_q][2], matrix[index_q][1], matrix[index_q][0]};
                 for (int k = 0; k < 4; k++) begin
                     tetra_color[36*k +: 36] <= {vertex_d[tetra[index_q][4*k +: 4]][11:0], vertex_c[tetra[index_q][4*k +: 4]]};
@@ -243,7 +250,7 @@ module tb_lane;
 
         // Known control outputs
         always @(posedge clk) begin
-            if (cycle > 2 && $isunknown({pix_ready[lane], drop_valid[lane], busy[lane], advance[lane]})) begin
+            if (cycle > 2 && $isunknown({pix_ready[lane], drop_valid[lane], busy[lane], plane_load[lane], select_load[lane], tetra_load[lane]})) begin
                 failures = failures + 1;
                 $display("lane %0d: unknown control output", lane);
             end

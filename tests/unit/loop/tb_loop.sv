@@ -28,6 +28,7 @@ module tb_loop;
     logic                advance;
 
     logic                in_valid;
+    logic                in_next_valid;
     logic                in_first_next;
     logic signed [14:0]  in_base_next [3];
     logic [11:0]         in_vertex_color [4][3];
@@ -36,6 +37,7 @@ module tb_loop;
     logic signed [13:0]  feedback_color [3];
 
     logic                s1_valid;
+    logic                s1_next_valid;
     logic                s1_first_next;
     logic [25:0]         s1_weight_sum [3];
     logic [25:0]         s1_weight_carry [3];
@@ -54,8 +56,10 @@ module tb_loop;
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
-        .advance         (advance),
+        .stage_load      (advance),
+        .stage_move      (advance),
         .in_valid        (in_valid),
+        .in_next_valid   (in_next_valid),
         .in_first_next   (in_first_next),
         .in_base_next    (in_base_next),
         .in_vertex_color (in_vertex_color),
@@ -63,6 +67,7 @@ module tb_loop;
         .in_matrix       (in_matrix),
         .feedback_color  (feedback_color),
         .s1_valid        (s1_valid),
+        .s1_next_valid   (s1_next_valid),
         .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
@@ -75,8 +80,12 @@ module tb_loop;
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
-        .advance         (advance),
+        .result_load     (advance),
+        .result_move     (advance),
+        .share_load      (advance),
+        .share_move      (advance),
         .s1_valid        (s1_valid),
+        .s1_next_valid   (s1_next_valid),
         .s1_first_next   (s1_first_next),
         .s1_weight_sum   (s1_weight_sum),
         .s1_weight_carry (s1_weight_carry),
@@ -103,7 +112,9 @@ module tb_loop;
 
     // A slot's color is known once the slot two ahead of it, the previous
     // one of its row, has passed its first flag and base to stage 1. The
-    // first slot of each row after a reset is therefore empty.
+    // first slot of each row after a reset is therefore empty. The feedback
+    // holds over an empty slot, so the slot after an empty one of its row
+    // starts a row, as in the lane.
     typedef struct {
         bit valid;
         bit known;
@@ -410,7 +421,7 @@ module tb_loop;
         next_index++;
         row  = input_slot[0];
         slot = slots[input_slot];
-        make_slot(next_slot, input_slot + 2, slot.known);
+        make_slot(next_slot, input_slot + 2, slot.known & slot.valid);
         slots[input_slot + 2] = next_slot;
 
         slot.first_next = next_slot.first;
@@ -427,6 +438,7 @@ module tb_loop;
         slots[input_slot] = slot;
 
         in_valid      = slot.valid;
+        in_next_valid = next_slot.valid;
         in_first_next = slot.first_next;
         for (int j = 0; j < 3; j++) begin
             in_base_next[j] = 15'(slot.base_next[j]);
@@ -455,8 +467,9 @@ module tb_loop;
                 fail($sformatf("code %h, expected %h of vertex %0d (weights %0d %0d %0d %0d)",
                                result_code, 16'(slot.code[slot.vertex]), slot.vertex,
                                slot.weight[0], slot.weight[1], slot.weight[2], slot.weight[3]), stage_slot[1]);
-            end else if (feedback_color[0] !== 14'(slot.next_color[0]) || feedback_color[1] !== 14'(slot.next_color[1])
-                         || feedback_color[2] !== 14'(slot.next_color[2])) begin
+            end else if (slots[stage_slot[1] + 2].valid
+                         && (feedback_color[0] !== 14'(slot.next_color[0]) || feedback_color[1] !== 14'(slot.next_color[1])
+                             || feedback_color[2] !== 14'(slot.next_color[2]))) begin
                 fail($sformatf("next color %0d %0d %0d, expected %0d %0d %0d", feedback_color[0], feedback_color[1],
                                feedback_color[2], slot.next_color[0], slot.next_color[1], slot.next_color[2]), stage_slot[1]);
             end else if (fresh) begin
