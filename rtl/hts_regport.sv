@@ -36,9 +36,10 @@ module hts_regport (
     localparam int unsigned SETTLE_CYCLES = 8;
 
     // The core's alive flop rises this many clk cycles after its reset. Its low
-    // level of over 250 ns is always sampled on reg_clk however short the core
-    // reset was, and the core ignores a request that rises before it, which
-    // the port then aborts, so an aborted write is never carried out late.
+    // level of at least 222 ns (at 144 MHz), over eleven reg_clk periods, is
+    // always sampled on reg_clk however short the core reset was, and the
+    // core ignores a request that rises before it, which the port then
+    // aborts, so an aborted write is never carried out late.
     localparam int unsigned ALIVE_CYCLES = 32;
 
     // The register file loads its read data on this clk edge after the one
