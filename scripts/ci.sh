@@ -36,6 +36,15 @@ for case in tests/cases/*/; do
 done
 
 # ------------------------------------------------------------------
+# Unit benches
+# ------------------------------------------------------------------
+
+# The lane bench also drains a pair while the next one waits for pixels.
+step unit_loop env LOOP_BUILD=build/unit/loop bash tests/unit/loop/run.sh
+step unit_lane env LANE_BUILD=build/unit/lane bash tests/unit/lane/run.sh
+step unit_regport env REGPORT_BUILD=build/unit/regport bash tests/unit/regport/run.sh
+
+# ------------------------------------------------------------------
 # Speed grades
 # ------------------------------------------------------------------
 

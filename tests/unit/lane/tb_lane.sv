@@ -13,6 +13,7 @@ module tb_lane;
     localparam int  DRAIN_CYCLES = 40;
     localparam int  STALL_CYCLES = 100;
     localparam int  WATCH_CYCLES = 1000;
+    localparam int  DRAIN_PIXELS = 14;
 
     // ==================================================================
     // Clock, reset and options
@@ -125,6 +126,7 @@ module tb_lane;
     int           first_code_cycle      [LANES];
     int           last_code_cycle       [LANES];
     int           pair_last_pixel_cycle [LANES];
+    int           pair_last_word_cycle  [LANES];
     int           pair_last_code_cycle  [LANES];
     int           cycle;
 
@@ -160,6 +162,15 @@ module tb_lane;
             .tetra_color  (tetra_color),
             .tetra_code   (tetra_code)
         );
+
+        // Line-buffer write of the pair's last word, which holds the errors
+        // of row B pixels 3,070 and 3,071
+        always @(posedge clk) begin
+            if (u_lane.u_linebuf.write_go && u_lane.u_linebuf.write_word_q == 11'd1535
+                && pair_last_word_cycle[lane] < 0) begin
+                pair_last_word_cycle[lane] <= cycle;
+            end
+        end
 
         // The read port loads each stage when the lane loads that stage.
         always_ff @(posedge clk) begin
@@ -362,11 +373,13 @@ module tb_lane;
         int    fewest;
         int    worst;
         int    failures_before;
+        int    store_worst;
         string outcome;
         string origin;
         string latency;
 
         failures_before = failures;
+        store_worst     = 0;
         pass_name = $sformatf("drain %s, k %0d", variant, k);
         if (variant != "a" && variant != "b" && variant != "c") begin
             checks++;
@@ -383,6 +396,7 @@ module tb_lane;
             source_limit[lane]          = PAIR_PIXELS + k;
             pair_last_pixel_cycle[lane] = -1;
             pair_last_code_cycle[lane]  = -1;
+            pair_last_word_cycle[lane]  = -1;
         end
         give_page_start();
 
@@ -423,6 +437,18 @@ module tb_lane;
             counts[lane] = received[lane] < PAIR_PIXELS ? received[lane] : PAIR_PIXELS;
             late[lane]   = counts[lane] < PAIR_PIXELS || pair_last_code_cycle[lane] - reference[lane] > DRAIN_CYCLES;
             any_late    |= late[lane];
+        end
+
+        // Errors of pair 0 stored within the bound
+        for (int lane = 0; lane < LANES; lane++) begin
+            checks++;
+            if (pair_last_word_cycle[lane] < 0 || pair_last_word_cycle[lane] - reference[lane] > DRAIN_CYCLES) begin
+                failures++;
+                $display("%s: lane %0d wrote no last line-buffer word of pair 0 within %0d cycles",
+                         pass_name, lane, DRAIN_CYCLES);
+            end else if (pair_last_word_cycle[lane] - reference[lane] > store_worst) begin
+                store_worst = pair_last_word_cycle[lane] - reference[lane];
+            end
         end
 
         // Codes still inside later
@@ -468,8 +494,8 @@ module tb_lane;
         if (worst < 0) begin
             latency = $sformatf("over %0d cycles", elapsed);
         end
-        $display("%s: %s, pair 0 gave %0d of %0d codes within %0d cycles of the %s, worst latency %s",
-                 pass_name, outcome, fewest, PAIR_PIXELS, DRAIN_CYCLES, origin, latency);
+        $display("%s: %s, pair 0 gave %0d of %0d codes within %0d cycles of the %s, worst latency %s, last word stored after %0d cycles",
+                 pass_name, outcome, fewest, PAIR_PIXELS, DRAIN_CYCLES, origin, latency, store_worst);
     endtask
 
     initial begin
@@ -525,7 +551,7 @@ module tb_lane;
             streaming = 1'b1;
             if (failures == 0) begin
                 for (int i = 0; i < drain_variants.len(); i++) begin
-                    for (int k = 0; k <= 10; k++) begin
+                    for (int k = 0; k <= DRAIN_PIXELS; k++) begin
                         drain_run(drain_variants.substr(i, i), k);
                     end
                 end
