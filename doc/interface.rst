@@ -75,11 +75,25 @@ row.
 
 The lane delays row B internally by L = 4 pixels and reorders the codes, so
 neither neighbour sees the lag except as gaps. With the source always valid
-and the sink always ready, ``pix_ready`` falls for about 2L cycles at the end
-of each pair and the codes of a pair arrive in about 6,152 cycles. A row B
-drop code depends on row A pixels up to L positions further on, so a code
-can wait for input that has not yet arrived, except at the end of a pair,
-which is drained without further input.
+and the sink always ready, ``pix_ready`` is 0 only in the cycles listed
+below, and the codes of a pair arrive in 6,152 cycles.
+
+===================================================================================  ======
+Pause of ``pix_ready``                                                               Cycles
+===================================================================================  ======
+End of every pair, after the next pair's A0 and B0 are taken                         8
+Before A1 of a pair started from empty steps, if A0 came in an empty step's cycle 2  1
+===================================================================================  ======
+
+A lane starts a pair from empty steps when A0 is not there as the previous
+pair ends, as for the first pair after ``PAGE_START``.
+
+A row B drop code depends on row A pixels up to L positions further on, so a
+code can wait for input that has not yet arrived. The end of a pair is
+drained without further input, whatever the source does after the pair's
+last pixel. With the sink ready, the pair's last code leaves within 20
+cycles of its last pixel, and the errors that the pair stores for the next
+row are all written within 26 cycles.
 
 2.4 Conditions that hold the input
 ----------------------------------
@@ -220,13 +234,16 @@ applies to every error that a lane stores after the core has carried out the
 write, which it does before the acknowledge. Errors stored before the
 request reached the core keep the old limit. The error of row B pixel ``x``
 is stored when the shares of row B pixel ``x + 1`` leave pipeline register 10
-(section 4.2 of the specification), so the row in flight takes the old limit
-up to a pixel that depends on where the lane stands when the write arrives,
-and the new one from there on. Row A of the next pair reads those errors as
-stored. A lane that stands stalled after taking row B pixel ``y`` of a pair,
-while it waits for row A pixel ``y + 1``, has stored the errors of pixels 0
-to ``y - 11``, so a write made while it stands there applies from pixel
-``y - 10`` on.
+(section 4.2 of the specification), and the error of the row's last pixel
+two cycles after its own shares leave it (section 4.1), so the row in
+flight takes the old limit up to a pixel that depends on where the lane
+stands when the write arrives, and the new one from there on. Row A of the
+next pair reads those errors as stored. A lane that stands stalled after
+taking row B pixel ``y`` of a pair, while it waits for row A pixel ``y + 1``,
+has stored every error of the pair before, once 26 cycles have passed since
+that pair's last pixel with the sink ready, and the errors of pixels 0 to
+``y - 11`` of its own pair. A write made while it stands there applies from
+pixel ``y - 10`` on, and from pixel 0 of its pair when ``y`` is under 10.
 
 4.4 After a core reset
 ----------------------

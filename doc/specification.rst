@@ -196,17 +196,36 @@ SRAM                  ``hts_sram``        wrapper of ``RM_IHPSG13_1P_512x64_c2_b
 
 A lane processes row A pixel ``x`` and row B pixel ``x - L`` in one step of
 two cycles, the row A pixel in the first slot and the row B pixel in the
-second. Every pipeline register of the lane advances on one enable, so a
-stall freezes the whole lane and the slot order is kept. The error loop
-therefore alternates between the rows, and the next pixel of a row follows
-two cycles later.
+second. The pipeline moves one slot at a time and keeps the slot order, so
+the error loop alternates between the rows, and the next pixel of a row
+follows two cycles later.
 
 Each row pair is processed in steps 0 to 3,071 + L. In steps 0 to L-1 the
 row B slot is empty, and in steps 3,072 to 3,071 + L the row A slot is empty.
 Row B's last L pixels are drained in those steps without further input. The
 next pair starts with step 0 after the last step of the previous pair. While
-the next pair has no pixel yet, the lane advances with empty steps at step 0,
-so the codes of the previous pair leave the pipeline without further input.
+the next pair has no pixel yet, the lane advances with empty steps at step 0.
+
+A pair's last slot needs T = 11 more advances of the registers behind it
+before its code has left register 9 for the output and its shares have left
+register 10. Each register therefore loads on an enable of its own. When the
+slot entering register 0 waits for a pixel while the last slot of the
+previous pair has had fewer than T advances, registers 0 to ``b - 1`` hold
+and registers ``b`` on take a drain step, two advances in which register
+``b`` loads empty slots. ``b`` is the number of advances of register 0 since
+the previous pair's last slot, so registers ``b`` on hold only the previous
+pair and the next pair's slots stay together. Its row A loop only finds more
+empty slots ahead of its first pixel (section 4.3). Two cycles after the
+last row B pixel's shares leave register 10, the line buffer completes that
+pixel's error as if an empty position had followed, so the pair's last word
+is written without the next pair's first row B position.
+
+A pair's codes therefore leave, and its errors are stored, within a fixed
+time of its last pixel, whatever the source does next. With the sink
+ready, the last code leaves 20 cycles after the last pixel is taken, and the
+last line-buffer word is written 21 to 26 cycles after it (lane bench, drain
+runs with 0 to 14 pixels of the next pair taken, a source pause, ``RUN``
+written 0 or a sink stall).
 
 4.2 Stages
 ----------
@@ -251,6 +270,11 @@ of the row is its first, stage 1 sets candidate 0 to that pixel's clamped
 base ``sat14(b)`` and stage 2 selects candidate 0 for the feedback, whatever
 the weights of the current slot, which may be empty.
 
+Stage 2 loads the feedback only for a slot whose next pixel of the row was
+in register 5 when stage 1 formed its candidates, which register 8 records.
+The feedback therefore holds over empty slots, and a first pixel behind a
+drain step (section 4.1) still takes its clamped base.
+
 The loop's registers are listed below. A register of several fields holds
 them as one packed vector, field 0 in the lowest bits, so that each bit keeps
 its name from the RTL through synthesis and the equivalence checks pair it by
@@ -266,6 +290,7 @@ Register            Bits     Contents
 ``s1_residual``     12 x 15  the four candidate residuals ``e - VC[V[k]]``
 ``s1_next_color``   12 x 14  the four candidate corrected colors of the next pixel
 ``s1_vertex_code``  4 x 16   the drop codes of the four vertices
+``s1_next_valid``   1        the next pixel of the row was in register 5
 ``result_code``     16       drop code of the chosen vertex
 ``residual_q``      3 x 15   residual ``r`` of each channel
 ``feedback_color``  3 x 14   corrected color of the next pixel of the row
@@ -303,11 +328,14 @@ word is used, by the pair number of the pixel that uses it.
 4.6 Throughput
 --------------
 
-A pair takes 3,072 + L = 3,076 steps of two cycles, so a lane delivers 6,144
-drop codes in 6,152 cycles, 0.9987 codes a cycle, with the source always
-valid and the sink always ready. The input accepts no pixel in the last L
-steps of a pair, and the output delivers none in the first L steps of the
-next.
+With the source always valid and the sink always ready, no slot waits for a
+pixel and no drain step is taken. A pair then takes 3,072 + L = 3,076 steps
+of two cycles, so a lane delivers 6,144 drop codes in 6,152 cycles, 0.9987
+codes a cycle. In the last L steps of a pair the input skid takes the next
+pair's first two pixels and then holds ``pix_ready`` at 0 for 2L cycles, and
+the output delivers no code in the first L steps of the next pair. A drain
+step delays the next pair by at most one cycle, when its pixel arrives
+between the step's two advances.
 
 4.7 Flow control
 ----------------
@@ -317,8 +345,10 @@ is never lost or overwritten when the lane stalls. The output skid holds two
 codes and reports full from a flop. The lane advances in a cycle when its
 output skid is not full, when the slot entering register 0 has its pixel (or
 is empty by section 4.1), and when a row A slot that forms its base has its
-line-buffer word. No input
-port reaches the advance enable through logic alone.
+line-buffer word. A drain step needs only room in the output skid. No input
+port reaches these enables through logic alone. The register file's read
+port loads its plane, select and tetrahedron registers with the lane's
+registers 2, 5 and 6.
 
 5. Memories
 ===========
@@ -713,7 +743,7 @@ arrival at the port registers.
 Path                                       Budget
 =========================================  ==========================================
 Error loop                                 two stages, each at most 5.8 ns of logic
-SRAM read                                  6.6 ns clock-to-output, captured two cycles later
+SRAM read                                  6.73 ns clock-to-output, captured two cycles later
 SRAM inputs                                falling-edge launch, half a period for setup and hold
 Pixel input pin to register                7.81 - 3.1 - 0.25 ns, less setup and derate, about 4.1 ns
 Register to drop-code pin                  7.81 - 3.5 - 0.25 ns, less clock-to-output, about 3.6 ns
