@@ -8,7 +8,7 @@
      output logic         busy,
      output logic         plane_load,
      output logic         select_load,
-@@ -350,6 +351,7 @@ module hts_lane (
+@@ -363,6 +364,7 @@ module hts_lane (
          .advance       (advance),
          .store_advance (stage_load[11]),
          .store_flush   (flush_q),
@@ -36,7 +36,7 @@
      logic [29:0]        stored_q;
      logic               quotient_first_q;
      logic               quotient_new_q;
-@@ -85,6 +88,42 @@ module hts_linebuf (
+@@ -83,6 +86,42 @@ module hts_linebuf (
          end
      end
  
@@ -79,7 +79,7 @@
      hts_clock_gate u_sum_gate (
          .clk         (clk),
          .enable      (sum_take),
-@@ -99,7 +138,7 @@ module hts_linebuf (
+@@ -97,7 +136,7 @@ module hts_linebuf (
              last_s1_q[j]  <= take_s1[j];
              carry_q[j]    <= done_valid_q ? total[j][1:0] : 2'd0;
          end

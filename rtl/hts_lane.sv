@@ -342,6 +342,19 @@ module hts_lane (
 
     logic flush_wait_q;
     logic flush_q;
+    logic store_valid_q;
+
+    // Copy of share_valid for the line buffer's sums, cleared for a flush,
+    // which keeps the flush out of the sums' select logic
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            store_valid_q <= 1'b0;
+        end else if (flush_wait_q) begin
+            store_valid_q <= 1'b0;
+        end else if (stage_load[10]) begin
+            store_valid_q <= result_valid & stage_move[10];
+        end
+    end
 
     hts_linebuf u_linebuf (
         .clk           (clk),
@@ -355,7 +368,7 @@ module hts_lane (
         .read_ready    (read_ready),
         .read_errors   (read_errors),
         .share_slot    (share_row_b),
-        .share_valid   (share_valid),
+        .share_valid   (store_valid_q),
         .share_s3      (share_s3),
         .share_s5      (share_s5),
         .share_s1      (share_s1)

@@ -53,19 +53,17 @@ module hts_linebuf (
     logic               quotient_new_q;
 
     // A flush takes an empty position right after a row's last pixel, so
-    // that pixel's error is stored without waiting for the next pair.
-    logic               take_valid;
-
-    assign sum_take   = (store_advance & share_slot) | store_flush;
-    assign take_valid = share_valid & !store_flush;
+    // that pixel's error is stored without waiting for the next pair. The
+    // lane clears share_valid for it.
+    assign sum_take = (store_advance & share_slot) | store_flush;
 
     // Shares of an empty position count as zero, which also drops the
     // shares that fall outside the row at both of its ends.
     always_comb begin
         for (int j = 0; j < 3; j++) begin
-            take_s3[j]      = take_valid ? share_s3[j][12:0] : 13'sd0;
-            take_s5[j]      = take_valid ? share_s5[j][12:0] : 13'sd0;
-            take_s1[j]      = take_valid ? share_s1[j][10:0] : 11'sd0;
+            take_s3[j]      = share_valid ? share_s3[j][12:0] : 13'sd0;
+            take_s5[j]      = share_valid ? share_s5[j][12:0] : 13'sd0;
+            take_s1[j]      = share_valid ? share_s1[j][10:0] : 11'sd0;
             pending_next[j] = 14'(take_s5[j]) + 14'(last_s1_q[j]);
             total[j]        = pending_q[j] + 14'(take_s3[j]) + 14'($signed({1'b0, carry_q[j]}));
             quotient[j]     = 12'(total[j] >>> 2);
@@ -110,7 +108,7 @@ module hts_linebuf (
             quotient_new_q <= 1'b0;
         end else begin
             if (sum_take) begin
-                done_valid_q  <= take_valid;
+                done_valid_q  <= share_valid;
                 done_before_q <= done_valid_q;
             end
             quotient_new_q <= sum_take & done_valid_q;
