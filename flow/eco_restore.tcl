@@ -14,6 +14,10 @@
 set ::corners {slow fast}
 set ::clock_tree_built 1
 
+# As in the ECO stage, the store registers' margin belongs to the base
+# revision's flow, and the ECO's own paths need only be met.
+set ::store_margin 0.0
+
 # flow/open.tcl reads a netlist by read_verilog and link_design; here the
 # design comes from the DEF, wiring and all.
 rename read_verilog eco_read_verilog
