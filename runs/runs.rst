@@ -939,3 +939,36 @@ layouts of release 1.2, each in its configuration's grade;
      - 123,803 and 12 SRAMs
      - 2.345 routed
      - ``024_release_1_2.rst``
+   * - 83
+     - 5747c90, 144 MHz, lanes that drain a pair
+     - GDS, ECO count failed (598)
+     - 0.215
+     - 0.000
+     - 0.263
+     - -
+     - 0
+     - 127,457 and 12 SRAMs
+     - -
+     - ``025_drain.rst``
+   * - 84
+     - 1c10371, 144 MHz, store valid in a flop
+     - GDS
+     - 0.097
+     - 0.000
+     - 0.307
+     - 143
+     - 0
+     - 124,447 and 12 SRAMs
+     - 4.176 design
+     - ``025_drain.rst``
+   * - 85
+     - ec9987d, ECO on run 84
+     - ECO, 341 cells
+     - 0.096
+     - 0.000
+     - 0.099
+     - -
+     - 0
+     - 128,315 and 12 SRAMs
+     - -
+     - ``025_drain.rst``

@@ -1,0 +1,119 @@
+.. ------------------------------------------------------------------
+.. 025_drain.rst: runs 83 to 85, the drain of a row pair
+.. ------------------------------------------------------------------
+
+=====================================================================
+Runs 83 to 85: a pair drained without the next pair's input
+=====================================================================
+
+1. Cause
+========
+
+Every register of a lane moved on one advance enable. Once the first
+pixel of the next pair was in the input skid, the lane started step 0,
+and from then on each slot needed its own pixel. When pixel ``k + 1`` of
+the next pair was missing, the whole lane stopped with the previous pair's
+last row B pixels in registers 1 to 10 and their row A codes in the output's
+row A delay. The lane bench's drain runs (pair 0, then ``k`` pixels of pair
+1, then a source pause, ``RUN`` written 0 or a sink stall) showed it on the
+RTL of commit 631c121::
+
+    drain a, k 1: failed, pair 0 gave 6135 of 6144 codes within 40 cycles of the last pixel, worst latency over 1040 cycles
+    drain a, k 9: failed, pair 0 gave 6143 of 6144 codes within 40 cycles of the last pixel, worst latency over 1040 cycles
+    drain a, k 12: lane 0 wrote no last line-buffer word of pair 0 within 40 cycles
+
+Codes were missing for ``k`` = 1 to 9 and the last line-buffer word for
+``k`` = 1 to 12, in all three variants. The error of the last row B pixel
+waited for the shares of the next pair's first row B position, 13 advances
+after the pair's last slot.
+
+2. Fix
+======
+
+Each register now loads on an enable of its own (commit 22d13eb). While the
+slot entering register 0 waits for a pixel and the previous pair's last slot
+has had fewer than 11 advances, the registers from ``b`` on take a drain
+step of two advances, where ``b`` counts the advances of register 0 since
+that slot, and register ``b`` loads empty slots. The next pair's slots stay
+together. The loop's feedback loads only for a slot whose next pixel of the
+row is in the pipeline, so a first pixel behind a drain step keeps its
+clamped base, and two cycles after the last row B pixel's shares are taken
+the line buffer completes that pixel's error. The register file's read port
+loads with the lane's registers 2, 5 and 6. Specification 4.1, 4.3, 4.6 and
+4.7 and interface 2.3 and 4.3 describe it.
+
+The same drain runs then passed for every ``k`` from 0 to 14 and every
+variant, with pair 1's codes all correct after them::
+
+    drain a, k 1: passed, pair 0 gave 6144 of 6144 codes within 40 cycles of the last pixel, worst latency 20 cycles, last word stored after 26 cycles
+    drain c, k 12: passed, pair 0 gave 6144 of 6144 codes within 40 cycles of the sink release, worst latency 18 cycles, last word stored after 23 cycles
+
+With the source always valid and the sink always ready the lane takes no
+drain step: the bench's workload measures 0.9993 pixels a cycle, as before,
+and the lane bench's other runs keep their check counts.
+
+3. Layout
+=========
+
+Run 83 laid out the first form of the fix (RTL of commit 5747c90). The base
+closed, but the ECO stage failed its count: 598 cells added. The flush had
+cleared ``share_valid`` through a gate in front of the 111 selects of the
+line buffer's share sums, so every ``stored_q`` path started on that gate's
+buffer tree. With the ECO's saturator behind it, 26 ``stored_q`` endpoints
+stood 0.216 ns under zero before the first repair, which aims under the
+base's worst slack (0.205 ns there), and that repair strung 288 buffers on
+them. Commit 1c10371 gives the line buffer a copy of ``share_valid`` in a
+flop of its own, cleared for the flush, and run 84 is the base of that RTL.
+Run 85 is its ECO: 341 cells added, none resized or moved.
+
+The ECO stage's final report had read the base flow's 1.2 ns margin at the
+store registers (-0.849 ns at ``stored_q`` on a layout at +0.096 ns).
+Commit ec9987d leaves that margin out there, as the ECO stage's own repair
+does, and the layout stays the same (final DEF md5 d9b299d6).
+
+The flow's figures of the three runs and of release 1.2's run 73 follow.
+
+===============================  ==========  ==========  ==========
+Figure                           Run 73      Run 83      Run 84
+===============================  ==========  ==========  ==========
+Cells after synthesis            123,368     127,457     124,447
+Placed setup, slow corner        +0.183      +0.235      +0.129
+Setup after the tree             +0.041      +0.113      +0.038
+Routed setup, slow corner        +0.116      +0.215      +0.097
+Routed hold, fast corner         +0.101      +0.263      +0.307
+Worst ``stored_q`` endpoint      +1.657      +1.742      +1.691
+Insertion, latest sink, OCV      2.718       2.594       2.739
+Tree buffer input slew (ps)      171.6       182.2       189.0
+Global-route overflow (edges)    22          -           143
+ECO cells added                  308         598         341
+Final DEF md5                    f8142e73    -           d18d0530
+===============================  ==========  ==========  ==========
+
+Run 84 passed every project check in the working tree at commit ec9987d:
+the slack at each stage, the scan shift simulation (18 chains, 16,178
+flops, 132 to 944 a chain), the four-state reset check, the supply feed
+points, equivalence of the routed netlist to the RTL (EQUIVALENT in 129 s),
+the ``stored_q`` reserve (PATH CLASSES PASS) and the pin places (PIN PLACES
+PASS). Run 85 passed the ECO's: ECO COUNT PASS (341 of 400), CLOCK WIRING
+PASS (6,575 clock nets compared, 0 changed), the clock report, the
+floorplan check, scan (18 chains, 16,179 flops, 132 to 945 a chain), the
+reset check on the patched RTL and EQUIVALENT in 128 s. Its routed setup is
++0.096 ns and hold +0.099 ns in the flow. The global router left 143
+overflowing edges on run 84, and detailed routing cleared them with no
+marker.
+
+4. Sign-off's mutants
+=====================
+
+Sign-off's mutant check on the changed RTL (``--only
+lock,design,bench,coverage,mutants`` at commit 22d13eb) caught 29 of 30 and
+19 of 20 (limits 26 and 14). Both survivors sit in the drain's control and
+change only when codes leave, which the top-level bench does not time:
+
+- survivor 4: bit 1 of the constant 8 in ``4'(k) >= bound_q``;
+- survivor 95: ``bound_q``'s count stuck at 0, which never drains.
+
+The lane bench's drain runs catch both: with each applied to a copy of
+the RTL, survivor 4 fails the runs with ``k`` of 9 and 10 and survivor 95
+those with ``k`` of 1 to 12. The top-level bench is locked, so the lane
+bench is where these are caught, and CI runs it.
