@@ -327,6 +327,48 @@ reason for none, and the test or run that covers it.
      - Both 144 MHz configurations list ``power_mw`` and
        ``cell_area_um2`` as goals.
      - Sign-off ``goals`` of ``hts_top_144`` and ``hts_top_144_eco``.
+   * - SD-1
+     - After a pair and 1 to 9 pixels of the next, a source pause or
+       ``RUN`` written 0 leaves 10 - k codes of the pair in registers 1 to
+       10 and the row A code delay, and its last line-buffer word unwritten
+       for up to 12 pixels, since every register moves on one enable.
+     - high
+     - Registers load on enables of their own, the registers that hold
+       only the previous pair take drain steps, and the line buffer
+       flushes the row's last error (specification 4.1, commit 22d13eb).
+     - Lane bench drain runs, 0 to 14 pixels and three stops, which fail
+       on the RTL of commit 631c121, and its stress pass; CI runs both.
+   * - SD-2
+     - The flush cleared ``share_valid`` through a gate ahead of the share
+       sums' 111 selects, so every ``stored_q`` path began on its buffer
+       tree, and the ECO's first repair added 288 buffers (598 cells).
+     - medium
+     - A copy of ``share_valid`` in a flop of its own, cleared for the
+       flush (commit 1c10371).
+     - Runs 83 (ECO COUNT FAIL) and 85 (341 cells, ECO COUNT PASS).
+   * - SD-3
+     - Specification 4.1 gave 21 to 26 cycles from the last pixel to the
+       last line-buffer word, but after a source pause or ``RUN`` written 0
+       the lane bench measures 23 to 26, and 21 only after a sink stall.
+     - low
+     - Section 4.1 gives both figures.
+     - Lane bench drain runs, ``last word stored after`` in each line.
+   * - SD-4
+     - Specification 4.7 left the second cycle of a drain step out of the
+       advance condition: a pixel that arrives in the first cycle waits for
+       the second.
+     - low
+     - Section 4.7 lists it, and section 4.6 gives the cycle it costs.
+     - Lane bench stress pass (pixels arriving within drain steps).
+   * - SD-5
+     - Specification 4.3 had the feedback load only for a slot whose next
+       pixel of its row was in register 5, but in a drain step from
+       register 6 a row B slot loads the next pair's first row A pixel's
+       clamped base.
+     - low
+     - Section 4.3 states it. The value loaded is the one that pixel needs,
+       and no valid pixel reads the feedback in between.
+     - Lane bench stress pass, every code and line-buffer write checked.
 
 2. Coverage of the findings
 ===========================
@@ -350,3 +392,13 @@ its own. The present form of specification 10.1 holds the fixes of both.
 The findings SG-1 to SG-4 come from a reading of the 144 MHz grade's plan
 against its budgets before its runs. The grade changes no RTL, so its
 microarchitecture had no further review.
+
+SD-1 is the defect that release 1.3 mends. SD-2 to SD-5 come from its
+layout runs and from an independent reading of the drain (specification
+4.1 to 4.7, interface 2.3 and 4.3, and the RTL), which worked the row
+parity, the loop's feedback, the flush, the read queue, the register
+file's read ports, ``PAGE_START``, ``RUN`` and the sink through each drain
+bound cycle by cycle, and ran a stress pass of the lane bench with random
+gaps and ``RUN`` toggles around a pair's end. It found no fault in the
+lane's behaviour. A core reset in a drain step was worked by reasoning
+alone, not simulated.

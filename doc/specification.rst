@@ -223,9 +223,11 @@ is written without the next pair's first row B position.
 A pair's codes therefore leave, and its errors are stored, within a fixed
 time of its last pixel, whatever the source does next. With the sink
 ready, the last code leaves 20 cycles after the last pixel is taken, and the
-last line-buffer word is written 21 to 26 cycles after it (lane bench, drain
-runs with 0 to 14 pixels of the next pair taken, a source pause, ``RUN``
-written 0 or a sink stall).
+last line-buffer word is written 23 to 26 cycles after it, by the write
+turn (lane bench, drain runs with 0 to 14 pixels of the next pair taken and
+then a source pause or ``RUN`` written 0). After a sink stall that holds
+them, the last code leaves 18 cycles and the last word 21 to 24 cycles
+after the stall ends.
 
 4.2 Stages
 ----------
@@ -270,10 +272,13 @@ of the row is its first, stage 1 sets candidate 0 to that pixel's clamped
 base ``sat14(b)`` and stage 2 selects candidate 0 for the feedback, whatever
 the weights of the current slot, which may be empty.
 
-Stage 2 loads the feedback only for a slot whose next pixel of the row was
-in register 5 when stage 1 formed its candidates, which register 8 records.
-The feedback therefore holds over empty slots, and a first pixel behind a
-drain step (section 4.1) still takes its clamped base.
+Stage 2 loads the feedback only for a slot that found a pixel in register
+5 when stage 1 formed its candidates, which register 8 records. Outside a
+drain step that pixel is the next of the slot's row. In a drain step from
+register 6 (section 4.1), register 5 holds the next pair's first row A
+pixel, and every slot that moves from register 7 then loads that pixel's
+clamped base. The feedback therefore holds over empty slots, and a first
+pixel behind a drain step still takes its clamped base.
 
 The loop's registers are listed below. A register of several fields holds
 them as one packed vector, field 0 in the lowest bits, so that each bit keeps
@@ -290,7 +295,7 @@ Register            Bits     Contents
 ``s1_residual``     12 x 15  the four candidate residuals ``e - VC[V[k]]``
 ``s1_next_color``   12 x 14  the four candidate corrected colors of the next pixel
 ``s1_vertex_code``  4 x 16   the drop codes of the four vertices
-``s1_next_valid``   1        the next pixel of the row was in register 5
+``s1_next_valid``   1        register 5 held a pixel when stage 1 formed the slot's candidates
 ``result_code``     16       drop code of the chosen vertex
 ``residual_q``      3 x 15   residual ``r`` of each channel
 ``feedback_color``  3 x 14   corrected color of the next pixel of the row
@@ -344,8 +349,9 @@ between the step's two advances.
 is never lost or overwritten when the lane stalls. The output skid holds two
 codes and reports full from a flop. The lane advances in a cycle when its
 output skid is not full, when the slot entering register 0 has its pixel (or
-is empty by section 4.1), and when a row A slot that forms its base has its
-line-buffer word. A drain step needs only room in the output skid. No input
+is empty by section 4.1), when a row A slot that forms its base has its
+line-buffer word, and when it is not in the second cycle of a drain step.
+A drain step needs only room in the output skid. No input
 port reaches these enables through logic alone. The register file's read
 port loads its plane, select and tetrahedron registers with the lane's
 registers 2, 5 and 6.
