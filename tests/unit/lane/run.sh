@@ -71,7 +71,7 @@ while read -r name gaps seed pass; do
         log="$work/run_${name}_${gaps}_${seed}_${pass/=/_}.log"
     fi
     "$work/tb_lane" "${options[@]}" > "$log" 2>&1 || true
-    grep -E "^drain [a-c], k [0-9]+: (passed|failed)," "$log" || true
+    grep -E "^(drain [a-c], k [0-9]+: (passed|failed),|stress: )" "$log" || true
     grep "^lane: " "$log" | tail -2
     if grep -q "^lane: [1-9][0-9]* passed, 0 failed$" "$log"; then
         passed=$((passed + 1))
@@ -89,6 +89,7 @@ lag 50 6
 workload 0 7 drain=a
 workload 0 8 drain=b
 workload 0 9 drain=c
+workload 0 10 stress=30
 RUNS
 
 echo "runs: $passed passed, $failed failed"

@@ -15,6 +15,15 @@ module tb_lane;
     localparam int  WATCH_CYCLES = 1000;
     localparam int  DRAIN_PIXELS = 14;
 
+    localparam int  STRESS_SOURCE_FROM      = PAIR_PIXELS - 4;
+    localparam int  STRESS_SOURCE_TO        = PAIR_PIXELS + 40;
+    localparam int  STRESS_SINK_FROM        = PAIR_PIXELS - 40;
+    localparam int  STRESS_SINK_TO          = PAIR_PIXELS + 40;
+    localparam int  STRESS_RUN_FROM         = PAIR_PIXELS - 2;
+    localparam int  STRESS_RUN_TO           = PAIR_PIXELS + 30;
+    localparam int  STRESS_WRITES           = 8192;
+    localparam int  STRESS_ITERATION_CYCLES = 40000;
+
     // ==================================================================
     // Clock, reset and options
     // ==================================================================
@@ -130,6 +139,19 @@ module tb_lane;
     int           pair_last_code_cycle  [LANES];
     int           cycle;
 
+    // Stress pass state
+    logic         stressing         = 1'b0;
+    logic         reference_taken   = 1'b0;
+    int           source_window_gap = 0;
+    int           sink_window_gap   = 0;
+    int           run_toggle_pct    = 0;
+    int           write_count      [LANES];
+    int           write_mismatches [LANES];
+    int           reference_count  [LANES];
+    logic [70:0]  reference_writes [LANES][STRESS_WRITES];
+    int           drain_steps      [16];
+    int           drain_steps_run_low;
+
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
         logic [2:0]   plane_region;
         logic [137:0] plane_coef;
@@ -169,6 +191,47 @@ module tb_lane;
             if (u_lane.u_linebuf.write_go && u_lane.u_linebuf.write_word_q == 11'd1535
                 && pair_last_word_cycle[lane] < 0) begin
                 pair_last_word_cycle[lane] <= cycle;
+            end
+        end
+
+        // The write is sampled at the rising edge inside its falling-edge
+        // pulse, where write_word_q still holds the word being written.
+        always @(posedge clk) begin
+            logic [70:0] written;
+            if (stressing && u_lane.u_linebuf.write_q) begin
+                written = {u_lane.u_linebuf.write_word_q, u_lane.u_linebuf.data_q};
+                if (!reference_taken) begin
+                    if (write_count[lane] < STRESS_WRITES) begin
+                        reference_writes[lane][write_count[lane]] = written;
+                    end
+                end else if (write_count[lane] >= reference_count[lane]
+                             || written !== reference_writes[lane][write_count[lane]]) begin
+                    write_mismatches[lane]++;
+                    if (write_mismatches[lane] == 1 && write_count[lane] >= reference_count[lane]) begin
+                        $display("%s: lane %0d, line-buffer write %0d is %h, beyond the reference", pass_name, lane,
+                                 write_count[lane], written);
+                    end else if (write_mismatches[lane] == 1) begin
+                        $display("%s: lane %0d, line-buffer write %0d is %h, reference %h", pass_name, lane,
+                                 write_count[lane], written, reference_writes[lane][write_count[lane]]);
+                    end
+                end
+                write_count[lane]++;
+            end
+        end
+
+        // Drain steps by bound and with RUN low
+        logic run_low_in_step;
+
+        always @(posedge clk) begin
+            if (stressing && u_lane.drain) begin
+                if (!u_lane.drain_half_q) begin
+                    run_low_in_step <= !run;
+                end else begin
+                    drain_steps[u_lane.bound_q]++;
+                    if (run_low_in_step || !run) begin
+                        drain_steps_run_low++;
+                    end
+                end
             end
         end
 
@@ -253,10 +316,14 @@ module tb_lane;
             if (!streaming) begin
                 pix_valid[lane] <= 1'b0;
             end else if (!(pix_valid[lane] && !pix_ready[lane])) begin
-                pix_valid[lane] <= next < source_limit[lane] && !source_hold && $urandom_range(99) >= gap_pct;
+                pix_valid[lane] <= next < source_limit[lane] && !source_hold && $urandom_range(99) >= gap_pct
+                                   && !(source_window_gap != 0 && next >= STRESS_SOURCE_FROM && next < STRESS_SOURCE_TO
+                                        && $urandom_range(99) < source_window_gap);
                 pix_data[lane]  <= pixels[lane][1 + next];
             end
-            drop_ready[lane] <= !sink_hold && $urandom_range(99) >= gap_pct;
+            drop_ready[lane] <= !sink_hold && $urandom_range(99) >= gap_pct
+                                && !(sink_window_gap != 0 && received[lane] >= STRESS_SINK_FROM && received[lane] < STRESS_SINK_TO
+                                     && $urandom_range(99) < sink_window_gap);
         end
 
         // Known control outputs
@@ -498,8 +565,101 @@ module tb_lane;
                  pass_name, outcome, fewest, PAIR_PIXELS, DRAIN_CYCLES, origin, latency, store_worst);
     endtask
 
+    // ==================================================================
+    // Stress around the boundary of pairs 0 and 1
+    // ==================================================================
+
+    // Iteration 0 runs without gaps, and its line-buffer writes are the
+    // reference for every later iteration, whose gaps must not change them.
+    task automatic stress_run(input int iteration);
+        int   failures_before;
+        int   timeout;
+        logic near;
+        logic past;
+
+        failures_before = failures;
+        pass_name = $sformatf("stress %0d", iteration);
+
+        // Restart with page start
+        run = 1'b0;
+        repeat (20) @(negedge clk);
+        restart_stream();
+        for (int lane = 0; lane < LANES; lane++) begin
+            source_limit[lane]     = 2 * PAIR_PIXELS;
+            write_count[lane]      = 0;
+            write_mismatches[lane] = 0;
+        end
+        source_window_gap = 0;
+        sink_window_gap   = 0;
+        run_toggle_pct    = 0;
+        if (iteration > 0) begin
+            source_window_gap = $urandom_range(90);
+            sink_window_gap   = $urandom_range(2) == 0 ? 0 : $urandom_range(70);
+            run_toggle_pct    = $urandom_range(3) == 0 ? 30 : 0;
+        end
+        stressing = 1'b1;
+        give_page_start();
+
+        // RUN toggles while any lane is near the boundary
+        timeout = 0;
+        past    = 1'b0;
+        while (!past && timeout < 4 * PAIR_PIXELS) begin
+            @(negedge clk);
+            timeout++;
+            near = 1'b0;
+            past = 1'b1;
+            for (int lane = 0; lane < LANES; lane++) begin
+                near |= sent[lane] >= STRESS_RUN_FROM && sent[lane] < STRESS_RUN_TO;
+                past &= sent[lane] >= STRESS_RUN_TO;
+            end
+            if (near && run_toggle_pct != 0 && $urandom_range(99) < run_toggle_pct) begin
+                run = !run;
+            end else if (!run && $urandom_range(3) == 0) begin
+                run = 1'b1;
+            end
+        end
+        run = 1'b1;
+        if (!past) begin
+            checks++;
+            failures++;
+            $display("%s: lanes took fewer than %0d pixels in %0d cycles", pass_name, STRESS_RUN_TO, timeout);
+        end
+
+        // Both pairs out, then the last writes
+        wait_drained(pass_name, 2 * PAIR_PIXELS);
+        repeat (60) @(negedge clk);
+        stressing = 1'b0;
+
+        // Line-buffer writes against iteration 0
+        for (int lane = 0; lane < LANES; lane++) begin
+            checks++;
+            if (iteration == 0) begin
+                reference_count[lane] = write_count[lane];
+                if (write_count[lane] == 0 || write_count[lane] > STRESS_WRITES) begin
+                    failures++;
+                    $display("%s: lane %0d gave %0d line-buffer writes as the reference", pass_name, lane, write_count[lane]);
+                end
+            end else if (write_count[lane] != reference_count[lane] || write_mismatches[lane] != 0) begin
+                failures++;
+                $display("%s: lane %0d made %0d line-buffer writes against %0d, %0d differ", pass_name, lane,
+                         write_count[lane], reference_count[lane], write_mismatches[lane]);
+            end
+        end
+        if (iteration == 0) begin
+            reference_taken = 1'b1;
+            $display("stress: reference of %0d, %0d, %0d and %0d line-buffer writes", reference_count[0],
+                     reference_count[1], reference_count[2], reference_count[3]);
+        end
+        if (failures != failures_before) begin
+            $display("%s: failed, source gap %0d%%, sink gap %0d%%, RUN toggle %0d%%", pass_name,
+                     source_window_gap, sink_window_gap, run_toggle_pct);
+        end
+    endtask
+
     initial begin
-        int rest_cycles;
+        int    rest_cycles;
+        int    stress_count;
+        string steps;
         if (!$value$plusargs("case=%s", case_dir)) begin
             case_dir = "tests/cases/workload";
         end
@@ -533,8 +693,38 @@ module tb_lane;
         rst_n = 1'b1;
         repeat (40) @(negedge clk);
 
-        // Drain passes, without gaps
-        if ($value$plusargs("drain=%s", drain_variants)) begin
+        // Stress pass, with gaps only near the boundary
+        if ($value$plusargs("stress=%d", stress_count)) begin
+            gap_pct = 0;
+            drain_steps         = '{default: 0};
+            drain_steps_run_low = 0;
+            if (stress_count < 1) begin
+                checks++;
+                failures++;
+                $display("lane: no stress iterations given");
+            end
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (total[lane] < 2 * PAIR_PIXELS) begin
+                    checks++;
+                    failures++;
+                    $display("lane: case %s lane %0d has fewer than two pairs", case_dir, lane);
+                end
+            end
+            streaming = 1'b1;
+            if (failures == 0) begin
+                for (int i = 0; i < stress_count; i++) begin
+                    stress_run(i);
+                end
+            end
+            steps = "";
+            for (int bound = 1; bound <= 10; bound++) begin
+                steps = {steps, $sformatf(" %0d", drain_steps[bound])};
+            end
+            $display("stress: drain steps by bound 1 to 10:%s", steps);
+            $display("stress: drain steps with RUN low: %0d", drain_steps_run_low);
+            $display("lane: case %s, stress %0d, seed %0d", case_dir, stress_count, seed);
+        end else if ($value$plusargs("drain=%s", drain_variants)) begin
+            // Drain passes, without gaps
             gap_pct = 0;
             if (drain_variants.len() == 0) begin
                 checks++;
@@ -616,7 +806,13 @@ module tb_lane;
 
     // Watchdog
     initial begin
-        #(PERIOD_NS * 2000000);
+        int  iterations;
+        real watchdog_cycles;
+        watchdog_cycles = 2000000.0;
+        if ($value$plusargs("stress=%d", iterations)) begin
+            watchdog_cycles += real'(iterations) * STRESS_ITERATION_CYCLES;
+        end
+        #(PERIOD_NS * watchdog_cycles);
         $display("lane: watchdog");
         $display("lane: 0 passed, 1 failed");
         $finish;
