@@ -8,7 +8,7 @@
      output logic         busy,
      output logic         plane_load,
      output logic         select_load,
-@@ -363,6 +364,7 @@ module hts_lane (
+@@ -379,6 +380,7 @@ module hts_lane (
          .advance       (advance),
          .store_advance (stage_load[11]),
          .store_flush   (flush_q),

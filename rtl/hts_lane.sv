@@ -33,7 +33,8 @@ module hts_lane (
     // share sums and the drop-code output load from stage 10 and 9 as
     // stage 11 and 10. Every advance loads a slot of the other row into
     // stage 0, so a stage holds the slot row of stage 0 when its number is
-    // even, except between the two advances of a drain step.
+    // even, except between the two advances of a drain step, and registers
+    // 4 and 10 keep their rows in flops of their own.
 
     logic        advance;
     logic        drain;
@@ -107,7 +108,15 @@ module hts_lane (
         .out_side     ({base_first, base_odd, base_above_clear})
     );
 
-    assign base_row_b = slot_row_b ^ (drain_half_q & (bound_q <= 4'd4));
+    // The row of register 4 flips with each of its loads, which keeps it
+    // right through drain steps and gives the base select a flop.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            base_row_b <= 1'b1;
+        end else if (stage_load[4]) begin
+            base_row_b <= !base_row_b;
+        end
+    end
 
     // ==================================================================
     // Row A shares for row B
@@ -129,7 +138,14 @@ module hts_lane (
     logic signed [12:0] take_s5 [3];
     logic signed [10:0] take_s1 [3];
 
-    assign share_row_b = slot_row_b ^ drain_half_q;
+    // Row of register 10
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            share_row_b <= 1'b1;
+        end else if (stage_load[10]) begin
+            share_row_b <= !share_row_b;
+        end
+    end
 
     hts_clock_gate u_below_gate (
         .clk         (clk),
@@ -334,7 +350,7 @@ module hts_lane (
         .share_s1        (share_s1)
     );
 
-    assign result_row_b = !slot_row_b ^ drain_half_q;
+    assign result_row_b = !share_row_b;
 
     // ==================================================================
     // Line buffer
