@@ -221,7 +221,14 @@ namespace eval cts {
     variable sram_parents     [dict get {128 nearest 144 channel} $flow::grade]
     variable spare_leaf       {u_regfile.run_q*}
     variable hold_margin      0.10
-    variable setup_margin     0.30
+
+    # Setup slack that the repair after the tree aims at. 0.3 ns covered
+    # the fall from the tree to the routed layout of run 10 (1.0 ns, of
+    # the estimates' wire resistance). The layouts of runs 73 and 84 gained
+    # setup slack from the tree to the routed repair, and their loop paths
+    # never reach 0.3 ns after the tree, where the repair spent area on
+    # them to its price.
+    variable setup_margin     0.10
 }
 
 # ------------------------------------------------------------------
