@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------
-.. 025_drain.rst: runs 83 to 85, the drain of a row pair
+.. 025_drain.rst: runs 83 to 89, the drain of a row pair
 .. ------------------------------------------------------------------
 
 =====================================================================
-Runs 83 to 85: a pair drained without the next pair's input
+Runs 83 to 89: a pair drained without the next pair's input
 =====================================================================
 
 1. Cause
@@ -117,3 +117,57 @@ The lane bench's drain runs catch both: with each applied to a copy of
 the RTL, survivor 4 fails the runs with ``k`` of 9 and 10 and survivor 95
 those with ``k`` of 1 to 12. The top-level bench is locked, so the lane
 bench is where these are caught, and CI runs it.
+
+5. Cell area
+============
+
+Run 86 is the whole sign-off of ``hts_top`` on run 84's layout with
+``--record``, in a clean clone of commit ec9987d, whose build rebuilt runs
+84 and 85 byte for byte and passed every project check. It passed every
+check but the goals::
+
+    fail cell_area_um2: 2.3745e+06 (at most 2.37e+06)
+    SIGNOFF FAIL hts_top (not signed off): 28 passed; failed: goals
+
+with 149.73 mW, setup +0.527 ns and hold +0.081 ns at 128 MHz. The cells
+held 32,700 um2 more than release 1.2's layout of run 73, rebuilt byte for
+byte from tag ``v1.2`` for the comparison. The RTL adds 15 registers and
+seven clock gates a lane, about 8,000 um2 with their logic. Synthesis gave
+14,000 um2 more, as it maps the flat design anew, mostly in the lanes'
+loop, and the layout 21,000 um2 more, in repair buffers, in the table
+registers' gate copies and in the loop's sizing.
+
+Run 87 (commit b2da0eb) gives the rows of registers 4 and 10 flops of
+their own, so that the base select and the code select come from flops
+again: 2.3766 mm2, routed +0.116 ns, and 168.37 mW at 144 MHz in sign-off's
+power check. The repair after the tree aimed at 0.3 ns of setup slack,
+set for run 10's fall from the tree to the routed layout, which came from
+the estimates' wire resistance and was mended in run 18. Runs 73 and 84
+gained slack from the tree to the routed repair, and their loop paths
+never reached 0.3 ns after the tree, so that repair spent area on them up
+to its price. Commit da51e75 has it aim at 0.1 ns. Run 88 is that flow,
+and run 89 its ECO.
+
+===============================  ==========  ==========  ==========
+Figure (flow)                    Run 84      Run 87      Run 88
+===============================  ==========  ==========  ==========
+Cells after synthesis            124,447     124,947     124,947
+Cell area (mm2)                  2.3745      2.3766      2.3612
+Setup after the tree             +0.038      +0.143      +0.144
+Routed setup, slow corner        +0.097      +0.116      +0.064
+Routed hold, fast corner         +0.307      +0.327      +0.328
+Worst ``stored_q`` endpoint      +1.691      -           +1.574
+Global-route overflow (edges)    143         -           18
+Final DEF md5                    d18d0530    -           fa5187ad
+===============================  ==========  ==========  ==========
+
+Run 88 passed every project check in the working tree at commit da51e75
+(scan 18 chains, 16,186 flops, 132 to 945 a chain; EQUIVALENT in 131 s;
+PATH CLASSES PASS; PIN PLACES PASS), with insertion 2.355 to 2.727 ns with
+OCV and 187.7 ps at the tree's buffer inputs (clock report pass). Run 89,
+its ECO, adds 388 cells and resizes and moves none (ECO COUNT PASS, 388 of
+400), changes no clock net's wiring (6,898 compared), passes scan (16,187
+flops), the reset check and EQUIVALENT in 119 s, with routed setup +0.063
+ns and hold +0.099 ns in the flow (final DEF md5 94d6d1f3). Its first
+repair, aimed under the base's worst slack at 0.054 ns, found 4 endpoints
+under the aim and added 73 cells to the edit's 315.

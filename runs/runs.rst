@@ -972,3 +972,47 @@ layouts of release 1.2, each in its configuration's grade;
      - 128,315 and 12 SRAMs
      - -
      - ``025_drain.rst``
+   * - 86
+     - ec9987d, hts_top --record on run 84, clean clone
+     - SIGNOFF FAIL, goals (cell area 2.3745 mm2)
+     - 0.527
+     - 0.000
+     - 0.081
+     - 143
+     - 0
+     - 124,447 and 12 SRAMs
+     - 2.3745 routed
+     - ``025_drain.rst``
+   * - 87
+     - b2da0eb, 144 MHz, row flops of registers 4 and 10
+     - GDS, sign-off power 168.37 mW
+     - 0.116
+     - 0.000
+     - 0.327
+     - -
+     - 0
+     - 124,947 and 12 SRAMs
+     - 2.3766 routed
+     - ``025_drain.rst``
+   * - 88
+     - da51e75, 144 MHz, repair after the tree at 0.1 ns
+     - GDS
+     - 0.064
+     - 0.000
+     - 0.328
+     - 18
+     - 0
+     - 124,947 and 12 SRAMs
+     - 2.3612 routed
+     - ``025_drain.rst``
+   * - 89
+     - da51e75, ECO on run 88
+     - ECO, 388 cells
+     - 0.063
+     - 0.000
+     - 0.099
+     - -
+     - 0
+     - 124,688 and 12 SRAMs
+     - -
+     - ``025_drain.rst``
