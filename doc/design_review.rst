@@ -296,7 +296,9 @@ reason for none, and the test or run that covers it.
        the loop's paths to 5.41 ns at most.
      - Run 64 (first look, paths by class and tap pair) and run 67 in
        ``runs/021_grade_144.rst``; sign-off slack of ``hts_top_144`` on
-       release 1.2's layout (run 75, +0.154 ns, and release run 81).
+       release 1.3's layout (run 92, +0.072 ns, with 0.360 ns of skew
+       against the 0.34 ns item) and on release 1.2's (run 75, +0.154 ns,
+       and release run 81).
    * - SG-2
      - Release 1.1 scaled to 144 MHz draws 166.1 mW, 2.7 mW under the
        goal, so about 400 added lane registers would exceed it.
@@ -305,8 +307,9 @@ reason for none, and the test or run that covers it.
        no register, and the budget table of specification 9.1 holds the
        repair's cost.
      - Sign-off power and cell area of ``hts_top_144`` and
-       ``hts_top_144_eco`` against the table (runs 75 and 76: 166.33 and
-       166.51 mW, 2.342 and 2.345 mm2).
+       ``hts_top_144_eco`` against the table (runs 92 and 93: 167.61 and
+       167.80 mW, 2.361 and 2.365 mm2; release 1.2's runs 75 and 76:
+       166.33 and 166.51 mW, 2.342 and 2.345 mm2).
    * - SG-3
      - The saturator's gates left ``stored_q`` at -0.078 ns after the
        ECO's first repair in release 1.1, and closing it without sizing
@@ -318,8 +321,8 @@ reason for none, and the test or run that covers it.
        mapped costs up to 1.4 ns; 1.2 ns is held from run 66 on.
      - ``make GRADE=144 store-slack`` (fails on
        ``tests/cases/path_classes_bad.tsv``); the ECO trials of runs 65
-       and 66 and the ECO stages of runs 67 and 74 (308 cells, none
-       resized or moved).
+       and 66 and the ECO stages of runs 67, 74 (release 1.2, 308 cells)
+       and 89 (release 1.3, 388 cells), none resizing or moving a cell.
    * - SG-4
      - The locked 144 MHz limits hold no power or area goal, so a
        configuration without them passes at any power.

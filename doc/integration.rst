@@ -36,10 +36,10 @@ by a configuration of its own. The revisions are listed below.
 Revision   Layout                               Sign-off configurations                      Hand-off folder
 =========  ===================================  ===========================================  ============================
 base       routed by the flow at 144 MHz        ``signoff/hts_top.toml`` (128 MHz) and       ``build/handoff_144/base/``
-           (run 73, ``build/hts_top_144/``)     ``signoff/hts_top_144.toml`` (144 MHz)
+           (run 88, ``build/hts_top_144/``)     ``signoff/hts_top_144.toml`` (144 MHz)
 ECO        the base layout, edited by the ECO   ``signoff/hts_top_eco.toml`` (128 MHz) and   ``build/handoff_144/eco/``
            script (section 8), in               ``signoff/hts_top_144_eco.toml`` (144 MHz),
-           ``build/eco_144/hts_top/`` (run 74)  with the base revision's limits
+           ``build/eco_144/hts_top/`` (run 89)  with the base revision's limits
 =========  ===================================  ===========================================  ============================
 
 Each revision's folder holds one GDS, abstract, netlist, SPEF of each
@@ -98,7 +98,8 @@ lane 3 ``drop_*``                               east        y = 1,519.98 to 1,53
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode``  north       x = 1,892.64 to 1,905.12
 ==============================================  ==========  ========================================
 
-The layouts of release 1.2 (runs 73 and 74) keep them (PIN PLACES PASS).
+The layouts of release 1.3 (runs 88 and 89) keep them (PIN PLACES PASS
+on run 88, and no pin changed by the ECO in its sign-off runs 91 and 93).
 An earlier layout of the 144 MHz grade, run 67, did not: its pin placer
 followed the 144 MHz netlist and moved 208 of the 345 signal pins within
 their regions, by up to 113.4 um, and reordered the 81 pins of the register
@@ -146,30 +147,32 @@ clock pin at the slow corner, and that is the figure they may count on.
 The ECO leaves the clock tree as it is, so the figure holds for both
 revisions.
 
-The figures of the base revision's layout of release 1.2 are listed
-below, each with its run, and release 1.1's beside them (run 55, judged by
-sign-off run 58). Each figure of release 1.2 lies within 0.1 ns of
-release 1.1's, and the latest sink with OCV keeps 0.28 ns of the 3.0 ns.
+The figures of the base revision's layout of release 1.3 are listed
+below, each with its run, with those of release 1.2 (run 73, judged by
+sign-off runs 75 and 77) and release 1.1 (run 55, judged by sign-off run
+58) beside them. Each figure of release 1.3 lies within 0.05 ns of
+release 1.2's, and the latest sink with OCV keeps 0.27 ns of the 3.0 ns.
 
-===================================  ================  ================  =================  ======================================================
-Figure                               Slow corner (ns)  Fast corner (ns)  Release 1.1, slow  Run
-===================================  ================  ================  =================  ======================================================
-Mean arrival at the port registers   2.515             1.162             2.416              sign-off of ``hts_top_144`` and of ``hts_top`` on run 73 (runs 75, 77)
-Arrival at the register sinks        2.338 to 2.657    not reported      2.26 to 2.64       sign-off's sink arrivals of run 75 (``scripts/clock_skew_parts.py``)
-Insertion delay with 5% OCV          2.390 to 2.718    not reported      2.300 to 2.696     flow's clock report of run 73
-Clock-tree arcs of the timing views  2.147 to 2.459    0.966 to 1.103    2.059 to 2.436     hand-off views of run 73's layout, both grades
-===================================  ================  ================  =================  ======================================================
+===================================  ================  ================  =================  =================  ======================================================
+Figure                               Slow corner (ns)  Fast corner (ns)  Release 1.2, slow  Release 1.1, slow  Run
+===================================  ================  ================  =================  =================  ======================================================
+Mean arrival at the port registers   2.472             1.154             2.515              2.416              sign-off of ``hts_top_144`` and of ``hts_top`` on run 88 (runs 92, 90)
+Arrival at the register sinks        2.305 to 2.665    not reported      2.338 to 2.657     2.26 to 2.64       sign-off's sink arrivals of run 92 (``scripts/clock_skew_parts.py``)
+Insertion delay with 5% OCV          2.355 to 2.727    not reported      2.390 to 2.718     2.300 to 2.696     flow's clock report of run 88
+Clock-tree arcs of the timing views  2.112 to 2.466    0.976 to 1.111    2.147 to 2.459     2.059 to 2.436     hand-off views of run 88's layout, both grades
+===================================  ================  ================  =================  =================  ======================================================
 
 The timing views give the insertion delay for an ideal edge at the ``clk``
 pin, and both grades' views give the same arcs. ``reg_clk`` reaches its
-port registers at a mean of 0.714 ns at the slow corner in the sign-off of
-``hts_top_144`` and of ``hts_top`` on run 73 (0.671 ns in release 1.1,
-sign-off run 58). On the ECO revision (run 74), the sign-off of
-``hts_top_144_eco`` and of ``hts_top_eco`` (runs 76 and 78) both read a
-mean arrival at the port registers of 2.516 ns at the slow corner and
-1.162 ns at the fast corner, and the ECO revision's timing views give
-arcs of 2.146 to 2.464 ns at the slow corner and 0.966 to 1.106 ns at the
-fast corner, within 5 ps of the base revision's.
+port registers at a mean of 0.675 ns at the slow corner in the sign-off of
+``hts_top_144`` and of ``hts_top`` on run 88 (0.714 ns in release 1.2,
+sign-off runs 75 and 77; 0.671 ns in release 1.1, sign-off run 58). On
+the ECO revision (run 89), the sign-off of ``hts_top_144_eco`` and of
+``hts_top_eco`` (runs 93 and 91) both read a mean arrival at the port
+registers of 2.472 ns at the slow corner and 1.154 ns at the fast corner,
+and the ECO revision's timing views give arcs of 2.112 to 2.466 ns at the
+slow corner and 0.976 to 1.111 ns at the fast corner, within 1 ps of the
+base revision's.
 
 5. Power
 ========
@@ -189,24 +192,24 @@ limit of the specification is shared between them. The block's share is
 and SRAM supply pin. The chip's TopMetal2 network from its bumps to the
 crossings must keep its own drop within the chip's total limit less that
 3%. Sign-off measured the block's share on the base revision's layout of
-release 1.2 at each grade's workload power, 166.3 mW at 144 MHz in the
-sign-off of ``hts_top_144`` on run 73 (run 75) and 147.8 mW at 128 MHz in
-the sign-off of ``hts_top`` on run 73 (run 77). The drops are listed
-below, with release 1.1's (sign-off run 58, 147.6 mW at 128 MHz) beside
-them.
+release 1.3 at each grade's workload power, 167.6 mW at 144 MHz in the
+sign-off of ``hts_top_144`` on run 88 (run 92) and 149.0 mW at 128 MHz in
+the sign-off of ``hts_top`` on run 88 (run 90). The drops are listed
+below, with release 1.2's at 144 MHz (run 73, sign-off run 75, 166.3 mW)
+and release 1.1's (sign-off run 58, 147.6 mW at 128 MHz) beside them.
 
-=========  =====================  =====================  ===========  ===================
-Rail       144 MHz, worst drop    128 MHz, worst drop    Limit        Release 1.1
-=========  =====================  =====================  ===========  ===================
-``VDD``    1.458 mV, 0.122%       1.296 mV, 0.108%       3%           0.91 mV, 0.076%
-``VSS``    0.964 mV, 0.080%       0.841 mV, 0.070%       3%           1.18 mV, 0.098%
-=========  =====================  =====================  ===========  ===================
+=========  =====================  =====================  ===========  =====================  ===================
+Rail       144 MHz, worst drop    128 MHz, worst drop    Limit        Release 1.2, 144 MHz   Release 1.1
+=========  =====================  =====================  ===========  =====================  ===================
+``VDD``    0.996 mV, 0.083%       0.885 mV, 0.074%       3%           1.458 mV, 0.122%       0.91 mV, 0.076%
+``VSS``    1.125 mV, 0.094%       1.000 mV, 0.083%       3%           0.964 mV, 0.080%       1.18 mV, 0.098%
+=========  =====================  =====================  ===========  =====================  ===================
 
 The ECO revision is measured by its own sign-off runs, whose ``ir/``
-reports are handed over with it. On the ECO revision (run 74), the
-sign-off of ``hts_top_144_eco`` (run 76) measured worst drops of 1.458 mV
-on ``VDD`` and 0.964 mV on ``VSS`` at 166.5 mW, and the sign-off of
-``hts_top_eco`` (run 78) 1.296 mV and 0.841 mV at 148.0 mW, each 0.122%
+reports are handed over with it. On the ECO revision (run 89), the
+sign-off of ``hts_top_144_eco`` (run 93) measured worst drops of 0.996 mV
+on ``VDD`` and 1.126 mV on ``VSS`` at 167.8 mW, and the sign-off of
+``hts_top_eco`` (run 91) 0.885 mV and 1.001 mV at 149.2 mW, each 0.094%
 of the supply or less.
 
 6. Test
@@ -257,7 +260,7 @@ displacement of the cells in place, and the edit is proved equivalent to
 the RTL with the change applied. The SRAMs, the pins, the outline and the
 clock tree stay as they are: every clock net keeps its wiring, and the
 control register's leaf gains only the branch to the new flop. The layout
-of release 1.2, the ECO revision of run 74, differs from the base revision
+of release 1.3, the ECO revision of run 89, differs from the base revision
 as listed below.
 
 =========================================  ==============================================================
@@ -266,18 +269,18 @@ Place                                      Change
 register file                              the new control flop ``u_regfile.saturate_q`` and the gates of
                                            the read-back of ``CTRL`` bit 2
 control register's clock leaf              one more sink, the new flop, on the leaf of ``u_regfile.run_q``
-                                           (eight sinks with it, of the eight allowed)
+                                           (two sinks with it, of the eight allowed)
 each lane's line buffer                    the saturation select on bits 9 and 8 of the stored error of
                                            each colour, ahead of ``stored_q``, and the select's buffers
-cells in place                             none resized or moved (308 cells added in all, 300 by the edit
-                                           and 8 buffers by its repair)
+cells in place                             none resized or moved (388 cells added in all, 315 by the edit
+                                           and 73 buffers by its repair)
 scan                                       the new flop stands ahead of ``u_regfile.run_q`` in its chain,
                                            which is one flop longer
 =========================================  ==============================================================
 
 Release 1.1's ECO (run 59) resized seven cells of the base revision on the
 new paths and shifted two of them, and disturbed 333 cells with its 326
-added. The base revision of release 1.2 keeps at least 1.2 ns of setup
+added. The base revision of release 1.3 keeps at least 1.2 ns of setup
 slack at the line buffers' store registers, where the select goes
 (specification section 9.1), so the ECO's repair leaves the base
 revision's cells as they are.
@@ -285,8 +288,9 @@ revision's cells as they are.
 The ECO run's report, handed over in ``eco/`` with the script and the
 equivalence proof, gives the counts of cells added, resized and moved and
 of nets routed again. The sign-off of ``hts_top_144_eco`` and of
-``hts_top_eco`` on the ECO revision of run 74 (runs 76 and 78) both count
-308 cells added, none resized or moved, and 522 nets routed again (573 in
-release 1.1, sign-off run 60). Pins, port budgets and the clock tree are those of the
+``hts_top_eco`` on the ECO revision of run 89 (runs 93 and 91) both count
+388 cells added, none resized or moved, and 633 nets routed again (522 in
+release 1.2, sign-off runs 76 and 78; 573 in release 1.1, sign-off run
+60). Pins, port budgets and the clock tree are those of the
 base revision. The ECO revision's timing views, SPEF and sign-off reports
 are its own, since the edited nets change the timing inside the block.

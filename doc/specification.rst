@@ -794,9 +794,14 @@ clock, derate included.
 At 6.944 ns the stage budget is derived again with the clock items of the
 first layout of both grades that met every class (run 67, sign-off's
 arrivals at the slow corner without derate, read by
-``scripts/clock_skew_parts.py``). The layout of release 1.2 (run 73)
-spreads less: 0.319 ns over all sinks and at most 0.178 ns under one band
-tap, in its sign-off at 144 MHz (run 75), so the budget below holds for it. Skew
+``scripts/clock_skew_parts.py``). The layout of release 1.3 (run 88)
+spreads more: 0.360 ns over all sinks and at most 0.219 ns under one band
+tap, in its sign-off at 144 MHz (run 92), so it exceeds the budget's
+0.34 ns across taps by 0.020 ns and its 0.21 ns under one tap by 0.009 ns,
+and a stage whose clock pair sees that spread has that much less logic
+than the table below gives. Run 92 still finds +0.072 ns of setup slack,
+on an SRAM address path. Release 1.2's layout (run 73) spread 0.319 ns
+and 0.178 ns (run 75), within the budget. Skew
 cancels around the error loop's two registers, so the loop as a whole
 keeps the budget of its last row, and each stage's share follows from its
 own clock pair.
@@ -816,8 +821,8 @@ Logic                                       5.02         5.15         10.73
 
 The loop's paths of run 67 use at most 5.37 ns (stage 1) and 5.41 ns
 (stage 2) of data delay, clock-to-output included, and keep +0.33 and
-+0.38 ns of setup slack in the flow's extraction; those of run 73, the
-layout of release 1.2, keep +0.116 and +0.300 ns (``make path-classes
++0.38 ns of setup slack in the flow's extraction; those of run 88, the
+layout of release 1.3, keep +0.064 and +0.133 ns (``make path-classes
 PATHS_STAGE=final``). Release 1.1 gave all setup slack
 beyond the flow's aim back to area, so its loop paths took up to 6.35 ns;
 at 6.944 ns the same repair sizes them faster, and no path of any class
@@ -834,13 +839,16 @@ built are listed below.
 Addition                                       Budget       As built     Run
 =============================================  ===========  ===========  =========================
 Registers added to the RTL                     none         none         one RTL for both grades
-Repair at the faster clock (sizing, buffers)   2.7 mW,      included     run 75, sign-off
+Repair at the faster clock (sizing, buffers)   2.7 mW,      included     run 92, sign-off
                                                0.05 mm2     below
 Store reserve at ``stored_q`` (below)          in the       area 0.002   runs 65 and 66
                                                repair       mm2 less
-Power at the workload                          168.75 mW    166.33 mW    run 75 (layout of run 73)
-Cell area                                      2.37 mm2     2.342 mm2    run 75 (layout of run 73)
+Power at the workload                          168.75 mW    167.61 mW    run 92 (layout of run 88)
+Cell area                                      2.37 mm2     2.361 mm2    run 92 (layout of run 88)
 =============================================  ===========  ===========  =========================
+
+Release 1.2's layout (run 73) drew 166.33 mW with 2.342 mm2 of cells in
+its sign-off at 144 MHz (run 75).
 
 The same layout signed off at 7.8125 ns draws the power of the 128 MHz
 grade, at the same energy per pixel less the leakage.
@@ -851,8 +859,9 @@ ECO revision (section 2.5) puts its saturator. The flow holds it at every stage 
 extra clock uncertainty at those registers, which repair and area recovery
 see and the ECO stage does not. The saturator as mapped costs up to 1.4 ns
 there with the base cells held, and 0.45 ns, the first figure, left the
-ECO's first repair 0.79 ns short. Run 73, the layout of release 1.2,
-keeps +1.657 ns at the worst of the 120 registers (run 67: +1.62 ns).
+ECO's first repair 0.79 ns short. Run 88, the layout of release 1.3,
+keeps +1.574 ns at the worst of the 120 registers (run 73, release 1.2:
++1.657 ns).
 
 10. Clock tree, scan and power grid
 ===================================
@@ -953,12 +962,13 @@ about 4L, so the spans alone bound nothing: a 300 um group could need
 about 234 fF, 248 ps behind ``sg13g2_buf_4`` (``sg13g2_buf_4``: 169 ps at
 156 fF, 273 ps at 259 fF, typical). The layout is therefore held by its
 checks: sign-off's 150 ps limit at every register, SRAM and gate clock pin
-(92.6 ps in run 55, 102.97 ps in run 73), and the clock report's limit at
+(92.6 ps in run 55, 102.97 ps in run 73 and 87.61 ps in run 88, by sign-off
+runs 58, 75 and 92), and the clock report's limit at
 the inputs of the tree's own buffers, 200 ps, so that each buffer keeps
 near the delays of the level table below (a buffer of the upper tree
 loses about 15 ps of delay to 50 ps more input slew). The layout of both
-grades meets it, with 171.6 ps at the worst input in the flow's extraction
-(run 73; 163.8 ps in run 67). Release 1.1's layout read 204 ps at the ends of its quadrant
+grades meets it, with 187.7 ps at the worst input in the flow's extraction
+(run 88; 171.6 ps in run 73, release 1.2). Release 1.1's layout read 204 ps at the ends of its quadrant
 wires, and the 128 MHz grade's own build of it is held to 220 ps. The builder counts the levels behind each gate, so it
 delays the leaves of ungated registers and of the inverter copies to
 match. The enables and scan enables of the copies are buffered like any
