@@ -292,3 +292,33 @@ the 144 MHz setup at the slow corner, +0.116 ns against sign-off's
 written while the record runs went on beside them, and the last step,
 which copies the release runs' reports and checks both folders, took
 13 s.
+
+8. Hand-off of release 1.3
+==========================
+
+``make GRADE=144 handoff`` ran in a clean clone of commit da51e75 on the
+layouts of runs 88 (base) and 89 (ECO), which ``make signoff``'s build
+rebuilt there byte for byte (final DEF md5 fa5187ad and 94d6d1f3), with
+the reports of sign-off runs 90 to 93, made by the same ``make signoff``
+with ``--record``. Both folders passed, as listed below. Each grade's
+views are written from the same layout, and the 144 MHz views equal the
+128 MHz views byte for byte.
+
+=========  =======  =========================================  ======================================
+Revision   Files    Sign-off runs, slack                       ``clk`` insertion of the timing views
+=========  =======  =========================================  ======================================
+base       83       PASS at 128 MHz (run 90), setup +0.506     slow 2.112 to 2.466 ns,
+                    ns, hold +0.082; PASS at 144 MHz (run      fast 0.976 to 1.111 ns
+                    92), setup +0.072 ns, hold +0.082
+ECO        86       PASS at 128 MHz (run 91), setup +0.507     slow 2.112 to 2.466 ns,
+                    ns, hold +0.082; PASS at 144 MHz (run      fast 0.976 to 1.111 ns
+                    93), setup +0.073 ns, hold +0.082
+=========  =======  =========================================  ======================================
+
+The read-back sessions found setup and hold slack within 0.03 ns of the
+sign-off runs at each grade, mode and corner; the largest difference is
+the setup of the shift mode at the slow corner, +4.088 ns against
+sign-off's +4.111 ns in the base revision. At 144 MHz the slow corner's
+read-back gives +0.064 ns of setup against sign-off's +0.072 ns. The
+least ``clk`` period of the slow views is 6.882 ns, 0.062 ns under the
+144 MHz grade's period. Each folder holds 1.1 GB.
