@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------
-.. 025_drain.rst: runs 83 to 89, the drain of a row pair
+.. 025_drain.rst: runs 83 to 93, the drain of a row pair
 .. ------------------------------------------------------------------
 
 =====================================================================
-Runs 83 to 89: a pair drained without the next pair's input
+Runs 83 to 93: a pair drained without the next pair's input
 =====================================================================
 
 1. Cause
@@ -105,9 +105,8 @@ marker.
 4. Sign-off's mutants
 =====================
 
-Sign-off's mutant check on the changed RTL (``--only
-lock,design,bench,coverage,mutants`` at commit 22d13eb) caught 29 of 30 and
-19 of 20 (limits 26 and 14). Both survivors sit in the drain's control and
+Sign-off's mutant check on the changed RTL caught 29 of 30 and 19 of 20
+(limits 26 and 14), at commit 22d13eb and again in runs 90 and 91. Both survivors sit in the drain's control and
 change only when codes leave, which the top-level bench does not time:
 
 - survivor 4: bit 1 of the constant 8 in ``4'(k) >= bound_q``;
@@ -171,3 +170,32 @@ flops), the reset check and EQUIVALENT in 119 s, with routed setup +0.063
 ns and hold +0.099 ns in the flow (final DEF md5 94d6d1f3). Its first
 repair, aimed under the base's worst slack at 0.054 ns, found 4 endpoints
 under the aim and added 73 cells to the edit's 315.
+
+6. Sign-off
+===========
+
+``make signoff SIGNOFF_ARGS="--record -j 14"`` ran in a clean clone of
+commit da51e75. Its build rebuilt runs 88 and 89 byte for byte (final DEF
+md5 fa5187ad and 94d6d1f3) and passed every project check, and the four
+configurations then passed::
+
+    SIGNOFF PASS hts_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hts_top_eco: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS hts_top_144: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hts_top_144_eco: 31 passed; not applicable: rebuilt, levels, record
+
+=====================  ==========  ==========  ==========  ==========
+Figure                 Run 90      Run 91      Run 92      Run 93
+=====================  ==========  ==========  ==========  ==========
+Configuration          hts_top     hts_top     hts_top     hts_top
+                                   _eco        _144        _144_eco
+Power (mW)             149.01      149.17      167.61      167.80
+Cell area (mm2)        2.3612      2.3646      2.3612      2.3646
+Setup slack (ns)       +0.506      +0.507      +0.072      +0.073
+Hold slack (ns)        +0.082      +0.082      +0.082      +0.082
+Clock skew (ns)        0.360       0.360       0.360       0.360
+=====================  ==========  ==========  ==========  ==========
+
+``runs/signoff.csv`` holds their figures. ``make GRADE=144 handoff`` then
+passed in the clone for both revisions (``doc/handoff.rst``, section 8).
+No run with ``--release`` was made for these layouts.

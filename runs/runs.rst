@@ -19,9 +19,10 @@ are sign-off's; runs 50 and 56 give the flow's. From run 63 on, runs at
 144 MHz are timed at 6.944 ns; the WNS and hold of runs 65 and 67 are
 sign-off's and the others the flow's, and the area of runs 64 and 66 is the
 flow's design area with the SRAMs. Runs 68 to 71 are whole sign-off runs
-of run 67's layouts, and runs 75 to 78 of those of runs 73 and 74, the
-layouts of release 1.2, each in its configuration's grade;
-``runs/signoff.csv`` holds the figures of runs 75 to 78.
+of run 67's layouts, runs 75 to 78 of those of runs 73 and 74, the
+layouts of release 1.2, and runs 90 to 93 of those of runs 88 and 89, the
+layouts of release 1.3, each in its configuration's grade;
+``runs/signoff.csv`` holds the figures of runs 90 to 93.
 
 .. list-table::
    :header-rows: 1
@@ -1015,4 +1016,48 @@ layouts of release 1.2, each in its configuration's grade;
      - 0
      - 124,688 and 12 SRAMs
      - -
+     - ``025_drain.rst``
+   * - 90
+     - da51e75, hts_top --record on run 88, clean clone
+     - SIGNOFF PASS, 29 passed
+     - 0.506
+     - 0.000
+     - 0.082
+     - 18
+     - 0
+     - 124,935 and 12 SRAMs
+     - 2.361 routed
+     - ``025_drain.rst``
+   * - 91
+     - da51e75, hts_top_eco --record on run 89, clean clone
+     - SIGNOFF PASS, 31 passed
+     - 0.507
+     - 0.000
+     - 0.082
+     - -
+     - 0
+     - 124,688 and 12 SRAMs
+     - 2.365 routed
+     - ``025_drain.rst``
+   * - 92
+     - da51e75, hts_top_144 --record on run 88, clean clone
+     - SIGNOFF PASS, 29 passed
+     - 0.072
+     - 0.000
+     - 0.082
+     - 18
+     - 0
+     - 124,935 and 12 SRAMs
+     - 2.361 routed
+     - ``025_drain.rst``
+   * - 93
+     - da51e75, hts_top_144_eco --record on run 89, clean clone
+     - SIGNOFF PASS, 31 passed
+     - 0.073
+     - 0.000
+     - 0.082
+     - -
+     - 0
+     - 124,688 and 12 SRAMs
+     - 2.365 routed
      - ``025_drain.rst``
