@@ -71,7 +71,7 @@ while read -r name gaps seed pass; do
         log="$work/run_${name}_${gaps}_${seed}_${pass/=/_}.log"
     fi
     "$work/tb_lane" "${options[@]}" > "$log" 2>&1 || true
-    grep -E "^(drain [a-c], k [0-9]+: (passed|failed),|stress: )" "$log" || true
+    grep -E "^(drain [a-c], k [0-9]+: (passed|failed),|stress: |stall: |stall .*: failed)" "$log" || true
     grep "^lane: " "$log" | tail -2
     if grep -q "^lane: [1-9][0-9]* passed, 0 failed$" "$log"; then
         passed=$((passed + 1))
@@ -90,6 +90,7 @@ workload 0 7 drain=a
 workload 0 8 drain=b
 workload 0 9 drain=c
 workload 0 10 stress=30
+workload 0 11 stall
 RUNS
 
 echo "runs: $passed passed, $failed failed"

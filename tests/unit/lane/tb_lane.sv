@@ -14,6 +14,11 @@ module tb_lane;
     localparam int  STALL_CYCLES = 100;
     localparam int  WATCH_CYCLES = 1000;
     localparam int  DRAIN_PIXELS = 14;
+    localparam int  STALL_BASE   = 20;
+    localparam int  STALL_WORD_LEAST = 23;
+    localparam int  STALL_WORD_MOST  = 26;
+    localparam int  STALL_PIXELS  [3] = '{0, 5, 14};
+    localparam int  STALL_LENGTHS [3] = '{1, 7, 300};
 
     localparam int  STRESS_SOURCE_FROM      = PAIR_PIXELS - 4;
     localparam int  STRESS_SOURCE_TO        = PAIR_PIXELS + 40;
@@ -263,6 +268,11 @@ module tb_lane;
     logic source_hold = 1'b0;
     logic sink_hold = 1'b0;
 
+    // A timed sink stall: drop_ready is 0 at the edges whose cycle numbers
+    // run from stall_from to stall_to - 1.
+    int stall_from = -1;
+    int stall_to   = -1;
+
     always @(posedge clk) begin
         cycle <= cycle + 1;
     end
@@ -321,7 +331,8 @@ module tb_lane;
                                         && $urandom_range(99) < source_window_gap);
                 pix_data[lane]  <= pixels[lane][1 + next];
             end
-            drop_ready[lane] <= !sink_hold && $urandom_range(99) >= gap_pct
+            drop_ready[lane] <= !sink_hold && !(cycle + 1 >= stall_from && cycle + 1 < stall_to)
+                                && $urandom_range(99) >= gap_pct
                                 && !(sink_window_gap != 0 && received[lane] >= STRESS_SINK_FROM && received[lane] < STRESS_SINK_TO
                                      && $urandom_range(99) < sink_window_gap);
         end
@@ -566,6 +577,138 @@ module tb_lane;
     endtask
 
     // ==================================================================
+    // Sink stall round the end of a pair
+    // ==================================================================
+
+    // Pair 0 is sent whole and pair 1 up to pixel k, then the source stops.
+    // With P the edge that takes pair 0's last pixel, drop_ready is 0 at the
+    // edges P + offset to P + offset + length - 1 and 1 at all others. A
+    // pass with length 0 gives P's distance from the page start, which
+    // places the stall of the later passes. A stall that begins before P - 1
+    // holds the source and moves P, so each pass measures P again and
+    // reports where its stall began against it. Every edge with drop_ready
+    // at 0 from P - 1 until pair 0's last code leaves must delay that code
+    // by one cycle: it leaves STALL_BASE + m cycles after P, m being the
+    // number of those edges. The last word must be written from
+    // STALL_WORD_LEAST cycles after P to STALL_WORD_MOST + m cycles after it;
+    // the pass widens word_least and word_most by what it measured.
+    task automatic stall_run(input int offset, input int length, input int k, inout int distance,
+                             inout int word_least, inout int word_most);
+        int    page_cycle;
+        int    failures_before;
+        int    last_pixel;
+        int    held;
+        int    first;
+        int    after;
+        int    word;
+        int    began;
+        string outcome;
+        string words;
+
+        failures_before = failures;
+        pass_name = $sformatf("stall %0d+%0d, k %0d", offset, length, k);
+
+        // Restart with page start
+        run = 1'b0;
+        repeat (20) @(negedge clk);
+        restart_stream();
+        for (int lane = 0; lane < LANES; lane++) begin
+            source_limit[lane]          = PAIR_PIXELS + k;
+            pair_last_pixel_cycle[lane] = -1;
+            pair_last_code_cycle[lane]  = -1;
+            pair_last_word_cycle[lane]  = -1;
+        end
+        give_page_start();
+        page_cycle = cycle;
+        if (length > 0) begin
+            if (distance < 0) begin
+                checks++;
+                failures++;
+                $display("%s: no pass with length 0 before it", pass_name);
+                return;
+            end
+            stall_from = page_cycle + distance + offset;
+            stall_to   = stall_from + length;
+        end
+
+        // Pair 0 out, with its last word
+        while (cycle < page_cycle + 4 * PAIR_PIXELS) begin
+            logic done;
+            done = 1'b1;
+            for (int lane = 0; lane < LANES; lane++) begin
+                done &= pair_last_code_cycle[lane] >= 0 && pair_last_word_cycle[lane] >= 0;
+            end
+            if (done) begin
+                break;
+            end
+            @(negedge clk);
+        end
+        stall_from = -1;
+        stall_to   = -1;
+
+        words = "";
+        began = page_cycle + distance + offset - pair_last_pixel_cycle[0];
+        for (int lane = 0; lane < LANES; lane++) begin
+            checks++;
+            last_pixel = pair_last_pixel_cycle[lane];
+            if (last_pixel < 0 || pair_last_code_cycle[lane] < 0 || pair_last_word_cycle[lane] < 0) begin
+                failures++;
+                $display("%s: lane %0d did not finish pair 0 (last pixel %0d, code %0d, word %0d)", pass_name, lane,
+                         last_pixel, pair_last_code_cycle[lane], pair_last_word_cycle[lane]);
+                continue;
+            end
+            if (length == 0) begin
+                if (lane == 0) begin
+                    distance = last_pixel - page_cycle;
+                end else if (last_pixel - page_cycle != distance) begin
+                    failures++;
+                    $display("%s: lane %0d took its last pixel %0d cycles after the page start, lane 0 after %0d",
+                             pass_name, lane, last_pixel - page_cycle, distance);
+                end
+            end
+            // Edges with drop_ready at 0 between P - 1 and the last code
+            held = 0;
+            if (length > 0) begin
+                first = page_cycle + distance + offset;
+                first = first > last_pixel - 1 ? first : last_pixel - 1;
+                after = page_cycle + distance + offset + length;
+                after = after < pair_last_code_cycle[lane] ? after : pair_last_code_cycle[lane];
+                held  = after > first ? after - first : 0;
+            end
+            if (pair_last_code_cycle[lane] - last_pixel != STALL_BASE + held) begin
+                failures++;
+                $display("%s: lane %0d gave pair 0's last code %0d cycles after its last pixel, expected %0d + %0d",
+                         pass_name, lane, pair_last_code_cycle[lane] - last_pixel, STALL_BASE, held);
+            end
+            word = pair_last_word_cycle[lane] - last_pixel;
+            checks++;
+            if (word < STALL_WORD_LEAST || word - held > STALL_WORD_MOST) begin
+                failures++;
+                $display("%s: lane %0d wrote pair 0's last word %0d cycles after its last pixel, expected %0d to %0d + %0d",
+                         pass_name, lane, word, STALL_WORD_LEAST, STALL_WORD_MOST, held);
+            end
+            word_least = word < word_least ? word : word_least;
+            word_most  = word - held > word_most ? word - held : word_most;
+            words = {words, $sformatf(" %0d-%0d", word, held)};
+        end
+
+        // Rest of pair 1
+        for (int lane = 0; lane < LANES; lane++) begin
+            source_limit[lane] = total[lane];
+        end
+        wait_drained(pass_name, total[0]);
+
+        outcome = failures == failures_before ? "passed" : "failed";
+        if (length == 0) begin
+            $display("%s: %s, last pixel %0d cycles after the page start, last word of pair 0 stored%s cycles after it",
+                     pass_name, outcome, pair_last_pixel_cycle[0] - page_cycle, words);
+        end else begin
+            $display("%s: %s, stall from P%s%0d (lane 0), last pixel %0d cycles after the page start, last word of pair 0 stored%s cycles after it, less m",
+                     pass_name, outcome, began < 0 ? "-" : "+", began < 0 ? -began : began, pair_last_pixel_cycle[0] - page_cycle, words);
+        end
+    endtask
+
+    // ==================================================================
     // Stress around the boundary of pairs 0 and 1
     // ==================================================================
 
@@ -747,6 +890,40 @@ module tb_lane;
                 end
             end
             $display("lane: case %s, drain %s", case_dir, drain_variants);
+        end else if ($test$plusargs("stall")) begin
+            // Sink stalls of STALL_LENGTHS, first edge from P - 3 to P + 21,
+            // with STALL_PIXELS of pair 1 taken, without gaps. The first
+            // pass follows reset, and only the second, after a whole pass
+            // like every later one, places the stalls.
+            int distance;
+            int word_least;
+            int word_most;
+            gap_pct    = 0;
+            distance   = -1;
+            word_least = 1000;
+            word_most  = -1000;
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (total[lane] < 2 * PAIR_PIXELS) begin
+                    checks++;
+                    failures++;
+                    $display("lane: case %s lane %0d has fewer than two pairs", case_dir, lane);
+                end
+            end
+            streaming = 1'b1;
+            if (failures == 0) begin
+                stall_run(0, 0, 0, distance, word_least, word_most);
+                stall_run(0, 0, 0, distance, word_least, word_most);
+                foreach (STALL_PIXELS[i]) begin
+                    foreach (STALL_LENGTHS[j]) begin
+                        for (int offset = -3; offset <= 21; offset++) begin
+                            stall_run(offset, STALL_LENGTHS[j], STALL_PIXELS[i], distance, word_least, word_most);
+                        end
+                    end
+                end
+            end
+            $display("stall: last word of pair 0 stored at least %0d cycles after its last pixel, and at most %0d + m",
+                     word_least, word_most);
+            $display("lane: case %s, stall", case_dir);
         end else begin
             // Pass 1, from reset
             pass_name = "reset start";
@@ -811,6 +988,9 @@ module tb_lane;
         watchdog_cycles = 2000000.0;
         if ($value$plusargs("stress=%d", iterations)) begin
             watchdog_cycles += real'(iterations) * STRESS_ITERATION_CYCLES;
+        end
+        if ($test$plusargs("stall")) begin
+            watchdog_cycles += 25.0 * 9.0 * STRESS_ITERATION_CYCLES;
         end
         #(PERIOD_NS * watchdog_cycles);
         $display("lane: watchdog");
