@@ -354,8 +354,11 @@ reason for none, and the test or run that covers it.
        last line-buffer word, but after a source pause or ``RUN`` written 0
        the lane bench measures 23 to 26, and 21 only after a sink stall.
      - low
-     - Section 4.1 gives both figures.
-     - Lane bench drain runs, ``last word stored after`` in each line.
+     - Section 4.1 gives the figures after a source pause or ``RUN``
+       written 0, and those after a sink stall as counts of its cycles
+       (SD-6).
+     - Lane bench drain runs, ``last word stored after`` in each line, and
+       its stall pass.
    * - SD-4
      - Specification 4.7 left the second cycle of a drain step out of the
        advance condition: a pixel that arrives in the first cycle waits for
@@ -372,6 +375,19 @@ reason for none, and the test or run that covers it.
      - Section 4.3 states it. The value loaded is the one that pixel needs,
        and no valid pixel reads the feedback in between.
      - Lane bench stress pass, every code and line-buffer write checked.
+   * - SD-6
+     - Specification 4.1 gave 18 cycles from the end of a sink stall to the
+       last code, which holds only for a stall whose first cycle with
+       ``drop_ready`` at 0 is the second after the last pixel: each such
+       cycle delays the last code by one.
+     - low
+     - Section 4.1 counts the stall's cycles from the one before the last
+       pixel: the last code leaves 20 + n cycles after the last pixel, and
+       the last word 23 to 26 + n cycles after it.
+     - Lane bench stall pass: 225 stalls of 1, 7 and 300 cycles, beginning
+       from 3 cycles before to 21 cycles after the last pixel. It fails
+       with the drain steps removed (75 passes) or the flush one cycle
+       later (22 passes).
 
 2. Coverage of the findings
 ===========================
@@ -404,4 +420,5 @@ file's read ports, ``PAGE_START``, ``RUN`` and the sink through each drain
 bound cycle by cycle, and ran a stress pass of the lane bench with random
 gaps and ``RUN`` toggles around a pair's end. It found no fault in the
 lane's behaviour. A core reset in a drain step was worked by reasoning
-alone, not simulated.
+alone, not simulated. SD-6 comes from timing the last code after sink
+stalls that begin at different cycles round a pair's last pixel.

@@ -225,9 +225,16 @@ time of its last pixel, whatever the source does next. With the sink
 ready, the last code leaves 20 cycles after the last pixel is taken, and the
 last line-buffer word is written 23 to 26 cycles after it, by the write
 turn (lane bench, drain runs with 0 to 14 pixels of the next pair taken and
-then a source pause or ``RUN`` written 0). After a sink stall that holds
-them, the last code leaves 18 cycles and the last word 21 to 24 cycles
-after the stall ends.
+then a source pause or ``RUN`` written 0). A sink stall that begins while
+they are inside delays the last code by its length. Counting as n the
+cycles with ``drop_ready`` at 0 from the cycle before the last pixel is
+taken until the last code leaves, the last code leaves 20 + n cycles after
+the last pixel, and the last word is written 23 to 26 + n cycles after it
+(lane bench, stall pass: stalls of 1, 7 and 300 cycles, beginning from 3
+cycles before to 21 cycles after the cycle in which the last pixel is taken
+without a stall, with 0, 5 and 14 pixels of the next pair taken). A stall
+that begins before the cycle ahead of the last pixel can hold that pixel
+back, and the figures then count from the cycle in which it is taken.
 
 4.2 Stages
 ----------

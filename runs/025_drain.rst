@@ -199,3 +199,36 @@ Clock skew (ns)        0.360       0.360       0.360       0.360
 ``runs/signoff.csv`` holds their figures. ``make GRADE=144 handoff`` then
 passed in the clone for both revisions (``doc/handoff.rst``, section 8).
 No run with ``--release`` was made for these layouts.
+
+7. Sink stalls round a pair's end
+=================================
+
+The drain runs' sink-stall variant raised its stall at the falling edge
+after the rising edge that took the pair's last pixel (edge P), so
+``drop_ready`` was first 0 at edge P + 2, and the last code left 18 cycles
+after the stall ended for that start alone. The lane bench's stall pass
+(commit be93684, ``+stall``) places stalls of 1, 7 and 300 cycles to begin
+at every edge from P - 3 to P + 21, with 0, 5 and 14 pixels of the next
+pair taken before the source stops: 225 stalls, each followed by pair 1
+with every code checked. Counting as n the edges with ``drop_ready`` at 0
+from P - 1 until the last code leaves, every stall passed::
+
+    stall 0+7, k 14: passed, stall from P+0 (lane 0), last pixel 6145 cycles after the page start, last word of pair 0 stored 33-7 33-7 33-7 33-7 cycles after it, less m
+    stall -2+7, k 5: passed, stall from P-9 (lane 0), last pixel 6152 cycles after the page start, last word of pair 0 stored 25-0 25-0 25-0 25-0 cycles after it, less m
+    stall: last word of pair 0 stored at least 23 cycles after its last pixel, and at most 26 + m
+
+The last code left exactly 20 + n cycles after P in every stall, and the
+last word 23 to 26 + n cycles after it. A stall whose first edge is P - 2
+or earlier holds the last pixel back (P moves by the stall's length, to
+6152 in the second line above), and n is then counted from the new P.
+Specification 4.1 states this (design review SD-6).
+
+The pass fails on two changed copies of the RTL, run once each: with the
+drain steps removed (``drain`` held at 0) 75 of the 225 stalls fail, as
+pair 0 does not finish; with the flush one cycle later 22 fail, the last
+word 27 cycles after P with no stall cycle counted. Two further copies
+pass it: the output skid blocking the pipeline as soon as its head waits
+(``full`` also set by ``drop_valid & !drop_ready``), or for one cycle more
+after each cycle in which it waits. By reasoning, both move only
+``pix_ready`` during a sink stall, which the interface leaves open, and no
+lane bench run times ``pix_ready`` there.

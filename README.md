@@ -9,9 +9,9 @@ errors in three 512x64 SRAMs. The block is hardened flat as `hts_top`, in
 two speed grades: 128 MHz (7.8125 ns, a 40 kHz row rate) and 144 MHz
 (6.944 ns, a 45 kHz row rate), each in a base and an ECO revision.
 
-**Status: release 1.3 is signed off at both grades.** It mends the drain
-of a row pair, and each revision ships a new layout, closed at 144 MHz
-with release 1.1's pins: the base of run 88 and its ECO, run 89 (flow at
+**Status: release 1.3 is signed off at both grades.** It drains the end
+of a row pair without further input, and each revision ships a new
+layout, closed at 144 MHz with release 1.1's pins: the base of run 88 and its ECO, run 89 (flow at
 commit da51e75, final DEF md5 fa5187ad and 94d6d1f3). In a clean clone,
 `make signoff` at commit da51e75 rebuilt both byte for byte, passed every
 project check and gave SIGNOFF PASS in all four configurations
@@ -24,29 +24,29 @@ release bars (`--release`) has been made on these layouts. Releases 1.0 to
 
 Release 1.3 changes the lane's flow control:
 
-- **Drain.** A pair whose successor had begun kept its last codes and
-  errors inside the lane when the next pair's pixels paused after 1 to 12
-  of them, since every register of a lane moved on one enable. Each
-  register now loads on an enable of its own. While the slot entering the
-  pipeline waits for a pixel, the registers that hold only the previous
-  pair advance alone in drain steps, and the line buffer completes the
-  row's last error without the next pair. A pair's last code leaves 20
-  cycles after its last pixel, and its last line-buffer word is written 23
-  to 26 cycles after it, whatever the source does next (specification
-  4.1, interface 2.3 and 4.3). With the source always valid and the sink
-  always ready nothing changes: 6,144 codes in 6,152 cycles a pair.
+- **Drain.** Each lane register loads on an enable of its own. While the
+  slot entering the pipeline waits for a pixel, the registers that hold
+  only the previous pair advance alone in drain steps, and the line buffer
+  completes the row's last error without the next pair. A pair's last code
+  leaves 20 cycles after its last pixel, and its last line-buffer word is
+  written 23 to 26 cycles after it, whatever the source does next; a sink
+  stall that begins while they are inside delays the last code by its
+  length (specification 4.1, interface 2.3 and 4.3). With the source
+  always valid and the sink always ready, a pair's 6,144 codes arrive in
+  6,152 cycles.
 - **Tests.** The lane bench's drain runs take 0 to 14 pixels of the next
-  pair and then pause the source, write `RUN` 0 or stall the sink, and its
-  stress pass adds random gaps and `RUN` toggles round a pair's end. The
-  drain runs fail on release 1.2's RTL and pass on this one, and CI now
+  pair and then pause the source, write `RUN` 0 or stall the sink; its
+  stall pass times the last code and word after sink stalls that begin
+  from 3 cycles before to 21 cycles after a pair's last pixel; and its
+  stress pass adds random gaps and `RUN` toggles round a pair's end. CI
   runs the unit benches. Sign-off's mutant check leaves two mutants of the
   drain's control alive, since the top-level bench does not time the
   drain; the lane bench catches both (`runs/025_drain.rst`, section 4).
 - **Layout.** The floorplan, pins, clock structure and supply grid are
   release 1.2's. The repair after the clock tree aims at 0.1 ns of setup
-  slack instead of 0.3 ns, which kept the cells within the 2.37 mm2 goal
-  (2.3766 mm2 with the old aim, run 87). The ECO patch is the same edit on
-  the changed RTL and adds 388 cells.
+  slack, which keeps the cells within the 2.37 mm2 goal
+  (`runs/025_drain.rst`). The ECO patch makes release 1.2's edit and adds
+  388 cells.
 
 Release 1.2 added the 144 MHz grade in release 1.1's outline, pins and
 pin order, SRAM places, supply grid, signal layers, scan structure and
@@ -103,7 +103,7 @@ figures are run 88's.
 | Clock slew and port skew (sign-off) | 150 ps, 0.5 ns | 87.6 ps, 0.151 ns | 87.6 ps, 0.151 ns | 103.0 ps, 0.177 ns |
 | Tree buffer input slew (flow's extraction) | 200 ps | 187.7 ps | same layout | 171.6 ps |
 | Throughput, lowest lane | at least 0.99 pixel a cycle | 0.9993 | 0.9993 | 0.9993 |
-| Pair drain, source paused after 0 to 14 pixels of the next pair | every code out and every error stored within a fixed time | last code 20 cycles, last word 23 to 26 cycles after the pair's last pixel (lane bench) | same RTL | codes held for 1 to 9 pixels, errors for 1 to 12 |
+| Pair drain, source paused after 0 to 14 pixels of the next pair | every code out and every error stored within a fixed time | last code 20 cycles, last word 23 to 26 cycles after the pair's last pixel; a sink stall of n cycles from the cycle before the last pixel adds n (lane bench) | same RTL | not met (`runs/025_drain.rst`) |
 | Cells at four lanes | about 115,000, at most 230,000 | 124,935 synthesized, with 12 SRAMs | same netlist | 123,368 |
 | Die area | at most 6,872,022 um2 (locked), about 1.3:1 | 6,872,022 um2, 1.29:1 | same | same |
 | Placed WNS, func, slow corner | within 5% of the period | +0.003 ns (limit -0.347 ns) | same layout | +0.183 ns |
@@ -188,7 +188,7 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the model's self-test and cases, the unit benches of the loop,
-the lane (with its drain runs and stress pass) and the register port, the
+the lane (with its drain runs, stall pass and stress pass) and the register port, the
 grade check, the sign-off
 command's lock, design and bench checks of all four configurations with
 coverage and mutants at 128 MHz (they do not depend on the period), the
